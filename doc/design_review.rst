@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported faults that they could
+show. A second reading of the plan added cases S1 to S5. Each row names the failing case, its severity,
+the fix, and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reads offered every 4 core cycles against a bus that carries one read every 5.32 cycles read 100%
+       whatever the tag turnaround, so the throughput figure could not fail.
+     - serious
+     - The figure is taken against the bus's capacity of 0.752 data beats a core cycle, and the device
+       answers in order no earlier than 4 x TAGS cycles after acceptance.
+     - ``workload`` prints ``compare_rate_pct``; ``slowretire`` shows it falling; model test of the
+       throughput bound
+   * - R2
+     - A registered ``seq_ready`` fell two cycles after a header with a busy tag was accepted, so the
+       device held two reads with one tag.
+     - serious
+     - Tags in rotation, and ready looks one read ahead at the next tag. A tag out of rotation or at TAGS
+       or above is refused with a PROTOCOL record.
+     - ``rotation``; tag protocol model
+   * - R3
+     - A timed-out tag was freed while its response could still arrive, so a reused tag took the old
+       response, and a TIMEOUT record in a freed entry was lost.
+     - serious
+     - A timed-out state keeps the tag out of the rotation until its record is written and its late
+       response has passed or a second timeout ends. One time base, timeout at least 8 above every window
+       maximum, update wins over timeout, timeout records above drain reads.
+     - ``timeout``; both protocol models
+   * - R4
+     - A 2-bit beat count could not hold four, so a one-beat packet right after a complete read passed
+       against stored beat 0 without OVERRUN.
+     - serious
+     - 3-bit count, the fourth beat's own write moves the entry to draining, UNEXPECTED for an entry not
+       armed, OVERRUN past four, neither writes the entry.
+     - ``overrun``; pipeline model
+   * - R5
+     - A capture reset alone lost the deskew settings for good and left the framer holding half a packet.
+     - serious
+     - The capture reset resets the framer, the settings are sent again, the framer hunts until they are
+       applied and an idle beat has passed; the same after every DESKEW write. Each side of the FIFO takes
+       the other's reset through its own synchronizer.
+     - ``capreset``
+   * - R6
+     - The TAP could start BIST with traffic present, so logged records vanished uncounted and
+       outstanding reads were compared against march data.
+     - serious
+     - A start waits for an idle window and ingress, discards the log counting it as lost, holds
+       ``seq_ready`` low and drops the FIFO output; everything restarts empty when BIST ends or aborts.
+     - ``bist``, ``tckreset``
+   * - R7
+     - Two log macros side by side need 1,569 um against a core 1,470 um wide, and a macro on the south
+       edge covered the core clock pin.
+     - serious
+     - The three log macros are stacked in the south-west corner, 451 um tall, and the south pins sit east
+       of the stack.
+     - first placement run and the floorplan check
+   * - R8
+     - The bus delivers data beats on 75% of core cycles, so the store and log drew less power than the
+       requirements' peak.
+     - serious
+     - Every beat and header fails with ``fail_ready`` low, and the power run adds the energy of the
+       accesses that the bus leaves out.
+     - ``peak`` and the sign-off power figure
+   * - R9
+     - With all east-west spreading on Metal5 and taps on an edge, about 20% Metal5 per rail was needed;
+       widening near the taps left the outer straps failing IR.
+     - serious
+     - Taps on the north-south centre line, a uniform Metal5 mesh of at least 6% per rail, tap and macro
+       via counts sized for EM.
+     - sign-off ir at 1.6% and the supply EM check at 35% of the LEF limit
+   * - R10
+     - Macro input hold is worst at the slow corner, 0.7 to 1.0 ns on about 1,300 inputs.
+     - minor
+     - Macro clocks about 0.6 ns early, remaining delay cells planned in the channels.
+     - hold at both corners in ``func`` and ``bist``
+   * - R11
+     - The cell area was counted low.
+     - minor
+     - About 0.71 mm2 of cells, so the first core is about 1,490 x 2,230 um.
+     - first placement's utilization
+   * - R12
+     - A core reset in mid-transfer left both core ports out of step.
+     - minor
+     - The first transfer after a core reset is a packet's first beat, and word 0 of a record carries a
+       start code.
+     - ``corereset``
+   * - R13
+     - A timeout of 4096 or more never fires, a window write during traffic had no stated effect, lane
+       counters could wrap, and the TAP read live counters.
+     - minor
+     - Timeout limited to 4032, the write's timing stated, counters saturate, the TAP reads snapshots.
+     - ``timeout``, ``framing``, ``bist``; model tests of the clamps
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With tag 6's response lost, ``seq_ready`` fell after read 5's header, so read 5 was never armed and
+       its good response was logged UNEXPECTED.
+     - serious
+     - The free-tag condition applies to headers only. Beats 1 to 3 of an accepted read are always taken,
+       with one-cycle ready pulses while the next tag is busy.
+     - ``rotation``; tag protocol model
+   * - S2
+     - A late response in two packets freed its tag after the first, so the second matched a new read.
+     - serious
+     - Late packets' beats are counted in the timed-out entry, which is freed only at four beats or at the
+       second timeout.
+     - ``timeout``; tag protocol model
+   * - S3
+     - The capture reset cleared core-domain flops asynchronously while the tag window sampled them.
+     - serious
+     - The core side takes the capture reset through a synchronizer as a synchronous clear, and the write
+       pointer crosses one stage later than that clear.
+     - ``capreset``; crossings check
+   * - S4
+     - A tag could time out while its accepted packet was still arriving, or, with an equality compare,
+       miss its only chance to time out.
+     - serious
+     - The timeout compare is at or above, suspended for the tag whose packet is in progress.
+     - ``timeout``; pipeline model
+   * - S5
+     - After a bad header or a core reset the framer took a data beat as a header.
+     - serious
+     - The framer hunts for an idle beat after a FRAMING record, a FIFO overflow, a core reset and the end
+       of a BIST, as after a capture reset.
+     - ``framing``, ``corereset``

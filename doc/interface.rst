@@ -1,0 +1,388 @@
+Cowfish-TCU interface
+=====================
+
+Cowfish-TCU takes the device's read responses from 16 deserialized lanes, matches each response to the
+read that the pattern sequencer issued, compares every 128-bit data beat against the expected data under
+its mask, and logs each failure. This note gives what is seen at the ports and in the registers, fully
+enough to verify the unit from. Sizes, floorplan and budgets are derived in the plan.
+
+The parameter ``TAGS`` is the number of tags in the window (48 to 64). Everything below is written for the
+value that the top level sets.
+
+Ports
+-----
+
+All ports are single-ended digital. Times are in core cycles unless a unit is given.
+
+==================== ==== ===== ========== ===================================================
+Port                 Dir  Width Clock      Use
+==================== ==== ===== ========== ===================================================
+core_clk             in   1     --         core clock, 133 MHz (7.518 ns)
+core_rst_n           in   1     async      core reset, active low
+cap_clk              in   1     --         capture clock, 125 MHz (8.0 ns)
+cap_rst_n            in   1     async      capture reset, active low
+lane_data            in   128   cap_clk    lane i on bits 8i+7 to 8i
+seq_valid            in   1     core_clk   sequencer beat valid
+seq_ready            out  1     core_clk   sequencer beat ready, from a register
+seq_data             in   128   core_clk   expected data, or a configuration value
+seq_mask             in   128   core_clk   compare mask, a set bit is compared
+seq_side             in   24    core_clk   sideband
+seq_fail             out  1     core_clk   stop-on-fail flag, from a register
+fail_valid           out  1     core_clk   fail stream word valid, from a register
+fail_ready           in   1     core_clk   fail stream word ready
+fail_data            out  64    core_clk   fail stream word, from a register
+stat_busy            out  1     core_clk   a tag or a sequencer beat is outstanding
+stat_fail            out  1     core_clk   sticky: a fail was detected
+stat_fifo_overflow   out  1     core_clk   sticky: the capture FIFO overflowed
+stat_log_lost        out  1     core_clk   sticky: a fail record was lost
+stat_bist_active     out  1     core_clk   memory BIST owns the memories
+stat_bist_fail       out  1     core_clk   the last completed memory BIST failed
+jtag_tck             in   1     --         test clock, up to 20 MHz
+jtag_tms             in   1     jtag_tck   TAP mode select
+jtag_tdi             in   1     jtag_tck   TAP data in
+jtag_tdo             out  1     jtag_tck   TAP data out, changes on the falling edge
+jtag_trst_n          in   1     async      TAP reset, active low
+test_mode            in   1     static     1 in scan test, 0 in functional use and BIST
+scan_en              in   1     static     scan shift enable
+scan_in              in   16    core_clk   scan chain inputs
+scan_out             out  16    core_clk   scan chain outputs
+==================== ==== ===== ========== ===================================================
+
+Every status output and ``seq_fail`` comes from a core-domain register. Sticky flags are cleared by a
+configuration write of ``CTRL.clear_fail`` and by the core reset.
+
+``stat_busy`` is 1 while any tag is not free or a sequencer beat is on its way to the store. ``stat_bist_active`` is 1
+from the cycle in which a BIST takes the memories until they are returned. ``stat_bist_fail`` is loaded when
+a BIST completes (1 if any memory failed), cleared when the next BIST starts and by the core reset, and is
+not changed by an aborted BIST.
+
+Sequencer port
+--------------
+
+A transfer takes place on each rising edge of ``core_clk`` at which ``seq_valid`` and ``seq_ready`` are both
+1. ``seq_ready`` is a register output and depends only on the unit's state before the cycle, so a
+sequencer may hold ``seq_valid`` high and present the next beat in the cycle after each transfer.
+
+Transfers form packets. The first transfer after the core reset ends is the first beat of a packet. Its
+sideband selects the packet kind, and the kind sets the packet's length.
+
+========== ====== ====== ================================================================
+Opcode     Value  Beats  Meaning
+========== ====== ====== ================================================================
+READ       4'h1   4      a read; expected data and mask for beats 0 to 3 of one tag
+CONFIG     4'h2   1      a configuration register write
+others            1      refused with a PROTOCOL record, no other effect
+========== ====== ====== ================================================================
+
+Sideband of the first beat of a packet:
+
+======== ========== ===========================================================
+Bits     Field      Meaning
+======== ========== ===========================================================
+23:20    opcode     see above
+19:9     --         reserved, ignored
+8:6      class      READ: latency window class, 0 to 7
+5:0      tag        READ: tag
+7:0      address    CONFIG: register address (overlaps class and tag)
+======== ========== ===========================================================
+
+The sideband of beats 1 to 3 of a READ is ignored. Beat b of a READ carries the expected data of the
+response's data beat b in ``seq_data`` and its mask in ``seq_mask``. A CONFIG beat carries the register
+value in ``seq_data``; its ``seq_mask`` is ignored.
+
+Tag rotation
+~~~~~~~~~~~~
+
+Reads must use their tags in rotation: 0, 1, ..., TAGS-1, 0, and so on. The unit keeps the next tag of the
+rotation, which is 0 after the core reset and after a BIST ends. A READ whose tag equals the next tag is
+taken. Its four beats are written into the expected-data store, the rotation moves on by one, and the tag
+is armed when its fourth beat has been written. A READ whose tag is not the next tag, or is TAGS or above,
+is refused. It gives one PROTOCOL record, its four beats are dropped, and the rotation stays where it was.
+
+``seq_ready`` looks one read ahead. While the next beat to be transferred can be the first beat of a
+packet, ``seq_ready`` is 1 only if the next tag of the rotation is free. Beats 1 to 3 of a read that has
+been accepted are always taken, also while the next tag is busy. In that case ``seq_ready`` is 1 for one
+cycle and 0 in the next, until the unit has seen whether the beat was transferred. Because of this rule a
+header is never accepted for a tag that is still in use, and a started read is never stalled behind a tag
+that is waiting for a lost response. The rule cannot tell a READ from a CONFIG before the transfer, so a
+CONFIG beat also waits while the next tag is busy.
+
+``seq_ready`` is also 0:
+
+- while the core reset is asserted and for at least two cycles after it ends,
+- while a memory BIST is requested or running, except for beats 1 to 3 of an accepted read.
+
+A read's stamp is the core cycle in which its first beat is transferred. The sequencer must send beats 1
+to 3 of a read within 1,000 cycles of the first beat, or the read's age is not defined.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A CONFIG beat writes the register at its address with bits of ``seq_data``. A write to an address that is
+not listed has no effect. The write takes effect four cycles after the transfer. A response header that is
+checked within three cycles of that point can see the old or the new value.
+
+========= =========== =========== ===================================================================
+Address   Name        Reset       Fields
+========= =========== =========== ===================================================================
+8'h00     CTRL        0           [0] stop_on_fail: read/write.
+                                  [1] clear_counters: writing 1 clears the lane error counters and
+                                  the lost-record counter; reads as 0.
+                                  [2] clear_fail: writing 1 clears ``seq_fail``, ``stat_fail``,
+                                  ``stat_fifo_overflow`` and ``stat_log_lost``; reads as 0.
+8'h01     TIMEOUT     1023        [11:0] response timeout in core cycles
+8'h08+w   WIN0..WIN7  min 0,      [11:0] minimum latency of window w, [27:16] maximum latency of
+                      max 1000    window w, both in core cycles
+8'h10     DESKEW      0           lane i: [8i+2:8i] bit slip 0 to 7, [8i+5:8i+4] word delay 0 to 3
+========= =========== =========== ===================================================================
+
+Clamps:
+
+- A window maximum above 4024 is taken as 4024.
+- The timeout in use is the written TIMEOUT, raised to 8 above the largest window maximum where it is
+  lower, and limited to 4032. The limit keeps every timeout well inside the 4,096-cycle range of the
+  12-bit age. A window minimum above its maximum makes every response of that class EARLY or LATE.
+
+A clear action and an event that sets the same counter or flag in the same cycle: the event wins for the
+sticky flags, and the clear wins for the counters.
+
+Device bus
+----------
+
+The device sends one 128-bit beat each capture cycle. After deskew, lane i carries bits 8i+7 to 8i of the
+beat. A beat is an idle beat, a header or a data beat.
+
+=========== =============== ===============================================================
+Lane        Header field    Meaning
+=========== =============== ===============================================================
+0           code            8'hB5 starts a header; 8'h5A in an idle beat
+1           tag             [5:0] tag, [7:6] zero
+2           count           [2:0] data beats that follow, 1 to 4; [7:3] zero
+3           status          device status, 0 is good
+4 to 15     --              zero
+=========== =============== ===============================================================
+
+An idle beat carries 8'h5A on every lane. A header is followed by exactly ``count`` data beats, with no
+idle between them. The data beats of a packet continue from the beats already received for that tag, so
+a read's four data beats can come in one packet or in several. The unit looks only at lane 0 of an idle
+beat and at lanes 0 to 3 of a header.
+
+Lane deskew
+~~~~~~~~~~~
+
+Each lane has a bit slip ``s`` and a word delay ``d`` from the DESKEW register. Let ``L[n]`` be the lane's
+word in capture cycle n (bit 0 is the earliest bit on the wire). The slipped word is
+``S[n] = ({L[n], L[n-1]} >> s)[7:0]``, and the deskewed word is ``S[n-d]``. The deskewed words of all 16
+lanes form one beat, which is written into the capture FIFO in every capture cycle.
+
+Framing
+~~~~~~~
+
+The framer reads the FIFO in the core domain and is in one of three states. It tells an idle beat by
+lane 0 alone, so in hunt a data beat with 8'h5A in lane 0 also counts as idle.
+
+- Hunt: every beat is dropped. The framer leaves hunt after an idle beat has passed, and only once the
+  capture domain has applied the current deskew settings.
+- Header: an idle beat is dropped. A beat with code 8'hB5 is a header. A count of 0 or above 4 gives a
+  FRAMING record and returns to hunt. Any other code gives a FRAMING record and returns to hunt.
+- Data: the next ``count`` beats are the packet's data beats, whatever they hold.
+
+The framer enters hunt at the end of the core reset, when the capture reset is seen in the core domain,
+when a DESKEW write takes effect, after a FRAMING record, after a FIFO overflow, and when a BIST ends or
+is aborted. Beats dropped in hunt give no record. A response that is lost so is later reported as a
+TIMEOUT.
+
+Latency is counted from a read's stamp to the core cycle in which its header is loaded into the FIFO
+output register. From ``lane_data`` to that register a beat spends two capture cycles in the deskew, its
+word delay, one FIFO write and three to four core cycles of pointer synchronization.
+
+Response checks
+---------------
+
+Each tag has an entry with a state, a stamp, the window class and a count of data beats received. The
+states are free, loading (command beats being written), armed, draining (the fourth data beat is being
+read from the store) and timed out. The age of an entry is the current core cycle minus its stamp, modulo
+4,096. Every header and the timeouts use one time base, taken at the header's check stage.
+
+Header of a packet with tag t and count n, checked in this order; the first that applies decides:
+
+=============================================== ============ =========================================
+Condition                                       Record       Effect on the entry and the data beats
+=============================================== ============ =========================================
+t is TAGS or above                              UNEXPECTED   beats dropped
+entry free, loading or draining                 UNEXPECTED   no change, beats dropped
+entry timed out, received + n above 4           OVERRUN      no change, beats dropped
+entry timed out                                 LATE         beats counted, not compared
+entry armed, received + n above 4               OVERRUN      no change, beats dropped
+entry armed, latency below the window minimum   EARLY        beats compared and counted
+entry armed, latency above the window maximum   LATE         beats compared and counted
+entry armed, status not 0                       STATUS       beats compared and counted
+entry armed                                     none         beats compared and counted
+=============================================== ============ =========================================
+
+Each header gives at most one record. A compared data beat reads the expected data and mask of beat
+``received`` of its tag, and ``received`` then increases by one. The entry's check and update take one
+cycle, so a packet that follows back to back sees the updated count. When ``received`` reaches 4 on an
+armed entry, the entry becomes draining and is free in the next cycle.
+
+Timeouts
+~~~~~~~~
+
+An armed entry times out in the first cycle in which its age is at or above the timeout in use, unless a
+packet of its tag is in progress. A packet is in progress from a header whose beats are counted until its
+last data beat or until the framer enters hunt. UNEXPECTED and OVERRUN headers start no packet. When a header and a timeout meet on one entry in one cycle, the
+header wins. A timed-out entry gives one TIMEOUT record, takes a new stamp, and keeps its count. It
+becomes free when its TIMEOUT record has been written and either its count has reached 4 or its new age
+has reached the timeout again with no packet of its tag in progress. Until then the rotation cannot pass
+its tag.
+
+Fail records
+------------
+
+A record is three 64-bit words.
+
+======= ======== =====================================================================
+Word    Bits     Field
+======= ======== =====================================================================
+0       63:60    start code 4'hA
+0       59:56    kind
+0       55:50    tag
+0       49:48    data beat index (MISCOMPARE), else 0
+0       47:32    lane fail bits (MISCOMPARE), else 0
+0       31:0     core cycles since the core reset ended, when the record was written
+1       63:0     see below
+2       63:0     see below
+======= ======== =====================================================================
+
+============== ====== ===================================================== ==============================
+Kind           Code   Word 1 and word 2                                     Tag field
+============== ====== ===================================================== ==============================
+MISCOMPARE     1      received data bits 63:0 and 127:64                    packet's tag
+EARLY          2      header beat bits 63:0 and 127:64                      header's tag
+LATE           3      header beat bits 63:0 and 127:64                      header's tag
+TIMEOUT        4      count of data beats received in bits 2:0; 0           entry's tag
+UNEXPECTED     5      header beat bits 63:0 and 127:64                      header's tag bits
+OVERRUN        6      header beat bits 63:0 and 127:64                      header's tag
+STATUS         7      header beat bits 63:0 and 127:64                      header's tag
+FRAMING        8      beat bits 63:0 and 127:64                             lane 1 bits 5:0
+PROTOCOL       9      sideband in bits 23:0; next tag of the rotation in    sideband bits 5:0
+                      bits 5:0
+FIFO_OVERFLOW  10     0; 0                                                  0
+============== ====== ===================================================== ==============================
+
+A data beat miscompares when any bit of ``(received ^ expected) & mask`` is 1. Lane fail bit i is the OR
+of that value over bits 8i+7 to 8i.
+
+Log and fail stream
+~~~~~~~~~~~~~~~~~~~
+
+The log holds 256 records. At most one record is written in a cycle, in this order of priority:
+MISCOMPARE, header records (EARLY, LATE, UNEXPECTED, OVERRUN, STATUS and FRAMING, in arrival order,
+from a queue of four), PROTOCOL, FIFO_OVERFLOW, TIMEOUT (the
+lowest tag first). A drain read uses a cycle in which no record is written. A record written to a full log
+overwrites the oldest record and counts one lost record. A header record that finds its queue full, and a
+PROTOCOL record that finds the previous one still waiting, are lost and counted. A FIFO overflow that
+finds the previous one still waiting adds no record.
+
+The fail stream sends each record as three words, word 0 first, on ``fail_data``. A word moves on each
+rising edge at which ``fail_valid`` and ``fail_ready`` are both 1. ``fail_valid`` stays 1 and the word stays
+unchanged until it moves. The unit holds up to two drained records in its output buffer. The first word
+after the core reset ends is a word 0.
+
+Stop-on-fail
+~~~~~~~~~~~~
+
+``seq_fail`` is set by any record that is detected while ``CTRL.stop_on_fail`` is 1 and stays set until a
+``clear_fail`` write or the core reset. While ``stop_on_fail`` is 0 no record sets it, and clearing
+``stop_on_fail`` does not clear it. For a miscompared data beat
+``seq_fail`` is 1 no more than nine core cycles after the beat leaves the capture FIFO. ``stat_fail`` is
+set by every record, whatever ``stop_on_fail`` holds. Both are set when the record is detected, also
+when the record is later lost, and by every FIFO overflow, also one that adds no record. ``stat_log_lost`` is set by every lost record, including those that a BIST
+start discards.
+
+Lane error counters
+~~~~~~~~~~~~~~~~~~~
+
+Each lane has a 16-bit counter of compared data beats whose lane fail bit is 1. The counters stop at
+65,535. The lost-record counter is 16 bits and stops at 65,535 too. The TAP reads them.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+Hold each reset low for at least four cycles of its own clock and of the core clock.
+
+============ ===================================================================================
+Reset        Effect
+============ ===================================================================================
+core_rst_n   Every tag becomes free, the rotation restarts at tag 0, the sequencer beats in flight, the log,
+             the output buffer, the lane counters, the lost-record counter and the sticky flags
+             are cleared, and the configuration registers take their reset values. The capture
+             FIFO is emptied on both sides. A running BIST stops, and a BIST run bit that is already
+             set starts no BIST after the reset. ``seq_ready`` and ``fail_valid`` are 0 until the reset
+             has ended. The deskew settings are then sent again and the framer hunts.
+cap_rst_n    The deskew settings and delay lines in the capture domain and the capture FIFO on
+             both sides are cleared. The framer enters hunt. The configuration registers send the
+             deskew settings again after the reset ends, and the framer leaves hunt only after
+             they are applied. Tags, log and counters are kept; responses lost in the reset time out.
+jtag_trst_n  The TAP goes to Test-Logic-Reset and selects IDCODE. Its BIST run bit is cleared, which
+             aborts a running BIST.
+============ ===================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The core side of the FIFO and the
+framer take the capture reset as a synchronous clear in the core domain, and the FIFO's write pointer
+reaches the core domain one stage later than that clear.
+
+TAP and memory BIST
+-------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 4'b0001. Data shifts in on
+``jtag_tdi`` and out on ``jtag_tdo``, least significant bit first.
+
+============= ====== ====== =========================================================================
+Instruction   Code   Bits   Data register
+============= ====== ====== =========================================================================
+IDCODE        4'h1   32     32'h1C0F1001, selected after Test-Logic-Reset
+BIST_CTRL     4'h2   1      [0] BIST run bit, loaded at Update-DR, captured as its current value
+BIST_STATUS   4'h3   16     snapshot: [10:0] memory fail bits, [11] done, [12] running, [13] started,
+                            [14] aborted, [15] 0
+SNAPSHOT      4'h4   1      Update-DR loads both snapshots from the core domain
+COUNTERS      4'h5   272    snapshot: lane i counter in [16i+15:16i], lost-record counter in [271:256]
+BYPASS        4'hF   1      every other code also selects BYPASS
+============= ====== ====== =========================================================================
+
+A snapshot is loaded in one core cycle, within 100 ns of the Update-DR that requests it. Memory fail bit k
+is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7, and log macro ``word``\ (k-8) for k = 8
+to 10.
+
+Setting the BIST run bit requests a BIST. Clearing it, by a BIST_CTRL write, Test-Logic-Reset or
+``jtag_trst_n``, aborts a BIST that is running and withdraws one that waits.
+
+A requested BIST starts only when every tag is free, no sequencer beat or response beat is on its way
+through the unit, and no read is half transferred. While it waits, the sequencer port accepts only beats
+1 to 3 of an accepted read. When it starts, the records in the log are discarded and counted as lost,
+while the output buffer still sends the records that it holds. Records detected but not yet written wait
+and are written into the log after the BIST. While it runs, ``seq_ready`` is 0 and the FIFO output is dropped. It runs March C- on
+all eleven memories and sets a fail bit for each memory that read a wrong value. When it completes or is
+aborted, the tag window, the rotation and the log restart empty and the framer hunts.
+A completed BIST sets done. A new run needs the run bit cleared and set again.
+
+Requests that meet
+------------------
+
+=========================================================== =============================================
+Case                                                        Outcome
+=========================================================== =============================================
+header check and timeout on one entry in one cycle          the header wins, no timeout that cycle
+header check and arming of the same entry in one cycle      the header sees the entry not armed
+store write (port A) and read (port B) of one address       cannot happen: port A writes only loading
+                                                            entries, port B reads only armed ones
+log write and drain read in one cycle                       the write wins, the drain waits
+several records ready in one cycle                          priority as under Log and fail stream
+several entries time out in one cycle                       all time out, records lowest tag first
+write to a full log                                         the oldest record is lost and counted
+clear action and counter or flag event in one cycle         flags keep the event, counters clear
+configuration write and response header near in time        free within three cycles of taking effect
+BIST request and traffic                                    waits as under TAP and memory BIST
+DESKEW write and capture reset                              both lead to hunt, settings sent after both
+=========================================================== =============================================

@@ -1,0 +1,242 @@
+Cowfish-TCU plan
+================
+
+Cowfish-TCU is the transaction compare unit of one tester pin group. Pin electronics outside the block
+capture the device's tagged split-transaction memory bus and deliver 16 lanes of deserialized 8-bit
+words on a 125 MHz capture clock. The unit deskews the lanes, frames the device's read responses, matches
+each response to the read that the pattern sequencer issued, compares every 128-bit beat against the
+expected data under its mask, and logs each failure. It is built as one flat hard block, ``cowfish_tcu``,
+in IHP SG13G2 at 133 MHz, with about 31,000 cells and 11 SRAM macros as placed.
+
+What is seen at the ports and registers is specified in the interface note. This note derives the sizes,
+budgets and floorplan behind it.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   lane_data -> lane_deskew -> capture_fifo ==(cap_clk | core_clk)==> response_framer -> tag_window
+                                                                                            |
+   seq_* -> command_ingress -> expect_store (port A)          expect_store (port B) <-------+
+                     |                                               |
+                     +-> config_regs                          beat_compare -> fail_log -> fail_*
+                                                                     |
+                                                                  seq_fail
+
+The capture domain holds the lane deskew and the FIFO's write side. The TAP runs on TCK. Everything else
+is in the core domain.
+
+======================= ========== ============================================================ ===========
+Unit                    Domain     Job                                                          Cells (est.)
+======================= ========== ============================================================ ===========
+lane_deskew             capture    per-lane bit slip and 0 to 3 words of delay                  1,900
+capture_fifo            both       8 x 128 asynchronous FIFO, Gray pointers, 32-bit slices      2,100
+response_framer         core       idle removal, header decode, hunt                            500
+command_ingress         core       edge registers, 4-beat queue, registered ready, rotation     1,500
+config_regs             both       registers, clamps, deskew hand-off                            700
+tag_window              core       TAGS entries, one-cycle check, timeouts, record queue         6,500
+expect_store            core       eight 2P macros as four slices                                1,200
+beat_compare            core       masked compare, lane fail bits, lane counters                 1,800
+fail_log                core       record build, three 1P macros, drain, 64-bit stream           1,500
+mbist                   core       March C- over the eleven macros                               2,000
+jtag_tap, tap_snapshot  TCK, core  IEEE 1149.1 TAP and its snapshots                             1,000
+======================= ========== ============================================================ ===========
+
+The logic adds to about 21,000 cells before scan, hold repair and the clock tree, and about 31,000 as
+placed. ``TAGS`` moves about 150 cells a tag and is set from the first synthesis to come nearest that
+figure, within 48 to 64.
+
+Throughput
+----------
+
+The unit compares one 128-bit beat per core cycle. The device bus carries one beat per capture cycle, and
+a four-beat response takes a header and four data beats, so the bus carries at most four data beats in
+every five capture cycles. That is 0.8 x 125 / 133 = 0.752 data beats a core cycle, which sets the rate
+the unit must keep.
+
+A tag is busy from its read's first beat until its fourth data beat has been compared. With TAGS tags
+in rotation the sequencer can issue one read every L / TAGS cycles at a device latency of L core cycles.
+The bus needs a read every 4 / 0.752 = 5.32 core cycles, so the full rate holds while L stays under
+5.32 x TAGS, and the stated cover of four cycles a tag (256 cycles at 64 tags) leaves margin. The
+throughput figure ``compare_rate_pct`` is therefore measured against the bus's capacity, not against the
+offered reads, and a run with the device latency well past the cover shows it falling.
+
+Compare pipeline
+----------------
+
+========= ========================================================== ==========================
+Cycle     Register loaded                                            Place
+========= ========================================================== ==========================
+0         FIFO output register                                       east strip
+1         framer: beat, tag, kind                                    east strip, south end
+2         tag entry written; store port B address clocked            band and column
+3         expected data and mask at the macro pins; beat aligned     channels
+4         lane fail bits of each slice                               channels
+5         merged fail, record valid                                  west side of the column
+6         transport                                                  west strip
+7         ``seq_fail`` output register                               west edge
+========= ========================================================== ==========================
+
+The stop-on-fail bound of the requirements is nine core cycles from the FIFO output to the fail flag,
+and the pipeline uses seven. Pipelining cannot absorb the bound, so the two spare cycles stay spare.
+
+The tag entry is read, checked and written back in cycle 2. Back-to-back beats of one tag therefore see
+the updated count with no forwarding path, while the 64 timeout compares run on the same registers.
+This stage holds the deepest logic of the block: a 64-to-1 select of the entry, a 12-bit subtraction
+for the latency, two compares against the class's window and the write-back enable.
+
+Clocks
+------
+
+========= =========== ========== ===============================================================
+Clock     Port        Period     Contents
+========= =========== ========== ===============================================================
+core      core_clk    7.518 ns   everything except below
+capture   cap_clk     8.0 ns     lane_deskew and the FIFO write side
+TCK       jtag_tck    50 ns      TAP controller and its data registers
+========= =========== ========== ===============================================================
+
+The three clocks are asynchronous. Setup uncertainty is 225 ps and hold uncertainty 50 ps on every
+clock. Each crossing has a written scheme: Gray pointers through synchronizers for the FIFO, the FIFO
+words as held data, a toggle handshake for the deskew settings and for the TAP's snapshot request, and
+two-flop synchronizers for levels (BIST run bit, overflow flag, capture reset seen in the core). Every
+crossing is bounded by a maximum delay of 7.5 ns, inside the fastest period.
+
+The SRAMs' clock pins are taken from a tree level about 0.6 ns ahead of the flops' leaves. The macros'
+clock-to-output is about 5.3 ns at the slow corner, and their read data is registered at the macro pins:
+
+=================================================== ==========
+Read path at the slow corner                        ns
+=================================================== ==========
+period                                              7.518
+setup uncertainty                                   -0.225
+early macro clock                                   +0.6
+clock to output, with 5% derate                     -5.57
+register setup and wire                             about -0.4
+margin                                              about 1.9
+=================================================== ==========
+
+The early clock costs the macros' inputs the same 0.6 ns of setup, which their 5 ns of address slack
+covers, and it covers most of their input hold of 0.7 to 1.0 ns at the slow corner. Delay cells for the
+rest, on about 1,300 inputs counting the BIST pins, are planned in the channels.
+
+Modes
+-----
+
+====== ================================= =====================================================
+Mode   Clocks                            Held by case analysis
+====== ================================= =====================================================
+func   core 7.518, capture 8.0, TCK 50   test_mode = 0, scan_en = 0, BIST select = 0
+shift  all three at 40 ns                test_mode = 1, scan_en = 1
+bist   as func                           test_mode = 0, scan_en = 0, BIST select = 1
+====== ================================= =====================================================
+
+The BIST select is one register in ``mbist``. It reaches every macro's ``*_BIST_EN`` pin through the
+buffer instance ``u_mbist/u_bist_sel``, whose output pin the ``func`` and ``bist`` constraints hold.
+
+Port budgets
+------------
+
+============== ============ ======================================================================
+Interface      Delay        Room inside the block, setup
+============== ============ ======================================================================
+sequencer      4.9 ns       7.518 - 4.9 - 0.225 = 2.39 ns for the wire, the buffer and a flop
+lanes          3.6 ns       8.0 - 3.6 - 0.225 = 4.18 ns into the east edge flops
+fail, status   3.0 ns       4.29 ns from the register to the pin
+TAP            25 ns        half of TCK; TDO leaves on the falling edge
+shift          20 ns        half of the 40 ns scan clock on every port
+============== ============ ======================================================================
+
+Every sequencer input enters a flop at the west edge, and ``seq_ready`` and ``seq_fail`` leave from flops
+there. Port delays count from the mean clock arrival at the registers, so the port registers sit near
+the mean of the tree.
+
+Floorplan
+---------
+
+Area at 53% utilization:
+
+============================================== ================
+Item                                           Area (um2)
+============================================== ================
+8 x RM_IHPSG13_2P_256x32 (702.83 x 136.97)     770,130
+3 x RM_IHPSG13_1P_256x64 (784.48 x 118.78)     279,540
+cells: 6,800 scan flops x 63.5 + 24,000 x 11   about 696,000
+total                                          about 1,746,000
+core at 53%                                    about 3,294,000
+============================================== ================
+
+A 3:2 core with its long side north-south is then about 1,482 x 2,223 um. The plan's first trial is
+1,490 x 2,230 um, and the outline is fixed at RTL freeze from the placed area.
+
+- Store column: the eight store macros stand in one column in the middle of the core, four slice pairs
+  stacked from the north edge down, slice 0 lowest. In a pair the expected macro faces south (R0) and the
+  mask macro faces north (MX) across an 80 um channel, so all 160 read and write pins of a pair face the
+  channel. Pairs stand back to back, 15 um apart, with no pins between them. The column is
+  4 x (2 x 136.97 + 80) + 3 x 15 = 1,461 um tall and 703 um wide.
+- The channel holds that slice's write registers, read registers, hold buffers and compare. Its 80 um
+  give about 190 Metal5 tracks at a 0.42 um pitch.
+- West strip: ingress registers and the configuration registers. The data and mask pins of slice k sit
+  on the west edge opposite channel k, so each channel is fed straight from the west.
+- East strip: deskew and FIFO storage of lanes 4k to 4k+3 opposite channel k, pins on the east edge. The
+  header fields ride lanes 0 to 3, so the FIFO pointers and the framer sit at the south end of the strip,
+  next to the tag window.
+- South band: the three fail-log macros are stacked in the south-west corner, 3 x 118.78 + 80 + 15 =
+  451 um tall: MX against the south edge, an 80 um channel, R0, a 15 um gap, and MX facing north into the
+  band. Two log macros side by side would need 1,569 um against a core about 1,490 um wide. The rest of
+  the band holds the tag window, the fail merge, the drain, ``mbist`` and the TAP. The south pins,
+  ``core_clk`` and ``core_rst_n`` among them, sit east of the stack.
+
+The west edge carries 283 pins on about 2,230 um, or 64 data and mask pins in each pair's 354 um of
+height, which is a 5.5 um pitch.
+
+Power grid and supply
+---------------------
+
+The peak workload is full-rate compare of random data with every beat and header failing and
+``fail_ready`` low, so the log writes in every cycle that the FIFO delivers and wraps. The bus lets the
+store and the log see at most 0.94 accesses a core cycle. The power run adds, as macro power, the energy
+of the store and log accesses that the bus leaves out, up to one store write, one store read and one log
+write in every core cycle.
+
+Peak power is about 110 mW, 72 mW of it in the SRAMs. This is an estimate from the typical Liberty,
+before any layout.
+
+============================================ ======================================================
+Limit                                        Derivation
+============================================ ======================================================
+static IR drop at peak power                 2% at 1.25 x peak is 1.6% at the workload's own power
+EM limit at peak power x 1.25                70% of the LEF's DC limit halved, which is 35% of it
+current per tap at 1.25 x peak               110 mW x 1.25 / 1.2 V / 5 taps = 23 mA
+TopMetal1 at each tap                        11.5 mA each way / (0.35 x 15 mA/um) = 2.2 um
+TopVia1 cuts at each tap                     23 mA / (0.35 x 1.4 mA) = 47 cuts, 48 planned
+Via4 cuts at each macro                      about 7 mA / (0.35 x 0.4 mA) = 50 cuts, 60 planned
+============================================ ======================================================
+
+The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps north-south, with Metal5 macro
+grids over the macros' Metal4 supply pins. TopMetal2 is left to the chip. Each rail enters at five
+TopMetal1 taps on the north-south centre line, evenly spaced, and these taps are the block's supply
+pins. All east-west spreading is on Metal5, so IR drop, not EM, sets its width: taps on an edge would
+need about 20% Metal5 per rail, while taps on the centre line halve the spreading distance. We plan a
+uniform Metal5 mesh of at least 6% of the area per rail, which takes about 23 of the 190 Metal5 tracks
+in each channel.
+
+The block's IR limit is its share of the chip's. The chip top adds its own drop from the pads to these
+taps.
+
+Clock tree
+----------
+
+The core clock enters on the south edge and its tree is rooted near the middle of the core. Every clock
+net above the leaf drivers is routed on a double-width, double-spacing rule. The macros are clocked from
+a level about 0.6 ns ahead of the flops' leaves. Port registers are placed near the mean arrival.
+
+Test
+----
+
+All flops outside the TAP are scan flops, on 16 chains of at most 450 flops, each chain in one clock
+domain, so no lockup latches are needed. Chains are stitched by location after global placement, with
+scan ports on the south edge. ``test_mode`` forces every clock gate on and bypasses every reset
+synchronizer. No chain ends on a synchronizer's first stage. The TAP controls the memory BIST and stays
+off the chains. Scan and BIST are both simulated on the final netlist.
