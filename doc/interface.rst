@@ -225,16 +225,27 @@ Each header gives at most one record. A compared data beat reads the expected da
 cycle, so a packet that follows back to back sees the updated count. When ``received`` reaches 4 on an
 armed entry, the entry becomes draining and is free in the next cycle.
 
+Beats are matched to the stored rows by count alone. When a packet of a read is dropped (UNEXPECTED,
+OVERRUN or hunt), the read's later packets are compared against the rows that follow its count, so they
+can give MISCOMPARE, and the read ends in TIMEOUT because it never reaches four beats. A response
+header that is checked before the read's fourth command beat has been written gives UNEXPECTED.
+
 Timeouts
 ~~~~~~~~
 
 An armed entry times out in the first cycle in which its age is at or above the timeout in use, unless a
 packet of its tag is in progress. A packet is in progress from a header whose beats are counted until its
-last data beat or until the framer enters hunt. UNEXPECTED and OVERRUN headers start no packet. When a header and a timeout meet on one entry in one cycle, the
+last data beat has been checked, or until the framer enters hunt. UNEXPECTED and OVERRUN headers start no
+packet. A header or a data beat under check wins over both timeouts of its entry in that cycle. When a header and a timeout meet on one entry in one cycle, the
 header wins. A timed-out entry gives one TIMEOUT record, takes a new stamp, and keeps its count. It
 becomes free when its TIMEOUT record has been written and either its count has reached 4 or its new age
 has reached the timeout again with no packet of its tag in progress. Until then the rotation cannot pass
 its tag.
+
+The device must have sent every packet of a read before the read's tag can be freed, which is at the
+earliest twice the timeout after its stamp. A packet of an old read that comes later gives UNEXPECTED
+while the tag is free or loading, and is compared against the next read of that tag once that read is
+armed.
 
 Fail records
 ------------
@@ -258,17 +269,20 @@ Word    Bits     Field
 Kind           Code   Word 1 and word 2                                     Tag field
 ============== ====== ===================================================== ==============================
 MISCOMPARE     1      received data bits 63:0 and 127:64                    packet's tag
-EARLY          2      header beat bits 63:0 and 127:64                      header's tag
-LATE           3      header beat bits 63:0 and 127:64                      header's tag
+EARLY          2      header lanes 0 to 3 in bits 31:0; 0                   header's tag
+LATE           3      header lanes 0 to 3 in bits 31:0; 0                   header's tag
 TIMEOUT        4      count of data beats received in bits 2:0; 0           entry's tag
-UNEXPECTED     5      header beat bits 63:0 and 127:64                      header's tag bits
-OVERRUN        6      header beat bits 63:0 and 127:64                      header's tag
-STATUS         7      header beat bits 63:0 and 127:64                      header's tag
-FRAMING        8      beat bits 63:0 and 127:64                             lane 1 bits 5:0
+UNEXPECTED     5      header lanes 0 to 3 in bits 31:0; 0                   header's tag bits
+OVERRUN        6      header lanes 0 to 3 in bits 31:0; 0                   header's tag
+STATUS         7      header lanes 0 to 3 in bits 31:0; 0                   header's tag
+FRAMING        8      beat lanes 0 to 3 in bits 31:0; 0                     lane 1 bits 5:0
 PROTOCOL       9      sideband in bits 23:0; next tag of the rotation in    sideband bits 5:0
                       bits 5:0
 FIFO_OVERFLOW  10     0; 0                                                  0
 ============== ====== ===================================================== ==============================
+
+A header carries nothing beyond lanes 0 to 3, so header records keep only those lanes, and every other
+bit of words 1 and 2 is 0.
 
 A data beat miscompares when any bit of ``(received ^ expected) & mask`` is 1. Lane fail bit i is the OR
 of that value over bits 8i+7 to 8i.

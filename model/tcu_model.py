@@ -12,6 +12,7 @@ IDLE_CODE = 0x5A
 RECORD_CODE = 0xA
 ALL_ONES = (1 << 128) - 1
 WORD_MASK = (1 << 64) - 1
+HEADER_LANES = 0xFFFF_FFFF
 TIME_MASK = (1 << 32) - 1
 
 AGE_MODULUS = 4096
@@ -486,7 +487,7 @@ class TransactionCompareUnit:
         self.checked_tag = tag
         kind, mode = self._check_header(t, tag, count, status)
         if kind is not None:
-            self._header_record(Record(kind, tag, value & WORD_MASK, value >> 64 & WORD_MASK))
+            self._header_record(Record(kind, tag, value & HEADER_LANES, 0))
 
         self.framer = DATA
         self.remaining = count
@@ -571,7 +572,7 @@ class TransactionCompareUnit:
 
     def _framing(self, value):
         tag = value >> 8 & 0x3F
-        self._header_record(Record(Kind.FRAMING, tag, value & WORD_MASK, value >> 64 & WORD_MASK))
+        self._header_record(Record(Kind.FRAMING, tag, value & HEADER_LANES, 0))
         self._hunt()
 
     def _protocol(self, side):

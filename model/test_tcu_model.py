@@ -74,6 +74,14 @@ def test_status_is_logged_and_beats_still_compared():
     assert model.records[0].word1 >> 24 & 0xFF == 0x21
 
 
+def test_header_record_keeps_lanes_0_to_3_only():
+    stray = 0xAB << 8 * 9
+    model = run([Read(2, 0, data=DATA), Beat(40, 0x77 | stray)] + packet(41, 0, DATA))
+    record = model.records[0]
+    assert record.kind == Kind.FRAMING
+    assert (record.word1, record.word2) == (0x77, 0)
+
+
 def test_unexpected_for_free_tag_and_tag_beyond_window():
     model = run(packet(40, 3, DATA) + packet(50, 50, DATA[:1]), tags=48)
     assert model.kinds() == [Kind.UNEXPECTED, Kind.UNEXPECTED]
