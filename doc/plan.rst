@@ -44,8 +44,11 @@ jtag_tap, tap_snapshot  TCK, core  IEEE 1149.1 TAP and its snapshots            
 ======================= ========== ============================================================ ===========
 
 The logic adds to about 21,000 cells before scan, hold repair and the clock tree, and about 31,000 as
-placed. ``TAGS`` moves about 150 cells a tag and is set from the first synthesis to come nearest that
-figure, within 48 to 64.
+placed. ``TAGS`` moves about 200 cells and 23 flops a tag. It was set to 48 after the first synthesis.
+At 64 tags the logic synthesized to about 27,500 cells and 7,556 registers, which would place well above
+31,000, and its 4,957 core-clock scan flops overflowed eleven chains of 450. Header records were cut to
+the header's lanes 0 to 3 at the same time, which saved 420 flops. At 48 tags the core clock has 4,589
+flops and the capture clock 1,900.
 
 Throughput
 ----------
@@ -58,7 +61,9 @@ the unit must keep.
 A tag is busy from its read's first beat until its fourth data beat has been compared. With TAGS tags
 in rotation the sequencer can issue one read every L / TAGS cycles at a device latency of L core cycles.
 The bus needs a read every 4 / 0.752 = 5.32 core cycles, so the full rate holds while L stays under
-5.32 x TAGS, and the stated cover of four cycles a tag (256 cycles at 64 tags) leaves margin. The
+5.32 x TAGS, and the stated cover of four cycles a tag (192 cycles at 48 tags) leaves margin. A tag
+is held for the latency plus about six cycles (four data beats, the free cycle and the registered
+ready), so the bound is about 5.32 x TAGS - 6, or 249 cycles at 48 tags. The
 throughput figure ``compare_rate_pct`` is therefore measured against the bus's capacity, not against the
 offered reads, and a run with the device latency well past the cover shows it falling.
 
@@ -82,8 +87,8 @@ The stop-on-fail bound of the requirements is nine core cycles from the FIFO out
 and the pipeline uses seven. Pipelining cannot absorb the bound, so the two spare cycles stay spare.
 
 The tag entry is read, checked and written back in cycle 2. Back-to-back beats of one tag therefore see
-the updated count with no forwarding path, while the 64 timeout compares run on the same registers.
-This stage holds the deepest logic of the block: a 64-to-1 select of the entry, a 12-bit subtraction
+the updated count with no forwarding path, while the TAGS timeout compares run on the same registers.
+This stage holds the deepest logic of the block: a 48-to-1 select of the entry, a 12-bit subtraction
 for the latency, two compares against the class's window and the write-back enable.
 
 Clocks

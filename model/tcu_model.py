@@ -201,7 +201,7 @@ class Packet:
 
 class TransactionCompareUnit:
 
-    def __init__(self, tags=64):
+    def __init__(self, tags=48):
         self.tags = tags
         self.cycle = 0
         self.offers = {}
