@@ -1,0 +1,44 @@
+# OWN CHECKS
+# Checks of the routed layout and netlist that the sign-off command does not make.
+# Each reads the layout from its own copy, taken again whenever the flow's DEF changes,
+# so a flow run that rewrites the DEF meanwhile never leaves a check reading half a file.
+CHECKS := build/checks
+CHECK_DEF ?= build/flow/cowfish_tcu_routed.def
+CHECK_LAYOUT := $(CHECKS)/cowfish_tcu_routed.def
+CHECK_NETLIST := $(CHECKS)/cowfish_tcu_routed.v
+CHECK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SIGNOFF_RUN ?= build/signoff/cowfish_tcu
+EM_DEF ?= $(SIGNOFF_RUN)/layout/final.def
+
+.PHONY: check-trunks check-scan check-bist-netlist check-em check-taps FORCE
+
+$(CHECK_LAYOUT): FORCE
+	@mkdir -p $(CHECKS)
+	@test -r $(CHECK_DEF) || { echo "cannot read $(CHECK_DEF)"; exit 1; }
+	@cmp -s $(CHECK_DEF) $@ || { cp $(CHECK_DEF) $@.part && mv $@.part $@; }
+	@tail -n 1 $@ | grep -q "END DESIGN" || { echo "$(CHECK_DEF) is cut short"; rm -f $@; exit 1; }
+
+# Fill and decap cells are left out of the netlist, and the chains are traced in it.
+$(CHECK_NETLIST): $(CHECK_LAYOUT) checks/write_netlist.tcl
+	DEF=$< NETLIST=$@.part openroad -exit -no_init -threads 3 checks/write_netlist.tcl > $(CHECKS)/netlist.log 2>&1 \
+	    || { tail -20 $(CHECKS)/netlist.log; exit 1; }
+	mv $@.part $@
+
+$(CHECKS)/scan_chains.svh: $(CHECK_LAYOUT) $(CHECK_NETLIST) checks/scan_chains.py
+	python3 checks/scan_chains.py $(CHECK_LAYOUT) $(CHECK_NETLIST) $@
+
+check-trunks: $(CHECK_LAYOUT)
+	python3 checks/clock_trunks.py $(CHECK_LAYOUT) $(CHECK_TECH_LEF)
+
+check-scan: $(CHECK_NETLIST) $(CHECKS)/scan_chains.svh tests/scan_shift_tb.sv
+	tools/netlist_sim.sh scan_shift_tb tests/scan_shift_tb.sv $(CHECK_NETLIST) $(CHECKS) $(CHECKS)/scan_shift.log
+
+check-bist-netlist: $(CHECK_NETLIST) tests/bist_netlist_tb.sv
+	tools/netlist_sim.sh bist_netlist_tb tests/bist_netlist_tb.sv $(CHECK_NETLIST) $(CHECKS) $(CHECKS)/bist_netlist.log
+
+# The currents are those of the last sign-off run, so they are read with its own layout.
+check-em:
+	python3 checks/supply_em.py $(EM_DEF) $(CHECK_TECH_LEF) $(SIGNOFF_RUN)/ir
+
+check-taps: $(CHECK_LAYOUT)
+	python3 checks/tap_positions.py $(CHECK_LAYOUT)
