@@ -119,8 +119,10 @@ Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A CONFIG beat writes the register at its address with bits of ``seq_data``. A write to an address that is
-not listed has no effect. The write takes effect four cycles after the transfer. A response header that is
-checked within three cycles of that point can see the old or the new value.
+not listed has no effect. A write takes effect at the second rising edge of ``core_clk`` after the transfer
+edge: the register holds the new value from that edge, and a CTRL action clears its flags and counters
+at that edge. The timeout in use follows two edges later. A response header that is checked within
+three cycles of the write taking effect can see the old or the new value.
 
 ========= =========== =========== ===================================================================
 Address   Name        Reset       Fields
@@ -237,7 +239,8 @@ An armed entry times out in the first cycle in which its age is at or above the 
 packet of its tag is in progress. A packet is in progress from a header whose beats are counted until its
 last data beat has been checked, or until the framer enters hunt. UNEXPECTED and OVERRUN headers start no
 packet. A header or a data beat under check wins over both timeouts of its entry in that cycle. When a header and a timeout meet on one entry in one cycle, the
-header wins. A timed-out entry gives one TIMEOUT record, takes a new stamp, and keeps its count. It
+header wins. A timed-out entry gives one TIMEOUT record, takes a new stamp, and keeps its count. The record carries
+the count when it is written, so beats of late packets that arrive before then are included. It
 becomes free when its TIMEOUT record has been written and either its count has reached 4 or its new age
 has reached the timeout again with no packet of its tag in progress. Until then the rotation cannot pass
 its tag.
