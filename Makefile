@@ -1,0 +1,149 @@
+include tools/tools.mk
+
+DESIGN := cowfish_tcu
+BUILD := build/flow
+RESULTS := $(CURDIR)/$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
+STAMPS := $(BUILD)/stamps
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODES := func shift bist
+
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN := $(RESULTS)/2_floorplan.odb
+GLOBAL_PLACE := $(RESULTS)/3_3_place_gp.odb
+PLACED := $(RESULTS)/3_place.odb
+CTS := $(RESULTS)/4_cts.odb
+GLOBAL_ROUTE := $(RESULTS)/5_1_grt.odb
+ROUTED := $(RESULTS)/5_route.odb
+FINAL := $(RESULTS)/6_final.gds
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_FILES := flow/config.mk $(SDC_FILES) tools/tools.mk
+FLOORPLAN_FILES := $(FLOW_FILES) $(addprefix flow/,dont_touch.tcl tracks.tcl layers.tcl after_floorplan.tcl \
+	scan.tcl scan_swap.tcl ties.tcl macros.tcl after_macros.tcl pins.tcl rows.tcl pdn.tcl supply_pins.tcl)
+GLOBAL_PLACE_FILES := $(FLOW_FILES) $(addprefix flow/,after_global_place.tcl scan.tcl ties.tcl scan_stitch.tcl)
+PLACE_FILES := $(FLOW_FILES) flow/place_repair.tcl
+CTS_FILES := $(FLOW_FILES) $(addprefix flow/,scan.tcl cts_before.tcl cts_after.tcl)
+GRT_FILES := $(FLOW_FILES) $(addprefix flow/,global_route.tcl antennas.tcl)
+
+.PHONY: synth floorplan global_place place cts grt route final ci-flow timing pictures FORCE
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+global_place: $(GLOBAL_PLACE)
+place: $(PLACED)
+cts: $(CTS)
+grt: $(GLOBAL_ROUTE)
+route: $(ROUTED)
+final: $(FINAL)
+
+# STAMPS
+# A stamp holds the hash of its stage's inputs and is rewritten only when that hash
+# changes, so a stage reruns on new content and never on a new file date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) FORCE
+	$(stamp)
+$(STAMPS)/floorplan: $(NETLIST) $(FLOORPLAN_FILES) FORCE
+	$(stamp)
+$(STAMPS)/global_place: $(FLOORPLAN) $(GLOBAL_PLACE_FILES) FORCE
+	$(stamp)
+$(STAMPS)/place: $(GLOBAL_PLACE) $(PLACE_FILES) FORCE
+	$(stamp)
+$(STAMPS)/cts: $(PLACED) $(CTS_FILES) FORCE
+	$(stamp)
+$(STAMPS)/grt: $(CTS) $(GRT_FILES) FORCE
+	$(stamp)
+$(STAMPS)/route: $(GLOBAL_ROUTE) $(FLOW_FILES) FORCE
+	$(stamp)
+$(STAMPS)/final: $(ROUTED) $(FLOW_FILES) FORCE
+	$(stamp)
+
+# STAGES
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(dir $@)
+	$(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; false)
+	@tail -8 $(BUILD)/synth/synth.log
+
+$(FLOORPLAN): $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+	DB=$@ DEF=$(BUILD)/$(DESIGN)_floorplan.def $(LAYOUT) flow/write_def.tcl
+
+$(GLOBAL_PLACE): $(STAMPS)/global_place
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	DB=$@ DEF=$(BUILD)/$(DESIGN)_global.def $(LAYOUT) flow/write_def.tcl
+
+$(PLACED): $(STAMPS)/place
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	DB=$@ DEF=$(BUILD)/$(DESIGN)_placed.def $(LAYOUT) flow/write_def.tcl
+
+$(CTS): $(STAMPS)/cts
+	$(FLOW) do-4_1_cts do-4_cts
+	DB=$@ DEF=$(BUILD)/$(DESIGN)_cts.def $(LAYOUT) flow/write_def.tcl
+
+$(GLOBAL_ROUTE): $(STAMPS)/grt
+	$(FLOW) do-5_1_grt
+	DB=$@ DEF=$(BUILD)/$(DESIGN)_grt.def $(LAYOUT) flow/write_def.tcl
+
+$(ROUTED): $(STAMPS)/route
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB=$@ DEF=$(BUILD)/$(DESIGN)_routed.def $(LAYOUT) flow/write_def.tcl
+
+$(FINAL): $(STAMPS)/final
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# CHECKS
+# Synthesis through global placement, held to the constraints, the macro and supply
+# rules and the floorplan and scan targets.
+ci-flow: $(GLOBAL_PLACE)
+	for mode in flow $(MODES); do \
+	    DEF=$(BUILD)/$(DESIGN)_global.def SDC=constraints/$$mode.sdc openroad -exit -no_init checks/layout_check.tcl \
+	        > $(BUILD)/check_$$mode.log 2>&1 || { tail -30 $(BUILD)/check_$$mode.log; exit 1; }; \
+	    tail -1 $(BUILD)/check_$$mode.log; \
+	done
+	python3 checks/floorplan_check.py $(BUILD)/$(DESIGN)_global.def flow/config.mk
+
+# TIMING
+# Worst slacks of a saved stage in the signed-off modes, one corner a session:
+# make timing STAGE=place|cts|grt|route
+STAGE ?= place
+TIMING_DB_place := $(PLACED)
+TIMING_DB_cts := $(RESULTS)/4_cts.odb
+TIMING_DB_grt := $(RESULTS)/5_1_grt.odb
+TIMING_DB_route := $(RESULTS)/6_final.odb
+TIMING_TREE_place := 0
+TIMING_PARASITICS_place := placement
+TIMING_PARASITICS_cts := placement
+TIMING_PARASITICS_grt := global_routing
+TIMING_PARASITICS_route := extracted
+timing: FORCE
+	@mkdir -p $(BUILD)/timing
+	@for mode in $(MODES); do for corner in slow fast; do \
+	    report=$(BUILD)/timing/$(STAGE)_$${mode}_$$corner.rpt; \
+	    DB=$(TIMING_DB_$(STAGE)) TREE=$(or $(TIMING_TREE_$(STAGE)),1) PARASITICS=$(TIMING_PARASITICS_$(STAGE)) \
+	        MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	        MACROS="$(MACROS)" $(LAYOUT) flow/report_timing.tcl > $$report 2>&1 || { tail -20 $$report; exit 1; }; \
+	    echo "$$mode $$corner `grep -E '^(worst slack|tns) (max|min)' $$report | awk '{printf "%s ", $$NF}'`"; \
+	done; done
+
+# The layout picture of the run records, from the final DEF.
+runs/layout.png: $(FINAL)
+	DEF=$(RESULTS)/6_final.def PNG=$@ HEIGHT=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_layout.log 2>&1 || { tail -20 $(BUILD)/picture_layout.log; exit 1; }
+
+pictures: FORCE
+	for stage in floorplan global placed; do \
+	    DEF=$(BUILD)/$(DESIGN)_$$stage.def PNG=$(BUILD)/$(DESIGN)_$$stage.png QT_QPA_PLATFORM=offscreen \
+	        openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_$$stage.log 2>&1 || exit 1; \
+	done
+
+include model/model.mk
+include checks/checks.mk
+include ci.mk

@@ -1,0 +1,28 @@
+set core_period 7.518
+set capture_period 8.0
+set tck_period 50.0
+set constraints [file dirname [info script]]
+source [file join $constraints clocks.sdc]
+
+# The layout flow times the functional budgets with scan_en and the BIST select left
+# free, so that shift and BIST paths get setup and hold repair as well.
+set sequencer_delay 4.9
+set fail_delay 3.0
+set lane_delay 3.6
+source [file join $constraints interfaces.sdc]
+source [file join $constraints resets.sdc]
+source [file join $constraints crossings.sdc]
+
+# MODE
+# test_mode changes only between test sessions and is held by case analysis in every
+# signed-off mode. Here it stays free, so that repair buffers its net, and is timed
+# from the clock edge rather than at the test budget, which would ask the reset bypass
+# to cross the die in half a core period.
+set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports test_mode]
+
+# test_mode also reaches the capture and TCK domains, through their reset bypasses and
+# clock gates. Those paths keep the crossings' bound instead of a one-cycle relation
+# between asynchronous clocks, which repair could never meet.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports test_mode] -to [get_clocks {cap_clk jtag_tck}]
+# test_mode: hold is meaningless across asynchronous clocks
+set_false_path -hold -from [get_ports test_mode] -to [get_clocks {cap_clk jtag_tck}]

@@ -1,0 +1,2 @@
+source [file join $::env(FLOW_DIR) scan_swap.tcl]
+source [file join $::env(FLOW_DIR) ties.tcl]

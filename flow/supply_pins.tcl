@@ -1,0 +1,35 @@
+# SUPPLY TAPS
+# Each rail enters at five TopMetal1 taps spaced evenly along the centre pair of
+# straps; these are the block's only supply pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set pitch [expr {([$core yMax] - [$core yMin]) / 5}]
+set half_length [expr {10 * $dbu}]
+set layer [[ord::get_db_tech] findLayer TopMetal1]
+
+foreach {name type} {VDD POWER VSS GROUND} {
+    set net [$block findNet $name]
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType $type
+    $bterm setIoType INOUT
+    for {set tap 0} {$tap < 5} {incr tap} {
+        set y [expr {[$core yMin] + $tap * $pitch + $pitch / 2}]
+        set strap {}
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+                if {[$wire yMin] > $y - $half_length || [$wire yMax] < $y + $half_length} continue
+                set distance [expr {abs(([$wire xMin] + [$wire xMax]) / 2 - $middle)}]
+                if {$strap eq {} || $distance < [lindex $strap 0]} {
+                    set strap [list $distance [$wire xMin] [$wire xMax]]
+                }
+            }
+        }
+        if {$strap eq {}} { utl::error FLW 930 "no TopMetal1 strap of $name crosses tap $tap" }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer [lindex $strap 1] [expr {$y - $half_length}] [lindex $strap 2] [expr {$y + $half_length}]
+        $pin setPlacementStatus FIRM
+    }
+}
