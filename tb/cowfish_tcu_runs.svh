@@ -1,0 +1,1187 @@
+  // ======================================================================
+  // SHARED STEPS
+
+  function automatic packet_t packet_of(input int tag, input int count, input int status, input logic [3:0] corrupt);
+    packet_t packet;
+    packet.tag = tag;
+    packet.generation = tag_generation[tag];
+    packet.due = cycle;
+    packet.count = count;
+    packet.status = status;
+    packet.corrupt = corrupt;
+    packet.advance = 1'b1;
+    packet.extra = 1'b0;
+    packet.all_lanes = 1'b0;
+    packet.bad_code = 1'b0;
+    return packet;
+  endfunction
+
+  // A packet sent by the test joins the bus at the next falling core edge, after the
+  // beats already waiting there
+  task automatic send_packet(input int tag, input int count, input int status, input logic [3:0] corrupt);
+    manual_packets.push_back(packet_of(tag, count, status, corrupt));
+  endtask
+
+  task automatic send_unindexed(input int tag, input int count, input int status);
+    packet_t packet;
+    packet = packet_of(tag, count, status, '0);
+    packet.advance = 1'b0;
+    manual_packets.push_back(packet);
+  endtask
+
+  task automatic wait_bus_idle(input int extra);
+    while (u_device.pending_beats() != 0 || manual_packets.size() != 0)
+      @(posedge core_clk);
+    wait_cycles(extra);
+  endtask
+
+  task automatic hold_bus();
+    bus_held = 1'b1;
+    wait_bus_idle(4);
+  endtask
+
+  // Queue one read in the rotation and return its tag
+  task automatic issue_read(input int window, input int plan, output int tag);
+    read_request_t request;
+    tag = seq_next_tag;
+    request.tag = tag;
+    request.window = window;
+    request.plan = plan;
+    request.mask_style = 1;
+    read_requests.push_back(request);
+    seq_next_tag = (seq_next_tag + 1) % TAGS;
+  endtask
+
+  task automatic wait_state(input int tag, input int state, input int limit);
+    int waited = 0;
+    while (tag_state[tag] != state) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("tag %0d did not reach state %0d", tag, state));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_armed(input int tag);
+    wait_state(tag, TS_ARMED, 20000);
+  endtask
+
+  // Push a packet so that its header reaches the check at about the given age
+  task automatic send_at_age(input int tag, input int age, input int count, input int status,
+                             input logic [3:0] corrupt);
+    while (projected_age(tag) < age)
+      @(posedge core_clk);
+    send_packet(tag, count, status, corrupt);
+  endtask
+
+  task automatic wait_age(input int tag, input int age);
+    while (int'((cycle - tag_stamp[tag]) & 4095) < age)
+      @(posedge core_clk);
+  endtask
+
+  task automatic set_ctrl(input bit stop, input bit clear_counters, input bit clear_fail);
+    config_write(ADDR_CTRL, {125'b0, clear_fail, clear_counters, stop});
+    wait_configs();
+  endtask
+
+  task automatic set_window(input int window, input int low, input int high);
+    config_write(ADDR_WIN0 + 8'(window), {100'b0, 12'(high), 4'b0, 12'(low)});
+  endtask
+
+  task automatic set_all_windows(input int low, input int high);
+    for (int w = 0; w < 8; w++)
+      set_window(w, low, high);
+  endtask
+
+  function automatic logic [127:0] random_deskew();
+    logic [127:0] value;
+    value = '0;
+    for (int i = 0; i < 16; i++) begin
+      value[8*i +: 3] = 3'($urandom_range(7));
+      value[8*i + 4 +: 2] = 2'($urandom_range(3));
+    end
+    return value;
+  endfunction
+
+  // The bus stays idle across a DESKEW write until the framer has realigned
+  task automatic write_deskew(input logic [127:0] value);
+    bit held;
+    held = bus_held;
+    hold_bus();
+    config_write(ADDR_DESKEW, value);
+    wait_configs();
+    wait_cycles(SETTLE);
+    bus_held = held;
+  endtask
+
+  task automatic expect_flag(input logic value, input logic expected_value, input string name);
+    if (value !== expected_value)
+      fail($sformatf("%s is %b, expected %b", name, value, expected_value));
+  endtask
+
+  task automatic stop_reads();
+    auto_reads = 0;
+    wait_queue_empty(200000);
+  endtask
+
+  // Offers the given number of reads in the rotation and waits until they have all moved
+  task automatic send_reads(input int count);
+    auto_reads = count;
+    wait_queue_empty(200000);
+  endtask
+
+  // ======================================================================
+  // WORKLOAD AND THROUGHPUT
+
+  task automatic measure_rate(input int latency, input int warm, input int length, output real rate);
+    auto_plan = add_plan(plan_of(RP_GOOD, latency));
+    auto_window = 0;
+    auto_mask_style = 1;
+    respond_in_order = 1;
+    auto_reads = 1 << 30;
+    wait_cycles(warm);
+    window_data_beats = 0;
+    window_from = $realtime;
+    window_to = window_from + length * core_period;
+    wait_cycles(length + 20);
+    rate = window_data_beats * 100.0 / (0.8 * (window_to - window_from) / 8.0);
+    stop_reads();
+  endtask
+
+  task automatic run_workload();
+    real rate;
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    measure_rate(4 * TAGS, 1000, 6000, rate);
+    $display("FIGURE compare_rate_pct %0.2f", rate);
+    $display("FIGURE steady_from_ns %0.0f", window_from);
+    $display("FIGURE steady_to_ns %0.0f", window_to);
+    if (rate < 99.0)
+      fail($sformatf("compare rate %0.2f%% below 99%%", rate));
+    if (kind_seen[K_MISCOMPARE] != 0 || records_received != 0)
+      fail("records seen in a workload of good data");
+  endtask
+
+  // The device answers well after the window's cover, so the tags run out first
+  task automatic run_delayed();
+    real rate;
+    measure_rate(600, 1000, 3000, rate);
+    $display("FIGURE compare_rate_delayed_pct %0.2f", rate);
+    if (rate >= 99.0)
+      fail($sformatf("compare rate %0.2f%% with a delayed retire does not fall below 99%%", rate));
+  endtask
+
+  // ======================================================================
+  // PEAK WORKLOAD
+  // Every beat and every header fails and the stream is held, so the log wraps.
+
+  task automatic run_peak();
+    plan_t   plan;
+    int      total;
+    int      kept;
+    int      buffered;
+    longint  oldest_kept;
+    longint  newest_lost;
+    longint  first_detect;
+    int      start_expected;
+
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    fail_ready_mode = 0;
+    current_lossy = 1'b1;
+    start_expected = expected.size();
+    lost_watch_from = expect_order;
+    plan = plan_of(RP_GOOD, 4 * TAGS);
+    plan.status = 8'h81;
+    plan.corrupt = 4'hF;
+    auto_plan = add_plan(plan);
+    auto_window = 0;
+    auto_mask_style = 0;
+    respond_in_order = 1;
+    auto_reads = 420;
+    wait_queue_empty(200000);
+    wait_all_free(20000);
+    wait_cycles(40);
+
+    total = expected.size() - start_expected;
+    lost_watch_from = -1;
+    if (stat_log_lost !== 1'b1)
+      fail("stat_log_lost is 0 after the log wrapped");
+
+    match_index.delete();
+    drain_log(200);
+    kept = match_index.size();
+    buffered = kept - 256;
+    if (buffered < 0 || buffered > 2)
+      fail($sformatf("%0d records drained after the wrap, expected 256 plus up to two buffered", kept));
+    lost_count = total - kept;
+    $display("peak: %0d records, %0d drained, %0d lost", total, kept, lost_count);
+
+    // the buffered records are the oldest, the rest are the newest 256
+    first_detect = expected[start_expected].detect;
+    for (int i = 0; i < buffered && i < kept; i++)
+      if (expected[match_index[i]].detect > first_detect + 16)
+        fail("a buffered record is not one of the oldest");
+    oldest_kept = NEVER;
+    for (int i = (buffered > 0 ? buffered : 0); i < kept; i++)
+      if (expected[match_index[i]].detect < oldest_kept)
+        oldest_kept = expected[match_index[i]].detect;
+    newest_lost = -NEVER;
+    for (int i = start_expected; i < expected.size(); i++)
+      if (!expected[i].matched && expected[i].detect > newest_lost)
+        newest_lost = expected[i].detect;
+    if (newest_lost > oldest_kept + 8)
+      fail($sformatf("a record detected at %0d was lost while one from %0d was kept", newest_lost, oldest_kept));
+    current_lossy = 1'b0;
+  endtask
+
+  // ======================================================================
+  // CORE RESET ALONE
+
+  task automatic run_core_reset();
+    plan_t plan;
+    int    tag;
+    int    waited;
+
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    plan = plan_of(RP_GOOD, 120);
+    plan.corrupt = 4'b0101;
+    auto_plan = add_plan(plan);
+    auto_window = 0;
+    auto_mask_style = 1;
+    fail_ready_mode = 2;
+    auto_reads = 1 << 30;
+    wait_cycles(600);
+
+    // reset in mid-read: beats 1 or 2 of a read have moved
+    waited = 0;
+    while (seq_position != 1 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (seq_position != 1)
+      fail("bench: no read in mid-transfer");
+    note($sformatf("core reset with beat %0d of a read transferred", seq_position - 1));
+    auto_reads = 0;
+    bus_held = 1'b1;
+    core_reset_cycles = 5;
+    core_reset_request = 1'b1;
+    // a packet on the bus across the end of the reset must be dropped by the hunt
+    @(posedge core_clk);
+    u_device.pending.delete();
+    wait_cycles(2);
+    send_packet(3, 4, 0, 4'hF);
+    send_packet(4, 4, 0, 4'hF);
+    // a read waits at the port, and the stream is ready, in the first cycle after the reset
+    issue_read(0, auto_plan, tag);
+    fail_ready_mode = 1;
+    while (core_reset_request)
+      @(posedge core_clk);
+    if (seq_valid !== 1'b1)
+      fail("bench: no read offered in the first cycle after the reset");
+    auto_reads = 1 << 30;
+    wait_cycles(SETTLE);
+    bus_held = 1'b0;
+    fail_ready_mode = 2;
+    wait_cycles(1200);
+
+    // reset in mid-record: word 0 of a record has moved and the rest is held
+    fail_ready_mode = 1;
+    waited = 0;
+    while (word_index != 1 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (word_index != 1)
+      fail("bench: no record in mid-transfer");
+    fail_ready_mode = 0;
+    wait_cycles(3);
+    note($sformatf("core reset with %0d words of a record moved", word_index));
+    core_reset(5);
+    fail_ready_mode = 1;
+    wait_cycles(1500);
+    stop_reads();
+  endtask
+
+  // ======================================================================
+  // CAPTURE RESET ALONE
+
+  task automatic run_cap_reset();
+    plan_t  plan;
+    int     waited;
+    int     victim;
+    int     dropped;
+
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    write_deskew(random_deskew());
+    plan = plan_of(RP_GOOD, 200);
+    auto_plan = add_plan(plan);
+    auto_window = 0;
+    auto_mask_style = 1;
+    auto_reads = 1 << 30;
+    wait_cycles(1000);
+
+    // pulse the reset while a packet is on the bus, after its header and first data beat
+    // one packet alone on the bus, cut after its header and first data beat; the device
+    // changes its lanes at the falling edge, so the test acts at the rising one
+    hold_bus();
+    wait_cycles(20);
+    victim = -1;
+    for (int i = 0; i < schedule.size() && victim < 0; i++)
+      if (tag_state[schedule[i].tag] == TS_ARMED && tag_count[schedule[i].tag] == 0) begin
+        victim = schedule[i].tag;
+        schedule.delete(i);
+      end
+    if (victim < 0)
+      fail("bench: no armed read to cut");
+    else
+      push_packet(packet_of(victim, 4, 0, '0));
+    waited = 0;
+    while (!(u_device.pending.size() == 3 && u_device.pending[0].kind == 2) && waited < 5000) begin
+      @(posedge cap_clk);
+      waited++;
+    end
+    if (waited == 5000)
+      fail("bench: no packet on the bus for the capture reset");
+    cap_rst_n = 1'b0;
+    cap_reset_at = $realtime;
+    cap_release_at = -1.0;
+    cap_reset_seen = 1'b0;
+    u_device.pending.delete();
+    repeat (5) @(posedge cap_clk);
+    // a whole packet starts on the bus in the first cycle after the reset; the unit
+    // drops it in the hunt, so its read times out
+    dropped = -1;
+    for (int i = 0; i < schedule.size() && dropped < 0; i++)
+      if (schedule[i].tag != victim && tag_state[schedule[i].tag] == TS_ARMED && tag_count[schedule[i].tag] == 0) begin
+        dropped = schedule[i].tag;
+        schedule.delete(i);
+      end
+    if (dropped < 0)
+      fail("bench: no armed read to drop");
+    else
+      push_packet(packet_of(dropped, 4, 0, '0));
+    cap_rst_n = 1'b1;
+    cap_release_at = $realtime;
+    note($sformatf("capture reset cut tag %0d and dropped tag %0d", victim, dropped));
+    wait_cycles(SETTLE);
+    bus_held = 1'b0;
+    wait_cycles(1500);
+
+    // a DESKEW write during traffic, then traffic
+    write_deskew(random_deskew());
+    wait_cycles(1500);
+
+    // a DESKEW write that takes effect during a capture reset: the new settings hold after both
+    hold_bus();
+    @(posedge cap_clk);
+    cap_rst_n = 1'b0;
+    cap_reset_at = $realtime;
+    cap_release_at = -1.0;
+    cap_reset_seen = 1'b0;
+    config_write(ADDR_DESKEW, random_deskew());
+    wait_configs();
+    @(posedge cap_clk);
+    cap_rst_n = 1'b1;
+    cap_release_at = $realtime;
+    wait_cycles(SETTLE);
+    bus_held = 1'b0;
+    wait_cycles(1200);
+    stop_reads();
+  endtask
+
+  // ======================================================================
+  // TCK RESET ALONE
+
+  task automatic expect_bist_start(input int limit);
+    int waited = 0;
+    while (stat_bist_active !== 1'b1 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (stat_bist_active !== 1'b1)
+      fail("BIST did not start");
+  endtask
+
+  task automatic expect_bist_end(input int limit);
+    int waited = 0;
+    while (stat_bist_active !== 1'b0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (stat_bist_active !== 1'b0)
+      fail("BIST did not end");
+    wait_cycles(4);
+  endtask
+
+  task automatic request_bist(input bit run);
+    bit previous;
+    write_bist_run(run, previous);
+    bist_request_cycle = run ? cycle : NEVER;
+  endtask
+
+  task automatic check_idcode();
+    logic [511:0] value;
+    tap_ir(IR_IDCODE);
+    tap_dr('0, 32, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("IDCODE read %h", value[31:0]));
+  endtask
+
+  task automatic run_trst();
+    logic [511:0] value;
+    logic [15:0]  status;
+    bit           previous;
+    int           tag;
+
+    auto_plan = add_plan(plan_of(RP_GOOD, 150));
+    auto_window = 0;
+    send_reads(200);
+    wait_all_free(20000);
+
+    // start a BIST and abort it by the TCK reset
+    request_bist(1'b1);
+    expect_bist_start(2000);
+    wait_cycles(200);
+    read_bist_status(status);
+    if (status[12] !== 1'b1 || status[13] !== 1'b1 || status[14] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h while running: running, started and not aborted expected", status));
+    u_tap.pulse_trst(5);
+    // IDCODE straight after the reset, with TMS low from the first cycle
+    u_tap.idle(3);
+    u_tap.scan_dr('0, 32, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("IDCODE read %h after the TAP reset", value[31:0]));
+    expect_bist_end(400);
+    read_bist_status(status);
+    if (status[14] !== 1'b1 || status[12] !== 1'b0 || status[11] !== 1'b0 || status[15] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h after the abort: aborted and not done expected", status));
+    tap_ir(IR_BIST_CTRL);
+    tap_dr('0, 1, value);
+    if (value[0] !== 1'b0)
+      fail("BIST run bit still set after the TAP reset");
+    expect_flag(stat_bist_fail, 1'b0, "stat_bist_fail");
+
+    // traffic restarts at tag 0
+    send_reads(150);
+    wait_all_free(20000);
+
+    // a run bit set while reads are outstanding starts no BIST after a core reset
+    auto_plan = add_plan(plan_of(RP_GOOD, 700));
+    auto_reads = 20;
+    wait_cycles(200);
+    request_bist(1'b1);
+    wait_cycles(100);
+    core_reset(5);
+    wait_cycles(SETTLE);
+    auto_plan = add_plan(plan_of(RP_GOOD, 150));
+    send_reads(200);
+    wait_all_free(20000);
+    if (bist_runs != 1)
+      fail("a BIST started after the core reset from a run bit set before it");
+
+    // clear and set the run bit again: this BIST runs to the end
+    request_bist(1'b0);
+    request_bist(1'b1);
+    expect_bist_start(2000);
+    expect_bist_end(200000);
+    read_bist_status(status);
+    if (status[10:0] !== '0 || status[11] !== 1'b1 || status[12] !== 1'b0 || status[13] !== 1'b1)
+      fail($sformatf("BIST_STATUS %h after a completed BIST", status));
+    send_reads(100);
+
+    // Test-Logic-Reset by TMS clears the run bit too, which aborts the BIST
+    wait_all_free(3000);
+    request_bist(1'b0);
+    request_bist(1'b1);
+    expect_bist_start(2000);
+    wait_cycles(200);
+    u_tap.reset_logic();
+    bist_request_cycle = NEVER;
+    expect_bist_end(400);
+    // Test-Logic-Reset selects IDCODE, so a DR scan needs no IR scan
+    u_tap.scan_dr('0, 32, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("DR scan after Test-Logic-Reset read %h, not the IDCODE", value[31:0]));
+    tap_ir(IR_BIST_CTRL);
+    tap_dr('0, 1, value);
+    if (value[0] !== 1'b0)
+      fail("BIST run bit still set after Test-Logic-Reset");
+    send_reads(100);
+  endtask
+
+  // ======================================================================
+  // BIST REQUESTED DURING TRAFFIC
+
+  task automatic run_bist();
+    logic [511:0] value;
+    logic [15:0]  status;
+    logic [3:0]   captured;
+    plan_t        plan;
+    int           logged;
+    int           start_expected;
+    int           drained;
+
+    set_ctrl(1'b1, 1'b0, 1'b0);
+
+    // a few failing reads leave records in the log behind a held stream
+    fail_ready_mode = 0;
+    current_lossy = 1'b1;
+    start_expected = expected.size();
+    plan = plan_of(RP_GOOD, 100);
+    plan.corrupt = 4'hF;
+    auto_plan = add_plan(plan);
+    auto_window = 0;
+    send_reads(6);
+    wait_all_free(20000);
+    wait_cycles(50);
+    logged = expected.size() - start_expected;
+    current_lossy = 1'b0;
+
+    // requested with reads outstanding, the BIST waits for them
+    bist_discards = 1'b1;
+    auto_plan = add_plan(plan_of(RP_GOOD, 700));
+    auto_reads = 1 << 30;
+    wait_cycles(300);
+    request_bist(1'b1);
+    read_bist_status(status);
+    if (status[13] !== 1'b0 || status[12] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h: started while reads were outstanding", status));
+    expect_bist_start(5000);
+    bist_discards = 1'b0;
+    auto_reads = 0;
+    read_bist_status(status);
+    if (status[12] !== 1'b1 || status[13] !== 1'b1)
+      fail($sformatf("BIST_STATUS %h while running", status));
+    expect_bist_end(200000);
+
+    // status through the TAP
+    read_bist_status(status);
+    if (status !== 16'h2800)
+      fail($sformatf("BIST_STATUS %h after a passing BIST, expected 2800", status));
+    tap_ir(IR_BIST_CTRL);
+    tap_dr({511'b0, 1'b1}, 1, value);
+    if (value[0] !== 1'b1)
+      fail("BIST run bit reads 0 while set");
+    check_idcode();
+    // IR and DR scans that pause in the middle shift the same bits
+    u_tap.scan_ir_paused(4'(IR_IDCODE), captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("IR captured %b in a paused scan", captured));
+    u_tap.scan_dr_paused('0, 32, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("IDCODE read %h in a paused scan", value[31:0]));
+    tap_ir(IR_BYPASS);
+    tap_dr({504'b0, 8'b1011_0011}, 9, value);
+    if (value[8:0] !== {8'b1011_0011, 1'b0})
+      fail($sformatf("BYPASS shifted %b", value[8:0]));
+    tap_ir(4'h7);
+    tap_dr({504'b0, 8'b0110_1101}, 9, value);
+    if (value[8:0] !== {8'b0110_1101, 1'b0})
+      fail($sformatf("unused code 7 shifted %b, not as BYPASS", value[8:0]));
+    expect_flag(stat_bist_fail, 1'b0, "stat_bist_fail");
+
+    // the buffered records still drain, the rest were counted lost
+    match_index.delete();
+    drain_log(100);
+    drained = match_index.size();
+    if (drained > 2)
+      fail($sformatf("%0d records drained after the BIST, at most two were buffered", drained));
+    lost_count = logged - drained;
+
+    // traffic restarts at tag 0 with the run bit still set
+    auto_plan = add_plan(plan_of(RP_GOOD, 4 * TAGS));
+    send_reads(300);
+    if (bist_runs != 1)
+      fail("a second BIST ran without the run bit cleared and set again");
+
+    // a waiting request withdrawn by clearing the run bit: traffic goes on, no BIST
+    request_bist(1'b0);
+    auto_plan = add_plan(plan_of(RP_GOOD, 500));
+    auto_reads = 1 << 30;
+    wait_cycles(200);
+    request_bist(1'b1);
+    read_bist_status(status);
+    if (status[13] !== 1'b0 || status[12] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h: a waiting request shows as started", status));
+    request_bist(1'b0);
+    wait_cycles(1200);
+    stop_reads();
+    wait_all_free(3000);
+    if (bist_runs != 1)
+      fail("a withdrawn BIST request started a BIST");
+
+    // a running BIST aborted by a BIST_CTRL write
+    request_bist(1'b1);
+    expect_bist_start(2000);
+    wait_cycles(300);
+    request_bist(1'b0);
+    expect_bist_end(400);
+    read_bist_status(status);
+    if (status[14] !== 1'b1 || status[12] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h after an abort by BIST_CTRL: aborted expected", status));
+    send_reads(100);
+  endtask
+
+  // ======================================================================
+  // TAG ROTATION
+
+  task automatic run_rotation();
+    int tag;
+    int lost_tag;
+    int manual;
+    plan_t plan;
+    seq_item_t item;
+
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    config_write(ADDR_TIMEOUT, 128'd1000);
+    manual = add_plan(plan_of(RP_NONE, 0));
+
+    // 64 reads outstanding, then tags 0 to 5 answered and 0 to 4 reissued
+    for (int i = 0; i < TAGS; i++)
+      issue_read(0, manual, tag);
+    wait_queue_empty(20000);
+    wait_armed(TAGS - 1);
+    for (int t = 0; t <= 5; t++)
+      send_packet(t, 4, 0, '0);
+    wait_state(5, TS_FREE, 2000);
+    for (int i = 0; i < 5; i++)
+      issue_read(0, manual, tag);
+    wait_queue_empty(20000);
+
+    // read 5 goes in while the next tag, 6, waits for a response that never comes
+    lost_tag = 6;
+    issue_read(0, manual, tag);
+    if (tag != 5)
+      fail("bench: rotation out of step");
+    issue_read(0, manual, tag);
+    while (seq_queue.size() > 4)
+      @(posedge core_clk);
+    wait_armed(5);
+    if (seq_queue.size() != 4)
+      fail("read of tag 6 accepted while tag 6 is busy");
+    wait_age(5, 256);
+    send_packet(5, 4, 0, 4'b0010);
+
+    // answer everything but tag 6 before its timeout
+    for (int t = 7; t < TAGS + 5; t++) begin
+      send_packet(t % TAGS, 4, 0, '0);
+      wait_cycles(3);
+    end
+    wait_state(6, TS_TIMED_OUT, 3000);
+    wait_state(6, TS_FREE, 3000);
+    wait_queue_empty(20000);
+    wait_armed(6);
+    send_packet(6, 4, 0, '0);
+    wait_state(6, TS_FREE, 2000);
+
+    // a header out of rotation is refused and the rotation holds
+    item.data = random_beat();
+    item.mask = '1;
+    item.plan = -1;
+    for (int b = 0; b < 4; b++) begin
+      item.side = (b == 0) ? read_side((seq_next_tag + 3) % TAGS, 2) : 24'h00ABCD;
+      seq_queue.push_back(item);
+    end
+    wait_queue_empty(2000);
+    wait_cycles(40);
+    // unknown opcodes give one PROTOCOL record each and take one beat
+    item.side = 24'h7005A5;
+    seq_queue.push_back(item);
+    wait_queue_empty(2000);
+    wait_cycles(40);
+    item.side = 24'h000013;
+    seq_queue.push_back(item);
+    wait_queue_empty(2000);
+    wait_cycles(40);
+    if (TAGS < 64) begin
+      for (int b = 0; b < 4; b++) begin
+        item.side = (b == 0) ? read_side(63, 0) : 24'h0;
+        seq_queue.push_back(item);
+      end
+      wait_queue_empty(2000);
+      wait_cycles(40);
+    end
+
+    // the rotation goes on where it was, around the ring twice
+    auto_plan = add_plan(plan_of(RP_GOOD, 4 * TAGS));
+    auto_window = 0;
+    send_reads(2 * TAGS + 7);
+  endtask
+
+  // ======================================================================
+  // TIMEOUTS AND CLAMPS
+
+  task automatic run_timeouts();
+    int    manual;
+    int    tag;
+    int    lost_tag;
+    int    tags[8];
+    plan_t plan;
+
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    manual = add_plan(plan_of(RP_NONE, 0));
+
+    // the timeout is raised to 8 above the largest window maximum
+    config_write(ADDR_TIMEOUT, 128'd100);
+    set_all_windows(0, 300);
+    set_window(3, 0, 600);
+    wait_configs();
+    if (timeout_in_use() != 608)
+      fail("bench: clamp arithmetic");
+    issue_read(0, manual, tags[0]);
+    issue_read(0, manual, tags[1]);
+    wait_queue_empty(2000);
+    wait_armed(tags[1]);
+    send_at_age(tags[0], 450, 4, 0, 4'b1000);
+    wait_state(tags[1], TS_TIMED_OUT, 1000);
+    wait_state(tags[1], TS_FREE, 1000);
+
+    // a window minimum above its maximum makes every response EARLY or LATE
+    set_window(5, 500, 200);
+    wait_configs();
+    issue_read(5, manual, tags[0]);
+    issue_read(5, manual, tags[1]);
+    issue_read(5, manual, tags[2]);
+    wait_queue_empty(2000);
+    wait_armed(tags[2]);
+    send_at_age(tags[0], 100, 4, 0, '0);
+    send_at_age(tags[1], 350, 4, 0, 4'b0001);
+    send_at_age(tags[2], 550, 4, 0, '0);
+    wait_state(tags[2], TS_FREE, 2000);
+
+    // TIMEOUT above the limit is taken as 4032
+    set_all_windows(0, 1000);
+    config_write(ADDR_TIMEOUT, 128'h1_FFFF);
+    wait_configs();
+    if (timeout_in_use() != 4032)
+      fail("bench: clamp arithmetic");
+    issue_read(0, manual, tags[0]);
+    wait_queue_empty(2000);
+    wait_state(tags[0], TS_TIMED_OUT, 5000);
+    wait_cycles(50);
+    send_packet(tags[0], 4, 0, '0);
+    wait_state(tags[0], TS_FREE, 1000);
+
+    // a window maximum above 4024 is taken as 4024, so 4026 is LATE
+    config_write(ADDR_TIMEOUT, 128'd0);
+    set_window(0, 0, 4095);
+    wait_configs();
+    if (timeout_in_use() != 4032)
+      fail("bench: clamp arithmetic");
+    issue_read(0, manual, tags[0]);
+    issue_read(0, manual, tags[1]);
+    wait_queue_empty(2000);
+    wait_armed(tags[1]);
+    send_at_age(tags[0], 4010, 4, 0, '0);
+    send_at_age(tags[1], 4026, 4, 0, '0);
+    wait_state(tags[1], TS_FREE, 2000);
+
+    // window maximum 300 and timeout 400
+    set_all_windows(0, 300);
+    config_write(ADDR_TIMEOUT, 128'd400);
+    wait_configs();
+    if (timeout_in_use() != 400)
+      fail("bench: clamp arithmetic");
+
+    // a response after its timeout is LATE and only counted
+    issue_read(0, manual, tag);
+    wait_queue_empty(2000);
+    wait_state(tag, TS_TIMED_OUT, 1000);
+    wait_cycles(100);
+    send_packet(tag, 4, 0, 4'hF);
+    wait_state(tag, TS_FREE, 1000);
+
+    // four-beat packets checked around age 400: LATE, and never a timeout in mid-packet
+    for (int i = 0; i < 6; i++)
+      issue_read(0, manual, tags[i]);
+    wait_queue_empty(2000);
+    wait_armed(tags[5]);
+    for (int i = 0; i < 6; i++)
+      send_at_age(tags[i], 397 + i, 4, 0, 4'b0110);
+    wait_state(tags[5], TS_FREE, 2000);
+
+    // lowering the timeout times several entries out in one cycle, lowest tag first,
+    // here tags TAGS-3 to 2
+    while (seq_next_tag != TAGS - 3) begin
+      issue_read(0, manual, tag);
+      wait_queue_empty(2000);
+      wait_armed(tag);
+      send_packet(tag, 4, 0, '0);
+    end
+    wait_all_free(2000);
+    set_all_windows(0, 40);
+    wait_configs();
+    for (int i = 0; i < 6; i++)
+      issue_read(0, manual, tags[i]);
+    wait_queue_empty(2000);
+    wait_armed(tags[5]);
+    wait_cycles(80);
+    config_write(ADDR_TIMEOUT, 128'd50);
+    wait_configs();
+    wait_state(tags[5], TS_TIMED_OUT, 100);
+    wait_all_free(2000);
+    set_all_windows(0, 300);
+    config_write(ADDR_TIMEOUT, 128'd400);
+    wait_configs();
+
+    // a two-beat packet whose remainder is lost times out with two beats counted
+    issue_read(0, manual, tag);
+    wait_queue_empty(2000);
+    wait_armed(tag);
+    send_at_age(tag, 350, 2, 0, 4'b0001);
+    wait_state(tag, TS_TIMED_OUT, 1000);
+    wait_state(tag, TS_FREE, 1000);
+
+    // a late response in two packets, 40 cycles apart: the tag stays busy until the
+    // second packet, and the next read of that tag waits for it
+    while (seq_next_tag != 0) begin
+      issue_read(0, manual, tag);
+      wait_queue_empty(2000);
+      wait_armed(tag);
+      send_packet(tag, 4, 0, '0);
+    end
+    for (int i = 0; i < TAGS; i++)
+      issue_read(0, manual, tag);
+    wait_queue_empty(4000);
+    wait_armed(TAGS - 1);
+    for (int t = 0; t < TAGS; t++) begin
+      if (t != 5)
+        send_packet(t, 4, 0, '0);
+      wait_cycles(2);
+    end
+    wait_all_free_but(5);
+    for (int i = 0; i < 6; i++)
+      issue_read(0, manual, tag);
+    wait_armed(4);
+    for (int t = 0; t < 5; t++)
+      send_packet(t, 4, 0, '0);
+    wait_state(5, TS_TIMED_OUT, 2000);
+    wait_cycles(100);
+    send_packet(5, 2, 0, 4'b0011);
+    wait_cycles(20);
+    if (tag_state[5] != TS_TIMED_OUT)
+      fail("bench: tag 5 left the timed-out state early");
+    wait_cycles(20);
+    send_packet(5, 2, 0, 4'b0011);
+    wait_queue_empty(2000);
+    wait_armed(5);
+    send_packet(5, 4, 0, 4'b1001);
+    wait_all_free(3000);
+
+    // a header in the last cycles before a longer timeout, and a timeout at peak load
+    // with the drain running
+    set_all_windows(0, 150);
+    config_write(ADDR_TIMEOUT, 128'd200);
+    wait_configs();
+    timeout_slack = 64;
+    lost_tag = seq_next_tag;
+    issue_read(0, add_plan(plan_of(RP_LOST, 0)), tag);
+    plan = plan_of(RP_GOOD, 60);
+    plan.status = 8'h22;
+    plan.corrupt = 4'hF;
+    auto_plan = add_plan(plan);
+    auto_window = 0;
+    auto_mask_style = 0;
+    fail_ready_mode = 1;
+    send_reads(45);
+    wait_state(lost_tag, TS_TIMED_OUT, 2000);
+    wait_all_free(3000);
+    timeout_slack = 16;
+  endtask
+
+  task automatic wait_all_free_but(input int tag);
+    int waited = 0;
+    bit busy;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      busy = 1'b0;
+      for (int t = 0; t < TAGS; t++)
+        if (t != tag && tag_state[t] != TS_FREE)
+          busy = 1'b1;
+    end while (busy && waited < 5000);
+    if (busy)
+      fail("reads did not retire");
+  endtask
+
+  // ======================================================================
+  // PACKETS, FRAMING, FIFO OVERFLOW AND COUNTERS
+
+  task automatic run_framing();
+    int           manual;
+    int           tag;
+    int           tags[8];
+    logic [127:0] beat;
+    real          saved_half;
+
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    manual = add_plan(plan_of(RP_NONE, 0));
+    write_deskew(random_deskew());
+
+    // an extra packet back to back after a complete read is UNEXPECTED
+    issue_read(0, manual, tags[0]);
+    wait_queue_empty(2000);
+    wait_armed(tags[0]);
+    wait_cycles(30);
+    send_packet(tags[0], 4, 0, 4'b0100);
+    send_unindexed(tags[0], 1, 0);
+    wait_bus_idle(30);
+
+    // split reads whose packets sum past four give OVERRUN and change nothing
+    issue_read(0, manual, tags[1]);
+    issue_read(0, manual, tags[2]);
+    wait_queue_empty(2000);
+    wait_armed(tags[2]);
+    wait_cycles(30);
+    send_packet(tags[1], 3, 0, 3'b010);
+    send_unindexed(tags[1], 2, 0);
+    send_packet(tags[1], 1, 0, 1'b1);
+    wait_bus_idle(10);
+    send_packet(tags[2], 1, 0, '0);
+    wait_bus_idle(20);
+    send_unindexed(tags[2], 4, 0);
+    wait_bus_idle(20);
+    send_packet(tags[2], 2, 0, 2'b10);
+    send_packet(tags[2], 1, 0, '0);
+    send_unindexed(tags[2], 1, 0);
+    wait_bus_idle(30);
+
+    // good split reads, back to back and with gaps
+    for (int i = 0; i < 4; i++)
+      issue_read(0, manual, tags[i]);
+    wait_queue_empty(2000);
+    wait_armed(tags[3]);
+    wait_cycles(30);
+    for (int b = 0; b < 4; b++)
+      send_packet(tags[0], 1, 0, {3'b0, b == 2});
+    send_packet(tags[1], 2, 0, 2'b01);
+    wait_cycles(25);
+    send_packet(tags[1], 2, 0, 2'b10);
+    send_packet(tags[2], 1, 0, 1'b1);
+    send_packet(tags[3], 3, 0, 3'b100);
+    wait_cycles(10);
+    send_packet(tags[2], 3, 0, 3'b001);
+    send_packet(tags[3], 1, 0, 1'b1);
+    wait_bus_idle(30);
+
+    // STATUS on an armed entry, beats still compared
+    issue_read(0, manual, tag);
+    wait_queue_empty(2000);
+    wait_armed(tag);
+    wait_cycles(30);
+    send_packet(tag, 4, 8'h3C, 4'b0100);
+    wait_bus_idle(30);
+
+    // a corrupted start code, then a data beat holding a valid header: one FRAMING
+    // record, and the framer hunts past the false header to the next idle beat
+    issue_read(0, manual, tag);
+    wait_queue_empty(2000);
+    wait_armed(tag);
+    wait_cycles(30);
+    beat = header_beat(tag, 4, 0);
+    beat[7:0] = 8'hB4;
+    u_device.push(beat, 3, tag);
+    u_device.push(header_beat(tag, 1, 0), 3, tag);
+    u_device.push(random_expected(), 3, tag);
+    u_device.push(header_beat(tag, 2, 0), 3, tag);
+    u_device.push(random_expected(), 3, tag);
+    wait_bus_idle(20);
+    send_packet(tag, 4, 0, 4'b0001);
+    wait_bus_idle(30);
+
+    // bad counts and codes
+    for (int count = 0; count < 8; count += (count == 0) ? 5 : 1) begin
+      u_device.push(header_beat(tag, count, 0), 3, tag);
+      u_device.push(random_expected(), 3, tag);
+      u_device.push(random_expected(), 3, tag);
+      wait_bus_idle(16);
+    end
+    beat = header_beat(tag, 2, 0);
+    beat[7:0] = 8'h00;
+    u_device.push(beat, 3, tag);
+    wait_bus_idle(16);
+
+    // a response to an unused tag, or to a tag at TAGS or above, is UNEXPECTED
+    issue_read(0, manual, tag);
+    wait_queue_empty(2000);
+    send_unindexed((tag + 20) % TAGS, 2, 0);
+    if (TAGS < 64)
+      send_unindexed(63, 1, 0);
+    wait_bus_idle(16);
+    wait_armed(tag);
+    send_packet(tag, 4, 0, '0);
+    wait_bus_idle(30);
+    wait_all_free(2000);
+
+    // a response to a read whose command beats are still coming is UNEXPECTED
+    issue_read(0, manual, tag);
+    while (seq_position != 2)
+      @(posedge core_clk);
+    seq_hold = 1'b1;
+    wait_cycles(30);
+    send_unindexed(tag, 4, 0);
+    wait_bus_idle(30);
+    seq_hold = 1'b0;
+    wait_queue_empty(2000);
+    wait_armed(tag);
+    wait_cycles(20);
+    send_packet(tag, 4, 0, 4'b1000);
+    wait_bus_idle(30);
+    wait_all_free(2000);
+
+    // slow the core clock below the capture clock: the FIFO overflows
+    hold_bus();
+    fifo_unknown = 1'b1;
+    overflow_from = cycle;
+    overflow_to = NEVER;
+    flag_event(F_OVERFLOW, cycle, NEVER, 1'b0);
+    record_event(cycle, NEVER, 1'b0);
+    saved_half = core_half;
+    core_half = 6.0;
+    wait_cycles(150);
+    core_half = saved_half;
+    overflow_to = cycle;
+    flag_event(F_OVERFLOW, cycle, cycle + 20, 1'b1);
+    record_event(cycle, cycle + 20, 1'b1);
+    // the full FIFO drains at the difference of the two clock rates
+    wait_cycles(300);
+    fifo_model.delete();
+    framer_enter_hunt();
+    settings_ready = $realtime;
+    fifo_unknown = 1'b0;
+    wait_cycles(SETTLE);
+    if (overflow_records == 0)
+      fail("no FIFO_OVERFLOW record after the core clock ran slower than the capture clock");
+    expect_flag(stat_fifo_overflow, 1'b1, "stat_fifo_overflow");
+    bus_held = 1'b0;
+    auto_plan = add_plan(plan_of(RP_GOOD, 100));
+    auto_window = 0;
+    send_reads(20);
+    wait_all_free(3000);
+    drain_log(50);
+    set_ctrl(1'b1, 1'b0, 1'b1);
+    wait_cycles(10);
+    expect_flag(stat_fifo_overflow, 1'b0, "stat_fifo_overflow after clear_fail");
+    expect_flag(stat_fail, 1'b0, "stat_fail after clear_fail");
+    expect_flag(seq_fail, 1'b0, "seq_fail after clear_fail");
+    overflow_from = NEVER;
+
+    saturate_counters();
+  endtask
+
+  // Drive every lane counter and the lost-record counter to their stops, then clear them
+  task automatic saturate_counters();
+    plan_t plan;
+    logic [511:0] value;
+    count_only = 1'b1;
+    fail_ready_mode = 0;
+    flag_event(F_LOST, cycle, NEVER, 1'b0);
+    plan = plan_of(RP_GOOD, 4 * TAGS);
+    plan.status = 8'h01;
+    plan.corrupt = 4'hF;
+    plan.all_lanes = 1'b1;
+    auto_plan = add_plan(plan);
+    auto_mask_style = 0;
+    send_reads(16400);
+    wait_all_free(20000);
+    lost_count = 65535;
+    check_counters();
+    drain_log(100);
+    set_ctrl(1'b1, 1'b1, 1'b1);
+    for (int i = 0; i < 16; i++)
+      lane_count[i] = 0;
+    lost_count = 0;
+    check_counters();
+    count_only = 1'b0;
+  endtask
+
+  // ======================================================================
+  // MIXED RANDOM TRAFFIC
+
+  task automatic run_mixed();
+    seq_item_t item;
+    int        low;
+    int        high;
+    int        window;
+
+    set_ctrl($urandom_range(1), 1'b0, 1'b0);
+    write_deskew(random_deskew());
+    config_write(ADDR_TIMEOUT, 128'd1000);
+    for (int w = 0; w < 8; w++) begin
+      low = $urandom_range(60);
+      set_window(w, low, low + 250 + $urandom_range(640));
+    end
+    wait_configs();
+    respond_in_order = 0;
+    respond_checks = 1;
+    fail_ready_mode = 3;
+    auto_gap = 6;
+    auto_random = 1'b1;
+    auto_reads = 1 << 30;
+    for (int round = 0; round < 10; round++) begin
+      wait_cycles(1500 + $urandom_range(1000));
+      case ($urandom_range(3))
+        0: begin
+          window = $urandom_range(7);
+          low = $urandom_range(60);
+          high = low + 250 + $urandom_range(640);
+          auto_reads = 0;
+          while (seq_position != 0 || seq_queue.size() != 0)
+            @(posedge core_clk);
+          set_window(window, low, high);
+          auto_reads = 1 << 30;
+        end
+        1: begin
+          auto_reads = 0;
+          while (seq_position != 0 || seq_queue.size() != 0)
+            @(posedge core_clk);
+          item.data = random_beat();
+          item.mask = random_beat();
+          item.plan = -1;
+          for (int b = 0; b < 4; b++) begin
+            item.side = (b == 0) ? read_side((rotation + 1 + $urandom_range(TAGS - 2)) % TAGS, 1) : 24'(random_beat());
+            seq_queue.push_back(item);
+          end
+          auto_reads = 1 << 30;
+        end
+        2: begin
+          auto_reads = 0;
+          while (seq_position != 0 || seq_queue.size() != 0)
+            @(posedge core_clk);
+          item.data = random_beat();
+          item.mask = random_beat();
+          item.plan = -1;
+          item.side = {4'(3 + $urandom_range(12)), 20'($urandom)};
+          seq_queue.push_back(item);
+          auto_reads = 1 << 30;
+        end
+        default: begin
+          config_write(ADDR_CTRL, {125'b0, 1'b1, 1'b0, cfg_stop});
+        end
+      endcase
+    end
+    stop_reads();
+  endtask
+
+  // ======================================================================
+  // ISOLATED MISCOMPARES FOR THE STOP-ON-FAIL LATENCY
+  // One failing beat between clears, so each rise of seq_fail belongs to one beat.
+
+  task automatic run_stop_latency();
+    int manual;
+    int tag;
+    manual = add_plan(plan_of(RP_NONE, 0));
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    write_deskew(random_deskew());
+    for (int i = 0; i < 60; i++) begin
+      issue_read(0, manual, tag);
+      wait_queue_empty(2000);
+      wait_armed(tag);
+      wait_cycles(20 + $urandom_range(9));
+      send_packet(tag, 4, 0, 4'(1 << $urandom_range(3)));
+      wait_state(tag, TS_FREE, 2000);
+      wait_cycles(20);
+      set_ctrl(1'b1, 1'b0, 1'b1);
+    end
+  endtask
