@@ -1,0 +1,10 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+001-first-placement,2026-12-20,17adfb0,place,-1.45,-18.66,-0.69,,,1792416,36033,TAGS 64; one tie cell per tied pin (5524); flow SDC; slow corner; ideal clocks
+002-shared-ties,2026-12-20,f443649,place,-1.507,-11.785,-0.712,,,1702347,31025,TAGS 48; ties shared by place; chains 11 core and 5 capture; no setup repair at placement
+003-place-setup-repair,2026-12-20,f443649,place,1.119,0.000,-0.720,,,1695625,30733,setup repair after design repair; func and bist; hold left to the tree
+004-tree-buffer-distance,2026-12-20,f443649,cts,,,,,,,,CTS_BUF_DISTANCE 160 gave 37 levels and 3.1 ns latency; without it 12 levels and 1.9 ns; timing not taken
+005-early-macro-clocks,2026-12-20,f443649,cts,0.590,0.000,0.068,,,1722910,33585,macros 0.49 to 0.82 ns ahead of the flops; 698 trunk nets on the double rule
+006-route-layer-cuts,2026-12-20,f443649,grt,0.883,0.000,0.081,619,,1752243,34413,cuts 0.5/0.1/0.05; with 0.65/0.5/0.15 overflow 2508 and 76 trunk nets planned without their rule
+007-grid-spacing,2026-12-20,f443649,route,,,,,1186,,,all Metal5 spacing on VDD beside the TopMetal1 via stacks; mesh offset 1.2 to 1.89 um cleared them
+008-port-buffers,2026-12-20,f443649,route,0.438,0.000,0.057,232,0,1746493,34070,sign-off slack and electrical (wns and hold: func and bist); scan port buffers and CAP_MARGIN 20; electrical 28 of 28
+009-shift-resets,2026-12-20,f443649,route,0.290,0.000,0.045,528,0,1746640,34170,sign-off (wns and hold: func and bist); crossing bounds from registers; shift only jtag_trst_n to jtag_tdo -2.039; GDS written
