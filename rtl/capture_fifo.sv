@@ -157,9 +157,12 @@ module capture_fifo (
     end
   end
 
+  // The read check skips the first edge out of reset. A simulation can start with the
+  // reset already low and the synchronized reset still high, before any flop was cleared.
   always_ff @(posedge core_clk) begin
     if (rd_rst_n && !rd_clear) begin
-      read_occupancy : assert (4'({wr_gray_sync[3], ^wr_gray_sync[3:2], ^wr_gray_sync[3:1], ^wr_gray_sync} - rd_bin) <= 4'(DEPTH));
+      read_occupancy : assert ($past(rd_rst_n) !== 1'b1
+                               || 4'({wr_gray_sync[3], ^wr_gray_sync[3:2], ^wr_gray_sync[3:1], ^wr_gray_sync} - rd_bin) <= 4'(DEPTH));
     end
   end
 

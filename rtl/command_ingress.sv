@@ -143,13 +143,16 @@ module command_ingress #(
     end
   end
 
+  // read_tag and next_tag still hold their values in the cycle of arm_valid and
+  // protocol_valid, so they need no copies of their own.
   always_ff @(posedge clk) begin
-    load_tag          <= side_tag;
-    load_class        <= edge_side[8:6];
-    arm_tag           <= read_tag;
-    protocol_side     <= edge_side;
-    protocol_next_tag <= next_tag;
+    protocol_side <= edge_side;
   end
+
+  assign load_tag          = protocol_side[5:0];
+  assign load_class        = protocol_side[8:6];
+  assign arm_tag           = read_tag;
+  assign protocol_next_tag = next_tag;
 
   // CONFIGURATION WRITE
   assign config_write   = config_header;
@@ -187,6 +190,7 @@ module command_ingress #(
     if (rst_n) begin
       header_ready_needs_free_tag : assert (!(seq_ready && follow == 2'd0) || |(tag_free & next_hit));
       arm_and_load_apart : assert (!arm_valid || !load_valid);
+      no_beat_at_restart : assert (!restart || !edge_valid);
     end
   end
 

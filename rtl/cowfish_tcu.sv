@@ -113,6 +113,7 @@ module cowfish_tcu #(
   logic         bist_run;
   logic         snapshot_toggle;
   logic         hold_headers;
+  logic         bist_idle;
   logic         bist_active;
   logic         bist_start;
   logic         bist_end;
@@ -273,6 +274,7 @@ module cowfish_tcu #(
     .header_valid      (header_valid),
     .framing_valid     (framing_valid),
     .header_tag        (framed_beat[13:8]),
+    .header_tag_early  (fifo_data[13:8]),
     .header_count      (framed_beat[18:16]),
     .header_status_bad (|framed_beat[31:24]),
     .data_valid        (data_valid),
@@ -382,12 +384,21 @@ module cowfish_tcu #(
   );
 
   // TEST
+  // Set only while headers are already held, so no header is accepted in the cycle that starts the BIST.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bist_idle <= 1'b0;
+    end else begin
+      bist_idle <= all_free && ingress_idle && compare_idle && hold_headers;
+    end
+  end
+
   mbist u_mbist (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
     .test_mode     (test_mode),
     .bist_run      (bist_run),
-    .idle          (all_free && ingress_idle && compare_idle),
+    .idle          (bist_idle),
     .hold_headers  (hold_headers),
     .active        (bist_active),
     .start_pulse   (bist_start),

@@ -16,6 +16,7 @@ module tag_window #(
   input  logic            header_valid,
   input  logic            framing_valid,
   input  logic [5:0]      header_tag,
+  input  logic [5:0]      header_tag_early,  // header_tag of the next cycle
   input  logic [2:0]      header_count,
   input  logic            header_status_bad,
   input  logic            data_valid,
@@ -43,9 +44,11 @@ module tag_window #(
   localparam logic [3:0] KIND_OVERRUN    = 4'd6;
   localparam logic [3:0] KIND_STATUS     = 4'd7;
   localparam logic [3:0] KIND_FRAMING    = 4'd8;
+  localparam int         GROUPS          = (TAGS + 7) / 8;
 
   logic [11:0]            time_base;
-  logic [31:0]            cycle_next;
+  logic [11:0]            time_next;       // time_base + 1
+  logic                   time_wrap;       // time_base is 12'hFFF
   logic [TAGS-1:0]        entry_armed;
   logic [TAGS-1:0]        entry_timed_out;
   logic [TAGS-1:0]        entry_pending;
@@ -54,6 +57,8 @@ module tag_window #(
   logic [TAGS-1:0][2:0]   entry_class;
   logic [TAGS-1:0][11:0]  entry_stamp;
   logic [TAGS-1:0]        header_hit;
+  logic [GROUPS-1:0]      tag_group;       // header_tag[5:3], one-hot
+  logic [7:0]             tag_member;      // header_tag[2:0], one-hot
 
   logic                   packet_active;
   logic                   packet_compare;  // 0: late packet of a timed-out tag, counted only
@@ -88,23 +93,42 @@ module tag_window #(
 
   // TIME BASE
   // Stamps and ages count core cycles on one counter, read at the header check
-  // stage. The full count also stamps the fail records.
+  // stage. The full count also stamps the fail records. The next low count and
+  // the carry into the upper 20 bits have registers of their own, so the entry
+  // timeouts and the upper adder start from flops and not behind the heavily
+  // loaded low bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
+      time_next   <= 12'd1;
+      time_wrap   <= 1'b0;
     end else begin
-      cycle_count <= cycle_next;
+      cycle_count[11:0]  <= time_next;
+      cycle_count[31:12] <= cycle_count[31:12] + 20'(time_wrap);
+      time_next          <= time_next + 12'd1;
+      time_wrap          <= time_next == 12'hFFF;
     end
   end
 
-  assign cycle_next = cycle_count + 32'd1;
-  assign time_base  = cycle_count[11:0];
+  assign time_base = cycle_count[11:0];
+
+  // TAG DECODE
+  // Decoded in halves beside the framer's beat register, so the entry select
+  // behind it starts from flops.
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      tag_group[group] <= header_tag_early[5:3] == 3'(group);
+    end
+    for (int member = 0; member < 8; member++) begin
+      tag_member[member] <= header_tag_early[2:0] == 3'(member);
+    end
+  end
 
   // ENTRIES
   for (genvar i = 0; i < TAGS; i++) begin : g_entry
     logic blocked;
 
-    assign header_hit[i] = header_tag == 6'(i);
+    assign header_hit[i] = tag_group[i/8] & tag_member[i%8];
     assign blocked       = (packet_active && packet_tag == 6'(i)) || (header_valid && header_hit[i]);
 
     tag_entry u_entry (
@@ -113,7 +137,7 @@ module tag_window #(
       .test_mode      (test_mode),
       .clear          (restart),
       .time_base      (time_base),
-      .time_next      (cycle_next[11:0]),
+      .time_next      (time_next),
       .timeout_limit  (timeout_limit),
       .load           (load_valid && load_tag == 6'(i)),
       .load_class     (load_class),
@@ -274,6 +298,9 @@ module tag_window #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      time_in_step : assert ($past(rst_n) !== 1'b1
+                             || time_next == time_base + 12'd1 && time_wrap == (time_base == 12'hFFF));
+      decode_in_step : assert ($past(rst_n) !== 1'b1 || header_hit == TAGS'(64'd1 << header_tag));
       no_header_in_packet : assert (!header_valid || !packet_active);
       one_framer_event : assert (4'(header_valid) + 4'(framing_valid) + 4'(data_valid) + 4'(packet_abort) <= 4'd1);
     end
