@@ -1,10 +1,14 @@
 include = "signoff/cowfish_tcu.limits.toml"
 design = "design.json"
 
+[vars]
+synthesis = "build/flow/synth"
+layout = "build/flow/results/ihp-sg13g2/cowfish_tcu/base"
+
 [files]
-synth = "build/flow/synth/cowfish_tcu.v"
-def = "build/flow/results/ihp-sg13g2/cowfish_tcu/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/cowfish_tcu/base/6_final.gds"
+synth = "$synthesis/cowfish_tcu.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +35,7 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched after global placement into 16 chains, 11 on the core clock and 5 on the capture clock"
 
 # CROSSINGS
+# Reset inputs
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cap_rst_n", "jtag_trst_n"]
@@ -39,16 +44,65 @@ reason = "each reset input asserts its domain at once and is released through it
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cap_rst_n", "jtag_trst_n"]
+from = ["core_rst_n", "cap_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets as data at half of the scan clock"
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets as data at half of the scan clock; the TAP's reset reaches only the TAP, which is off the chains"
 
 [[crossing]]
-scheme = "qualified"
-from = ["lane_data"]
-reason = "lane words are captured on cap_clk only and reach the core clock as capture FIFO words, read after the synchronized write pointer"
+scheme = "reset"
+from = ["u_config.capture_up"]
+reason = "the capture side's out-of-reset level, cleared with the FIFO write side and seen in the core clock through two flops, where it clears the FIFO read side and the framer synchronously"
+
+# Capture FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray"]
+stages = 3
+reason = "Gray-coded write pointer; one stage more than the capture reset's clear, so the clear arrives first"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["jtag_tms", "jtag_tdi"]
-reason = "TAP inputs are captured on TCK only; what they set reaches the core clock through two-flop synchronizers"
+from = ["u_fifo.rd_gray"]
+reason = "Gray-coded read pointer into the capture clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.overflow_toggle"]
+reason = "one toggle per dropped beat, turned into a core-clock pulse"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_word[*].g_slice[*].word"]
+reason = "FIFO words are read only at addresses that the synchronized write pointer has passed"
+
+# Deskew settings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.acknowledge"]
+reason = "toggle handshake that carries the deskew settings to the capture clock and back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.transfer"]
+reason = "the settings are held from request to acknowledge and loaded on the synchronized request"
+
+# TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_run", "u_tap.snapshot_toggle"]
+reason = "the BIST run bit and the snapshot request toggle, seen in the core clock"
+
+[[crossing]]
+scheme = "static"
+from = ["u_snapshot.bist_status_snap", "u_snapshot.counters_snap"]
+reason = "snapshots are loaded in one core cycle on a synchronized request and stay unchanged while the TAP captures them; the host waits 100 ns after Update-DR"
+
+# POWER
+# The peak run fails every beat and header with fail_ready low. The bus leaves 0.248
+# store writes, 0.248 store reads and 0.06 log writes a core cycle unused; their
+# energy from the typical Liberty (write 33.4 pJ and read 26.0 pJ a 2P macro, write
+# 63.4 pJ a 1P macro) at 133 MHz is added to each macro.
+[power]
+workload = "test=peak"
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.96
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.51
