@@ -24,7 +24,7 @@ First review
      - serious
      - The figure is taken against the bus's capacity of 0.752 data beats a core cycle, and the device
        answers in order no earlier than 4 x TAGS cycles after acceptance.
-     - ``workload`` prints ``compare_rate_pct``; ``slowretire`` shows it falling; model test of the
+     - ``workload`` prints ``compare_rate_pct``; ``delayed`` shows it falling; model test of the
        throughput bound
    * - R2
      - A registered ``seq_ready`` fell two cycles after a header with a busy tag was accepted, so the
@@ -40,28 +40,28 @@ First review
      - A timed-out state keeps the tag out of the rotation until its record is written and its late
        response has passed or a second timeout ends. One time base, timeout at least 8 above every window
        maximum, update wins over timeout, timeout records above drain reads.
-     - ``timeout``; both protocol models
+     - ``timeouts``; both protocol models
    * - R4
      - A 2-bit beat count could not hold four, so a one-beat packet right after a complete read passed
        against stored beat 0 without OVERRUN.
      - serious
      - 3-bit count, the fourth beat's own write moves the entry to draining, UNEXPECTED for an entry not
        armed, OVERRUN past four, neither writes the entry.
-     - ``overrun``; pipeline model
+     - ``framing``; pipeline model
    * - R5
      - A capture reset alone lost the deskew settings for good and left the framer holding half a packet.
      - serious
      - The capture reset resets the framer, the settings are sent again, the framer hunts until they are
        applied and an idle beat has passed; the same after every DESKEW write. Each side of the FIFO takes
        the other's reset through its own synchronizer.
-     - ``capreset``
+     - ``cap_reset``
    * - R6
      - The TAP could start BIST with traffic present, so logged records vanished uncounted and
        outstanding reads were compared against march data.
      - serious
      - A start waits for an idle window and ingress, discards the log counting it as lost, holds
        ``seq_ready`` low and drops the FIFO output; everything restarts empty when BIST ends or aborts.
-     - ``bist``, ``tckreset``
+     - ``bist``, ``trst``
    * - R7
      - Two log macros side by side need 1,569 um against a core 1,470 um wide, and a macro on the south
        edge covered the core clock pin.
@@ -98,13 +98,13 @@ First review
      - minor
      - The first transfer after a core reset is a packet's first beat, and word 0 of a record carries a
        start code.
-     - ``corereset``
+     - ``core_reset``
    * - R13
      - A timeout of 4096 or more never fires, a window write during traffic had no stated effect, lane
        counters could wrap, and the TAP read live counters.
      - minor
      - Timeout limited to 4032, the write's timing stated, counters saturate, the TAP reads snapshots.
-     - ``timeout``, ``framing``, ``bist``; model tests of the clamps
+     - ``timeouts``, ``framing``, ``bist``; model tests of the clamps
 
 Second reading
 --------------
@@ -130,22 +130,22 @@ Second reading
      - serious
      - Late packets' beats are counted in the timed-out entry, which is freed only at four beats or at the
        second timeout.
-     - ``timeout``; tag protocol model
+     - ``timeouts``; tag protocol model
    * - S3
      - The capture reset cleared core-domain flops asynchronously while the tag window sampled them.
      - serious
      - The core side takes the capture reset through a synchronizer as a synchronous clear, and the write
        pointer crosses one stage later than that clear.
-     - ``capreset``; crossings check
+     - ``cap_reset``; crossings check
    * - S4
      - A tag could time out while its accepted packet was still arriving, or, with an equality compare,
        miss its only chance to time out.
      - serious
      - The timeout compare is at or above, suspended for the tag whose packet is in progress.
-     - ``timeout``; pipeline model
+     - ``timeouts``; pipeline model
    * - S5
      - After a bad header or a core reset the framer took a data beat as a header.
      - serious
      - The framer hunts for an idle beat after a FRAMING record, a FIFO overflow, a core reset and the end
        of a BIST, as after a capture reset.
-     - ``framing``, ``corereset``
+     - ``framing``, ``core_reset``

@@ -104,5 +104,13 @@ reason = "snapshots are loaded in one core cycle on a synchronized request and s
 # 63.4 pJ a 1P macro) at 133 MHz is added to each macro.
 [power]
 workload = "test=peak"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 1.96
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.51
+
+# COVERAGE
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst_out_n = test_mode ? rst_in_n : stage[1];"]
+reason = "test_mode is 1 only in scan test, which the scan shift simulation on the netlist covers; the functional bench holds it at 0"

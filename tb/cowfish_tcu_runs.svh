@@ -176,6 +176,10 @@
   // PEAK WORKLOAD
   // Every beat and every header fails and the stream is held, so the log wraps.
 
+  function automatic longint delivery_of(input expect_t item);
+    return item.kinds[K_MISCOMPARE] ? item.detect - 5 : item.detect;
+  endfunction
+
   task automatic run_peak();
     plan_t   plan;
     int      total;
@@ -185,6 +189,11 @@
     longint  newest_lost;
     longint  first_detect;
     int      start_expected;
+    int      waited;
+    int      window_records;
+    realtime from_time;
+    longint  write_low = NEVER;
+    longint  write_high = -NEVER;
 
     set_ctrl(1'b1, 1'b0, 1'b0);
     fail_ready_mode = 0;
@@ -198,9 +207,33 @@
     auto_window = 0;
     auto_mask_style = 0;
     respond_in_order = 1;
-    auto_reads = 420;
+    auto_reads = 700;
+
+    // the steady window runs from the first lost record to the last beat
+    waited = 0;
+    while (stat_log_lost !== 1'b1 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(50);
+    from_time = edge_time;
+    delivered_beats = 0;
+    first_delivery_cycle = -1;
     wait_queue_empty(200000);
     wait_all_free(20000);
+    $display("FIGURE peak_from_ns %0.0f", from_time);
+    $display("FIGURE peak_to_ns %0.0f", last_delivery_time);
+    if (last_delivery_time - from_time < 20000.0)
+      fail($sformatf("peak window of %0.0f ns is shorter than 20 us", last_delivery_time - from_time));
+    if (delivered_beats < (last_delivery_cycle - first_delivery_cycle) * 125 / 133 - 4)
+      fail($sformatf("peak window: %0d beats in %0d cycles is below the capture rate", delivered_beats,
+                     last_delivery_cycle - first_delivery_cycle));
+    window_records = 0;
+    for (int i = start_expected; i < expected.size(); i++)
+      if (delivery_of(expected[i]) >= first_delivery_cycle && delivery_of(expected[i]) <= last_delivery_cycle)
+        window_records++;
+    if (window_records != delivered_beats)
+      fail($sformatf("peak window: %0d beats delivered but %0d records expected", delivered_beats, window_records));
     wait_cycles(40);
 
     total = expected.size() - start_expected;
@@ -209,6 +242,7 @@
       fail("stat_log_lost is 0 after the log wrapped");
 
     match_index.delete();
+    match_cycle.delete();
     drain_log(200);
     kept = match_index.size();
     buffered = kept - 256;
@@ -232,6 +266,24 @@
         newest_lost = expected[i].detect;
     if (newest_lost > oldest_kept + 8)
       fail($sformatf("a record detected at %0d was lost while one from %0d was kept", newest_lost, oldest_kept));
+
+    // The newest records are one per beat, in beat order, each written a fixed number of
+    // cycles after the FIFO delivered its beat, so the log wrote in every such cycle.
+    for (int i = (buffered > 0 ? buffered : 0); i < kept; i++) begin
+      longint delay;
+      delay = match_cycle[i] - delivery_of(expected[match_index[i]]);
+      if (delay < write_low)
+        write_low = delay;
+      if (delay > write_high)
+        write_high = delay;
+      if (i > buffered && match_index[i] != match_index[i - 1] + 1)
+        fail($sformatf("peak: the log skipped a record between expected entries %0d and %0d", match_index[i - 1],
+                       match_index[i]));
+    end
+    $display("peak: records written %0d to %0d cycles after their beat", write_low, write_high);
+    if (write_low < WRITE_DELAY_MIN || write_high > WRITE_DELAY_MAX)
+      fail($sformatf("peak: a record was written %0d to %0d cycles after its beat, not in %0d to %0d", write_low,
+                     write_high, WRITE_DELAY_MIN, WRITE_DELAY_MAX));
     current_lossy = 1'b0;
   endtask
 
@@ -242,6 +294,8 @@
     plan_t plan;
     int    tag;
     int    waited;
+    int    manual;
+    int    lost;
 
     set_ctrl(1'b1, 1'b0, 1'b0);
     plan = plan_of(RP_GOOD, 120);
@@ -301,6 +355,32 @@
     fail_ready_mode = 1;
     wait_cycles(1500);
     stop_reads();
+    wait_all_free(20000);
+
+    // reset while a response packet is being checked, then traffic
+    manual = add_plan(plan_of(RP_NONE, 0));
+    issue_read(0, manual, tag);
+    wait_queue_empty(2000);
+    wait_armed(tag);
+    wait_cycles(20);
+    send_packet(tag, 4, 0, '0);
+    waited = 0;
+    while (!(framer_state == FR_DATA && packet_tag == tag && packets_left <= 2) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited == 2000)
+      fail("bench: no packet in progress for the core reset");
+    core_reset(5);
+
+    // nothing of the cut packet is left in progress, so its tag times out when it is
+    // read again and no response comes
+    lost = add_plan(plan_of(RP_LOST, 0));
+    for (int i = 0; i <= tag; i++)
+      issue_read(0, lost, waited);
+    wait_queue_empty(4000);
+    wait_all_free(4000);
+    send_reads(60);
   endtask
 
   // ======================================================================
@@ -311,6 +391,7 @@
     int     waited;
     int     victim;
     int     dropped;
+    int     manual;
 
     set_ctrl(1'b1, 1'b0, 1'b0);
     write_deskew(random_deskew());
@@ -388,6 +469,29 @@
     bus_held = 1'b0;
     wait_cycles(1200);
     stop_reads();
+    wait_all_free(20000);
+
+    // a DESKEW write of the same settings that takes effect while a packet is being
+    // checked: the framer hunts, the rest of the packet is dropped and the read times out
+    manual = add_plan(plan_of(RP_NONE, 0));
+    issue_read(0, manual, victim);
+    wait_queue_empty(2000);
+    wait_armed(victim);
+    wait_cycles(20);
+    send_packet(victim, 4, 0, '0);
+    waited = 0;
+    while (!(framer_state == FR_DATA && packet_tag == victim) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    bus_held = 1'b1;
+    config_write(ADDR_DESKEW, deskew_value);
+    wait_configs();
+    wait_cycles(SETTLE);
+    bus_held = 1'b0;
+    wait_state(victim, TS_TIMED_OUT, 2000);
+    send_reads(40);
+    wait_all_free(3000);
   endtask
 
   // ======================================================================
@@ -420,6 +524,13 @@
     bist_request_cycle = run ? cycle : NEVER;
   endtask
 
+  // March C- makes ten accesses to every word, and a single-port log macro takes one a cycle
+  task automatic check_march_length();
+    if (last_bist_cycles < 10 * 256)
+      fail($sformatf("a completed BIST held the memories %0d cycles, too few for March C- on 256 words",
+                     last_bist_cycles));
+  endtask
+
   task automatic check_idcode();
     logic [511:0] value;
     tap_ir(IR_IDCODE);
@@ -433,6 +544,7 @@
     logic [15:0]  status;
     bit           previous;
     int           tag;
+    longint       length;
 
     auto_plan = add_plan(plan_of(RP_GOOD, 150));
     auto_window = 0;
@@ -485,10 +597,55 @@
     request_bist(1'b1);
     expect_bist_start(2000);
     expect_bist_end(200000);
+    check_march_length();
+    length = last_bist_cycles;
     read_bist_status(status);
     if (status[10:0] !== '0 || status[11] !== 1'b1 || status[12] !== 1'b0 || status[13] !== 1'b1)
       fail($sformatf("BIST_STATUS %h after a completed BIST", status));
     send_reads(100);
+
+    // a core reset stops a running BIST, and the run bit still set starts no other
+    request_bist(1'b0);
+    request_bist(1'b1);
+    expect_bist_start(2000);
+    wait_cycles(300);
+    core_reset(5);
+    expect_flag(stat_bist_active, 1'b0, "stat_bist_active after a core reset in a BIST");
+    send_reads(100);
+    wait_all_free(3000);
+    if (bist_runs != 3)
+      fail("a BIST started after the core reset from a run bit set before it");
+
+    // the run bit cleared around the end of a March: the BIST ends aborted or done
+    for (int k = 0; k < 10; k++) begin
+      request_bist(1'b0);
+      request_bist(1'b1);
+      expect_bist_start(2000);
+      tap_ir(IR_BIST_CTRL);
+      u_tap.scan_dr_hold('0, 1);
+      // a few slower TCK cycles move the Update-DR edge against the core clock
+      u_tap.half_period = 25.0 + 0.8 * k;
+      #200.0;
+      u_tap.half_period = 25.0;
+      while (cycle < bist_started_at + length - 24)
+        @(posedge core_clk);
+      u_tap.update_held();
+      note($sformatf("run bit cleared %0d cycles after the BIST start", cycle - bist_started_at));
+      bist_request_cycle = NEVER;
+      expect_bist_end(400);
+      read_bist_status(status);
+      if ((status[14] ^ status[11]) !== 1'b1 || status[12] !== 1'b0 || status[13] !== 1'b1)
+        fail($sformatf("BIST_STATUS %h after a run bit cleared at the end of a March", status));
+    end
+    if (bist_runs != 13)
+      fail("bench: BIST count");
+
+    // an IR scan that shifts nothing loads the captured 0001, which is IDCODE
+    tap_ir(IR_BYPASS);
+    u_tap.scan_ir_empty();
+    u_tap.scan_dr('0, 32, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("DR scan after an empty IR scan read %h, not the IDCODE", value[31:0]));
 
     // Test-Logic-Reset by TMS clears the run bit too, which aborts the BIST
     wait_all_free(3000);
@@ -554,6 +711,7 @@
     if (status[12] !== 1'b1 || status[13] !== 1'b1)
       fail($sformatf("BIST_STATUS %h while running", status));
     expect_bist_end(200000);
+    check_march_length();
 
     // status through the TAP
     read_bist_status(status);
@@ -869,6 +1027,9 @@
     send_packet(5, 4, 0, 4'b1001);
     wait_all_free(3000);
 
+    split_meets_timeout();
+    late_beat_meets_second_timeout();
+
     // a header in the last cycles before a longer timeout, and a timeout at peak load
     // with the drain running
     set_all_windows(0, 150);
@@ -888,6 +1049,84 @@
     wait_state(lost_tag, TS_TIMED_OUT, 2000);
     wait_all_free(3000);
     timeout_slack = 16;
+  endtask
+
+  // Reads of three and one beats whose one-beat packet meets the timeout at 400. A header
+  // checked first is LATE and its beat compared; after the timeout the read gives TIMEOUT
+  // and LATE and the beat is only counted.
+  task automatic split_meets_timeout();
+    int manual;
+    int tags[12];
+    manual = add_plan(plan_of(RP_NONE, 0));
+    for (int i = 0; i < 12; i++)
+      issue_read(0, manual, tags[i]);
+    wait_queue_empty(2000);
+    wait_armed(tags[11]);
+    for (int i = 0; i < 12; i++)
+      send_packet(tags[i], 3, 0, '0);
+    for (int i = 0; i < 12; i++)
+      send_at_age(tags[i], 394 + i, 1, 0, 4'b0001);
+    wait_all_free(2000);
+  endtask
+
+  // Reads that time out with two beats and whose one-beat late packet meets the second
+  // timeout, followed by a response held past the second timeout. The entries stay busy
+  // until the late beat has been checked, so the next reads of these tags compare cleanly.
+  // The held response is UNEXPECTED while its tag is loading again, and is compared
+  // against the new read once that read is armed.
+  task automatic late_beat_meets_second_timeout();
+    int           manual;
+    int           good;
+    int           tag;
+    int           held;
+    int           tags[4];
+    logic [127:0] old_beats[4];
+
+    manual = add_plan(plan_of(RP_NONE, 0));
+    good = add_plan(plan_of(RP_GOOD, 100));
+    for (int i = 0; i < 4; i++)
+      issue_read(0, manual, tags[i]);
+    issue_read(0, manual, held);
+    wait_queue_empty(2000);
+    wait_armed(held);
+    for (int i = 0; i < 4; i++)
+      send_packet(tags[i], 2, 0, 2'b01);
+    for (int i = 0; i < 4; i++)
+      old_beats[i] = random_expected();
+    for (int i = 0; i < TAGS - 5; i++)
+      issue_read(0, good, tag);
+    for (int i = 0; i < 4; i++)
+      issue_read(0, good, tag);
+
+    for (int i = 0; i < 4; i++) begin
+      wait_state(tags[i], TS_TIMED_OUT, 2000);
+      send_at_age(tags[i], 397 + i, 1, 0, 4'b0001);
+    end
+    wait_queue_empty(4000);
+
+    // the held read's tag again, stopped after two command beats
+    hold_position = 2;
+    issue_read(0, manual, tag);
+    if (tag != held)
+      fail("bench: rotation out of step");
+    while (!(seq_packet_mode == 1 && seq_packet_tag == held && seq_position == 2))
+      @(posedge core_clk);
+    wait_cycles(20);
+    u_device.push(header_beat(held, 2, 0), 1, held);
+    u_device.push(old_beats[0], 2, held);
+    u_device.push(old_beats[1], 2, held);
+    wait_bus_idle(20);
+    hold_position = -1;
+    wait_queue_empty(2000);
+    wait_armed(held);
+    wait_cycles(20);
+    u_device.push(header_beat(held, 2, 0), 1, held);
+    u_device.push(old_beats[2], 2, held);
+    u_device.push(old_beats[3], 2, held);
+    wait_bus_idle(20);
+    device_index[held] = 2;
+    send_packet(held, 2, 0, '0);
+    wait_all_free(3000);
   endtask
 
   task automatic wait_all_free_but(input int tag);
@@ -1002,6 +1241,17 @@
     u_device.push(beat, 3, tag);
     wait_bus_idle(16);
 
+    // header records keep lanes 0 to 3 only, whatever the other lanes hold
+    beat = random_expected();
+    beat[7:0] = 8'h33;
+    u_device.push(beat, 3, tag);
+    wait_bus_idle(16);
+    beat = random_beat();
+    beat[31:0] = header_beat((tag + 9) % TAGS, 1, 8'h5C);
+    u_device.push(beat, 3, tag);
+    u_device.push(random_expected(), 3, tag);
+    wait_bus_idle(16);
+
     // a response to an unused tag, or to a tag at TAGS or above, is UNEXPECTED
     issue_read(0, manual, tag);
     wait_queue_empty(2000);
@@ -1028,6 +1278,24 @@
     wait_cycles(20);
     send_packet(tag, 4, 0, 4'b1000);
     wait_bus_idle(30);
+    wait_all_free(2000);
+
+    // beats 1 to 3 held back while the device answers in two packets of two: the first is
+    // UNEXPECTED, the second is compared against rows 0 and 1, and the read times out
+    // with two beats
+    hold_position = 1;
+    issue_read(0, manual, tag);
+    while (!(seq_packet_mode == 1 && seq_packet_tag == tag && seq_position == 1))
+      @(posedge core_clk);
+    wait_cycles(30);
+    send_packet(tag, 2, 0, '0);
+    wait_bus_idle(30);
+    hold_position = -1;
+    wait_queue_empty(2000);
+    wait_armed(tag);
+    wait_cycles(20);
+    send_packet(tag, 2, 0, '0);
+    wait_state(tag, TS_TIMED_OUT, 2000);
     wait_all_free(2000);
 
     // slow the core clock below the capture clock: the FIFO overflows

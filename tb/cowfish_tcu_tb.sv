@@ -42,6 +42,12 @@ module cowfish_tcu_tb;
   localparam int      MARGIN = 12;
   localparam int      SETTLE = 100;          // idle cycles after a realignment
   localparam int      ARM_DELAY = 3;
+  localparam int      COUNT_SLACK = 10;      // model beat to the unit's entry count, at most
+  localparam int      CHECK_DELAY_MIN = 1;   // model delivery to the unit's header check
+  localparam int      CHECK_DELAY_MAX = 2;
+  localparam int      TIMEOUT_DELAY = 1;     // model timeout to the unit's
+  localparam int      WRITE_DELAY_MIN = 4;   // model delivery to the record's write, with no wait
+  localparam int      WRITE_DELAY_MAX = 5;
   localparam longint  NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // CLOCKS AND RESETS
@@ -230,7 +236,7 @@ module cowfish_tcu_tb;
     return (value > 4024) ? 4024 : value;
   endfunction
 
-  function automatic int timeout_in_use();
+  function automatic int timeout_from_registers();
     int largest = 0;
     int value;
     for (int w = 0; w < 8; w++)
@@ -244,6 +250,19 @@ module cowfish_tcu_tb;
     return value;
   endfunction
 
+  // The timeout in use follows the registers two edges after they change
+  int limit_delay[3];
+
+  function automatic int timeout_in_use();
+    return limit_delay[2];
+  endfunction
+
+  function automatic void limit_step();
+    limit_delay[2] = limit_delay[1];
+    limit_delay[1] = limit_delay[0];
+    limit_delay[0] = timeout_from_registers();
+  endfunction
+
   function automatic void config_reset();
     cfg_stop = 1'b0;
     cfg_timeout = 1023;
@@ -252,6 +271,8 @@ module cowfish_tcu_tb;
       cfg_win_max[w] = 1000;
     end
     cfg_pending.delete();
+    for (int i = 0; i < 3; i++)
+      limit_delay[i] = timeout_from_registers();
   endfunction
 
   // TAG MODEL
@@ -268,6 +289,7 @@ module cowfish_tcu_tb;
   longint       tag_arm_at[TAGS];
   longint       tag_busy_since[TAGS];
   bit           tag_in_packet[TAGS];
+  longint       tag_last_beat[TAGS];  // a header or counted beat of the tag was delivered then
   bit           tag_loose_count[TAGS];
   int           tag_generation[TAGS];
   logic [127:0] tag_expected[TAGS][4];
@@ -305,9 +327,14 @@ module cowfish_tcu_tb;
   int          packet_mode;
   int          packet_group = 0;      // boundary case the current packet belongs to
   int          packet_alt = 0;
+  logic [127:0] deskew_value = '0;    // settings the device skews its lanes for
   int          timeout_slack = 16;    // cycles a TIMEOUT record may wait for a free log cycle
   bit          bist_running = 1'b0;
   bit          fifo_unknown = 1'b0;   // the test holds the FIFO timing as unknown
+  longint      delivered_beats = 0;   // headers and data beats the model delivered
+  longint      first_delivery_cycle = -1;
+  longint      last_delivery_cycle = 0;
+  realtime     last_delivery_time = 0.0;
   realtime     cap_reset_at = -1.0;
   realtime     cap_release_at = -1.0;
   bit          cap_reset_seen = 1'b0;
@@ -339,6 +366,8 @@ module cowfish_tcu_tb;
     int          alt;
     bit          matched;
     longint      order;
+    bit          count_open;           // TIMEOUT: count taken when the record is written
+    longint      count_at[5];          // cycle at which the tag's count reached each value
   } expect_t;
 
   typedef struct {
@@ -364,6 +393,7 @@ module cowfish_tcu_tb;
   longint  timestamp_base = 0;
   longint  last_timestamp = -1;
   int      match_index[$];             // expected entry of each received record, in arrival order
+  longint  match_cycle[$];             // and the cycle in which the unit wrote it
   longint  last_timeout_detect = -1;
   int      last_timeout_tag = 0;
   longint  offset_min[16];
@@ -389,7 +419,7 @@ module cowfish_tcu_tb;
   // An event that lands near a clear may survive it, since the event wins in one cycle
   function automatic void flag_clear(input int which, input longint effect);
     flag_must_from[which] = NEVER;
-    flag_zero_from[which] = effect + 2;
+    flag_zero_from[which] = effect;
     if (flag_last_event[which] < effect - 12)
       flag_may_from[which] = NEVER;
   endfunction
@@ -447,6 +477,9 @@ module cowfish_tcu_tb;
     item.alt = current_alt;
     item.matched = 1'b0;
     item.order = expect_order++;
+    item.count_open = 1'b0;
+    for (int k = 0; k < 5; k++)
+      item.count_at[k] = -NEVER;
     note($sformatf("expect kinds %h tag %0d beat %0d word1 %h at %0d%s", kind_mask, tag, beat, word1, detect,
                    optional ? " (optional)" : ""));
     if (!count_only)
@@ -461,6 +494,25 @@ module cowfish_tcu_tb;
 
   function automatic int kind_bit(input int kind);
     return 1 << kind;
+  endfunction
+
+  // The TIMEOUT record carries the count when it is written, so beats that the model
+  // counts after the timeout are stamped here and judged against the record's time.
+  int timeout_expect[64];
+
+  function automatic void expect_timeout(input int tag, input longint late);
+    add_expect(kind_bit(K_TIMEOUT), tag, 0, '0, 64'(tag_count[tag]), 64'd4, '0, cycle, 1'b0, late);
+    if (count_only)
+      return;
+    expected[expected.size() - 1].count_open = 1'b1;
+    for (int k = 0; k < 5; k++)
+      expected[expected.size() - 1].count_at[k] = (k <= tag_count[tag]) ? -NEVER : NEVER;
+    timeout_expect[tag] = expected.size() - 1;
+  endfunction
+
+  function automatic void timeout_count_step(input int tag);
+    if (timeout_expect[tag] >= 0 && tag_count[tag] <= 4)
+      expected[timeout_expect[tag]].count_at[tag_count[tag]] = cycle;
   endfunction
 
   // BENCH-SIDE SEQUENCER
@@ -487,6 +539,7 @@ module cowfish_tcu_tb;
   int        seq_packet_tag = 0;
   int        seq_next_tag = 0;      // rotation as the bench issues it
   bit        seq_hold = 1'b0;
+  int        hold_position = -1;    // valid stays low before this beat of an accepted read
   longint    last_transfer = -NEVER;
   int        config_queued = 0;
   int        config_transfers = 0;
@@ -558,6 +611,8 @@ module cowfish_tcu_tb;
       tag_loose_count[t] = 1'b0;
       tag_busy_since[t] = NEVER;
       device_index[t] = 0;
+      timeout_expect[t] = -1;
+      tag_last_beat[t] = -NEVER;
     end
     rotation = 0;
     seq_next_tag = 0;
@@ -581,6 +636,7 @@ module cowfish_tcu_tb;
     seq_queue.delete();
     config_queued = config_transfers;
     u_device.set_skew('0);
+    deskew_value = '0;
     for (int i = 0; i < expected.size(); i++)
       if (!expected[i].matched)
         expected[i].lossy = 1'b1;
@@ -632,6 +688,7 @@ module cowfish_tcu_tb;
           tag_count[tag] = 0;
           tag_in_packet[tag] = 1'b0;
           tag_loose_count[tag] = 1'b0;
+          timeout_expect[tag] = -1;
           tag_generation[tag]++;
           tag_busy_since[tag] = cycle;
           tag_arm_at[tag] = NEVER;
@@ -648,12 +705,14 @@ module cowfish_tcu_tb;
       end else if (opcode == OP_CONFIG) begin
         note($sformatf("configuration write to %h transferred", item.side[7:0]));
         config_transfers++;
-        write.effect = cycle + 4;
+        write.effect = cycle + 2;
         write.address = item.side[7:0];
         write.value = item.data;
         cfg_pending.push_back(write);
-        if (write.address == ADDR_DESKEW)
+        if (write.address == ADDR_DESKEW) begin
           u_device.set_skew(item.data);
+          deskew_value = item.data;
+        end
       end else begin
         add_expect(kind_bit(K_PROTOCOL), int'(item.side[5:0]), 0, '0, {40'b0, item.side}, {40'b0, item.side},
                    {58'b0, 6'(rotation)}, cycle + 1, 1'b0, cycle + 20);
@@ -707,13 +766,19 @@ module cowfish_tcu_tb;
         settings_ready = $realtime + 60 * core_period;
       end
     end
+    limit_step();
   endfunction
 
   // ======================================================================
   // FRAMER AND RESPONSE CHECKS
+  // A hunt that cuts a counted packet leaves its read's count open, because the unit
+  // checks beats up to a cycle later than the model.
   function automatic void framer_enter_hunt();
-    if (framer_state == FR_DATA && packet_tag >= 0 && packet_tag < TAGS)
+    if (framer_state == FR_DATA && packet_tag >= 0 && packet_tag < TAGS) begin
       tag_in_packet[packet_tag] = 1'b0;
+      if (packet_mode != PM_DROP)
+        tag_loose_count[packet_tag] = 1'b1;
+    end
     framer_state = FR_HUNT;
     packets_left = 0;
   endfunction
@@ -748,6 +813,11 @@ module cowfish_tcu_tb;
     status = int'(beat[31:24]);
     packet_group = 0;
     packet_alt = 0;
+    if (tag < TAGS)
+      tag_last_beat[tag] = cycle;
+    if (tag < TAGS)
+      note($sformatf("header of tag %0d, count %0d, state %0d, age %0d", tag, count, tag_state[tag],
+                     int'((cycle - tag_stamp[tag]) & 4095)));
 
     if (tag >= TAGS || tag_state[tag] == TS_FREE || tag_state[tag] == TS_LOADING || tag_state[tag] == TS_DRAINING) begin
       expect_header(K_UNEXPECTED, tag, beat, 1'b0);
@@ -760,23 +830,27 @@ module cowfish_tcu_tb;
     age = int'((cycle - tag_stamp[tag]) & 4095);
     limit = timeout_in_use();
 
+    // The unit checks a header CHECK_DELAY_MIN to CHECK_DELAY_MAX cycles after the model
+    // delivers it and times entries out TIMEOUT_DELAY cycles after the model does, and a
+    // header wins in a shared cycle. Only a header at this age can meet either way.
+    near_timeout = (age + CHECK_DELAY_MAX - TIMEOUT_DELAY > limit);
+
+    // A late packet that meets the second timeout finds the entry timed out or free.
+    // Its beats are not compared either way, and the model frees the entry after it.
     if (tag_state[tag] == TS_TIMED_OUT) begin
-      if (age >= limit - MARGIN)
-        fail($sformatf("bench: late packet of tag %0d too close to its second timeout", tag));
       if (tag_count[tag] + count > 4) begin
         expect_header(K_OVERRUN, tag, beat, 1'b0);
+        if (near_timeout)
+          expected[expected.size() - 1].kinds |= 16'(kind_bit(K_UNEXPECTED));
         start_packet(tag, count, PM_DROP);
       end else begin
         expect_header(K_LATE, tag, beat, 1'b0);
+        if (near_timeout)
+          expected[expected.size() - 1].kinds |= 16'(kind_bit(K_UNEXPECTED));
         start_packet(tag, count, PM_COUNT);
       end
       return;
     end
-
-    // Armed entry. Near the timeout the entry may have timed out first in the unit.
-    // The unit sees the header up to FIFO_SPREAD cycles later than the model does, so
-    // it may time the entry out first.
-    near_timeout = (age >= limit - FIFO_SPREAD - 2);
 
     if (tag_count[tag] + count > 4) begin
       if (near_timeout)
@@ -799,8 +873,7 @@ module cowfish_tcu_tb;
       // LATE and only counted. Alternative 0: the header was checked first.
       current_group = packet_group;
       current_alt = 1;
-      add_expect(kind_bit(K_TIMEOUT), tag, 0, '0, 64'(tag_count[tag]), 64'(tag_count[tag]), '0, cycle, 1'b0,
-                 cycle + timeout_slack);
+      expect_timeout(tag, cycle + timeout_slack);
       current_group = 0;
       current_alt = 0;
       record_event(cycle, cycle + 40, 1'b1);
@@ -836,18 +909,18 @@ module cowfish_tcu_tb;
     if (near_timeout) begin
       // both alternatives hold a LATE record
       current_group = 0;
-      add_expect(kind_bit(K_LATE), tag, 0, '0, beat[63:0], beat[63:0], beat[127:64], cycle, 1'b0, cycle + 24);
+      add_expect(kind_bit(K_LATE), tag, 0, '0, {32'b0, beat[31:0]}, {32'b0, beat[31:0]}, 64'b0, cycle, 1'b0, cycle + 24);
       if (kinds != kind_bit(K_LATE) || optional)
         fail("bench: a header next to its timeout must be LATE by its window");
     end else if (kinds != 0) begin
-      add_expect(kinds, tag, 0, '0, beat[63:0], beat[63:0], beat[127:64], cycle, optional, cycle + 24);
+      add_expect(kinds, tag, 0, '0, {32'b0, beat[31:0]}, {32'b0, beat[31:0]}, 64'b0, cycle, optional, cycle + 24);
     end
 
     start_packet(tag, count, PM_COMPARE);
   endfunction
 
   function automatic void expect_header(input int kind, input int tag, input logic [127:0] beat, input bit optional);
-    add_expect(kind_bit(kind), tag, 0, '0, beat[63:0], beat[63:0], beat[127:64], cycle, optional, cycle + 24);
+    add_expect(kind_bit(kind), tag, 0, '0, {32'b0, beat[31:0]}, {32'b0, beat[31:0]}, 64'b0, cycle, optional, cycle + 24);
   endfunction
 
   function automatic void start_packet(input int tag, input int count, input int mode);
@@ -866,6 +939,8 @@ module cowfish_tcu_tb;
     logic [15:0]  lanes;
 
     tag = packet_tag;
+    if (packet_mode != PM_DROP)
+      tag_last_beat[tag] = cycle;
     if (packet_mode == PM_COMPARE) begin
       index = tag_count[tag];
       difference = (beat ^ tag_expected[tag][index]) & tag_mask[tag][index];
@@ -886,8 +961,10 @@ module cowfish_tcu_tb;
           end
       end
       tag_count[tag]++;
+      timeout_count_step(tag);
     end else if (packet_mode == PM_COUNT) begin
       tag_count[tag]++;
+      timeout_count_step(tag);
     end
 
     packets_left--;
@@ -922,7 +999,7 @@ module cowfish_tcu_tb;
         end else if (beat[7:0] == CODE_HEADER && beat[18:16] >= 1 && beat[18:16] <= 4) begin
           model_header(beat);
         end else begin
-          add_expect(kind_bit(K_FRAMING), int'(beat[13:8]), 0, '0, beat[63:0], beat[63:0], beat[127:64], cycle,
+          add_expect(kind_bit(K_FRAMING), int'(beat[13:8]), 0, '0, {32'b0, beat[31:0]}, {32'b0, beat[31:0]}, 64'b0, cycle,
                      1'b0, cycle + 24);
           framer_enter_hunt();
           settings_ready = $realtime;
@@ -942,16 +1019,15 @@ module cowfish_tcu_tb;
       if (tag_state[t] == TS_LOADING && cycle >= tag_arm_at[t])
         tag_state[t] = TS_ARMED;
       age = int'((cycle - tag_stamp[t]) & 4095);
-      if (tag_state[t] == TS_ARMED && !tag_in_packet[t] && age >= limit) begin
+      if (tag_state[t] == TS_ARMED && !tag_in_packet[t] && tag_last_beat[t] != cycle && age >= limit) begin
         note($sformatf("tag %0d times out with %0d beats", t, tag_count[t]));
         if (tag_loose_count[t])
-          add_expect(kind_bit(K_TIMEOUT), t, 0, '0, 64'd0, 64'd3, '0, cycle, 1'b0, cycle + timeout_slack);
+          add_expect(kind_bit(K_TIMEOUT), t, 0, '0, 64'd0, 64'd4, '0, cycle, 1'b0, cycle + timeout_slack);
         else
-          add_expect(kind_bit(K_TIMEOUT), t, 0, '0, 64'(tag_count[t]), 64'(tag_count[t]), '0, cycle, 1'b0,
-                     cycle + timeout_slack);
+          expect_timeout(t, cycle + timeout_slack);
         tag_state[t] = TS_TIMED_OUT;
         tag_stamp[t] = cycle;
-      end else if (tag_state[t] == TS_TIMED_OUT && !tag_in_packet[t] && age >= limit) begin
+      end else if (tag_state[t] == TS_TIMED_OUT && !tag_in_packet[t] && tag_last_beat[t] != cycle && age >= limit) begin
         note($sformatf("tag %0d freed by its second timeout", t));
         tag_state[t] = TS_FREE;
         tag_freed(t);
@@ -1025,6 +1101,7 @@ module cowfish_tcu_tb;
                                                 input bit corrupt, input bit all_lanes);
     logic [127:0] value;
     int           position;
+    int           primary;
     int           forced;
     value = (expected_data & mask) | (random_beat() & ~mask);
     if (value[7:0] == CODE_IDLE)
@@ -1044,14 +1121,15 @@ module cowfish_tcu_tb;
         end
       else begin
         do
-          position = $urandom_range(127);
-        while (!mask[position]);
-        value[position] = ~value[position];
-        if (position < 8)
-          forced = position;
+          primary = $urandom_range(127);
+        while (!mask[primary]);
+        value[primary] = ~value[primary];
+        if (primary < 8)
+          forced = primary;
+        // extra flips never undo the one that makes the beat fail
         for (int extra = $urandom_range(3); extra > 0; extra--) begin
           position = 8 + $urandom_range(119);
-          if (position != forced)
+          if (position != primary)
             value[position] = ~value[position];
         end
       end
@@ -1225,8 +1303,16 @@ module cowfish_tcu_tb;
         entry.cycle = cycle;
         delivered.push_back(entry);
       end
-      if (!bist_running && !fifo_unknown)
+      if (!bist_running && !fifo_unknown) begin
+        if (item.kind != 0) begin
+          delivered_beats++;
+          if (first_delivery_cycle < 0)
+            first_delivery_cycle = cycle;
+          last_delivery_cycle = cycle;
+          last_delivery_time = edge_time;
+        end
         model_beat(item.beat);
+      end
     end
   endfunction
 
@@ -1265,6 +1351,18 @@ module cowfish_tcu_tb;
       return 1'b0;
     if (r.word1 < e.word1 || r.word1 > e.word1_max || r.word2 != e.word2)
       return 1'b0;
+    if (e.count_open) begin
+      int low = 0;
+      int high = 0;
+      for (int k = 0; k < 5; k++) begin
+        if (e.count_at[k] < r.cycle - COUNT_SLACK)
+          low = k;
+        if (e.count_at[k] <= r.cycle + 1)
+          high = k;
+      end
+      if (r.word1 < 64'(low) || r.word1 > 64'(high))
+        return 1'b0;
+    end
     if (r.cycle < e.detect - 8 || r.cycle > e.late + 16)
       return 1'b0;
     return 1'b1;
@@ -1277,6 +1375,7 @@ module cowfish_tcu_tb;
       if (!expected[i].matched && record_matches(r, expected[i])) begin
         expected[i].matched = 1'b1;
         match_index.push_back(i);
+        match_cycle.push_back(r.cycle);
         if (kind == K_TIMEOUT) begin
           if (expected[i].detect == last_timeout_detect && expected[i].tag < last_timeout_tag)
             fail($sformatf("TIMEOUT records of one cycle not lowest tag first: tag %0d after tag %0d", expected[i].tag,
@@ -1303,7 +1402,7 @@ module cowfish_tcu_tb;
       fail($sformatf("beat or lane field set outside a MISCOMPARE: %s", record_text(r)));
     if (kind == K_MISCOMPARE && r.word0[47:32] == '0)
       fail($sformatf("MISCOMPARE without lane fail bits: %s", record_text(r)));
-    if (kind == K_TIMEOUT && (r.word1[63:3] != '0 || r.word2 != '0 || r.word1[2:0] > 3))
+    if (kind == K_TIMEOUT && (r.word1[63:3] != '0 || r.word2 != '0 || r.word1[2:0] > 4))
       fail($sformatf("TIMEOUT words malformed: %s", record_text(r)));
     if (kind == K_OVERFLOW && (r.word0[55:50] != '0 || r.word1 != '0 || r.word2 != '0))
       fail($sformatf("FIFO_OVERFLOW fields malformed: %s", record_text(r)));
@@ -1383,6 +1482,7 @@ module cowfish_tcu_tb;
   longint  reset_low_cycles = 0;
   bit      bist_seen = 1'b0;
   longint  bist_started_at = NEVER;
+  longint  last_bist_cycles = 0;
   int      bist_runs = 0;
   longint  ready_low_run = 0;
   longint  stall_limit = 8;
@@ -1487,7 +1587,7 @@ module cowfish_tcu_tb;
         gap_left = $urandom_range(auto_gap);
       end
     end
-    if (seq_queue.size() != 0 && !seq_hold) begin
+    if (seq_queue.size() != 0 && !seq_hold && !(seq_packet_mode == 1 && seq_position == hold_position)) begin
       seq_valid = 1'b1;
       seq_data = seq_queue[0].data;
       seq_mask = seq_queue[0].mask;
@@ -1597,6 +1697,7 @@ module cowfish_tcu_tb;
     end else if (stat_bist_active === 1'b0 && bist_seen) begin
       bist_seen = 1'b0;
       note("BIST ended");
+      last_bist_cycles = cycle - bist_started_at;
       bist_running = 1'b0;
       bist_request_cycle = NEVER;
       model_reset_tags();
@@ -1840,10 +1941,18 @@ module cowfish_tcu_tb;
     u_tap.scan_dr(data_in, length, data_out);
   endtask
 
+  // Every other snapshot is taken by a DR scan that shifts nothing, whose Update-DR
+  // loads the snapshots too
+  bit snapshot_empty = 1'b0;
+
   task automatic tap_snapshot();
     logic [511:0] unused;
     tap_ir(IR_SNAPSHOT);
-    tap_dr('0, 1, unused);
+    if (snapshot_empty)
+      u_tap.scan_dr_empty();
+    else
+      tap_dr('0, 1, unused);
+    snapshot_empty = !snapshot_empty;
     #150;
   endtask
 
@@ -2021,7 +2130,7 @@ module cowfish_tcu_tb;
     if (!$value$plusargs("watchdog_us=%d", limit_us))
       case (test_name)
         "workload", "bist": limit_us = 200;
-        "trst": limit_us = 250;
+        "trst": limit_us = 500;
         "timeouts": limit_us = 300;
         "framing": limit_us = 1200;
         "mixed": limit_us = 400;

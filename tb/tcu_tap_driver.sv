@@ -16,6 +16,10 @@ module tcu_tap_driver (
   localparam int OP_RELEASE = 5;
   localparam int OP_IR_PAUSED = 6;
   localparam int OP_DR_PAUSED = 7;
+  localparam int OP_IR_EMPTY = 8;
+  localparam int OP_DR_EMPTY = 9;
+  localparam int OP_DR_HOLD = 10;
+  localparam int OP_UPDATE = 11;
 
   realtime      half_period = 25.0;
   int           unknown_tdo = 0;     // TDO samples that were X or Z while shifting
@@ -58,6 +62,35 @@ module tcu_tap_driver (
       case (operation)
         OP_RESET: begin
           repeat (5) step(1'b1, 1'b0, bit_out);
+          step(1'b0, 1'b0, bit_out);
+        end
+        // from Capture straight to Exit1 and Update, with nothing shifted
+        OP_IR_EMPTY, OP_DR_EMPTY: begin
+          step(1'b1, 1'b0, bit_out);
+          if (operation == OP_IR_EMPTY)
+            step(1'b1, 1'b0, bit_out);
+          step(1'b0, 1'b0, bit_out);
+          step(1'b1, 1'b0, bit_out);
+          step(1'b1, 1'b0, bit_out);
+          if (operation == OP_DR_EMPTY)
+            update_time = $realtime;
+          step(1'b0, 1'b0, bit_out);
+        end
+        // a DR scan that waits in Pause-DR until OP_UPDATE
+        OP_DR_HOLD: begin
+          step(1'b1, 1'b0, bit_out);
+          step(1'b0, 1'b0, bit_out);
+          step(1'b0, 1'b0, bit_out);
+          for (int i = 0; i < length; i++) begin
+            step(i == length - 1, operand[i], bit_out);
+            result[i] = bit_out;
+          end
+          step(1'b0, 1'b0, bit_out);
+        end
+        OP_UPDATE: begin
+          step(1'b1, 1'b0, bit_out);
+          step(1'b1, 1'b0, bit_out);
+          update_time = $realtime;
           step(1'b0, 1'b0, bit_out);
         end
         OP_IR, OP_DR, OP_IR_PAUSED, OP_DR_PAUSED: begin
@@ -151,6 +184,26 @@ module tcu_tap_driver (
 
   task automatic scan_dr_paused(input logic [511:0] data_in, input int bits, output logic [511:0] data_out);
     run(OP_DR_PAUSED, data_in, bits, data_out);
+  endtask
+
+  task automatic scan_ir_empty();
+    logic [511:0] unused;
+    run(OP_IR_EMPTY, '0, 0, unused);
+  endtask
+
+  task automatic scan_dr_empty();
+    logic [511:0] unused;
+    run(OP_DR_EMPTY, '0, 0, unused);
+  endtask
+
+  task automatic scan_dr_hold(input logic [511:0] data_in, input int bits);
+    logic [511:0] unused;
+    run(OP_DR_HOLD, data_in, bits, unused);
+  endtask
+
+  task automatic update_held();
+    logic [511:0] unused;
+    run(OP_UPDATE, '0, 0, unused);
   endtask
 
 endmodule
