@@ -108,7 +108,7 @@ ci-flow: $(GLOBAL_PLACE)
 	        > $(BUILD)/check_$$mode.log 2>&1 || { tail -30 $(BUILD)/check_$$mode.log; exit 1; }; \
 	    tail -1 $(BUILD)/check_$$mode.log; \
 	done
-	python3 checks/floorplan_check.py $(BUILD)/$(DESIGN)_global.def flow/config.mk
+	python3 checks/floorplan_check.py $(BUILD)/$(DESIGN)_global.def flow/config.mk global
 
 # TIMING
 # Worst slacks of a saved stage in the signed-off modes, one corner a session:
@@ -132,6 +132,43 @@ timing: FORCE
 	        MACROS="$(MACROS)" $(LAYOUT) flow/report_timing.tcl > $$report 2>&1 || { tail -20 $$report; exit 1; }; \
 	    echo "$$mode $$corner `grep -E '^(worst slack|tns) (max|min)' $$report | awk '{printf "%s ", $$NF}'`"; \
 	done; done
+
+# HAND-OFF
+# Views of the final layout for chip integration. Each timing view and its SPEF come
+# from a session of their own, and each mode's constraints are written out flat.
+HANDOFF := build/handoff
+VIEW_CORNERS := slow typ fast
+HANDOFF_SESSION = DB=$(RESULTS)/6_final.odb HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	MACROS="$(MACROS)" $(LAYOUT) flow/handoff.tcl
+
+.PHONY: handoff signoff
+handoff: $(FINAL)
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL) $(HANDOFF)/$(DESIGN).gds
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner SDC=constraints/views.sdc $(HANDOFF_SESSION) > $(HANDOFF)/view_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/view_$$corner.log; exit 1; }; \
+	done
+	for mode in $(MODES); do \
+	    CORNER=slow MODE=$$mode SDC=constraints/$$mode.sdc $(HANDOFF_SESSION) > $(HANDOFF)/sdc_$$mode.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	done
+	@ls $(HANDOFF)
+
+# SIGN-OFF
+# The layout from RTL to GDS, the sign-off command, then the checks of our own. Every
+# step runs, each failure is noted, and the target fails at the end if any step did.
+# Only the line that calls make holds $(MAKE), so make -n runs nothing else.
+OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+signoff: $(FINAL)
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN).toml || echo signoff >> $(SIGNOFF_FAILED)
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	tests/stop_latency.sh || echo stop_latency >> $(SIGNOFF_FAILED)
+	tools/reset_xcheck.sh || echo reset_xcheck >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: `cat $(SIGNOFF_FAILED)`"; exit 1; fi
+	@echo "sign-off and own checks passed"
 
 # The layout picture of the run records, from the final DEF.
 runs/layout.png: $(FINAL)

@@ -11,6 +11,11 @@ LOG = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.03
+# The target holds for the placed design, cells and macros over the core. A global
+# placement still lacks design and timing repair, the clock trees, hold buffers and
+# antenna diodes, which added 16 to 20% to its cell area up to routing (run 011), so
+# its cells are judged at the area they will grow to.
+CELL_GROWTH = {"global": 1.2, "placed": 1.0}
 CHANNEL = 80.0
 GAP = 15.0
 CHAIN_CLOCKS = ["core_clk"] * 11 + ["cap_clk"] * 5
@@ -103,7 +108,7 @@ def near(a, b):
     return abs(a - b) < EPSILON
 
 
-def main(def_path, config_path):
+def main(def_path, config_path, stage):
     masters = {}
     for path in (os.path.join(KIT_LEF, "sg13g2_stdcell.lef"), os.path.join(SRAM_LEF, STORE + ".lef"),
                  os.path.join(SRAM_LEF, LOG + ".lef")):
@@ -115,11 +120,18 @@ def main(def_path, config_path):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     # UTILIZATION
-    area = sum(masters[master]["size"][0] * masters[master]["size"][1]
-               for master, _ in components.values() if not master.startswith(NOT_CELLS))
-    utilization = area / core_area
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fault("utilization %.1f%%, planned %.0f%% +- %.0f" % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+    def area(names):
+        return sum(masters[master]["size"][0] * masters[master]["size"][1]
+                   for master, _ in components.values() if master in names)
+
+    macro_area = area((STORE, LOG))
+    cell_area = area({master for master, _ in components.values()
+                      if master not in (STORE, LOG) and not master.startswith(NOT_CELLS)})
+    utilization = (macro_area + cell_area) / core_area
+    expected = (macro_area + CELL_GROWTH[stage] * cell_area) / core_area
+    if abs(expected - UTILIZATION) > UTILIZATION_TOLERANCE:
+        fault("utilization %.1f%% as placed (%.1f%% at this stage), planned %.0f%% +- %.0f"
+              % (100 * expected, 100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
 
     # MACROS
     macros = {}
@@ -341,8 +353,8 @@ def main(def_path, config_path):
     if scan_flops - enabled:
         fault("%d scan flops take SCE from elsewhere than scan_en" % len(scan_flops - enabled))
 
-    print("%s: utilization %.1f%%, %d macros, %d pins, %d flops on %d chains, cells %s"
-          % (def_path, 100 * utilization, len(macros), len(layout["pins"]), len(stitched), CHAINS,
+    print("%s: utilization %.1f%% (%.1f%% as placed), %d macros, %d pins, %d flops on %d chains, cells %s"
+          % (def_path, 100 * utilization, 100 * expected, len(macros), len(layout["pins"]), len(stitched), CHAINS,
              "legalized" if legal else "not legalized, so only blockages hold the gaps"))
     for text in faults[:40]:
         print("FAULT: " + text)
@@ -354,6 +366,6 @@ def main(def_path, config_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: floorplan_check.py LAYOUT.def flow/config.mk")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    if len(sys.argv) != 4 or sys.argv[3] not in CELL_GROWTH:
+        sys.exit("usage: floorplan_check.py LAYOUT.def flow/config.mk %s" % "|".join(CELL_GROWTH))
+    sys.exit(main(*sys.argv[1:]))

@@ -10,6 +10,12 @@ set sequencer_delay 4.9
 set fail_delay 3.0
 set lane_delay 3.6
 source [file join $constraints interfaces.sdc]
+
+# Hold on the lane inputs is repaired against the tree's placement estimate. Extracted
+# wires later spread the capture tree by up to 0.2 ns more at the fast corner, which left
+# 63 lane inputs 0.06 ns short at sign-off, so the layout keeps 0.2 ns in hand there.
+set_input_delay {*}[at_mean_arrival cap_clk] -min -0.2 [get_ports {lane_data[*]}]
+
 source [file join $constraints resets.sdc]
 source [file join $constraints crossings.sdc]
 

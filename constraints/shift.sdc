@@ -17,10 +17,15 @@ source [file join $constraints interfaces.sdc]
 # RESETS
 # Under test_mode the reset inputs drive the flops directly, so the tester times them
 # as data at half of the scan clock.
-foreach {port clock} {core_rst_n core_clk cap_rst_n cap_clk jtag_trst_n jtag_tck} {
+foreach {port clock} {core_rst_n core_clk cap_rst_n cap_clk} {
     set outside [at_mean_arrival $clock]
     set_input_delay {*}$outside -max 20.0 [get_ports $port]
     set_input_delay {*}$outside -min 0.0 [get_ports $port]
 }
+
+# The TAP is off the chains and reaches them only through synchronizers. The tester
+# holds jtag_trst_n released and jtag_tms high through scan, which keeps the TAP in
+# Test-Logic-Reset, so the TAP reset never switches in this mode.
+set_case_analysis 1 [get_ports jtag_trst_n]
 
 source [file join $constraints crossings.sdc]

@@ -16,28 +16,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # without vias, so the mesh is many narrow straps. Each runs midway between two rails,
 # clear of the rails' via stacks up to TopMetal1; the offset counts to its centre line.
 # At 1.2 um the straps passed 0.2 um from those stacks' Metal5 pads, a spacing fault.
-# TopMetal1: 4.4 um carries a tap's current north and south at the derated limit with
-# margin; one VDD/VSS pair every 150 um, placed so that a pair straddles the centre line.
+# TopMetal1: one VDD/VSS pair every 75 um, placed so that a pair straddles the centre
+# line. Each strap is 15 um wide, which gives every Metal5 crossing 17 TopVia1 cuts in
+# a row and a supply tap over three crossings 51. The rails reach the grid only through
+# the via stacks under these straps, since the Metal5 mesh runs beside them and never
+# crosses one, so the pitch sets how far a rail carries its current. The stacks keep
+# 11 columns (4.4 um), so a wide strap blocks no more vertical tracks than a narrow one.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.38 -spacing 9.96 -pitch 22.68 -offset 1.89
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_width [expr {([$core xMax] - [$core xMin]) / double([$block getDbUnitsPerMicron])}]
-set top_width 4.4
+set top_width 15.0
 set top_spacing 10.0
-set top_pitch 150.0
+set top_pitch 75.0
 set first_vdd [expr {fmod($core_width / 2.0 - $top_width - $top_spacing / 2.0, $top_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing \
     -pitch $top_pitch -offset $first_vdd -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 11
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRIDS
-# The SRAMs bring VDD!, VDDARRAY! and VSS! up as Metal4 stripes. Metal5 straps across
-# them every 21 um per rail reach the shorter VDD! stretch of either macro in both
-# orientations, and TopMetal1 joins them from above.
+# The SRAMs bring VDD!, VDDARRAY! and VSS! up as Metal4 stripes. The core mesh runs on
+# over them, and each crossing of a strap and a stripe gets a via; at 22.68 um a net's
+# straps cross even the 38.8 um VDD! stretches of the log macros. A separate Metal5 grid
+# over each macro would end at the macro's edge, and the whole east-west spread of the
+# supply beside the store column would then squeeze through its channels.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo 1.0
-add_pdn_stripe -grid sram -layer Metal5 -width 2.6 -spacing 7.9 -pitch 21.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

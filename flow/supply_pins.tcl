@@ -1,12 +1,15 @@
 # SUPPLY TAPS
 # Each rail enters at five TopMetal1 taps spaced evenly along the centre pair of
-# straps; these are the block's only supply pins.
+# straps; these are the block's only supply pins. A tap is three Metal5 mesh pitches
+# long, so that its current goes down at three crossings of its own net wherever it
+# falls. At 20 um a tap could lie between two crossings and feed one through its
+# neighbours.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set pitch [expr {([$core yMax] - [$core yMin]) / 5}]
-set half_length [expr {10 * $dbu}]
+set half_length [expr {round(1.5 * 22.68 * $dbu)}]
 set layer [[ord::get_db_tech] findLayer TopMetal1]
 
 foreach {name type} {VDD POWER VSS GROUND} {
