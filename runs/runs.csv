@@ -8,3 +8,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 007-grid-spacing,2026-12-20,f443649,route,,,,,1186,,,all Metal5 spacing on VDD beside the TopMetal1 via stacks; mesh offset 1.2 to 1.89 um cleared them
 008-port-buffers,2026-12-20,f443649,route,0.438,0.000,0.057,232,0,1746493,34070,sign-off slack and electrical (wns and hold: func and bist); scan port buffers and CAP_MARGIN 20; electrical 28 of 28
 009-shift-resets,2026-12-20,f443649,route,0.290,0.000,0.045,528,0,1746640,34170,sign-off (wns and hold: func and bist); crossing bounds from registers; shift only jtag_trst_n to jtag_tdo -2.039; GDS written
+010-shift-tap-reset,2026-12-20,e201213,route,0.370,0.000,0.030,492,0,1739675,33514,sign-off slack sdc constrained exceptions power ir on layout 012 G; shift holds jtag_trst_n at 1; 63 of 63 slack items
+011-placed-utilization,2026-12-20,e201213,route,,,,492,0,1739675,33514,global-placement check scales cells by 1.2 (measured 1.161 to 1.196); global 49.29% judged as 52.8%; routed 52.47%
+012-supply-grid,2026-12-20,e201213,route,0.370,0.000,0.030,492,0,1739675,33514,layout G: Metal5 mesh continuous over the macros; TopMetal1 15 um every 75 um; 68 um taps; EM items 464 to 1 (cell pin at 1.00); IR 0.81% to 0.19%
+013-die-margins,2026-12-20,e201213,route,0.370,0.000,0.030,492,0,1739675,33514,east strip vertical and south strip horizontal layers blocked; edge runs gone; trunk check 1 net with 12.0 um in the core on G (0 on E)
+014-fail-log-channel,2026-12-20,e201213,route,,,,492,0,1739675,33514,measured only: 279 nets cross the east mouth (153 Metal3 and 123 Metal5) and 28 leave by the west strip; no change
+015-lane-input-hold,2026-12-20,e201213,route,0.370,0.000,0.030,492,0,1739675,33514,flow constraints keep 0.2 ns more hold on lane_data; fast hold -0.060 ns on 63 lane inputs (E) to +0.030 ns (G)
