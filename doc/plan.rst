@@ -219,13 +219,21 @@ TopVia1 cuts at each tap                     23 mA / (0.35 x 1.4 mA) = 47 cuts, 
 Via4 cuts at each macro                      about 7 mA / (0.35 x 0.4 mA) = 50 cuts, 60 planned
 ============================================ ======================================================
 
-The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps north-south, with Metal5 macro
-grids over the macros' Metal4 supply pins. TopMetal2 is left to the chip. Each rail enters at five
+The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps north-south. The Metal5 mesh runs
+on over the macros and joins their Metal4 supply stripes at every crossing, so the east-west spread is
+not squeezed through the store channels. TopMetal2 is left to the chip. Each rail enters at five
 TopMetal1 taps on the north-south centre line, evenly spaced, and these taps are the block's supply
 pins. All east-west spreading is on Metal5, so IR drop, not EM, sets its width: taps on an edge would
 need about 20% Metal5 per rail, while taps on the centre line halve the spreading distance. We plan a
 uniform Metal5 mesh of at least 6% of the area per rail, which takes about 23 of the 190 Metal5 tracks
 in each channel.
+
+The Metal1 rails run parallel to the Metal5 straps and never cross them, so they reach the grid only
+through the via stacks under the TopMetal1 straps. The TopMetal1 pitch therefore sets how much row a
+rail segment feeds. At 150 um the rails beside the store channels carried 1.9 times their EM limit in the
+first sign-off run, so the straps are 15 um wide every 75 um, which halves that length. Each tap is 68 um
+long, three mesh pitches, so that it lands on three Metal5 crossings of its net and carries at least 51
+TopVia1 cuts.
 
 The block's IR limit is its share of the chip's. The chip top adds its own drop from the pads to these
 taps.
