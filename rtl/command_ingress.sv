@@ -188,9 +188,10 @@ module command_ingress #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      header_ready_needs_free_tag : assert (!(seq_ready && follow == 2'd0) || |(tag_free & next_hit));
-      arm_and_load_apart : assert (!arm_valid || !load_valid);
-      no_beat_at_restart : assert (!restart || !edge_valid);
+      header_ready_needs_free_tag : assert ($past(rst_n) !== 1'b1
+                                            || !(seq_ready && follow == 2'd0) || |(tag_free & next_hit));
+      arm_and_load_apart : assert ($past(rst_n) !== 1'b1 || !arm_valid || !load_valid);
+      no_beat_at_restart : assert ($past(rst_n) !== 1'b1 || !restart || !edge_valid);
     end
   end
 

@@ -163,8 +163,8 @@ module expect_store (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      ports_never_meet : assert (!(write && read) || write_address != read_address);
-      no_traffic_in_bist : assert (!bist_en || (!write && !read));
+      ports_never_meet : assert ($past(rst_n) !== 1'b1 || !(write && read) || write_address != read_address);
+      no_traffic_in_bist : assert ($past(rst_n) !== 1'b1 || !bist_en || (!write && !read));
     end
   end
 

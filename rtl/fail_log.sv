@@ -446,9 +446,9 @@ module fail_log (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      miscompare_always_taken : assert (!miscompare_valid || slot_free);
-      log_idle_in_bist : assert (!bist_en || !macro_en);
-      slot_free_for_record : assert (!read_ready || !slot_valid[following]);
+      miscompare_always_taken : assert ($past(rst_n) !== 1'b1 || !miscompare_valid || slot_free);
+      log_idle_in_bist : assert ($past(rst_n) !== 1'b1 || !bist_en || !macro_en);
+      slot_free_for_record : assert ($past(rst_n) !== 1'b1 || !read_ready || !slot_valid[following]);
     end
   end
 

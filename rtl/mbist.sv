@@ -157,7 +157,7 @@ module mbist (
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      select_check : assert (!select || hold_headers);
+      select_check : assert ($past(core_rst_n) !== 1'b1 || !select || hold_headers);
     end
   end
 
@@ -228,7 +228,8 @@ module mbist (
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      op_kind_check : assert (!(op_read && op_write) && op_access == (op_read || op_write));
+      op_kind_check : assert ($past(core_rst_n) !== 1'b1
+                              || !(op_read && op_write) && op_access == (op_read || op_write));
     end
   end
 

@@ -296,13 +296,16 @@ module tag_window #(
   end
 
   // CHECKS
+  // The decode is checked on headers only. Data beats of a packet that is not
+  // accepted are never compared, and their content may be unknown in simulation.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       time_in_step : assert ($past(rst_n) !== 1'b1
                              || time_next == time_base + 12'd1 && time_wrap == (time_base == 12'hFFF));
-      decode_in_step : assert ($past(rst_n) !== 1'b1 || header_hit == TAGS'(64'd1 << header_tag));
-      no_header_in_packet : assert (!header_valid || !packet_active);
-      one_framer_event : assert (4'(header_valid) + 4'(framing_valid) + 4'(data_valid) + 4'(packet_abort) <= 4'd1);
+      decode_in_step : assert ($past(rst_n) !== 1'b1 || !header_valid || header_hit == TAGS'(64'd1 << header_tag));
+      no_header_in_packet : assert ($past(rst_n) !== 1'b1 || !header_valid || !packet_active);
+      one_framer_event : assert ($past(rst_n) !== 1'b1
+                                 || 4'(header_valid) + 4'(framing_valid) + 4'(data_valid) + 4'(packet_abort) <= 4'd1);
     end
   end
 

@@ -510,9 +510,15 @@ module cowfish_tcu_tb;
     timeout_expect[tag] = expected.size() - 1;
   endfunction
 
+  // Copied out and back, because an indexed write into a queued struct's array
+  // breaks the simulator's generated code when the bench sits under another top.
   function automatic void timeout_count_step(input int tag);
-    if (timeout_expect[tag] >= 0 && tag_count[tag] <= 4)
-      expected[timeout_expect[tag]].count_at[tag_count[tag]] = cycle;
+    expect_t item;
+    if (timeout_expect[tag] >= 0 && tag_count[tag] <= 4) begin
+      item = expected[timeout_expect[tag]];
+      item.count_at[tag_count[tag]] = cycle;
+      expected[timeout_expect[tag]] = item;
+    end
   endfunction
 
   // BENCH-SIDE SEQUENCER
@@ -1150,8 +1156,13 @@ module cowfish_tcu_tb;
       index = packet.advance ? device_index[packet.tag] + b : 3;
       if (index > 3)
         index = 3;
-      beat = device_data(tag_expected[packet.tag][index], tag_mask[packet.tag][index], packet.corrupt[b],
-                         packet.all_lanes);
+      // A tag that was never loaded, or lies beyond the window, has no expected
+      // data, so its beats carry a fixed pattern rather than unknown bits.
+      if (packet.tag >= TAGS || $isunknown(tag_expected[packet.tag][index]))
+        beat = {4{32'h6B1D_0000 | 32'(b)}};
+      else
+        beat = device_data(tag_expected[packet.tag][index], tag_mask[packet.tag][index], packet.corrupt[b],
+                           packet.all_lanes);
       if (packet.corrupt[b])
         last_corrupt_beat = beat;
       u_device.push(beat, 2, packet.tag);
