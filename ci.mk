@@ -25,7 +25,7 @@ ci-model:
 	python3 -m pytest -q model/
 
 ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Constraints and taps on the placed design, before any routing
 ci-early:
