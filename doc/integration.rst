@@ -24,7 +24,16 @@ constraints         func.sdc, shift.sdc, bist.sdc      the block's modes
 Supply
 ------
 
-The block's supply pins are five TopMetal1 taps for each rail on the north-south centre line. TopMetal2
+The block's supply pins are five TopMetal1 taps for each rail on the north-south centre line, each
+15 um wide and 68 um long. Positions are tap centres from the die's south-west corner, as
+``make check-taps`` printed them for the layout of run signoff-2 (die 1,506.72 x 2,260.44 um).
+
+====== ============ =============================================================
+Rail   x (um)       y (um)
+====== ============ =============================================================
+VDD    743.960      238.140, 684.180, 1,130.220, 1,576.260, 2,022.300
+VSS    758.360      238.140, 684.180, 1,130.220, 1,576.260, 2,022.300
+====== ============ ============================================================= TopMetal2
 is free for the chip's grid, which must join each tap from above. The block's static drop was signed off
 against its own limit of 1.6% at the peak workload's power. The chip's drop from its pads to these taps
 comes on top of that.

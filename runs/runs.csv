@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 013-die-margins,2026-12-20,e201213,route,0.370,0.000,0.030,492,0,1739675,33514,east strip vertical and south strip horizontal layers blocked; edge runs gone; trunk check 1 net with 12.0 um in the core on G (0 on E)
 014-fail-log-channel,2026-12-20,e201213,route,,,,492,0,1739675,33514,measured only: 279 nets cross the east mouth (153 Metal3 and 123 Metal5) and 28 leave by the west strip; no change
 015-lane-input-hold,2026-12-20,e201213,route,0.370,0.000,0.030,492,0,1739675,33514,flow constraints keep 0.2 ns more hold on lane_data; fast hold -0.060 ns on 63 lane inputs (E) to +0.030 ns (G)
+signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF PASS in all modes and corners; own checks: supply EM 74 items over (worst 1.59) and one clock trunk with 12 um of default-width wire
