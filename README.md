@@ -35,6 +35,8 @@ accesses that the bus leaves out added as derived in the plan, so it is an estim
 33,514 cells as placed (plan: about 31,000) at 48 tags, the smallest window that the requirements
 accept. `make ci` passed from a clean clone with an empty HOME in 5 min 25 s.
 
+The RTL is frozen at commit 90928a6 with the outline above ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
+
 The next work is the grid along the centre line, where the taps feed the Metal5 mesh, sized for the
 windowed peak power (the grid was sized on 74.9 mW), then an ECO stage for the tapered trunk net.
 
