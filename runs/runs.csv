@@ -15,3 +15,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 014-fail-log-channel,2026-12-20,e201213,route,,,,492,0,1739675,33514,measured only: 279 nets cross the east mouth (153 Metal3 and 123 Metal5) and 28 leave by the west strip; no change
 015-lane-input-hold,2026-12-20,e201213,route,0.370,0.000,0.030,492,0,1739675,33514,flow constraints keep 0.2 ns more hold on lane_data; fast hold -0.060 ns on 63 lane inputs (E) to +0.030 ns (G)
 signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF PASS in all modes and corners; own checks: supply EM 74 items over (worst 1.59) and one clock trunk with 12 um of default-width wire
+016-supply-spread-a,2026-12-20,7fa1f59,route,-0.301,,0.059,111,0,,,trial (not committed): Metal5 every 11.34 um, TopMetal1 20 um; EM items 74 to 4; setup fails on 18 seq_data inputs
+016-supply-spread-b,2026-12-20,7fa1f59,route,0.038,,-0.003,460,0,,,trial (not committed): Metal5 every 7.56 um, TopMetal1 20 um; EM check passes (worst 0.91); hold -3 ps at a store macro input

@@ -37,8 +37,11 @@ accept. `make ci` passed from a clean clone with an empty HOME in 5 min 25 s.
 
 The RTL is frozen at commit 90928a6 with the outline above ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
-The next work is the grid along the centre line, where the taps feed the Metal5 mesh, sized for the
-windowed peak power (the grid was sized on 74.9 mW), then an ECO stage for the tapered trunk net.
+The next work is the grid. Near the centre-line taps the Metal1 rails share the east-west spread with
+the Metal5 mesh, and the grid was sized on 74.9 mW against the windowed peak's 123.6 mW. A Metal5 strap
+between every pair of rails passed the EM check in a trial (worst 0.91, run
+[016](runs/016-supply-spread.rst)) but left hold 3 ps short at a store macro input after the rebuilt
+placement and tree, so it is not yet in the flow. After it comes an ECO stage for the tapered trunk net.
 
 ## Build and test
 
