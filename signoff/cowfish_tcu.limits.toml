@@ -76,3 +76,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_compare_rate_pct"   # FIGURE compare_rate_pct from the workload run
 min = 99.0
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 1,506.72 x 2,260.44 um, 3:2 at 53% utilization
+min = 3405000
+max = 3406000
