@@ -42,3 +42,11 @@ check-em:
 
 check-taps: $(CHECK_LAYOUT)
 	python3 checks/tap_positions.py $(CHECK_LAYOUT)
+
+# Placed cells by class against the synthesis netlist, for the cell count in the run records
+CELL_DEF ?= $(RESULTS)/6_final.def
+CELL_NETLIST ?= build/flow/synth/cowfish_tcu.v
+
+.PHONY: cell-classes
+cell-classes:
+	python3 checks/cell_classes.py $(CELL_DEF) $(CELL_NETLIST)
