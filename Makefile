@@ -134,26 +134,63 @@ timing: FORCE
 	done; done
 
 # HAND-OFF
-# Views of the final layout for chip integration. Each timing view and its SPEF come
-# from a session of their own, and each mode's constraints are written out flat.
-HANDOFF := build/handoff
+# Views of the final layout for chip integration. Each corner's parasitics and timing
+# view come from sessions of their own, and each mode's constraints are written out
+# flat. The abstract and the constraints are then checked as handed off.
+# The parasitics are OpenROAD's extraction of the final DEF, the one that the sign-off
+# timing reads: the router's own extraction of the same layout timed 61 ps less setup
+# slack and 37 ps more hold slack at the slow corner (run 017).
+# make handoff HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS=... HANDOFF=...
+HANDOFF ?= build/handoff
+HANDOFF_DB ?= $(RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(RESULTS)/6_final.def
+HANDOFF_GDS ?= $(FINAL)
+HANDOFF_THREADS := 4
 VIEW_CORNERS := slow typ fast
-HANDOFF_SESSION = DB=$(RESULTS)/6_final.odb HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-	MACROS="$(MACROS)" $(LAYOUT) flow/handoff.tcl
+HANDOFF_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
+HANDOFF_SESSION = DB=$(HANDOFF_DB) $(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl
+HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF)/$(mode).sdc)
 
-.PHONY: handoff signoff
-handoff: $(FINAL)
+.PHONY: handoff handoff-lef handoff-sdc handoff-timing signoff
+handoff: $(HANDOFF_GDS)
+	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS); do test -r $$file || { echo "cannot read $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF)
-	cp $(FINAL) $(HANDOFF)/$(DESIGN).gds
+	sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) > $(HANDOFF)/sources.sha256
+	cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN).gds
 	for corner in $(VIEW_CORNERS); do \
-	    CORNER=$$corner SDC=constraints/views.sdc $(HANDOFF_SESSION) > $(HANDOFF)/view_$$corner.log 2>&1 \
+	    CORNER=$$corner DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef $(HANDOFF_ENV) \
+	        openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff_spef.tcl > $(HANDOFF)/spef_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/spef_$$corner.log; exit 1; }; \
+	    CORNERS=$$corner SDC=constraints/views.sdc $(HANDOFF_SESSION) > $(HANDOFF)/view_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF)/view_$$corner.log; exit 1; }; \
 	done
 	for mode in $(MODES); do \
-	    CORNER=slow MODE=$$mode SDC=constraints/$$mode.sdc $(HANDOFF_SESSION) > $(HANDOFF)/sdc_$$mode.log 2>&1 \
+	    CORNERS="slow fast" MODE=$$mode SDC=constraints/$$mode.sdc $(HANDOFF_SESSION) > $(HANDOFF)/sdc_$$mode.log 2>&1 \
 	        || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
 	done
+	@failed=; \
+	python3 checks/lef_abstract.py $(HANDOFF)/$(DESIGN).lef runs/pin_order.csv doc/integration.rst || failed="$$failed lef"; \
+	tclsh checks/sdc_standalone.tcl $(HANDOFF_SDC) || failed="$$failed sdc"; \
+	if [ -n "$$failed" ]; then echo "hand-off views written, checks failed:$$failed"; exit 1; fi
 	@ls $(HANDOFF)
+
+# Checks of views already written
+handoff-lef:
+	python3 checks/lef_abstract.py $(HANDOFF)/$(DESIGN).lef runs/pin_order.csv doc/integration.rst
+
+handoff-sdc:
+	tclsh checks/sdc_standalone.tcl $(HANDOFF_SDC)
+
+# The handed-off netlist, parasitics and constraints in a fresh timing session, one
+# mode and corner a session, against the worst slacks of the sign-off run of the same
+# layout: make handoff-timing SIGNOFF_RUN=build/signoff/NAME
+handoff-timing:
+	@for mode in $(MODES); do for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner $(HANDOFF_ENV) sta -no_splash -exit -threads $(HANDOFF_THREADS) checks/handoff_timing.tcl \
+	        > $(HANDOFF)/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 checks/handoff_timing.py $(SIGNOFF_RUN)/report.json $(HANDOFF)/sources.sha256 \
+	    $(foreach mode,$(MODES),$(HANDOFF)/timing_$(mode)_slow.log $(HANDOFF)/timing_$(mode)_fast.log)
 
 # SIGN-OFF
 # The layout from RTL to GDS, the sign-off command, then the checks of our own. Every
