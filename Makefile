@@ -207,15 +207,17 @@ signoff: $(FINAL)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: `cat $(SIGNOFF_FAILED)`"; exit 1; fi
 	@echo "sign-off and own checks passed"
 
-# The layout picture of the run records, from the final DEF.
-runs/layout.png: $(FINAL)
-	DEF=$(RESULTS)/6_final.def PNG=$@ HEIGHT=800 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_layout.log 2>&1 || { tail -20 $(BUILD)/picture_layout.log; exit 1; }
+# Pictures of the final DEF: the floorplan for the README and the supply grid alone for
+# the grid's run records
+runs/layout.png runs/grid.png: runs/%.png: $(FINAL)
+	VIEW=$* DEF=$(RESULTS)/6_final.def PNG=$@ HEIGHT=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads 2 flow/picture.tcl > $(BUILD)/picture_$*.log 2>&1 || { tail -20 $(BUILD)/picture_$*.log; exit 1; }
 
 pictures: FORCE
 	for stage in floorplan global placed; do \
 	    DEF=$(BUILD)/$(DESIGN)_$$stage.def PNG=$(BUILD)/$(DESIGN)_$$stage.png QT_QPA_PLATFORM=offscreen \
-	        openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_$$stage.log 2>&1 || exit 1; \
+	        openroad -exit -no_init -threads 2 flow/picture.tcl > $(BUILD)/picture_$$stage.log 2>&1 \
+	        || { tail -20 $(BUILD)/picture_$$stage.log; exit 1; }; \
 	done
 
 include model/model.mk
