@@ -89,7 +89,7 @@ switch $view {
         gui::set_display_controls "Shape Types/*" visible true
     }
     default {
-        utl::error FLW 970 "unknown picture view '$view'"
+        utl::error FLW 980 "unknown picture view '$view'"
     }
 }
 
