@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF PASS in all modes and corners; own checks: supply EM 74 items over (worst 1.59) and one clock trunk with 12 um of default-width wire
 016-supply-spread-a,2026-12-20,7fa1f59,route,-0.301,,0.059,111,0,,,trial (not committed): Metal5 every 11.34 um, TopMetal1 20 um; EM items 74 to 4; setup fails on 18 seq_data inputs
 016-supply-spread-b,2026-12-20,7fa1f59,route,0.038,,-0.003,460,0,,,trial (not committed): Metal5 every 7.56 um, TopMetal1 20 um; EM check passes (worst 0.91); hold -3 ps at a store macro input
+017-handoff-views,2026-12-20,b8370ea,handoff,0.370,,0.030,,,,,views of build/snap0 in fresh sessions against sign-off: 24 slacks within 1.9 ps; LEF check fails on the VDD tap x of the integration notes (743.96 against 733.36 in the layout)
