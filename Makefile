@@ -223,3 +223,4 @@ pictures: FORCE
 include model/model.mk
 include checks/checks.mk
 include ci.mk
+include checks/handoff_reports.mk
