@@ -2,13 +2,15 @@
 # Timing, IR, EM, clock, pin and tap reports for the chip top, all from one sign-off
 # run: its report, its own copy of the layout, its database and its extraction.
 #   make handoff-reports SIGNOFF_RUN=build/signoff/NAME
+#   make integration-doc SIGNOFF_RUN=build/signoff/NAME RUN_NAME=signoff-3
 REPORTS := build/handoff/reports
+RUN_NAME ?= $(notdir $(SIGNOFF_RUN))
 CLOCK_SESSIONS := func_slow func_fast shift_slow shift_fast
 CLOCK_TABLES := $(CLOCK_SESSIONS:%=$(REPORTS)/clocks_%.tsv)
 SPEF_slow := slow_1p08V_125C
 SPEF_fast := fast_1p32V_m40C
 
-.PHONY: handoff-reports
+.PHONY: handoff-reports integration-doc
 handoff: handoff-reports
 
 # One corner a session, on the run's database and its extraction at that corner.
@@ -31,3 +33,6 @@ handoff-reports: $(CLOCK_TABLES)
 	python3 checks/pin_order.py $(EM_DEF) > $(REPORTS)/pin_order.csv
 	python3 checks/handoff_reports.py --run $(SIGNOFF_RUN) --em $(REPORTS)/supply_em.log --clocks $(CLOCK_TABLES) --out $(REPORTS)
 
+# Rewrites the generated tables of the integration notes in place, for review and commit.
+integration-doc: handoff-reports
+	python3 checks/integration_tables.py --reports $(REPORTS) --run $(RUN_NAME) doc/integration.rst

@@ -1,17 +1,32 @@
 Cowfish-TCU integration notes
 =============================
 
-Cowfish-TCU is handed to the chip top as one flat hard block, ``cowfish_tcu``, with its GDS, LEF
-abstract, timing views, netlist, parasitics and constraints. These notes give what the chip top needs to
-place, supply, clock and time it.
+Cowfish-TCU is handed to the chip top as one flat hard block, ``cowfish_tcu``, in IHP SG13G2. It runs
+on three asynchronous clocks (core 133 MHz, capture 125 MHz, TCK up to 20 MHz), takes its supply at ten
+TopMetal1 taps and leaves TopMetal2 to the chip. These notes give what the chip top needs to place,
+supply, clock, time and test it.
 
-Views
------
+The final layout is not closed yet, so the grid and the timing will change. The tables now come from run
+snap0, a sign-off run of a routed snapshot with the groups grid, IR, power, routing and slack only, and
+every figure names the run that made it. Tables marked *generated* are written by
+``checks/integration_tables.py`` from one sign-off run, and we refresh them all with one call once the
+final run is made::
 
-``make handoff`` builds the views under ``build/handoff/`` from the final database.
+   make integration-doc SIGNOFF_RUN=build/signoff/NAME RUN_NAME=NAME
+
+IR drop and EM figures rest on the power of the peak workload, which the sign-off command takes from
+the typical Liberty and the SRAMs' typical tables, so they are estimates.
+
+Views and reports
+-----------------
+
+``make handoff`` builds the views from the final database under ``build/handoff/``. It also makes the
+reports under ``build/handoff/reports/`` (``make handoff-reports``) from the sign-off run that
+``make signoff`` leaves in ``build/signoff/cowfish_tcu``, or from the run that ``SIGNOFF_RUN`` names.
+The reports use that run's report, its own copy of the layout, its database and its extraction.
 
 =================== ================================== ==============================================
-View                File                               Use
+View or report      File                               Use
 =================== ================================== ==============================================
 layout              cowfish_tcu.gds                    GDS merge at the top
 abstract            cowfish_tcu.lef                    placement and routing at the top
@@ -19,41 +34,337 @@ timing              cowfish_tcu_CORNER.lib             slow, typical and fast co
 netlist             cowfish_tcu.v                      top-level simulation and equivalence
 parasitics          cowfish_tcu_CORNER.spef            flat timing of the top
 constraints         func.sdc, shift.sdc, bist.sdc      the block's modes
+timing report       reports/timing.rpt                 worst setup and hold paths by mode and corner
+IR report           reports/ir.rpt                     worst static drop of each rail and where
+EM report           reports/em.rpt                     worst current ratio by layer and where
+clock report        reports/clocks.rpt                 insertion delay and port register arrivals
+pins and taps       reports/pin_order.csv, taps.rpt    every pin in order, and the supply taps
 =================== ================================== ==============================================
 
-Supply
-------
+Outline and keep-outs
+---------------------
 
-The block's supply pins are five TopMetal1 taps for each rail on the north-south centre line, each
-15 um wide and 68 um long. Positions are tap centres from the die's south-west corner, as
-``make check-taps`` printed them for the layout of run signoff-2 (die 1,506.72 x 2,260.44 um).
+The die is 1,506.72 x 2,260.44 um with the long side north-south, fixed at RTL freeze. It has no pins
+on the north edge.
 
-====== ============ =============================================================
-Rail   x (um)       y (um)
-====== ============ =============================================================
-VDD    743.960      238.140, 684.180, 1,130.220, 1,576.260, 2,022.300
-VSS    758.360      238.140, 684.180, 1,130.220, 1,576.260, 2,022.300
-====== ============ ============================================================= TopMetal2
-is free for the chip's grid, which must join each tap from above. The block's static drop was signed off
-against its own limit of 1.6% at the peak workload's power. The chip's drop from its pads to these taps
-comes on top of that.
-
-Clocks and resets
------------------
-
-``core_clk`` enters at the middle of the south edge. ``cap_clk`` enters on the east edge with the lanes,
-and ``jtag_tck`` on the south edge. The three clocks are asynchronous to each other. Each reset is
-asserted asynchronously and released inside the block through its own synchronizer, so the top needs no
-reset timing beyond the block's maximum delay of 7.5 ns from each reset pin.
+- The block routes its signals on Metal2 to Metal5 and its grid on Metal5 and TopMetal1. The abstract
+  blocks every layer that the block uses, Metal1 to TopMetal1, over the whole die, cut back only around
+  the pins.
+- TopMetal2 is free for the chip over the whole block. The chip may cross the block on TopMetal2 alone,
+  and reaches the supply taps with TopVia2.
+- Signal pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
 
 Pins
 ----
 
-================== ======== ===========================================================================
-Interface          Edge     Order
-================== ======== ===========================================================================
-sequencer          west     ``seq_data`` and ``seq_mask`` slice k opposite store slice k, slice 0 lowest
-lanes              east     lanes 4k to 4k+3 opposite store slice k
-fail stream, TAP   south    east of the fail-log stack
-core clock, reset  south    middle of the edge
-================== ======== ===========================================================================
+The sequencer port is on the west edge, the lanes and the capture clock on the east edge, and the fail
+stream, status, TAP, test pins, core clock and core reset on the south edge. The data and mask bits
+that feed store slice k stand opposite that slice, slice 0 lowest, and lanes 4k to 4k+3 stand opposite
+it on the east edge. The tables give the order, in runs of one bus, with the first and last pin centres
+along the edge. Every pin is listed by ``checks/pin_order.py`` in ``reports/pin_order.csv``. The order
+fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run snap0 pin for pin.
+
+.. generated pins: begin
+
+.. table:: West edge, 283 pins in order of rising y, run snap0 (generated)
+
+   ======= ============================== =========== ========= ==========
+   Order   Pins                           From y (um) To y (um) Pitch (um)
+   ======= ============================== =========== ========= ==========
+   0-2     seq_valid, seq_ready, seq_fail 592.62      597.66    2.52
+   3-26    seq_side[0] to seq_side[23]    600.18      658.14    2.52
+   27-58   seq_mask[0] to seq_mask[31]    921.90      960.96    1.26
+   59-90   seq_data[0] to seq_data[31]    962.22      1001.28   1.26
+   91-122  seq_mask[32] to seq_mask[63]   1291.08     1330.14   1.26
+   123-154 seq_data[32] to seq_data[63]   1330.98     1370.04   1.26
+   155-186 seq_mask[64] to seq_mask[95]   1659.84     1698.90   1.26
+   187-218 seq_data[64] to seq_data[95]   1699.74     1738.80   1.26
+   219-250 seq_mask[96] to seq_mask[127]  2028.60     2067.66   1.26
+   251-282 seq_data[96] to seq_data[127]  2068.92     2107.98   1.26
+   ======= ============================== =========== ========= ==========
+
+.. table:: East edge, 130 pins in order of rising y, run snap0 (generated)
+
+   ====== =============================== =========== ========= ==========
+   Order  Pins                            From y (um) To y (um) Pitch (um)
+   ====== =============================== =========== ========= ==========
+   0-63   lane_data[0] to lane_data[63]   922.32      1369.62   2.52
+   64-65  cap_clk, cap_rst_n              1512.84     1517.04   4.20
+   66-129 lane_data[64] to lane_data[127] 1660.26     2107.56   2.52
+   ====== =============================== =========== ========= ==========
+
+.. table:: South edge, 113 pins in order of rising x, run snap0 (generated)
+
+   ====== ========================================================================================= =========== ========= ==========
+   Order  Pins                                                                                      From x (um) To x (um) Pitch (um)
+   ====== ========================================================================================= =========== ========= ==========
+   0-1    core_clk, core_rst_n                                                                      804.48      810.72    6.24
+   2-3    fail_valid, fail_ready                                                                    816.96      822.72    5.76
+   4-67   fail_data[0] to fail_data[63]                                                             828.96      1212.48   6.24
+   68-73  stat_busy, stat_fail, stat_fifo_overflow, stat_log_lost, stat_bist_active, stat_bist_fail 1218.72     1248.96   6.24
+   74-78  jtag_tck, jtag_tms, jtag_tdi, jtag_tdo, jtag_trst_n                                       1255.20     1279.68   6.24
+   79     test_mode                                                                                 1285.92     1285.92
+   80     scan_en                                                                                   1291.68     1291.68
+   81-112 scan_in[k], scan_out[k] alternating, k = 0 to 15                                          1297.92     1486.56   6.24
+   ====== ========================================================================================= =========== ========= ==========
+
+.. generated pins: end
+
+Supply
+------
+
+Each rail enters at five TopMetal1 taps on the north-south centre line, the block's only supply pins.
+
+.. generated taps: begin
+
+.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run snap0 (generated)
+
+   ==== ========= ======= ================================================= =============
+   Rail Layer     x (um)  y (um)                                            Size (um)
+   ==== ========= ======= ================================================= =============
+   VDD  TopMetal1 733.360 238.140, 684.180, 1,130.220, 1,576.260, 2,022.300 15.00 x 68.04
+   VSS  TopMetal1 758.360 238.140, 684.180, 1,130.220, 1,576.260, 2,022.300 15.00 x 68.04
+   ==== ========= ======= ================================================= =============
+
+.. generated taps: end
+
+The chip's grid must join each tap from TopMetal2 through TopVia2.
+
+The chip's static IR drop limit is 2% of the supply per rail at 1.25 times the peak workload's power.
+Because the drops of the two levels add, the block takes 1.6% of that and the chip's grid from the pads
+to these taps gets the remaining 0.4%, both at 1.25 times peak power. The sign-off command holds the
+block to 1.6% at the workload's own power, which is looser than the share, so we give the block's drop
+scaled to 1.25 times peak as well. The drop is static, with the taps as ideal sources.
+
+Supply EM is judged at 1.25 times the peak workload's current, for a junction at 125 C and ten years
+of continuous duty. Every wire and via must stay under 70% of its LEF DC limit derated to half, which is
+35% of the LEF figure. ``checks/supply_em.py`` computes the ratio of each item's current to that limit
+from the currents of the sign-off IR analysis.
+
+.. generated supply: begin
+
+.. table:: Static IR drop at 123.6 mW, run snap0, estimate (generated)
+
+   ==== ========= =========== ================== ========================
+   Rail Drop (mV) At peak (%) At 1.25 x peak (%) Worst at (um)
+   ==== ========= =========== ================== ========================
+   VDD  3.29      0.274       0.343              input1074 (11.0, 2098.1)
+   VSS  3.62      0.301       0.377              hold13748 (18.7, 1731.5)
+   ==== ========= =========== ================== ========================
+
+.. table:: Supply EM, worst ratio to the derated limit by layer, run snap0, estimate (generated)
+
+   ================= ======= ===== ================================================
+   Layer             Items   Worst Where
+   ================= ======= ===== ================================================
+   Metal1            252,391 1.08  VSS 0.2 mA over 0.44 um at (741.1, 718.2)
+   Metal1 cell pins  199,751 1.59  VSS 0.1 mA over 0.26 um at (752.8, 2041.4)
+   Metal4 macro pins 5,608   1.01  VSS 2.0 mA over 2.81 um at (760.8, 269.9)
+   Via4              13,565  0.54  VDD 0.08 mA a cut over 18 cuts at (732.7, 232.5)
+   Metal5            30,040  1.47  VDD 1.4 mA over 1.38 um at (741.6, 232.5)
+   TopVia1           11,527  0.50  VDD 0.25 mA a cut over 17 cuts at (733.4, 232.5)
+   ================= ======= ===== ================================================
+
+74 items are over the limit. The other 8 layers and via layers stay below 0.5.
+
+.. generated supply: end
+
+Supply EM is open on the layout of run snap0. The grid will change before the final run: a denser
+Metal5 mesh passed the EM check in the trial of run 016.
+
+Clocks
+------
+
+========= ========== ========== ================================================================
+Clock     Pin        Period     Contents
+========= ========== ========== ================================================================
+core      core_clk   7.518 ns   everything but the lanes and the TAP, including the 11 SRAMs
+capture   cap_clk    8.0 ns     lane deskew and the write side of the capture FIFO
+TCK       jtag_tck   50 ns      TAP controller and its data registers
+========= ========== ========== ================================================================
+
+The three clocks are asynchronous to each other. ``core_clk`` enters on the south edge near the middle,
+``cap_clk`` on the east edge and ``jtag_tck`` on the south edge.
+
+Insertion delays are measured by ``checks/clock_latency.tcl``, in one OpenROAD session a mode and
+corner, on the sign-off run's database with its extracted parasitics and with ``sg13g2_buf_4`` driving
+each clock pin as the constraints set. Each figure is midway between the early and late arrival under
+the 5% derates, from the clock pin to a flop's clock pin. The mean over a clock's flops is the
+reference from which the port budgets count, so the chip top should balance its tree to that mean. The
+SRAMs' clock pins are taken from a level of the core tree about 0.6 ns ahead of the flops, by design.
+
+.. generated clocks: begin
+
+.. table:: Clock insertion delay from the pin (ns), functional mode, run snap0 (generated)
+
+   ======== ====== ===== ===== ===== ===== ===== ===============
+   Clock    Corner Flops Mean  Min   Max   Skew  SRAM clock pins
+   ======== ====== ===== ===== ===== ===== ===== ===============
+   core_clk slow   4597  1.708 1.545 1.941 0.397 0.903 to 1.485
+   core_clk fast   4597  0.733 0.652 0.940 0.288 0.385 to 0.686
+   cap_clk  slow   1900  1.252 1.174 1.470 0.296 none
+   cap_clk  fast   1900  0.546 0.504 0.697 0.192 none
+   jtag_tck slow   289   0.601 0.590 0.610 0.020 none
+   jtag_tck fast   289   0.280 0.271 0.290 0.019 none
+   ======== ====== ===== ===== ===== ===== ===== ===============
+
+In scan shift the trees give the same figures.
+
+.. generated clocks: end
+
+The port registers are those that each interface's inputs meet first and its outputs leave from, traced
+with the mode's case analysis. The scan rows come from the shift mode, the rest from the functional
+mode. The offset is that of the register farthest from the clock's mean. ``jtag_tdo`` leaves from a
+flop on the falling edge of TCK, and its arrival counts from that edge. ``fail_ready`` also ends at the
+enable of the output buffer's clock gate, whose clock pin stands well ahead of the flops and sets the
+spread of that row.
+
+.. generated ports: begin
+
+.. table:: Clock arrival at the port registers (ns from the pin), run snap0 (generated)
+
+   ======== =================== ======= ========= ============== ============== ============== ==============
+   Clock    Interface           Ports   Registers Slow           Slow from mean Fast           Fast from mean
+   ======== =================== ======= ========= ============== ============== ============== ==============
+   core_clk sequencer           inputs  281       1.604 to 1.899 +0.191         0.674 to 0.882 +0.149
+   core_clk sequencer           outputs 2         1.655 to 1.693 -0.053         0.711 to 0.726 -0.022
+   core_clk fail stream, status inputs  9         1.185 to 1.708 -0.523         0.492 to 0.715 -0.241
+   core_clk fail stream, status outputs 71        1.651 to 1.736 -0.057         0.686 to 0.720 -0.047
+   cap_clk  lanes               inputs  128       1.224 to 1.346 +0.094         0.546 to 0.614 +0.067
+   jtag_tck TAP                 inputs  9         0.590 to 0.609 -0.010         0.272 to 0.290 +0.011
+   jtag_tck TAP                 outputs 1         0.601 to 0.601 +0.000         0.273 to 0.273 -0.007
+   cap_clk  scan                inputs  5         1.190 to 1.468 +0.216         0.518 to 0.696 +0.149
+   cap_clk  scan                outputs 5         1.214 to 1.326 +0.074         0.529 to 0.583 +0.036
+   core_clk scan                inputs  11        1.635 to 1.736 -0.073         0.687 to 0.733 -0.046
+   core_clk scan                outputs 11        1.671 to 1.721 -0.037         0.688 to 0.736 -0.045
+   ======== =================== ======= ========= ============== ============== ============== ==============
+
+.. generated ports: end
+
+Port budgets
+------------
+
+Input and output delays are outside the block and count from the mean clock arrival at the block's
+registers. A set_input_delay of 4.9 ns thus means that data reaches the pin at most 4.9 ns after the
+clock edge at that mean, and a minimum of 0.0 means that it must not change before that edge. The block
+assumes ``sg13g2_buf_4`` driving every input and 20 fF on every output. Every sequencer input enters a
+flop at the west edge, and ``seq_ready``, ``seq_fail``, the fail stream and the status leave from flops.
+
+===================== ============================== ========= ======= ======= ===========
+Interface             Ports                          Clock     Input   Output  Room inside
+===================== ============================== ========= ======= ======= ===========
+sequencer             ``seq_*``                      core_clk  4.9     4.9     2.39
+fail stream, status   ``fail_*``, ``stat_*``         core_clk  3.0     3.0     4.29
+lanes                 ``lane_data``                  cap_clk   3.6             4.18
+TAP                   ``jtag_tms``, ``jtag_tdi``,    jtag_tck  25.0    25.0
+                      ``jtag_tdo``
+scan, chains 0 to 10  ``scan_in``, ``scan_out``      core_clk  3.759   3.759
+scan, chains 11 to 15 ``scan_in``, ``scan_out``      cap_clk   4.0     4.0
+===================== ============================== ========= ======= ======= ===========
+
+The table gives the func and bist modes, in ns. Every minimum is 0.0. The room inside is the setup time
+left to the block's wire, buffer and flop at the slow corner after the clock uncertainty of 225 ps.
+``jtag_tdo`` changes on the falling edge of TCK, and its output delay counts from that edge. In these
+modes ``test_mode`` and ``scan_en`` are held at 0, the BIST select at 0 in func and at 1 in bist, and
+each reset input has no input delay but a bound of 7.5 ns to its synchronizer, with no hold check.
+
+In the shift mode every clock runs at 40 ns and every port, inputs and outputs alike, is timed at 20 ns
+with a minimum of 0.0. ``core_rst_n`` and ``cap_rst_n`` are then data of their own clocks, and
+``test_mode``, ``scan_en`` and ``jtag_trst_n`` are held at 1.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain,
+so the chip needs no timing on the release. The path from each reset pin to its synchronizer is bound to
+7.5 ns inside the block. The chip must hold each reset low for at least four cycles of its own clock and
+four of the core clock. Scan treats the resets differently, as given under the scan section.
+
+No port accepts a transfer while the logic behind it is in reset. ``seq_ready`` and ``fail_valid`` are
+0 while the core reset is asserted, and ``seq_ready`` stays 0 for at least two core cycles after it
+ends.
+
+============ ===================================================================================
+Reset        What it does alone
+============ ===================================================================================
+core_rst_n   Frees every tag and restarts the tag rotation at 0. Clears the sequencer beats in
+             flight, the log, the output buffer, the lane and lost-record counters and the sticky
+             flags, and returns the configuration registers to their reset values. Empties the
+             capture FIFO on both sides. Stops a running BIST, and a run bit that is still set
+             starts no new one. After the release the deskew settings are sent again and the
+             framer hunts.
+cap_rst_n    Clears the deskew settings and delay lines and empties the capture FIFO on both
+             sides. The framer hunts until the configuration registers have sent the deskew
+             settings again. Tags, log and counters are kept, and responses lost in the reset
+             are later reported as TIMEOUT.
+jtag_trst_n  Puts the TAP in Test-Logic-Reset with IDCODE selected and clears the BIST run bit,
+             which aborts a running BIST.
+============ ===================================================================================
+
+Memory BIST from the chip's pins
+--------------------------------
+
+The BIST runs March C- over all 11 SRAMs in the bist mode, with ``test_mode`` and ``scan_en`` at 0, the
+core clock at up to 133 MHz and the TAP at up to 20 MHz. The TAP shifts least significant bit first and
+its instruction register is 4 bits wide.
+
+#. Reset the TAP with ``jtag_trst_n`` or five TCK cycles with ``jtag_tms`` high.
+#. Load BIST_CTRL (4'h2) and shift a 1 into its data register. Update-DR sets the run bit.
+#. The BIST starts once every tag is free and no traffic is in the unit. While it waits, the sequencer
+   port takes only beats 1 to 3 of a read that has started. ``stat_bist_active`` is 1 and ``seq_ready``
+   is 0 while it runs.
+#. When it completes, ``stat_bist_active`` falls and ``stat_bist_fail`` is loaded (1 if any memory
+   failed). Through the TAP, an Update-DR of SNAPSHOT (4'h4) loads the status within 100 ns, and
+   BIST_STATUS (4'h3) then shifts out 16 bits: a fail bit for each memory in [10:0], done in [11],
+   running in [12], started in [13] and aborted in [14].
+#. Clear the run bit and set it again for another run. Clearing it during a run aborts the BIST.
+
+Fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7 and log macro
+``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-2 the BIST was done 22.2 us after the run
+bit, with no memory failed. When the BIST starts, the records in the log are discarded and counted as
+lost, and when it ends, the tag window, the rotation and the log restart empty.
+
+Scan from the chip's pins
+-------------------------
+
+Every flop outside the TAP is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 10
+are clocked by ``core_clk`` and chains 11 to 15 by ``cap_clk``, so no chain crosses a clock. In run
+signoff-2 the core chains held 410 to 418 flops and the capture chains 380 each.
+
+- Set ``test_mode`` to 1 for the whole test. It forces every clock gate open and bypasses every reset
+  synchronizer.
+- Set ``scan_en`` to 1 to shift. All three clocks run at up to 25 MHz (40 ns), and the scan pins are
+  timed at half of that.
+- Keep ``jtag_trst_n`` and ``jtag_tms`` high, so that the TAP, which is off the chains, stays in
+  Test-Logic-Reset.
+- Drive ``core_rst_n`` and ``cap_rst_n`` as data of their clocks during shift, since ``test_mode``
+  bypasses their synchronizers and they reach the flops directly.
+
+Only shift is timed. Capture cycles (``test_mode`` at 1 and ``scan_en`` at 0) have no mode of their
+own, so their timing is not checked. The scan shift simulation through every chain passed on the netlist
+of run signoff-2.
+
+Timing at hand-off
+------------------
+
+.. generated timing: begin
+
+.. table:: Worst slack (ns), extracted parasitics, run snap0 (generated)
+
+   ===== =============== ====== =========== ====== ==========
+   Mode  Corner          Setup  Setup group Hold   Hold group
+   ===== =============== ====== =========== ====== ==========
+   func  slow_1p08V_125C +0.370 core_clk    +0.142 core_clk
+   func  fast_1p32V_m40C +1.773 core_clk    +0.030 core_clk
+   shift slow_1p08V_125C +5.509 path delay  +0.142 core_clk
+   shift fast_1p32V_m40C +6.784 path delay  +0.030 core_clk
+   bist  slow_1p08V_125C +0.370 core_clk    +0.142 core_clk
+   bist  fast_1p32V_m40C +1.773 core_clk    +0.030 core_clk
+   ===== =============== ====== =========== ====== ==========
+
+Run snap0 ran the sign-off groups grid, ir, power, routing and slack only, with the verdict PARTIAL. The group path delay holds the bounded crossings and reset paths.
+
+.. generated timing: end
+
+The full paths are in ``reports/timing.rpt``. The groups that run snap0 left out, DRC, LVS, antennas,
+crossings, clocks and electrical among them, passed in run signoff-2 on the layout of commit 991d4f0.
