@@ -58,7 +58,7 @@ $(STAMPS)/cts: $(PLACED) $(CTS_FILES) FORCE
 	$(stamp)
 $(STAMPS)/grt: $(CTS) $(GRT_FILES) FORCE
 	$(stamp)
-$(STAMPS)/route: $(GLOBAL_ROUTE) $(FLOW_FILES) FORCE
+$(STAMPS)/route: $(GLOBAL_ROUTE) $(FLOW_FILES) flow/eco.tcl flow/scan.tcl checks/clock_trunks.py FORCE
 	$(stamp)
 $(STAMPS)/final: $(ROUTED) $(FLOW_FILES) FORCE
 	$(stamp)
@@ -92,8 +92,14 @@ $(GLOBAL_ROUTE): $(STAMPS)/grt
 	$(FLOW) do-5_1_grt
 	DB=$@ DEF=$(BUILD)/$(DESIGN)_grt.def $(LAYOUT) flow/write_def.tcl
 
+# The ECO repairs slew, capacitance and hold on the extracted wires and reroutes tapered
+# clock trunks, before the fill cells go in.
 $(ROUTED): $(STAMPS)/route
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	test -s $(RESULTS)/5_2_route.odb
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	DB=$@ DEF=$(BUILD)/$(DESIGN)_routed.def $(LAYOUT) flow/write_def.tcl
 
 $(FINAL): $(STAMPS)/final

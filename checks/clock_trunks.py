@@ -234,8 +234,9 @@ def main(def_path, tech_lef):
             stray = [wire for wire in data["wires"] if wire[1] is None and length(wire) > VIA_STUB
                      and not all(any(near(point, box, TAPER_REACH) for box in ends) for point in wire[2:])]
             if stray:
-                faults.append("%s (%s): %.1f um of default-width wire away from its pins, on %s"
-                              % (net, clock, sum(map(length, stray)), ", ".join(sorted({w[0] for w in stray}))))
+                faults.append("%s (%s): %.1f um of default-width wire away from its pins, on %s: %s"
+                              % (net, clock, sum(map(length, stray)), ", ".join(sorted({w[0] for w in stray})),
+                                 " ".join("%s (%.3f %.3f) (%.3f %.3f)" % (w[0], *w[2], *w[3]) for w in stray)))
                 continue
             counts["on rule"] += 1
             if all(wire[1] is None for wire in data["wires"]):

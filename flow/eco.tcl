@@ -1,0 +1,121 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_unrepaired.odb 5_1_grt.sdc
+source [file join $::env(FLOW_DIR) scan.tcl]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# PARASITICS
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+
+# DESIGN RULES AND HOLD
+# Slew, capacitance and hold are repaired again on the extracted wires. The hold margin
+# covers the sign-off's lower capacitance at the fast corner and the routing of the new
+# cells. Only new and resized cells move.
+set hold_margin 0.03
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design_helper
+repair_timing -hold -hold_margin $hold_margin
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        continue
+    }
+    lappend changed $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set rerouted {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+utl::info FLW 970 "design rule and hold ECO: [llength $changed] cells added or resized, [dict size $rerouted] nets to route again"
+
+# TRUNK NETS
+# The router may move wires of other nets to make way, and a moved trunk can come out
+# tapered. Trunk nets that are not being routed again are therefore held as they are.
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets $net }
+}
+proc hold_trunks {nets free} {
+    foreach net $nets { $net setDoNotTouch [expr {[$net getName] ni $free}] }
+}
+
+# ROUTING
+hold_trunks $trunk_nets [dict keys $rerouted]
+foreach net [dict values $rerouted] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+
+# CLOCK TRUNKS
+# The router writes default-width wire where it cannot keep the trunk rule beside the
+# pins of other nets, even far from the trunk's own pins, and it does so on nets whose
+# tapering is turned off. Each such trunk is routed again with its tapered stretches
+# blocked on their layer, in rounds, until the trunk check passes. The blockages go
+# once the last round is routed.
+set trunk_def [file join $::env(RESULTS_DIR) 5_2_route_eco_trunks.def]
+set scale [$block getDbUnitsPerMicron]
+set bloat [expr {round(1.0 * $scale)}]
+set blockages {}
+for {set round 1} {1} {incr round} {
+    write_def $trunk_def
+    catch {exec python3 [file join $::env(FLOW_DIR) .. checks clock_trunks.py] $trunk_def $::env(TECH_LEF)} report
+    file delete $trunk_def
+    if {[string match "*clock trunk check passed*" $report]} break
+    if {![string match "*CLOCK TRUNK CHECK FAILED*" $report]} {
+        utl::error FLW 973 "the clock trunk check did not run: [string range $report 0 400]"
+    }
+    if {$round > 6} { utl::error FLW 974 "clock trunks still tapered after six rounds:\n$report" }
+    global_route -start_incremental
+    set free {}
+    foreach line [split $report \n] {
+        if {![string match FAULT:* $line]} continue
+        if {![regexp {^FAULT: (\S+) \(\S+\): .* away from its pins, on [^:]+: (.*)$} $line -> name segments]} {
+            utl::error FLW 971 "trunk fault that the ECO cannot mend: $line"
+        }
+        set net [$block findNet $name]
+        set stretches [regexp -all -inline {(\S+) \((\S+) (\S+)\) \((\S+) (\S+)\)} $segments]
+        foreach {all layer x0 y0 x1 y1} $stretches {
+            set box [list [expr {round(min($x0, $x1) * $scale) - $bloat}] [expr {round(min($y0, $y1) * $scale) - $bloat}] \
+                          [expr {round(max($x0, $x1) * $scale) + $bloat}] [expr {round(max($y0, $y1) * $scale) + $bloat}]]
+            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+        }
+        $net setAutoTaper 0
+        $net setDoNotTouch 0
+        lappend free $name
+        odb::dbWire_destroy [$net getWire]
+        utl::info FLW 972 "round $round: clock trunk $name routed again away from [expr {[llength $stretches] / 6}] tapered stretch(es)"
+    }
+    hold_trunks $trunk_nets $free
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+}
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
+utl::info FLW 975 "clock trunk check passed after [expr {$round - 1}] round(s) of rerouting, [llength $blockages] blockages removed"
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+write_db $::env(RESULTS_DIR)/5_2_route.odb
