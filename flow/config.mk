@@ -65,7 +65,9 @@ export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired again with 0.03 ns in hand on the extracted wires in the ECO stage,
+# so the tree's repair keeps less than the 0.1 ns that it needed without one.
+export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
