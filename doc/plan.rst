@@ -205,35 +205,75 @@ store and the log see at most 0.94 accesses a core cycle. The power run adds, as
 of the store and log accesses that the bus leaves out, up to one store write, one store read and one log
 write in every core cycle.
 
-Peak power is about 110 mW, 72 mW of it in the SRAMs. This is an estimate from the typical Liberty,
-before any layout.
+Peak power was planned at about 110 mW, 72 mW of it in the SRAMs, as an estimate from the typical
+Liberty before any layout. The sign-off power run of the peak workload's steady window read 123.6 mW,
+75 mW of it in the macros (run signoff-2). It rests on the typical SRAM models, so it is an estimate,
+and the grid is sized on it.
 
 ============================================ ======================================================
 Limit                                        Derivation
 ============================================ ======================================================
 static IR drop at peak power                 2% at 1.25 x peak is 1.6% at the workload's own power
 EM limit at peak power x 1.25                70% of the LEF's DC limit halved, which is 35% of it
-current per tap at 1.25 x peak               110 mW x 1.25 / 1.2 V / 5 taps = 23 mA
-TopMetal1 at each tap                        11.5 mA each way / (0.35 x 15 mA/um) = 2.2 um
-TopVia1 cuts at each tap                     23 mA / (0.35 x 1.4 mA) = 47 cuts, 48 planned
+current per rail at 1.25 x peak              123.6 mW x 1.25 / 1.2 V = 129 mA
+current per tap                              129 mA / 5 taps = 26 mA
+TopMetal1 at each tap                        13 mA each way / (0.35 x 15 mA/um) = 2.5 um
+TopVia1 cuts at each tap                     26 mA / (0.35 x 1.4 mA) = 53 cuts
 Via4 cuts at each macro                      about 7 mA / (0.35 x 0.4 mA) = 50 cuts, 60 planned
 ============================================ ======================================================
 
-The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps north-south. The Metal5 mesh runs
-on over the macros and joins their Metal4 supply stripes at every crossing, so the east-west spread is
-not squeezed through the store channels. TopMetal2 is left to the chip. Each rail enters at five
-TopMetal1 taps on the north-south centre line, evenly spaced, and these taps are the block's supply
-pins. All east-west spreading is on Metal5, so IR drop, not EM, sets its width: taps on an edge would
-need about 20% Metal5 per rail, while taps on the centre line halve the spreading distance. We plan a
-uniform Metal5 mesh of at least 6% of the area per rail, which takes about 23 of the 190 Metal5 tracks
-in each channel.
+The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps north-south. TopMetal2 is left
+to the chip. Each rail enters at five TopMetal1 taps on the north-south centre line, evenly spaced, and
+these taps are the block's supply pins. The Metal5 mesh runs on over the macros and joins their Metal4
+supply stripes at every crossing. Each macro's own supply joins its stripes, so the store column also
+carries current east-west, and it hands 10 to 13 mA a rail to the west strip at its west edge.
 
-The Metal1 rails run parallel to the Metal5 straps and never cross them, so they reach the grid only
-through the via stacks under the TopMetal1 straps. The TopMetal1 pitch therefore sets how much row a
-rail segment feeds. At 150 um the rails beside the store channels carried 1.9 times their EM limit in the
-first sign-off run, so the straps are 15 um wide every 75 um, which halves that length. Each tap is 68 um
-long, three mesh pitches, so that it lands on three Metal5 crossings of its net and carries at least 51
-TopVia1 cuts.
+TopMetal1 straps are 20 um wide every 75 um, a pair straddling the centre line, so every Metal5 crossing
+gets 23 TopVia1 cuts. The Metal1 rails run parallel to the Metal5 straps and never cross them, so they
+reach the grid only through the via stacks under the TopMetal1 straps. Between two straps of a net a
+rail therefore lies in parallel with the Metal5 straps and takes its share of any current that passes.
+Each tap is 68 um long, three plan pitches of Metal5, so that it lands on at least three crossings of
+its net.
+
+The Metal5 mesh is sized from two maps of the first signed-off layout (run 018). The first is the
+current that crosses a north-south cut at each distance from the centre line, at 1.25 x peak:
+
+================= ================= ================= ===================
+Distance (um)     Metal5 (mA)       Metal1 (mA)       Worst strap (mA)
+================= ================= ================= ===================
+15 to 60          12 to 39          0.7 to 2.3        0.36 to 1.39
+75 to 105         2 to 19           0.4 to 1.5        0.08 to 0.40
+120 to 300        0.4 to 3.9        0.2 to 1.3        under 0.15
+================= ================= ================= ===================
+
+The second is the Metal5 signal demand of global routing, as a share of the layer's tracks. It is under
+10% over the macros, at most 32% in the west strip beside the macro rows, and under 15% east of the
+store column. The channels between the slice pairs use 37% to 63% near the centre line and up to 95% at
+their west mouths, and the band north of the fail-log stack up to 61%.
+
+With one strap of a net every 22.68 um, the three rails of that net (0.44 um at 0.135 ohm/sq) against
+the strap (1.38 um at 0.103 ohm/sq) take about 40% of the current between two TopMetal1 straps, and
+a rail has half the DC limit of Metal5. The current near the taps then overloads both. A strap in every
+slot between two rails (1.38 um every 7.56 um, 18% of the area a rail) brings the rails' share down to
+about 20%. The mesh is therefore drawn in every slot where signals need little Metal5, and at the
+plan's 22.68 um (6%) elsewhere:
+
+================================================================ ==============================
+Region                                                           Metal5 a rail
+================================================================ ==============================
+rows of the macros, across the core                              every slot, 18%
+between the TopMetal1 straps of the net within 110 um of the     every slot, 18%
+centre line (about 170 um wide), except in the fail-log channel
+east of the store column, from its first TopMetal1 strap on      every slot, 18%
+channels, their mouths, the fail-log channel and the bands       every third slot, 6%
+================================================================ ==============================
+
+A strap that is cut back ends at the far edge of a TopMetal1 strap of its net, so that it is fed at
+both ends. The channels keep the plan's mesh except near the centre line, where the taps' current must
+pass. The fail-log channel keeps it there too, because its only mouth lies on the centre line and every
+net of the channel leaves through it. We tried the mesh on a fixed placement before the flow took it
+(run 018). A uniform 7.56 um pitch had passed the EM target at 37% of Metal5 and lost the layout's
+slack (run 016).
 
 The block's IR limit is its share of the chip's. The chip top adds its own drop from the pads to these
 taps.

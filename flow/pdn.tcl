@@ -8,27 +8,28 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails, a uniform Metal5 mesh running east-west and TopMetal1 straps running
-# north-south. The supply pins are five taps per rail on the centre pair of TopMetal1
-# straps (added after pdngen), so the grid itself makes no pins.
-# Metal5: 1.38 um every 22.68 um (6 rows) is 6.1% of the area per rail. From 1.4 um up
-# Metal5 falls under the two-cut rule and pdngen leaves the rails beside each strap
-# without vias, so the mesh is many narrow straps. Each runs midway between two rails,
-# clear of the rails' via stacks up to TopMetal1; the offset counts to its centre line.
-# At 1.2 um the straps passed 0.2 um from those stacks' Metal5 pads, a spacing fault.
+# Metal1 rails, Metal5 straps running east-west and TopMetal1 straps running north-south.
+# The supply pins are five taps per rail on the centre pair of TopMetal1 straps (added
+# after pdngen), so the grid itself makes no pins.
+# Metal5 is drawn in every slot midway between two rails, 1.38 um every 7.56 um, and
+# the hook after pdngen cuts back the straps outside the plan's 22.68 um pitch wherever
+# signals need the tracks (see grid_spread.tcl). From 1.4 um Metal5 falls under the
+# two-cut rule and pdngen leaves the rails beside each strap without vias, so the mesh
+# is many narrow straps, each clear of the rails' via stacks up to TopMetal1. The offset
+# counts to a strap's centre line.
 # TopMetal1: one VDD/VSS pair every 75 um, placed so that a pair straddles the centre
-# line. Each strap is 15 um wide, which gives every Metal5 crossing 17 TopVia1 cuts in
-# a row and a supply tap over three crossings 51. The rails reach the grid only through
-# the via stacks under these straps, since the Metal5 mesh runs beside them and never
-# crosses one, so the pitch sets how far a rail carries its current. The stacks keep
-# 11 columns (4.4 um), so a wide strap blocks no more vertical tracks than a narrow one.
+# line. Each strap is 20 um wide, which gives every Metal5 crossing 23 TopVia1 cuts in
+# a row. The rails reach the grid only through the via stacks under these straps, since
+# the Metal5 mesh runs beside them and never crosses one, so the pitch sets how far a
+# rail carries its current. The stacks keep 11 columns (4.4 um), so a wide strap blocks
+# no more vertical tracks than a narrow one.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.38 -spacing 9.96 -pitch 22.68 -offset 1.89
+add_pdn_stripe -grid core -layer Metal5 -width 1.38 -spacing 2.40 -pitch 7.56 -offset 1.89
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_width [expr {([$core xMax] - [$core xMin]) / double([$block getDbUnitsPerMicron])}]
-set top_width 15.0
+set top_width 20.0
 set top_spacing 10.0
 set top_pitch 75.0
 set first_vdd [expr {fmod($core_width / 2.0 - $top_width - $top_spacing / 2.0, $top_pitch)}]

@@ -1,9 +1,10 @@
+source [file join $::env(FLOW_DIR) grid_spread.tcl]
+
 # SUPPLY TAPS
 # Each rail enters at five TopMetal1 taps spaced evenly along the centre pair of
-# straps; these are the block's only supply pins. A tap is three Metal5 mesh pitches
-# long, so that its current goes down at three crossings of its own net wherever it
-# falls. At 20 um a tap could lie between two crossings and feed one through its
-# neighbours.
+# straps; these are the block's only supply pins. A tap is three plan pitches of the
+# Metal5 mesh (68 um) long, so that its current goes down at no fewer than three
+# crossings of its own net wherever it falls.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
