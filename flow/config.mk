@@ -52,9 +52,11 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-# Design repairs keep a fifth of each capacitance limit in hand. Without it one flop
-# output of the fail-log read register came out 6% over its limit after routing.
+# Design repairs keep a fifth of each capacitance and slew limit in hand. Without it one
+# flop output of the fail-log read register came out 6% over its capacitance limit, and
+# long deskew nets 6% over the slew limit, in the sign-off's extraction.
 export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # IHP's fanout limit of 8 holds on clock nets too. Timing is repaired in the hook after
@@ -65,9 +67,7 @@ export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired again with 0.03 ns in hand on the extracted wires in the ECO stage,
-# so the tree's repair keeps less than the 0.1 ns that it needed without one.
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

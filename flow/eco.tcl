@@ -11,17 +11,17 @@ report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
 # DESIGN RULES AND HOLD
-# Slew, capacitance and hold are repaired again on the extracted wires. The hold margin
-# covers the sign-off's lower capacitance at the fast corner and the routing of the new
-# cells. Only new and resized cells move.
-set hold_margin 0.03
+# Slew, capacitance and hold are repaired again on the extracted wires. The sign-off's
+# extraction, with its lower capacitance at the fast corner, read up to 0.09 ns less
+# hold slack than this one at a store macro input, so hold keeps 0.08 ns in hand on top
+# of the tree's repair. Only new and resized cells move.
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 repair_design_helper
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 0.08
 
 set changed {}
 set locked {}
@@ -86,7 +86,7 @@ for {set round 1} {1} {incr round} {
     if {![string match "*CLOCK TRUNK CHECK FAILED*" $report]} {
         utl::error FLW 973 "the clock trunk check did not run: [string range $report 0 400]"
     }
-    if {$round > 6} { utl::error FLW 974 "clock trunks still tapered after six rounds:\n$report" }
+    if {$round > 12} { utl::error FLW 974 "clock trunks still tapered after twelve rounds:\n$report" }
     global_route -start_incremental
     set free {}
     foreach line [split $report \n] {
@@ -112,6 +112,10 @@ for {set round 1} {1} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
 }
 foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+
+# A round that left violations beside its blockages is cleaned up once they are gone,
+# with the trunks still held.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
 hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
 utl::info FLW 975 "clock trunk check passed after [expr {$round - 1}] round(s) of rerouting, [llength $blockages] blockages removed"
 
