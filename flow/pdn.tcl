@@ -32,7 +32,7 @@ set core_width [expr {([$core xMax] - [$core xMin]) / double([$block getDbUnitsP
 set top_width 20.0
 set top_spacing 10.0
 set top_pitch 75.0
-set first_vdd [expr {fmod($core_width / 2.0 - $top_width - $top_spacing / 2.0, $top_pitch)}]
+set first_vdd [expr {fmod($core_width / 2.0 - ($top_width + $top_spacing) / 2.0, $top_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing \
     -pitch $top_pitch -offset $first_vdd -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 11
