@@ -202,11 +202,12 @@ handoff-timing:
 # The layout from RTL to GDS, the sign-off command, then the checks of our own. Every
 # step runs, each failure is noted, and the target fails at the end if any step did.
 # Only the line that calls make holds $(MAKE), so make -n runs nothing else.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 signoff: $(FINAL)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(DESIGN).toml || echo signoff >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	tests/stop_latency.sh || echo stop_latency >> $(SIGNOFF_FAILED)
 	tools/reset_xcheck.sh || echo reset_xcheck >> $(SIGNOFF_FAILED)
