@@ -64,6 +64,13 @@ export SLEW_MARGIN = 20
 # distance is given: at 160 um the core tree grew to 37 levels and 3 ns of latency,
 # against 12 levels and 1.9 ns without one.
 export CTS_CLUSTER_SIZE = 8
+# The tree builder sizes its cells by load. It drove one branch of sequencer input
+# registers with a buf_1 and a buf_2 in series, which the placement estimate timed
+# close to the rest and the extracted wires put 0.5 ns after the mean, past the port
+# registers' limit. The tree is built from buf_4 and up, with its skew bounded.
+# CTS_ARGS replaces the stock arguments, so the cluster size is given again.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.3 \
+	-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -248,7 +248,19 @@ foreach macro [dict keys $pins_of] {
 }
 
 # TIMING REPAIR
+# Setup repair also resizes tree cells to skew a clock. It took one branch of sequencer
+# input registers from buf_8 down to buf_1, 0.5 ns after the mean, and every input of
+# that branch then needed hold delay. The tree's drivers are held while it runs.
+set tree_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} { lappend tree_cells [$driver getInst] }
+}
+foreach inst $tree_cells { $inst setDoNotTouch 1 }
 repair_timing_helper
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
+utl::info FLW 967 "[llength $tree_cells] tree cells held during timing repair"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -14,14 +14,23 @@ report_worst_slack -max -digits 3
 # Slew, capacitance and hold are repaired again on the extracted wires. The sign-off's
 # extraction, with its lower capacitance at the fast corner, read up to 0.09 ns less
 # hold slack than this one at a store macro input, so hold keeps 0.08 ns in hand on top
-# of the tree's repair. Only new and resized cells move.
+# of the tree's repair. The tree's drivers are held, and only new and resized cells
+# move.
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set tree_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} { lappend tree_cells [$driver getInst] }
+}
+foreach inst $tree_cells { $inst setDoNotTouch 1 }
 global_route -start_incremental
 repair_design_helper
 repair_timing -hold -hold_margin 0.08
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
 
 set changed {}
 set locked {}
