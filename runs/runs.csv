@@ -18,3 +18,8 @@ signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF 
 016-supply-spread-a,2026-12-20,7fa1f59,route,-0.301,,0.059,111,0,,,trial (not committed): Metal5 every 11.34 um, TopMetal1 20 um; EM items 74 to 4; setup fails on 18 seq_data inputs
 016-supply-spread-b,2026-12-20,7fa1f59,route,0.038,,-0.003,460,0,,,trial (not committed): Metal5 every 7.56 um, TopMetal1 20 um; EM check passes (worst 0.91); hold -3 ps at a store macro input
 017-handoff-views,2026-12-20,b8370ea,handoff,0.370,,0.030,,,,,views of build/snap0 in fresh sessions against sign-off: 24 slacks within 1.9 ps; LEF check fails on the VDD tap x of the integration notes (743.96 against 733.36 in the layout)
+018-graded-mesh-snap2,2026-12-20,9ec45b1 + working tree,signoff-partial,,,,930,,,,graded mesh G3 in the flow; EM 1 item (cell pin 1.08); trunk check 3 nets fail
+018-graded-mesh-snap3,2026-12-20,10f86e4 + working tree,signoff-partial,0.030,0.000,-0.019,1074,,,,graded mesh G5; EM 4 items (cell pins up to 1.12); hold -0.019 ns at a store macro input; 3 slew misses
+019-eco-snap4,2026-12-20,a6a9f27,signoff-partial,0.291,0.000,0.039,730,,,,ECO hold margin 0.08 with the tree at 0.1; 3 port registers 0.51 ns after the mean (clocks fail)
+019-eco-snap6,2026-12-20,10e943f,signoff-partial,0.073,0.000,0.033,,,,,tree from buf_4 up with skew bounded; slack electrical clocks power ir pass; EM 3 cell-pin items (worst 1.27)
+signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,,SIGNOFF PASS in all modes and corners from a clean clone; own checks pass except supply EM (3 cell-pin items; worst 1.27)
