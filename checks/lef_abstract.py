@@ -95,15 +95,19 @@ def read_pin_order(path):
 
 def read_taps(path):
     text = open(path).read()
-    size = re.search(r"(\d+(?:\.\d+)?)\s+um\s+wide\s+and\s+(\d+(?:\.\d+)?)\s+um\s+long", text)
-    if not size:
-        raise LefError("no tap width and length in %s" % path)
-    taps = {}
-    for rail, x, ys in re.findall(r"^(VDD|VSS)\s+([\d,.]+)\s+([\d,. ]+?)\s*$", text, re.M):
+    rows = re.findall(r"^\s*(VDD|VSS)\s+TopMetal1\s+([\d,.]+)\s+((?:[\d,.]+, )*[\d,.]+)\s+([\d.]+) x ([\d.]+)\s*$", text, re.M)
+    if not rows:
+        raise LefError("no tap table in %s" % path)
+    taps, sizes = {}, set()
+    for rail, x, ys, width, length in rows:
         taps[rail] = [(float(x.replace(",", "")), float(y.replace(",", ""))) for y in ys.split(", ")]
+        sizes.add((float(width), float(length)))
     if set(taps) != set(RAILS):
         raise LefError("no tap table for %s in %s" % (" and ".join(sorted(set(RAILS) - set(taps))), path))
-    return float(size.group(1)), float(size.group(2)), taps
+    if len(sizes) != 1:
+        raise LefError("the taps of %s differ in size" % path)
+    width, length = sizes.pop()
+    return width, length, taps
 
 
 def overlap(a, b):
