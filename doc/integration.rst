@@ -6,11 +6,9 @@ on three asynchronous clocks (core 133 MHz, capture 125 MHz, TCK up to 20 MHz), 
 TopMetal1 taps and leaves TopMetal2 to the chip. These notes give what the chip top needs to place,
 supply, clock, time and test it.
 
-The final layout is not closed yet, so the grid and the timing will change. The tables now come from run
-snap0, a sign-off run of a routed snapshot with the groups grid, IR, power, routing and slack only, and
-every figure names the run that made it. Tables marked *generated* are written by
-``checks/integration_tables.py`` from one sign-off run, and we refresh them all with one call once the
-final run is made::
+The tables come from run signoff-3, the whole sign-off run of release 1.0 (commit 10e943f), and every
+figure names the run that made it. Tables marked *generated* are written by
+``checks/integration_tables.py`` from one sign-off run, and one call refreshes them all::
 
    make integration-doc SIGNOFF_RUN=build/signoff/NAME RUN_NAME=NAME
 
@@ -62,11 +60,11 @@ stream, status, TAP, test pins, core clock and core reset on the south edge. The
 that feed store slice k stand opposite that slice, slice 0 lowest, and lanes 4k to 4k+3 stand opposite
 it on the east edge. The tables give the order, in runs of one bus, with the first and last pin centres
 along the edge. Every pin is listed by ``checks/pin_order.py`` in ``reports/pin_order.csv``. The order
-fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run snap0 pin for pin.
+fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-3 pin for pin.
 
 .. generated pins: begin
 
-.. table:: West edge, 283 pins in order of rising y, run snap0 (generated)
+.. table:: West edge, 283 pins in order of rising y, run signoff-3 (generated)
 
    ======= ============================== =========== ========= ==========
    Order   Pins                           From y (um) To y (um) Pitch (um)
@@ -83,7 +81,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run snap0 pin
    251-282 seq_data[96] to seq_data[127]  2068.92     2107.98   1.26
    ======= ============================== =========== ========= ==========
 
-.. table:: East edge, 130 pins in order of rising y, run snap0 (generated)
+.. table:: East edge, 130 pins in order of rising y, run signoff-3 (generated)
 
    ====== =============================== =========== ========= ==========
    Order  Pins                            From y (um) To y (um) Pitch (um)
@@ -93,7 +91,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run snap0 pin
    66-129 lane_data[64] to lane_data[127] 1660.26     2107.56   2.52
    ====== =============================== =========== ========= ==========
 
-.. table:: South edge, 113 pins in order of rising x, run snap0 (generated)
+.. table:: South edge, 113 pins in order of rising x, run signoff-3 (generated)
 
    ====== ========================================================================================= =========== ========= ==========
    Order  Pins                                                                                      From x (um) To x (um) Pitch (um)
@@ -117,13 +115,13 @@ Each rail enters at five TopMetal1 taps on the north-south centre line, the bloc
 
 .. generated taps: begin
 
-.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run snap0 (generated)
+.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-3 (generated)
 
    ==== ========= ======= ================================================= =============
    Rail Layer     x (um)  y (um)                                            Size (um)
    ==== ========= ======= ================================================= =============
-   VDD  TopMetal1 733.360 238.140, 684.180, 1,130.220, 1,576.260, 2,022.300 15.00 x 68.04
-   VSS  TopMetal1 758.360 238.140, 684.180, 1,130.220, 1,576.260, 2,022.300 15.00 x 68.04
+   VDD  TopMetal1 738.360 238.140, 684.180, 1,130.220, 1,576.260, 2,022.300 20.00 x 68.04
+   VSS  TopMetal1 768.360 238.140, 684.180, 1,130.220, 1,576.260, 2,022.300 20.00 x 68.04
    ==== ========= ======= ================================================= =============
 
 .. generated taps: end
@@ -143,34 +141,33 @@ from the currents of the sign-off IR analysis.
 
 .. generated supply: begin
 
-.. table:: Static IR drop at 123.6 mW, run snap0, estimate (generated)
+.. table:: Static IR drop at 125.2 mW, run signoff-3, estimate (generated)
 
-   ==== ========= =========== ================== ========================
+   ==== ========= =========== ================== =============================
    Rail Drop (mV) At peak (%) At 1.25 x peak (%) Worst at (um)
-   ==== ========= =========== ================== ========================
-   VDD  3.29      0.274       0.343              input1074 (11.0, 2098.1)
-   VSS  3.62      0.301       0.377              hold13748 (18.7, 1731.5)
-   ==== ========= =========== ================== ========================
+   ==== ========= =========== ================== =============================
+   VDD  1.95      0.162       0.203              rebuffer13633 (387.3, 1546.4)
+   VSS  2.10      0.175       0.219              input1057 (12.0, 2101.5)
+   ==== ========= =========== ================== =============================
 
-.. table:: Supply EM, worst ratio to the derated limit by layer, run snap0, estimate (generated)
+.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-3, estimate (generated)
 
-   ================= ======= ===== ================================================
+   ================= ======= ===== =========================================
    Layer             Items   Worst Where
-   ================= ======= ===== ================================================
-   Metal1            252,391 1.08  VSS 0.2 mA over 0.44 um at (741.1, 718.2)
-   Metal1 cell pins  199,751 1.59  VSS 0.1 mA over 0.26 um at (752.8, 2041.4)
-   Metal4 macro pins 5,608   1.01  VSS 2.0 mA over 2.81 um at (760.8, 269.9)
-   Via4              13,565  0.54  VDD 0.08 mA a cut over 18 cuts at (732.7, 232.5)
-   Metal5            30,040  1.47  VDD 1.4 mA over 1.38 um at (741.6, 232.5)
-   TopVia1           11,527  0.50  VDD 0.25 mA a cut over 17 cuts at (733.4, 232.5)
-   ================= ======= ===== ================================================
+   ================= ======= ===== =========================================
+   Metal1            252,061 0.88  VSS 0.1 mA over 0.44 um at (752.4, 529.2)
+   Metal1 cell pins  201,569 1.27  VSS 0.1 mA over 0.24 um at (689.3, 491.4)
+   Metal4 macro pins 16,972  0.72  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
+   Metal5            98,798  0.67  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
+   ================= ======= ===== =========================================
 
-74 items are over the limit. The other 8 layers and via layers stay below 0.5.
+3 items are over the limit. The other 10 layers and via layers stay below 0.5.
 
 .. generated supply: end
 
-Supply EM is open on the layout of run snap0. The grid will change before the final run: a denser
-Metal5 mesh passed the EM check in the trial of run 016.
+Supply EM is open on the layout of run signoff-3. The three items over the limit are the Metal1 supply
+pins of single cells, two small repair buffers and a hold cell on busy nets. The grid's own rails read at
+most 0.88 of the limit and its Metal5 0.67 (run 018).
 
 Clocks
 ------
@@ -195,17 +192,17 @@ SRAMs' clock pins are taken from a level of the core tree about 0.6 ns ahead of 
 
 .. generated clocks: begin
 
-.. table:: Clock insertion delay from the pin (ns), functional mode, run snap0 (generated)
+.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-3 (generated)
 
    ======== ====== ===== ===== ===== ===== ===== ===============
    Clock    Corner Flops Mean  Min   Max   Skew  SRAM clock pins
    ======== ====== ===== ===== ===== ===== ===== ===============
-   core_clk slow   4597  1.708 1.545 1.941 0.397 0.903 to 1.485
-   core_clk fast   4597  0.733 0.652 0.940 0.288 0.385 to 0.686
-   cap_clk  slow   1900  1.252 1.174 1.470 0.296 none
-   cap_clk  fast   1900  0.546 0.504 0.697 0.192 none
-   jtag_tck slow   289   0.601 0.590 0.610 0.020 none
-   jtag_tck fast   289   0.280 0.271 0.290 0.019 none
+   core_clk slow   4597  2.355 2.165 3.029 0.863 1.324 to 2.196
+   core_clk fast   4597  1.028 0.919 1.465 0.546 0.613 to 1.014
+   cap_clk  slow   1900  1.922 1.841 2.106 0.265 none
+   cap_clk  fast   1900  0.849 0.782 0.977 0.195 none
+   jtag_tck slow   289   0.647 0.641 0.659 0.018 none
+   jtag_tck fast   289   0.296 0.289 0.304 0.015 none
    ======== ====== ===== ===== ===== ===== ===== ===============
 
 In scan shift the trees give the same figures.
@@ -221,22 +218,22 @@ spread of that row.
 
 .. generated ports: begin
 
-.. table:: Clock arrival at the port registers (ns from the pin), run snap0 (generated)
+.. table:: Clock arrival at the port registers (ns from the pin), run signoff-3 (generated)
 
    ======== =================== ======= ========= ============== ============== ============== ==============
    Clock    Interface           Ports   Registers Slow           Slow from mean Fast           Fast from mean
    ======== =================== ======= ========= ============== ============== ============== ==============
-   core_clk sequencer           inputs  281       1.604 to 1.899 +0.191         0.674 to 0.882 +0.149
-   core_clk sequencer           outputs 2         1.655 to 1.693 -0.053         0.711 to 0.726 -0.022
-   core_clk fail stream, status inputs  9         1.185 to 1.708 -0.523         0.492 to 0.715 -0.241
-   core_clk fail stream, status outputs 71        1.651 to 1.736 -0.057         0.686 to 0.720 -0.047
-   cap_clk  lanes               inputs  128       1.224 to 1.346 +0.094         0.546 to 0.614 +0.067
-   jtag_tck TAP                 inputs  9         0.590 to 0.609 -0.010         0.272 to 0.290 +0.011
-   jtag_tck TAP                 outputs 1         0.601 to 0.601 +0.000         0.273 to 0.273 -0.007
-   cap_clk  scan                inputs  5         1.190 to 1.468 +0.216         0.518 to 0.696 +0.149
-   cap_clk  scan                outputs 5         1.214 to 1.326 +0.074         0.529 to 0.583 +0.036
-   core_clk scan                inputs  11        1.635 to 1.736 -0.073         0.687 to 0.733 -0.046
-   core_clk scan                outputs 11        1.671 to 1.721 -0.037         0.688 to 0.736 -0.045
+   core_clk sequencer           inputs  281       2.165 to 2.592 +0.237         0.919 to 1.174 +0.146
+   core_clk sequencer           outputs 2         2.355 to 2.366 +0.012         1.016 to 1.021 -0.013
+   core_clk fail stream, status inputs  9         1.630 to 2.395 -0.724         0.738 to 1.064 -0.290
+   core_clk fail stream, status outputs 71        2.253 to 2.388 -0.102         0.996 to 1.064 +0.036
+   cap_clk  lanes               inputs  128       1.870 to 1.964 -0.052         0.808 to 0.888 -0.041
+   jtag_tck TAP                 inputs  9         0.645 to 0.651 +0.003         0.289 to 0.298 -0.007
+   jtag_tck TAP                 outputs 1         0.659 to 0.659 +0.012         0.303 to 0.303 +0.007
+   cap_clk  scan                inputs  5         1.855 to 2.060 +0.138         0.800 to 0.938 +0.089
+   cap_clk  scan                outputs 5         1.875 to 1.947 -0.047         0.802 to 0.865 -0.047
+   core_clk scan                inputs  11        2.221 to 2.321 -0.134         0.959 to 1.057 -0.069
+   core_clk scan                outputs 11        2.235 to 2.331 -0.119         0.982 to 1.064 -0.046
    ======== =================== ======= ========= ============== ============== ============== ==============
 
 .. generated ports: end
@@ -320,7 +317,7 @@ its instruction register is 4 bits wide.
 #. Clear the run bit and set it again for another run. Clearing it during a run aborts the BIST.
 
 Fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7 and log macro
-``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-2 the BIST was done 22.2 us after the run
+``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-3 the BIST was done 22.2 us after the run
 bit, with no memory failed. When the BIST starts, the records in the log are discarded and counted as
 lost, and when it ends, the tag window, the rotation and the log restart empty.
 
@@ -329,7 +326,7 @@ Scan from the chip's pins
 
 Every flop outside the TAP is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 10
 are clocked by ``core_clk`` and chains 11 to 15 by ``cap_clk``, so no chain crosses a clock. In run
-signoff-2 the core chains held 410 to 418 flops and the capture chains 380 each.
+signoff-3 the core chains held 417 to 418 flops and the capture chains 380 each.
 
 - Set ``test_mode`` to 1 for the whole test. It forces every clock gate open and bypasses every reset
   synchronizer.
@@ -342,29 +339,36 @@ signoff-2 the core chains held 410 to 418 flops and the capture chains 380 each.
 
 Only shift is timed. Capture cycles (``test_mode`` at 1 and ``scan_en`` at 0) have no mode of their
 own, so their timing is not checked. The scan shift simulation through every chain passed on the netlist
-of run signoff-2.
+of run signoff-3.
 
 Timing at hand-off
 ------------------
 
 .. generated timing: begin
 
-.. table:: Worst slack (ns), extracted parasitics, run snap0 (generated)
+.. table:: Worst slack (ns), extracted parasitics, run signoff-3 (generated)
 
    ===== =============== ====== =========== ====== ==========
    Mode  Corner          Setup  Setup group Hold   Hold group
    ===== =============== ====== =========== ====== ==========
-   func  slow_1p08V_125C +0.370 core_clk    +0.142 core_clk
-   func  fast_1p32V_m40C +1.773 core_clk    +0.030 core_clk
-   shift slow_1p08V_125C +5.509 path delay  +0.142 core_clk
-   shift fast_1p32V_m40C +6.784 path delay  +0.030 core_clk
-   bist  slow_1p08V_125C +0.370 core_clk    +0.142 core_clk
-   bist  fast_1p32V_m40C +1.773 core_clk    +0.030 core_clk
+   func  slow_1p08V_125C +0.073 core_clk    +0.293 core_clk
+   func  fast_1p32V_m40C +1.426 core_clk    +0.033 cap_clk
+   shift slow_1p08V_125C +5.547 path delay  +0.293 core_clk
+   shift fast_1p32V_m40C +6.802 path delay  +0.033 cap_clk
+   bist  slow_1p08V_125C +0.073 core_clk    +0.293 core_clk
+   bist  fast_1p32V_m40C +1.426 core_clk    +0.033 cap_clk
    ===== =============== ====== =========== ====== ==========
 
-Run snap0 ran the sign-off groups grid, ir, power, routing and slack only, with the verdict PARTIAL. The group path delay holds the bounded crossings and reset paths.
+Run signoff-3 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
 
 .. generated timing: end
 
-The full paths are in ``reports/timing.rpt``. The groups that run snap0 left out, DRC, LVS, antennas,
-crossings, clocks and electrical among them, passed in run signoff-2 on the layout of commit 991d4f0.
+The full paths are in ``reports/timing.rpt``.
+
+``make handoff-timing`` reads the handed-off netlist, SPEF and constraints in a fresh timing session, one
+corner a session. On the views of run signoff-3 the register paths gave the sign-off's worst setup and
+hold slack exactly at the slow and fast corners in every mode. Paths through ports differed by up to
+10.2 ps (output setup of ``func`` at the slow corner), because a written constraint file counts the port
+delays from one reference register at every corner, where the sign-off takes the mean arrival of each
+corner. The check allows 5 ps, so it fails on these paths; the typical corner, pulse width and the
+electrical limits were not compared.
