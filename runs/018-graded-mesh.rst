@@ -104,6 +104,11 @@ design repair makes without regard to supply current. They stay open. A uniform 
 (trial B of run 016) did not remove them either: drawn on snap3's placement it left one such item at
 1.01.
 
+The supply grid of the release layout, drawn from its DEF by ``make runs/grid.png``:
+
+.. image:: grid.png
+   :width: 300
+
 Not checked
 -----------
 

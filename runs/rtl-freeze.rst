@@ -27,43 +27,43 @@ Cell count by class
 -------------------
 
 The plan allowed about 21,000 cells of logic and about 31,000 as placed. Synthesis gives 21,986 and the
-layout 33,514, so the layout adds 11,528 where the plan allowed about 10,000. ``make cell-classes``
-(``checks/cell_classes.py``) sorts every instance of the final DEF by its name and master against the
-synthesis netlist. The figures below are from the layout of the current flow on commit 9ec45b1
-(``6_final.def`` and the synthesis netlist of that run), which is not the final layout. They will be
-taken again from the final one.
+release layout 33,381, so the layout adds 11,395 where the plan allowed about 10,000. ``make
+cell-classes`` (``checks/cell_classes.py``) sorts every instance of the final DEF by its name and master
+against the synthesis netlist. The figures below are from the layout of run signoff-3 (commit 10e943f).
+The layout of signoff-2 held 33,514.
 
 ============================================ ======== ==========================================
 Class                                        Cells    Largest masters
 ============================================ ======== ==========================================
 synthesis netlist, macros left out           21,986
 removed: tie cells                           -18      ties are shared again by place
-removed: buffers and inverters               -1,050   buf_2 638, inv_1 165, buf_1 150
-removed: logic                               -89      o21ai_1 14, nor2_1 13, nor2b_1 9
-added: clock tree buffers                    1,907    inv_4 469, buf_4 336, inv_2 335
-added: setup repair                          3,484    inv_1 1,379, inv_2 536, inv_4 527
-added: slew, capacitance and fanout repair   3,229    buf_1 1,976, buf_2 651, buf_4 288
-added: hold delay                            980      buf_1 367, dlygate4sd3_1 330
-added: port buffers                          520      buf_1 476, buf_2 22, dlygate4sd2_1 11
-added: tie cells, shared                     765      tiehi 659, tielo 106
-added: tie cells, one per SRAM input         1,717    tiehi 1,276, tielo 441
+removed: buffers and inverters               -1,008
+removed: logic                               -52
+added: clock tree buffers                    1,504    buf_4 879, buf_8 547, buf_16 78
+added: setup repair                          2,938    inv_1 1,084, inv_4 473, buf_1 394
+added: slew, capacitance and fanout repair   2,792    buf_1 1,651, buf_2 612, buf_4 278
+added: hold delay                            2,148    buf_1 1,188, dlygate4sd3_1 749
+added: port buffers                          522      buf_1 456, dlygate4sd3_1 32, buf_2 16
+added: tie cells, shared                     772      tiehi 666, tielo 106
+added: tie cells, one per SRAM input         1,714    tiehi 1,273, tielo 441
 added: antenna diodes                        83       antennanp 83
-as placed                                    33,514   fill and macros left out
+as placed                                    33,381   fill and macros left out
 ============================================ ======== ==========================================
 
 Of the synthesis cells that remain, 6,497 flops are swapped for their scan twins in place. The scan flop
 holds its own input multiplexer, so scan adds no cells beyond the 30 buffers at the ``scan_in`` and
 ``scan_out`` ports, which are counted with the port buffers. The 213 clock gates are the RTL's own and
-the tree adds none. Another 473 synthesis cells are resized in place, which changes area but not the
-count. The layout also holds 117,421 fill cells and the 11 macros. It has no decap cells, and the kit
+the tree adds none. Another 603 synthesis cells are resized in place, which changes area but not the
+count. The layout also holds 116,608 fill cells and the 11 macros. It has no decap cells, and the kit
 needs no tap cells.
 
 The largest class that the plan did not count is the ties on the SRAM inputs. Design repair gives
 each constant macro input (byte masks, delay pins, unused enables and the read ports' write data) a tie
-cell of its own beside its pin, 1,717 in all. Without them the layout would hold 31,797 cells, 2.6%
+cell of its own beside its pin, 1,714 in all. Without them the layout would hold 31,667 cells, 2.2%
 over the plan's figure. The rest of the excess is in repair. Setup and electrical repair together add
-6,713 cells, mostly single-drive buffers and inverters. The hold repair stays below the plan's
-estimate of about 1,300 delay cells, at 980.
+5,730 cells, mostly single-drive buffers and inverters. Hold delay takes 2,148, above the plan's
+estimate of about 1,300: the tree and the routed-stage ECO each keep a hold margin (run 019), and
+almost every sequencer input carries one delay cell.
 
 The script fails on any instance whose name and master fit no class, and on a synthesis cell whose
 master changed function. On a copy of the DEF with one hold cell renamed ``spare_cell_1`` it gave:

@@ -22,4 +22,5 @@ signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF 
 018-graded-mesh-snap3,2026-12-20,10f86e4 + working tree,signoff-partial,0.030,0.000,-0.019,1074,,,,graded mesh G5; EM 4 items (cell pins up to 1.12); hold -0.019 ns at a store macro input; 3 slew misses
 019-eco-snap4,2026-12-20,a6a9f27,signoff-partial,0.291,0.000,0.039,730,,,,ECO hold margin 0.08 with the tree at 0.1; 3 port registers 0.51 ns after the mean (clocks fail)
 019-eco-snap6,2026-12-20,10e943f,signoff-partial,0.073,0.000,0.033,,,,,tree from buf_4 up with skew bounded; slack electrical clocks power ir pass; EM 3 cell-pin items (worst 1.27)
-signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,,SIGNOFF PASS in all modes and corners from a clean clone; own checks pass except supply EM (3 cell-pin items; worst 1.27)
+signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS in all modes and corners from a clean clone; own checks pass except supply EM (3 cell-pin items; worst 1.27)
+020-release-handoff,2026-12-20,10e943f,handoff,0.073,,0.033,,,,,views of signoff-3; abstract and constraint checks pass; fresh-session port paths differ by up to 10.2 ps (check fails at 5 ps)

@@ -1,0 +1,35 @@
+Hand-off views of release 1.0
+=============================
+
+``make handoff`` and ``make handoff-timing`` on the clean clone of run signoff-3 (commit 10e943f), after
+the sign-off run, wrote the views, the reports and the integration tables from that run
+(``make integration-doc SIGNOFF_RUN=build/signoff/cowfish_tcu RUN_NAME=signoff-3``).
+
+The first ``make handoff`` failed at the abstract check, which could not read the tap table: the
+integration notes had been rewritten as generated tables, and the check still looked for the older
+prose. It now reads the generated table. It passed on the release abstract and was seen to fail on a
+copy of the notes with the VDD taps at x = 743.96 um (five faults) and on one without the tap table.
+The constraint files passed the stand-alone check.
+
+The fresh timing session, one corner a session, against the sign-off's own slack:
+
+.. code-block:: text
+
+   mode   corner check           sign-off   hand-off diff (ps)
+   func   slow  setup             0.0732     0.0732      +0.0
+   func   slow  hold              0.2934     0.2934      +0.0
+   func   slow  output_setup      1.2413     1.2311     -10.2
+   func   slow  output_hold       0.4099     0.4192      +9.3
+   func   fast  setup             1.4256     1.4223      -3.2
+   func   fast  hold              0.0333     0.0333      +0.0
+   shift  slow  setup             5.5472     5.5472      +0.0
+   shift  fast  hold              0.0333     0.0333      +0.0
+   HAND-OFF TIMING CHECK FAILED: 5 fault(s)
+
+Register paths agree exactly. Paths through ports differ by up to 10.2 ps, over the check's 5 ps. A
+written constraint file counts the port delays from one reference register at every corner, while the
+sign-off takes the mean clock arrival of each corner, and on this layout the chosen register lies
+10 ps from the slow corner's mean. On the snapshot of run 017 the same difference was 1.9 ps. The miss
+stays listed; one constraint file a corner, or port delays written as numbers for each corner, would
+remove it. The typical corner, pulse width, the electrical limits and the Liberty views against flat
+timing were not compared.
