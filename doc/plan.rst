@@ -281,9 +281,12 @@ taps.
 Clock tree
 ----------
 
-The core clock enters on the south edge and its tree is rooted near the middle of the core. Every clock
-net above the leaf drivers is routed on a double-width, double-spacing rule. The macros are clocked from
-a level about 0.6 ns ahead of the flops' leaves. Port registers are placed near the mean arrival.
+The core clock enters on the south edge and its tree is rooted near the middle of the core. The tree is
+built from buf_4 and larger buffers with its skew bounded to 0.3 ns, and timing repair leaves it as it
+is. Every clock net above the leaf drivers is routed on a double-width, double-spacing rule, and the
+routed-stage ECO routes again any trunk that the router tapers. The macros are clocked from a level about
+0.6 ns ahead of the flops' leaves. The leaves of the sequencer input registers are hung so that their
+clock comes near the mean arrival at the fast corner, where the hold of the inputs is judged.
 
 Test
 ----
