@@ -9,7 +9,27 @@ The first ``make handoff`` failed at the abstract check, which could not read th
 integration notes had been rewritten as generated tables, and the check still looked for the older
 prose. It now reads the generated table. It passed on the release abstract and was seen to fail on a
 copy of the notes with the VDD taps at x = 743.96 um (five faults) and on one without the tap table.
-The constraint files passed the stand-alone check.
+The constraint files passed the stand-alone check. Run again with the check reading the table,
+``make handoff`` ended with exit 0.
+
+From the reports (``build/handoff/reports``):
+
+.. code-block:: text
+
+   rail drop (mV)    at peak    at 1.25 x      limit  worst instance (x, y um)
+   VDD       1.95     0.162%       0.203%      1.60%  rebuffer13633 (387.34, 1546.44)
+   VSS       2.10     0.175%       0.219%      1.60%  input1057 (11.96, 2101.47)
+
+   mode   corner clock      flops     min    mean     max    skew     ref  macros
+   func   slow  core_clk    4597   2.165   2.355   3.029   0.863   2.355  19: 1.324-2.196
+   func   fast  core_clk    4597   0.919   1.028   1.465   0.546   1.028  19: 0.613-1.014
+   func   slow  cap_clk     1900   1.841   1.922   2.106   0.265   1.922  -
+
+The core clock's skew over all its flops reads 0.86 ns at the slow corner on the extracted wires,
+where the tree builder reported 0.14 ns on its estimate. The sign-off's clock check holds only the port
+registers (within 0.5 ns of the mean; the sequencer inputs' latest is 0.24 ns after it), and setup and
+hold pass, so the spread costs no target, but the chip top should balance to the mean and not to the
+extremes.
 
 The fresh timing session, one corner a session, against the sign-off's own slack:
 
