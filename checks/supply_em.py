@@ -9,6 +9,8 @@ from collections import defaultdict
 SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
 MACROS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 WORKLOAD_SCALE = 1.25        # the limit holds at 1.25 times the peak workload's power
+SUPPLY_VOLTS = 1.2           # the sign-off power run's supply
+RAIL_WIDTH = 0.44            # um, the Metal1 rails
 ALLOWED_SHARE = 0.35         # 70% of the LEF DC limit, derated to half for 125 C and ten years
 BIN = 10.0                   # um, spatial index
 # The solver lumps a via's cuts onto nearby grid nodes, so a via row is matched to a via
@@ -181,7 +183,7 @@ def read_layout(path, tech_vias, layers, macros):
                 via = vias[name]
                 x, y = points[-1]
                 for metal, box in via["shapes"].items():
-                    shapes.add((net, metal), (x + box[0], y + box[1], x + box[2], y + box[3]), "via pads")
+                    shapes.add((net, metal), (x + box[0], y + box[1], x + box[2], y + box[3]), ("via pads", None))
                 cut_box = via["shapes"][via["bottom"]]
                 placed = {"at": (x, y), "via": via, "rows": []}
                 placed_vias.add((net, via["cut"]), (x + cut_box[0] - VIA_REACH, y + cut_box[1] - VIA_REACH,
@@ -192,7 +194,7 @@ def read_layout(path, tech_vias, layers, macros):
                     half = width / 2
                     box = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
                            max(start[0], end[0]) + half, max(start[1], end[1]) + half)
-                    shapes.add((net, layer), box, "wires")
+                    shapes.add((net, layer), box, ("wires", None))
             else:
                 raise Unreadable("special wiring of %s not understood: %s" % (net, path[:120]))
 
@@ -205,7 +207,7 @@ def read_layout(path, tech_vias, layers, macros):
         for pin, layer, rect in macros[words[2]]["pins"]:
             for net in [net for net, data in nets.items() if pin in data["pins"]]:
                 shapes.add((net, layer), transform(rect, origin, macros[words[2]]["size"], place.group(3)),
-                           "macro pins" if words[2] in MACROS else "cell pins")
+                           ("macro pins", None) if words[2] in MACROS else ("cell pins", words[1]))
     return nets, shapes, placed_vias
 
 
@@ -237,13 +239,36 @@ def wire_width(shapes, net, layer, start, end):
             return box[2] - box[0]
         return min(box[2] - box[0], box[3] - box[1])
 
-    whole = [(across(box), kind) for box, kind in shapes.near((net, layer), start) if inside(start, box) and inside(end, box)]
+    whole = [(across(box), kind, {owner}) for box, (kind, owner) in shapes.near((net, layer), start)
+             if inside(start, box) and inside(end, box)]
     if whole:
-        return max(whole)
-    ends = [[(across(box), kind) for box, kind in shapes.near((net, layer), point) if inside(point, box)] for point in (start, end)]
+        return max(whole, key=lambda shape: shape[0])
+    ends = [[(across(box), kind, {owner}) for box, (kind, owner) in shapes.near((net, layer), point) if inside(point, box)]
+            for point in (start, end)]
     if all(ends):
-        return min(max(widths) for widths in ends)
-    return None, None
+        widest = [max(shapes, key=lambda shape: shape[0]) for shapes in ends]
+        width, kind, _ = min(widest, key=lambda shape: shape[0])
+        return width, kind, set.union(*(owners for _, _, owners in widest))
+    return None, None, None
+
+
+# A cell's supply pin is a dead end off the rail, so it carries no more than its cell's
+# own current. The solver's mesh can still send the rail's current through the nodes of
+# a pin, while the rail beside them carries almost none; such a pin segment is judged
+# with its cells' own current, and the rest of its current as rail current.
+def cell_currents(power_path):
+    if not os.path.isfile(power_path):
+        raise Unreadable("no instance powers in %s; the sign-off power check writes them" % power_path)
+    currents = {}
+    with open(power_path) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            try:
+                currents[row["instance"].replace("\\", "")] = WORKLOAD_SCALE * max(float(row["total_w"]), 0.0) / SUPPLY_VOLTS
+            except (KeyError, TypeError, ValueError):
+                raise Unreadable("%s: row not understood: %s" % (power_path, row))
+    if not currents:
+        raise Unreadable("%s holds no instances" % power_path)
+    return currents
 
 
 def main(def_path, tech_lef, ir_folder):
@@ -253,6 +278,7 @@ def main(def_path, tech_lef, ir_folder):
     macros = macro_pins([os.path.join(os.path.dirname(tech_lef), "sg13g2_stdcell.lef")]
                         + [os.path.join(SRAM_LEF, macro + ".lef") for macro in MACROS])
     nets, shapes, placed_vias = read_layout(def_path, tech_vias, layers, macros)
+    own_current = cell_currents(os.path.join(os.path.dirname(os.path.abspath(ir_folder)), "power", "instances.tsv"))
     if not nets:
         raise Unreadable("%s has no supply nets" % def_path)
     cut_between = {(order[i - 1], order[i + 1]): order[i] for i in range(1, len(order) - 1) if layers[order[i]]["kind"] == "CUT"}
@@ -279,10 +305,26 @@ def main(def_path, tech_lef, ir_folder):
             if layer_a == layer_b:
                 if layers.get(layer_a, {}).get("limit") is None:
                     raise Unreadable("%s has no DC current limit" % layer_a)
-                width, kind = wire_width(shapes, net, layer_a, start, end)
+                width, kind, owners = wire_width(shapes, net, layer_a, start, end)
                 if width is None:
                     unmatched.append("%s (%.3f, %.3f)-(%.3f, %.3f)" % (layer_a, start[0], start[1], end[0], end[1]))
                     continue
+                if kind == "cell pins":
+                    missing = [owner for owner in owners if owner.replace("\\", "") not in own_current]
+                    if missing:
+                        raise Unreadable("no power for %s" % ", ".join(missing))
+                    own = max(own_current[owner.replace("\\", "")] for owner in owners)
+                    if amps > own:
+                        rail_key = "%s rail current in cell pins" % layer_a
+                        rail_ratio = (amps - own) / (ALLOWED_SHARE * layers[layer_a]["limit"] * 1e-3 * RAIL_WIDTH)
+                        rail_place = "%s %.1f mA beside %s at (%.1f, %.1f)" % (net, 1e3 * (amps - own), "/".join(sorted(owners)),
+                                                                               (start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+                        checked[rail_key] += 1
+                        if rail_ratio > worst.get(rail_key, (-1.0,))[0]:
+                            worst[rail_key] = (rail_ratio, rail_place)
+                        if rail_ratio > 1.0:
+                            faults.append((rail_ratio, "%s %s: %.2f of the allowed current (%s)" % (net, rail_key, rail_ratio, rail_place)))
+                        amps = own
                 ratio = amps / (ALLOWED_SHARE * layers[layer_a]["limit"] * 1e-3 * width)
                 place = "%s %.1f mA over %.2f um at (%.1f, %.1f)" % (net, 1e3 * amps, width, (start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
                 key = layer_a if kind == "wires" else "%s %s" % (layer_a, kind)
