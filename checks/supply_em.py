@@ -242,12 +242,12 @@ def wire_width(shapes, net, layer, start, end):
     whole = [(across(box), kind, {owner}) for box, (kind, owner) in shapes.near((net, layer), start)
              if inside(start, box) and inside(end, box)]
     if whole:
-        return max(whole, key=lambda shape: shape[0])
+        return max(whole, key=lambda shape: shape[:2])
     ends = [[(across(box), kind, {owner}) for box, (kind, owner) in shapes.near((net, layer), point) if inside(point, box)]
             for point in (start, end)]
     if all(ends):
-        widest = [max(shapes, key=lambda shape: shape[0]) for shapes in ends]
-        width, kind, _ = min(widest, key=lambda shape: shape[0])
+        widest = [max(shapes, key=lambda shape: shape[:2]) for shapes in ends]
+        width, kind, _ = min(widest, key=lambda shape: shape[:2])
         return width, kind, set.union(*(owners for _, _, owners in widest))
     return None, None, None
 
