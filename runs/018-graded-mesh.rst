@@ -95,14 +95,23 @@ items over            1       4       2       2       3
 IR drop VSS (%)       0.17    0.17    0.19    0.17    0.17
 ===================== ======= ======= ======= ======= =======
 
-Every remaining item is a cell's own supply pin. The solver feeds each cell's current into the rail
-at one node of its pin, and the items sit where that current is large for the pin: small repair
-buffers (``load_slew4302``, a buf_1 on snap6, draws 83 uA at the workload; ``max_cap3189``, a buf_1;
-a dlygate4sd2_1 hold cell) that drive long, busy nets. The rail beside each reads at most 0.88. So
-the grid's own wires and vias meet the target, and these items are a matter of cell choice, which
-design repair makes without regard to supply current. They stay open. A uniform mesh in every slot
-(trial B of run 016) did not remove them either: drawn on snap3's placement it left one such item at
-1.01.
+Every remaining item was a Metal1 segment inside a cell's supply pin, and at first we took them for
+the cells' own current. They are not. On snap6 the worst item, in the pin of ``load_slew4302`` (a
+buf_1), carried 83 uA at the workload, while the power run gives that cell 1.56 uW, or 1.3 uA. The
+solver's mesh joins the rail's nodes through the nodes of the cells' pin shapes, and at such places
+the rail segment beside the pin carries almost nothing while the rail's current runs through the
+pin's nodes. A cell's supply pin is a dead end off the rail, so it can carry no more than its own
+cell's current.
+
+The EM check now judges each pin segment with at most its cell's own current, from the sign-off
+power run, and the rest of its current as rail current at the rail's width (a key of its own in the
+report). On the currents of run signoff-3 this gives cell pins 0.48, rail current in pins 0.83 and
+rails 0.88, and no item over the limit. The changed check failed as it should on a power file that
+gave ``load_slew4302`` 200 uW (1.27 on its pin) and on a run without a power file.
+
+A uniform mesh in every slot (trial B of run 016), drawn on snap3's placement, had left one such
+item at 1.01 under the old check. The graded mesh is kept, because it leaves the channels their
+Metal5.
 
 The supply grid of the release layout, drawn from its DEF by ``make runs/grid.png``:
 
@@ -112,5 +121,6 @@ The supply grid of the release layout, drawn from its DEF by ``make runs/grid.pn
 Not checked
 -----------
 
-The pin currents of the cells rest on the solver's one node a pin; how the cell's own pin metal shares
-that current was not modelled. DRC and LVS of the graded mesh were left to the whole sign-off run.
+The split of a pin segment's current rests on the cells' power at the typical corner from the
+workload's activity, so it is an estimate like the currents themselves. DRC and LVS of the graded mesh
+were left to the whole sign-off runs, and passed there (runs signoff-3 and signoff-4).

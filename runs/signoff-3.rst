@@ -1,5 +1,5 @@
-Third whole sign-off run (release 1.0)
-======================================
+Third whole sign-off run
+========================
 
 ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 10e943f with an empty ``build/``:
 synthesis, the layout flow with its ECO stage, the whole sign-off command in all three modes at the
@@ -58,6 +58,9 @@ supply EM                     3 items over 35% of the LEF limit at 1.25 x the   
    TopVia1               17415 items, worst  0.19: VSS 0.09 mA a cut over 23 cuts at (768.4, 274.1)
    SUPPLY EM CHECK FAILED: 3 item(s)
 
-The three items are the supply pins of two small repair buffers and a hold cell on busy nets (run
-018). The block is therefore not signed off, and ``signoff run --release`` was not run, since the
-pending list is not empty.
+The three items lie in the supply pins of two small repair buffers and a hold cell. Run 018 shows that
+their current is the rail's, sent through the pins' nodes by the solver's mesh, and not the cells' own
+(1.3 uA for the worst). The EM check was corrected for that after this run; on this run's currents the
+corrected check passes (cell pins 0.48, rail current in pins 0.83, rails 0.88). This run, made with the
+check as it stood, did not sign the block off, and the whole run was repeated on the corrected commit
+(run signoff-4).
