@@ -6,7 +6,7 @@ on three asynchronous clocks (core 133 MHz, capture 125 MHz, TCK up to 20 MHz), 
 TopMetal1 taps and leaves TopMetal2 to the chip. These notes give what the chip top needs to place,
 supply, clock, time and test it.
 
-The tables come from run signoff-3, the whole sign-off run of release 1.0 (commit 10e943f), and every
+The tables come from run signoff-4, the whole sign-off run of release 1.0 (commit c2532be), and every
 figure names the run that made it. Tables marked *generated* are written by
 ``checks/integration_tables.py`` from one sign-off run, and one call refreshes them all::
 
@@ -60,11 +60,11 @@ stream, status, TAP, test pins, core clock and core reset on the south edge. The
 that feed store slice k stand opposite that slice, slice 0 lowest, and lanes 4k to 4k+3 stand opposite
 it on the east edge. The tables give the order, in runs of one bus, with the first and last pin centres
 along the edge. Every pin is listed by ``checks/pin_order.py`` in ``reports/pin_order.csv``. The order
-fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-3 pin for pin.
+fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-4 pin for pin.
 
 .. generated pins: begin
 
-.. table:: West edge, 283 pins in order of rising y, run signoff-3 (generated)
+.. table:: West edge, 283 pins in order of rising y, run signoff-4 (generated)
 
    ======= ============================== =========== ========= ==========
    Order   Pins                           From y (um) To y (um) Pitch (um)
@@ -81,7 +81,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-3
    251-282 seq_data[96] to seq_data[127]  2068.92     2107.98   1.26
    ======= ============================== =========== ========= ==========
 
-.. table:: East edge, 130 pins in order of rising y, run signoff-3 (generated)
+.. table:: East edge, 130 pins in order of rising y, run signoff-4 (generated)
 
    ====== =============================== =========== ========= ==========
    Order  Pins                            From y (um) To y (um) Pitch (um)
@@ -91,7 +91,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-3
    66-129 lane_data[64] to lane_data[127] 1660.26     2107.56   2.52
    ====== =============================== =========== ========= ==========
 
-.. table:: South edge, 113 pins in order of rising x, run signoff-3 (generated)
+.. table:: South edge, 113 pins in order of rising x, run signoff-4 (generated)
 
    ====== ========================================================================================= =========== ========= ==========
    Order  Pins                                                                                      From x (um) To x (um) Pitch (um)
@@ -115,7 +115,7 @@ Each rail enters at five TopMetal1 taps on the north-south centre line, the bloc
 
 .. generated taps: begin
 
-.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-3 (generated)
+.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-4 (generated)
 
    ==== ========= ======= ================================================= =============
    Rail Layer     x (um)  y (um)                                            Size (um)
@@ -141,7 +141,7 @@ from the currents of the sign-off IR analysis.
 
 .. generated supply: begin
 
-.. table:: Static IR drop at 125.2 mW, run signoff-3, estimate (generated)
+.. table:: Static IR drop at 125.2 mW, run signoff-4, estimate (generated)
 
    ==== ========= =========== ================== =============================
    Rail Drop (mV) At peak (%) At 1.25 x peak (%) Worst at (um)
@@ -150,24 +150,24 @@ from the currents of the sign-off IR analysis.
    VSS  2.10      0.175       0.219              input1057 (12.0, 2101.5)
    ==== ========= =========== ================== =============================
 
-.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-3, estimate (generated)
+.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-4, estimate (generated)
 
-   ================= ======= ===== =========================================
-   Layer             Items   Worst Where
-   ================= ======= ===== =========================================
-   Metal1            252,061 0.88  VSS 0.1 mA over 0.44 um at (752.4, 529.2)
-   Metal1 cell pins  201,569 1.27  VSS 0.1 mA over 0.24 um at (689.3, 491.4)
-   Metal4 macro pins 16,972  0.72  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
-   Metal5            98,798  0.67  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
-   ================= ======= ===== =========================================
+   ================================ ======= ===== ===================================================================
+   Layer                            Items   Worst Where
+   ================================ ======= ===== ===================================================================
+   Metal1                           252,061 0.88  VSS 0.1 mA over 0.44 um at (752.4, 529.2)
+   Metal1 rail current in cell pins 82,993  0.83  VSS 0.1 mA beside u_log.write_data\[126\]$_DFF_P_ at (752.2, 529.2)
+   Metal4 macro pins                16,972  0.72  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
+   Metal5                           98,798  0.67  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
+   ================================ ======= ===== ===================================================================
 
-3 items are over the limit. The other 10 layers and via layers stay below 0.5.
+No item is over the limit. The other 11 layers and via layers stay below 0.5.
 
 .. generated supply: end
 
-Supply EM is open on the layout of run signoff-3. The three items over the limit are the Metal1 supply
-pins of single cells, two small repair buffers and a hold cell on busy nets. The grid's own rails read at
-most 0.88 of the limit and its Metal5 0.67 (run 018).
+A cell's supply pin is judged with at most its cell's own current from the power run. The solver's
+mesh sends part of the rails' current through the nodes of the cells' pins, and that part is judged as
+rail current at the rail's width, in a row of its own (run 018).
 
 Clocks
 ------
@@ -192,7 +192,7 @@ SRAMs' clock pins are taken from a level of the core tree about 0.6 ns ahead of 
 
 .. generated clocks: begin
 
-.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-3 (generated)
+.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-4 (generated)
 
    ======== ====== ===== ===== ===== ===== ===== ===============
    Clock    Corner Flops Mean  Min   Max   Skew  SRAM clock pins
@@ -218,7 +218,7 @@ spread of that row.
 
 .. generated ports: begin
 
-.. table:: Clock arrival at the port registers (ns from the pin), run signoff-3 (generated)
+.. table:: Clock arrival at the port registers (ns from the pin), run signoff-4 (generated)
 
    ======== =================== ======= ========= ============== ============== ============== ==============
    Clock    Interface           Ports   Registers Slow           Slow from mean Fast           Fast from mean
@@ -317,7 +317,7 @@ its instruction register is 4 bits wide.
 #. Clear the run bit and set it again for another run. Clearing it during a run aborts the BIST.
 
 Fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7 and log macro
-``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-3 the BIST was done 22.2 us after the run
+``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-4 the BIST was done 22.2 us after the run
 bit, with no memory failed. When the BIST starts, the records in the log are discarded and counted as
 lost, and when it ends, the tag window, the rotation and the log restart empty.
 
@@ -326,7 +326,7 @@ Scan from the chip's pins
 
 Every flop outside the TAP is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 10
 are clocked by ``core_clk`` and chains 11 to 15 by ``cap_clk``, so no chain crosses a clock. In run
-signoff-3 the core chains held 417 to 418 flops and the capture chains 380 each.
+signoff-4 the core chains held 417 to 418 flops and the capture chains 380 each.
 
 - Set ``test_mode`` to 1 for the whole test. It forces every clock gate open and bypasses every reset
   synchronizer.
@@ -339,14 +339,14 @@ signoff-3 the core chains held 417 to 418 flops and the capture chains 380 each.
 
 Only shift is timed. Capture cycles (``test_mode`` at 1 and ``scan_en`` at 0) have no mode of their
 own, so their timing is not checked. The scan shift simulation through every chain passed on the netlist
-of run signoff-3.
+of run signoff-4.
 
 Timing at hand-off
 ------------------
 
 .. generated timing: begin
 
-.. table:: Worst slack (ns), extracted parasitics, run signoff-3 (generated)
+.. table:: Worst slack (ns), extracted parasitics, run signoff-4 (generated)
 
    ===== =============== ====== =========== ====== ==========
    Mode  Corner          Setup  Setup group Hold   Hold group
@@ -359,14 +359,14 @@ Timing at hand-off
    bist  fast_1p32V_m40C +1.426 core_clk    +0.033 cap_clk
    ===== =============== ====== =========== ====== ==========
 
-Run signoff-3 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
+Run signoff-4 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
 
 .. generated timing: end
 
 The full paths are in ``reports/timing.rpt``.
 
 ``make handoff-timing`` reads the handed-off netlist, SPEF and constraints in a fresh timing session, one
-corner a session. On the views of run signoff-3 the register paths gave the sign-off's worst setup and
+corner a session. On the views of run signoff-4 the register paths gave the sign-off's worst setup and
 hold slack exactly at the slow and fast corners in every mode. Paths through ports differed by up to
 10.2 ps (output setup of ``func`` at the slow corner), because a written constraint file counts the port
 delays from one reference register at every corner, where the sign-off takes the mean arrival of each

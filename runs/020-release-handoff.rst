@@ -3,7 +3,9 @@ Hand-off views of release 1.0
 
 ``make handoff`` and ``make handoff-timing`` on the clean clone of run signoff-3 (commit 10e943f), after
 the sign-off run, wrote the views, the reports and the integration tables from that run
-(``make integration-doc SIGNOFF_RUN=build/signoff/cowfish_tcu RUN_NAME=signoff-3``).
+(``make integration-doc SIGNOFF_RUN=build/signoff/cowfish_tcu RUN_NAME=signoff-3``). The same three
+steps on the clone of run signoff-4 (commit c2532be, the same layout) ended alike: ``make handoff``
+with exit 0 and the same timing comparison, and the integration notes now come from that run.
 
 The first ``make handoff`` failed at the abstract check, which could not read the tap table: the
 integration notes had been rewritten as generated tables, and the check still looked for the older
