@@ -25,3 +25,4 @@ signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF 
 signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS in all modes and corners from a clean clone; own checks pass except supply EM (3 cell-pin items; worst 1.27)
 020-release-handoff,2026-12-20,10e943f,handoff,0.073,,0.033,,,,,views of signoff-3; abstract and constraint checks pass; fresh-session port paths differ by up to 10.2 ps (check fails at 5 ps)
 signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS from a clean clone and every own check passes (supply EM worst 0.88 with cell pins judged on their own current); --release gives SIGNOFF PASS (30 groups)
+027-em-cell-pins,2026-12-20,5b5a112,route,,,,,,,,measured only on signoff-4: worst Metal1 rail (0.88) and rail current in cell pins (0.83) are one current in series at (752.4 529.2); merged width 1.03 um gives 0.38 at the pin; the solver joins pin nodes without metal; rail line model worst 0.77 (0.63 spread); check unchanged
