@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import bisect
 import csv
 import math
 import os
@@ -11,6 +12,7 @@ MACROS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 WORKLOAD_SCALE = 1.25        # the limit holds at 1.25 times the peak workload's power
 SUPPLY_VOLTS = 1.2           # the sign-off power run's supply
 RAIL_WIDTH = 0.44            # um, the Metal1 rails
+RAIL_LAYER = "Metal1"
 ALLOWED_SHARE = 0.35         # 70% of the LEF DC limit, derated to half for 125 C and ten years
 BIN = 10.0                   # um, spatial index
 # The solver lumps a via's cuts onto nearby grid nodes, so a via row is matched to a via
@@ -163,6 +165,7 @@ def read_layout(path, tech_vias, layers, macros):
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     vias = def_vias(section(text, "VIAS"), scale, tech_vias, layers)
     shapes, placed_vias, nets = Index(), Index(), {}
+    rails, feeds = defaultdict(list), defaultdict(list)
 
     for item in section(text, "SPECIALNETS"):
         net = item.split()[1]
@@ -184,12 +187,20 @@ def read_layout(path, tech_vias, layers, macros):
                 x, y = points[-1]
                 for metal, box in via["shapes"].items():
                     shapes.add((net, metal), (x + box[0], y + box[1], x + box[2], y + box[3]), ("via pads", None))
+                if via["bottom"] == RAIL_LAYER:
+                    box = via["shapes"][RAIL_LAYER]
+                    feeds[net].append((x + box[0], y + box[1], x + box[2], y + box[3]))
                 cut_box = via["shapes"][via["bottom"]]
                 placed = {"at": (x, y), "via": via, "rows": []}
                 placed_vias.add((net, via["cut"]), (x + cut_box[0] - VIA_REACH, y + cut_box[1] - VIA_REACH,
                                                     x + cut_box[2] + VIA_REACH, y + cut_box[3] + VIA_REACH), placed)
                 nets[net]["vias"] += 1
             elif len(points) >= 2 and width > 0:
+                if layer == RAIL_LAYER:
+                    for start, end in zip(points, points[1:]):
+                        if abs(start[1] - end[1]) > EPSILON:
+                            raise Unreadable("%s wire of %s is not a horizontal rail: %s" % (layer, net, path[:120]))
+                        rails[(net, start[1])].append((min(start[0], end[0]), max(start[0], end[0]), width))
                 for start, end in zip(points, points[1:]):
                     half = width / 2
                     box = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
@@ -198,17 +209,36 @@ def read_layout(path, tech_vias, layers, macros):
             else:
                 raise Unreadable("special wiring of %s not understood: %s" % (net, path[:120]))
 
+    # cells on the rails
+    rail_rows = {net: sorted({y for rail_net, y in rails if rail_net == net}) for net in nets}
+    reach = max([width / 2 for pieces in rails.values() for _, _, width in pieces] or [0.0]) + EPSILON
+    taps, stranded = defaultdict(list), []
     for item in section(text, "COMPONENTS"):
         words = item.split()
         if words[2] not in macros:
             raise Unreadable("no LEF read for %s" % words[2])
         place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", item)
         origin = (int(place.group(1)) / scale, int(place.group(2)) / scale)
+        spans = defaultdict(dict)
         for pin, layer, rect in macros[words[2]]["pins"]:
             for net in [net for net, data in nets.items() if pin in data["pins"]]:
-                shapes.add((net, layer), transform(rect, origin, macros[words[2]]["size"], place.group(3)),
-                           ("macro pins", None) if words[2] in MACROS else ("cell pins", words[1]))
-    return nets, shapes, placed_vias
+                box = transform(rect, origin, macros[words[2]]["size"], place.group(3))
+                shapes.add((net, layer), box, ("macro pins", None) if words[2] in MACROS else ("cell pins", words[1]))
+                if layer != RAIL_LAYER or words[2] in MACROS:
+                    continue
+                rows = rail_rows[net]
+                found = spans[net]
+                for y in rows[bisect.bisect_left(rows, box[1] - reach):bisect.bisect_right(rows, box[3] + reach)]:
+                    half = min(width for _, _, width in rails[(net, y)]) / 2
+                    if y - half <= box[3] + EPSILON and y + half >= box[1] - EPSILON:
+                        span = found.get(y)
+                        found[y] = (box[0], box[2]) if span is None else (min(span[0], box[0]), max(span[1], box[2]))
+        for net, found in spans.items():
+            if not found:
+                stranded.append("%s pin of %s" % (net, words[1]))
+            for y, span in found.items():
+                taps[(net, y)].append((words[1], span[0], span[1]))
+    return nets, shapes, placed_vias, {"rails": rails, "feeds": feeds, "taps": taps, "stranded": stranded}
 
 
 # CURRENTS
@@ -271,13 +301,86 @@ def cell_currents(power_path):
     return currents
 
 
+# RAIL LINE MODEL
+def merge(spans):
+    merged = []
+    for low, high, *rest in sorted(spans):
+        if merged and low <= merged[-1][1] + EPSILON:
+            merged[-1] = [merged[-1][0], max(merged[-1][1], high)] + [min(a, b) for a, b in zip(merged[-1][2:], rest)]
+        else:
+            merged.append([low, high] + rest)
+    return merged
+
+
+def line_shares(low, high, amps, start, end, west_sink, east_sink):
+    """Current that one source between low and high sends to each end of the stretch start to end."""
+    if high - low > EPSILON:
+        amps *= max(0.0, min(high, end) - max(low, start)) / (high - low)
+    where = min(max((max(low, start) + min(high, end)) / 2, start), end)
+    if west_sink and east_sink:
+        east = amps * (where - start) / (end - start)
+        return amps - east, east
+    return (amps, 0.0) if west_sink else (0.0, amps)
+
+
+def rail_items(model, own_current, limit):
+    """Judge every Metal1 rail stretch between its Via1 arrays as a uniform line with ideal sinks."""
+    if not model["rails"]:
+        raise Unreadable("no %s rails in the special wiring" % RAIL_LAYER)
+    items, faults = [], ["%s meets no %s rail" % (name, RAIL_LAYER) for name in model["stranded"]]
+    missing = sorted({name for taps in model["taps"].values() for name, _, _ in taps if name.replace("\\", "") not in own_current})
+    if missing:
+        raise Unreadable("no power row for %d cells on the rails, such as %s" % (len(missing), ", ".join(missing[:3])))
+    for (net, y), pieces in sorted(model["rails"].items()):
+        pads = merge((box[0], box[2]) for box in model["feeds"][net] if box[1] <= y + EPSILON and box[3] >= y - EPSILON)
+        taps = [(name, low, high, own_current[name.replace("\\", "")]) for name, low, high in model["taps"][(net, y)]]
+        placed = set()
+        for line_start, line_end, width in merge(pieces):
+            sinks = [pad for pad in pads if pad[1] >= line_start - EPSILON and pad[0] <= line_end + EPSILON]
+            cells = sorted((tap for tap in taps if tap[2] > line_start - EPSILON and tap[1] < line_end + EPSILON), key=lambda tap: tap[1])
+            lows = [tap[1] for tap in cells]
+            widest = max([tap[2] - tap[1] for tap in cells] or [0.0])
+            placed.update(name for name, _, _, _ in cells)
+            if not sinks:
+                faults.append("%s rail at y = %.2f from x = %.2f to %.2f meets no Via1 array, so its %d cells (%.1f uA) have no path to the grid"
+                              % (net, y, line_start, line_end, len(cells), 1e6 * sum(tap[3] for tap in cells)))
+                continue
+
+            # stretches between arrays, and the ends beyond the outer arrays, which feed one array alone
+            edges = [(line_start, False)] + [(edge, True) for pad in sinks for edge in pad] + [(line_end, False)]
+            for (start, west_sink), (end, east_sink) in zip(edges[0::2], edges[1::2]):
+                if end - start <= EPSILON:
+                    continue
+                # Each cell's current is taken both at its centre and spread evenly over its width, and each
+                # end of the stretch gets the larger sum. The two agree for a cell inside the stretch, but where
+                # a cell overlaps an array's pad the centre alone can put its whole current inside the pad.
+                centre, spread = [0.0, 0.0], [0.0, 0.0]
+                for name, low, high, amps in cells[bisect.bisect_left(lows, start - widest - EPSILON):bisect.bisect_right(lows, end + EPSILON)]:
+                    low, high = max(low, line_start), min(high, line_end)
+                    if high < start - EPSILON or low > end + EPSILON:
+                        continue
+                    middle = (low + high) / 2
+                    if start - EPSILON <= middle <= end + EPSILON:
+                        centre = [total + share for total, share in zip(centre, line_shares(middle, middle, amps, start, end, west_sink, east_sink))]
+                    spread = [total + share for total, share in zip(spread, line_shares(low, high, amps, start, end, west_sink, east_sink))]
+                ends = [(max(centre[0], spread[0]), start, "east")] if west_sink else []
+                ends += [(max(centre[1], spread[1]), end, "west")] if east_sink else []
+                amps, at, side = max(ends)
+                items.append((amps / (limit * width),
+                              "%s %.1f uA from the %s over %.1f um at (%.1f, %.1f)" % (net, 1e6 * amps, side, end - start, at, y)))
+        for name, low, high, amps in taps:
+            if name not in placed:
+                faults.append("%s pin of %s lies beside the %s rail pieces at y = %.2f" % (net, name, RAIL_LAYER, y))
+    return items, faults
+
+
 def main(def_path, tech_lef, ir_folder):
     if not os.path.isdir(ir_folder) or not any(name.endswith(".current.csv") for name in os.listdir(ir_folder)):
         raise Unreadable("no current files (NET.current.csv) in %s; the sign-off ir check writes them" % ir_folder)
     layers, order, tech_vias = read_tech(tech_lef)
     macros = macro_pins([os.path.join(os.path.dirname(tech_lef), "sg13g2_stdcell.lef")]
                         + [os.path.join(SRAM_LEF, macro + ".lef") for macro in MACROS])
-    nets, shapes, placed_vias = read_layout(def_path, tech_vias, layers, macros)
+    nets, shapes, placed_vias, rail_model = read_layout(def_path, tech_vias, layers, macros)
     own_current = cell_currents(os.path.join(os.path.dirname(os.path.abspath(ir_folder)), "power", "instances.tsv"))
     if not nets:
         raise Unreadable("%s has no supply nets" % def_path)
@@ -285,6 +388,19 @@ def main(def_path, tech_lef, ir_folder):
 
     worst, checked = {}, defaultdict(int)
     faults = []
+
+    # The solver's rail currents miss the current that the rail carries beside the Via1 arrays,
+    # so the rails are also judged on their own metal.
+    line_key = "%s rails, line model" % RAIL_LAYER
+    items, unfed = rail_items(rail_model, own_current, ALLOWED_SHARE * layers[RAIL_LAYER]["limit"] * 1e-3)
+    for ratio, place in items:
+        checked[line_key] += 1
+        if ratio > worst.get(line_key, (-1.0,))[0]:
+            worst[line_key] = (ratio, place)
+        if ratio > 1.0:
+            faults.append((ratio, "%s: %.2f of the allowed current (%s)" % (line_key, ratio, place)))
+    faults += [(math.inf, fault) for fault in unfed]
+
     for net in sorted(nets):
         path = os.path.join(ir_folder, re.sub(r"[^\w.!-]", "_", net) + ".current.csv")
         with open(path) as stream:
