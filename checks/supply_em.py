@@ -330,7 +330,8 @@ def rail_items(model, own_current, limit):
     items, faults = [], ["%s meets no %s rail" % (name, RAIL_LAYER) for name in model["stranded"]]
     missing = sorted({name for taps in model["taps"].values() for name, _, _ in taps if name.replace("\\", "") not in own_current})
     if missing:
-        raise Unreadable("no power row for %d cells on the rails, such as %s" % (len(missing), ", ".join(missing[:3])))
+        more = " and %d more cells on the rails" % (len(missing) - 3) if len(missing) > 3 else ""
+        raise Unreadable("no power row for %s%s" % (", ".join(missing[:3]), more))
     for (net, y), pieces in sorted(model["rails"].items()):
         pads = merge((box[0], box[2]) for box in model["feeds"][net] if box[1] <= y + EPSILON and box[3] >= y - EPSILON)
         taps = [(name, low, high, own_current[name.replace("\\", "")]) for name, low, high in model["taps"][(net, y)]]
