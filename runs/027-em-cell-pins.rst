@@ -52,8 +52,8 @@ the merged shape is 1.03 um across (528.39 to 529.42). At B it is the band alone
 
 Judged at the merged width, the whole 135.8 uA gives 0.38 at A. B carries the same current over
 0.44 um and gives 0.88, so the point's worst figure is B's, which the check already reports. No
-current is counted twice and none is judged apart from another in the same shape. We left
-``checks/supply_em.py`` unchanged.
+current is counted twice and none is judged apart from another in the same shape, so the rule for
+cell pins stays as it was.
 
 The rule in terms of the metal
 ------------------------------
@@ -109,19 +109,99 @@ segment B                     0.88               0.88               0.18
 worst Metal1 rail of the die  0.88 (B)           0.88 (B)           0.77 (VSS, 541.2, 1678.3)
 ============================= ================== ================== ==================
 
+Rails on the line model in the check
+------------------------------------
+
+Because the solver's rail currents are not a bound, ``checks/supply_em.py`` now also judges every
+Metal1 rail on the line model, as the group ``Metal1 rails, line model``. Everything comes from the
+final DEF and the cell LEF, with the currents of the power run (``power/instances.tsv`` beside the
+run's ``ir`` folder).
+
+- A rail is a Metal1 wire of the special wiring. Pieces on one net and one y that touch are joined
+  into one line. The Metal1 pads of the Via1 arrays on the line are its ideal sinks.
+- Each cell is a source over the span of its supply pin shapes on the rail band, drawing 1.25 times
+  its power over 1.2 V.
+- Every stretch between two arrays is an item, and so is every rail end beyond the outer array, which
+  feeds that one array alone. An item's current is the larger of the currents at its two ends, judged
+  at the rail's 0.44 um against the same limit as the other groups.
+- Each cell's current is taken both at its centre and spread evenly over its width, and each end gets
+  the larger of the two sums. They agree for a cell inside a stretch. Where a cell overlaps an array's
+  pad, the centre alone can put all of its current inside the pad.
+- A rail with no Via1 array, a cell whose supply pin meets no rail, a cell on a rail with no power
+  row, and a Metal1 wire of the special wiring that is not horizontal fail the check.
+
+``make check-em`` on run signoff-4 passes. Its Metal1 lines:
+
+.. code-block:: text
+
+   Metal1               252061 items, worst  0.88: VSS 0.1 mA over 0.44 um at (752.4, 529.2)
+   Metal1 cell pins     201569 items, worst  0.48: VSS 0.0 mA over 0.26 um at (488.8, 930.1)
+   Metal1 rail current in cell pins  82993 items, worst  0.83: VSS 0.1 mA beside u_log.write_data\[126\]$_DFF_P_ at (752.2, 529.2)
+   Metal1 rails, line model   8607 items, worst  0.77: VSS 118.1 uA from the west over 70.6 um at (541.2, 1678.3)
+   supply EM check passed
+
+================================== ==================================================
+Line model on signoff-4            Figure (estimate)
+================================== ==================================================
+lines, stretches                   902 lines, 6,803 stretches and 1,804 rail ends
+worst stretch                      0.77, VSS, 118.1 uA into the array at (543.36, 1678.32)
+stretches above 0.5                21 (20 with the centre alone)
+worst rail end                     0.63, VDD, 97.2 uA over 33.8 um at (365.6, 1054.6)
+rail ends above 0.5                5
+check run time, one core           65 s CPU, 113 s elapsed (56 s and 105 s before)
+================================== ==================================================
+
+The line model takes about 10 s of the run. Every line of signoff-4 has at least two arrays, so no
+line failed for want of one.
+
+We made the check fail on bad inputs, each a copy in ``build/`` of the power table or the DEF of
+signoff-4 with one change:
+
+- power: the power of ``clkbuf_1_0_0_cap_clk`` (sg13g2_buf_16 on the worst stretch, 60.7 uW) tripled;
+- one array: the Via1 array at (543.36, 1678.32) removed;
+- bare rail: all 19 Via1 arrays of the VSS rail at y = 1678.32 removed;
+- no row: the power row of ``clkbuf_1_0_0_cap_clk`` deleted.
+
+================== =================================================== =================================
+Input              Line model                                          Check
+================== =================================================== =================================
+signoff-4          worst 0.77                                          passed
+power              1.25, 193.1 uA from the west at (541.2, 1678.3)     failed, 1 item
+one array          1.08, 165.8 uA over 145.6 um at (470.6, 1678.3)     failed, 1 item
+bare rail          no Via1 array on the line, 687 cells, 1016.4 uA     failed, 1 item
+no row             no power row for clkbuf_1_0_0_cap_clk               failed, cannot read the inputs
+================== =================================================== =================================
+
+In the first two, only the new group went over the limit. The other groups read the solver's currents
+of the unchanged run, and with one array removed the solver's rows of that array were matched to the
+array of the next VSS rail at (543.4, 1670.8), which lies within the 15 um reach of the via match.
+
+What the line model leaves out
+------------------------------
+
+- The arrays are ideal sinks, so the grid's drop between two arrays does not drive current along the
+  rail. To size it we took the solver's voltage at the cells on each array's pad, scaled it by 1.25
+  and drove the difference through each stretch at 0.135 ohm per square. The added current is 1.1 uA
+  at the median, 14.0 uA at the 99th percentile and 29.2 uA at most. It raises the worst stretch to
+  0.80 (4.9 uA more at the same point), and it leaves 13 stretches between arrays above 0.5 against
+  the 16 without it. This was a calculation for this record and is not part of the check.
+- Where a cell's current enters along its width is not known. The model takes the worse of the centre
+  and an even spread, not the cell's own contacts.
+- Pin metal wider than the band is judged at the band's 0.44 um, which overstates the ratio there.
+- Like the solver's currents, the model rests on the typical-corner power of the workload, so its
+  figures are estimates.
+
 Not checked
 -----------
 
 - How the solver joins a pin's nodes is inferred from its rows in the two runs, not read from the
   solver's source.
-- The line model has ideal sinks, so it leaves out the grid's drop between arrays, and it places
-  each cell's current at one point. It was a calculation for this record and is not part of the
-  project's checks. Like the solver's currents, it rests on the typical-corner power of the workload,
-  so its figures are estimates.
-- The check still judges the rails on the solver's currents, which read low beside the Via1 arrays.
-  A check that judges the rails on the line model was not written.
+- The check keeps the rail items from the solver's currents beside the line model. The line model is
+  not a bound where the grid's drop between arrays adds current, and the solver's items are not one
+  beside the arrays.
 - 14,125 pin rows off the rail line (in fingers, and slanted rows between a finger and the band)
   carry more than their cell's own current, up to 104.2 uA in ``load_slew4302`` (0.67 for the excess
   at the rail width). They were not traced one by one.
 - Only the VSS line at the point was traced, and the run with one powered cell was made on VSS alone.
   VDD was covered by the line model alone.
+- The check was run on signoff-4 alone, not on a layout of release 1.1.
