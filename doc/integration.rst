@@ -169,6 +169,11 @@ A cell's supply pin is judged with at most its cell's own current from the power
 mesh sends part of the rails' current through the nodes of the cells' pins, and that part is judged as
 rail current at the rail's width, in a row of its own (run 018).
 
+The solver's rail currents read low beside the Via1 arrays, so the Metal1 rails are also judged on
+their own metal. Each rail stretch between two arrays is a uniform line with the arrays as ideal sinks,
+and every cell on it draws its own current from the power run. This line model leaves out the grid's
+drop between arrays (run 027).
+
 Clocks
 ------
 
