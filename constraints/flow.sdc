@@ -20,15 +20,20 @@ source [file join $constraints resets.sdc]
 source [file join $constraints crossings.sdc]
 
 # MODE
-# test_mode changes only between test sessions and is held by case analysis in every
-# signed-off mode. Here it stays free, so that repair buffers its net, and is timed
-# from the clock edge rather than at the test budget, which would ask the reset bypass
-# to cross the die in half a core period.
-set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports test_mode]
+# test_mode and scan_en change only between test sessions and shift bursts, and every
+# signed-off mode holds them by case analysis. Here they stay free, so that repair buffers
+# their nets, and they are timed from the clock edge rather than at the test budget, which
+# would ask each of them to cross the die in half a core period.
+set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports {test_mode scan_en}]
 
-# test_mode also reaches the capture and TCK domains, through their reset bypasses and
-# clock gates. Those paths keep the crossings' bound instead of a one-cycle relation
-# between asynchronous clocks, which repair could never meet.
+# Both also reach other domains: test_mode the capture and TCK domains through their
+# reset bypasses and clock gates, scan_en the capture-domain scan flops. Those paths keep
+# the crossings' bound instead of a one-cycle relation between asynchronous clocks, which
+# repair could never meet.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports test_mode] -to [get_clocks {cap_clk jtag_tck}]
 # test_mode: hold is meaningless across asynchronous clocks
 set_false_path -hold -from [get_ports test_mode] -to [get_clocks {cap_clk jtag_tck}]
+# scan_en: bounded like test_mode into the capture domain
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cap_clk]
+# scan_en: hold is meaningless across asynchronous clocks
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks cap_clk]
