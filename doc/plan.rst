@@ -157,6 +157,31 @@ Every sequencer input enters a flop at the west edge, and ``seq_ready`` and ``se
 there. Port delays count from the mean clock arrival at the registers, so the port registers sit near
 the mean of the tree.
 
+Timing margins
+--------------
+
+The flow repairs setup and hold on estimated wires, and sign-off times the extracted ones. We measured
+the gap on release 1.0's layout (run signoff-4) for every endpoint within 0.6 ns of the worst, by timing
+the same database with the estimate and with the sign-off's extraction:
+
+==================================== ============ ============ ============ =====================
+Setup at the slow corner             Median (ns)  Quartile     Worst        Worst endpoint
+==================================== ============ ============ ============ =====================
+placement estimate, final netlist    -0.03        -0.20        -0.78        an ingress register
+global route estimate                -0.26        -0.38        -1.03        ``u_log.write_tag[5]``
+==================================== ============ ============ ============ =====================
+
+A negative gap means that sign-off reads less slack than the estimate. At the fast corner the placement
+estimate read hold within 0.18 ns of the extraction on 95% of the ends near the worst. The margins follow:
+
+- Every setup repair before routing (placement, after the tree, global route) keeps 0.3 ns in hand,
+  which covers the global route's median gap.
+- The tree's hold repair keeps 0.1 ns in hand.
+- The routed-stage ECO extracts the wires as sign-off does and repairs setup with 0.2 ns and hold with
+  0.07 ns in hand. That covers the few ends whose nets detour far past their estimate.
+- The closed layout must keep at least 0.15 ns of setup slack and 0.05 ns of hold slack in every mode
+  at every corner of the sign-off.
+
 Floorplan
 ---------
 

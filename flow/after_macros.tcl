@@ -6,3 +6,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 source [file join $::env(FLOW_DIR) pins.tcl]
+
+# PORT BUFFERS
+# The ports are buffered here rather than at global placement, so that the capture strip
+# can take each lane input's buffer in with the registers that it feeds.
+buffer_ports
+source [file join $::env(FLOW_DIR) regions.tcl]

@@ -47,6 +47,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 
 # PLACEMENT
+# The ports are buffered in the floorplan's macro hook, ahead of the capture strip.
+export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -75,6 +77,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
+# Every setup repair before routing keeps 0.3 ns in hand, the gap by which the global
+# route's estimate overstated the sign-off's slack on the worst ends of release 1.0.
+export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
