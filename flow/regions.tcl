@@ -73,3 +73,52 @@ foreach inst [dict values $members] {
 }
 set strip_area [expr {([lindex $strip 2] - [lindex $strip 0]) * double([lindex $strip 3] - [lindex $strip 1])}]
 utl::info FLW 981 "capture strip [lmap edge $strip {format %.1f [expr {$edge / double($dbu)}]}]: $registers registers and [expr {[dict size $members] - $registers}] logic cells, [format %.0f [expr {$area / $dbu / $dbu}]] um2, [format %.1f [expr {100 * $area / $strip_area}]]% of the strip"
+
+# SEQUENCER EDGE
+# The sequencer's input registers and its ready and fail registers stand in a column
+# along the west edge, each with its port buffer, since the 65% budget leaves an input
+# little beyond its wire and a flop. The column starts above the fail-log stack, where
+# the first sequencer pins are.
+set stack_top [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_log.* [$inst getName]]} {
+        set stack_top [expr {max($stack_top, [[$inst getBBox] yMax])}]
+    }
+}
+set column [list [$core xMin] [expr {$stack_top + $gap}] [expr {[$core xMin] + 30 * $dbu}] [$core yMax]]
+
+proc edge_cells {net direction} {
+    set found {}
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {$direction eq "in" && ![$iterm isInputSignal]} continue
+            if {$direction eq "out" && ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential]} { return [lappend found $inst] }
+            if {![string match sg13g2_buf_* [$master getName]]} continue
+            lappend found $inst
+            set pin [expr {$direction eq "in" ? "X" : "A"}]
+            set next [[$inst findITerm $pin] getNet]
+        }
+        set net $next
+    }
+    return {}
+}
+
+set column_cells {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match seq_* $name]} continue
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    set cells [edge_cells [$bterm getNet] $direction]
+    if {![llength $cells]} { utl::error FLW 982 "$name reaches no register through buffers" }
+    foreach inst $cells { dict set column_cells [$inst getName] $inst }
+}
+set region [odb::dbRegion_create $block sequencer_edge]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$column
+set group [odb::dbGroup_create $region sequencer_edge]
+foreach inst [dict values $column_cells] { $group addInst $inst }
+utl::info FLW 983 "sequencer edge [lmap edge $column {format %.1f [expr {$edge / double($dbu)}]}]: [dict size $column_cells] registers and port buffers"
