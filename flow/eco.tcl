@@ -6,16 +6,54 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-report_worst_slack -min -digits 3
-report_worst_slack -max -digits 3
+# Extracted as the sign-off extracts, so that the hold margin kept here is the one that
+# sign-off reads: the same rules, each via at the technology LEF's resistance in place of
+# the platform's, and the rules' capacitance scaled by 1.12 at the slow corner and 0.88 at
+# the fast one, the spread of the kit's other rule sets.
+set ::cut_ohms {}
+set stream [open $::env(TECH_LEF)]
+set layer ""
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} { set layer $name; set cut 0 }
+    if {$layer eq ""} continue
+    if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+    if {$cut && [regexp {^\s*RESISTANCE ([0-9.eE+-]+)\s*;} $line -> ohms]} { dict set ::cut_ohms $layer $ohms }
+    if {[regexp "^\\s*END $layer\\s*\$" $line]} { set layer "" }
+}
+close $stream
+if {![dict size $::cut_ohms]} { utl::error FLW 976 "no via resistance found in $::env(TECH_LEF)" }
+set ::capacitance_scale {slow 1.12 fast 0.88}
 
-# DESIGN RULES AND HOLD
-# Slew, capacitance and hold are repaired again on the extracted wires. The sign-off's
-# extraction, with its lower capacitance at the fast corner, read up to 0.09 ns less
-# hold slack than this one at a store macro input, so hold keeps 0.08 ns in hand on top
-# of the tree's repair. The tree's drivers are held, and only new and resized cells
-# move.
+proc signoff_parasitics {} {
+    set tech [ord::get_db_tech]
+    dict for {name ohms} $::cut_ohms { [$tech findLayer $name] setResistance $ohms }
+    set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    dict for {corner scale} $::capacitance_scale {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            utl::error FLW 977 "no capacitance unit of 1 PF in the extracted parasitics"
+        }
+        set stream [open $spef.$corner w]
+        puts -nonewline $stream $scaled
+        close $stream
+        read_spef -corner $corner $spef.$corner
+        file delete $spef.$corner
+    }
+    file delete $spef
+    report_worst_slack -min -digits 3
+    report_worst_slack -max -digits 3
+}
+signoff_parasitics
+
+# DESIGN RULES, SETUP AND HOLD
+# Slew, capacitance, setup and hold are repaired again on the extracted wires, with
+# 0.2 ns of setup and 0.07 ns of hold in hand, so that the rerouted layout keeps the
+# margins of the plan at sign-off. The tree's drivers are held, and only new and resized
+# cells move.
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -29,7 +67,8 @@ foreach net [$block getNets] {
 foreach inst $tree_cells { $inst setDoNotTouch 1 }
 global_route -start_incremental
 repair_design_helper
-repair_timing -hold -hold_margin 0.08
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -hold -hold_margin 0.07
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 
 set changed {}
@@ -128,7 +167,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
 hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
 utl::info FLW 975 "clock trunk check passed after [expr {$round - 1}] round(s) of rerouting, [llength $blockages] blockages removed"
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-report_worst_slack -min -digits 3
-report_worst_slack -max -digits 3
+signoff_parasitics
 write_db $::env(RESULTS_DIR)/5_2_route.odb
