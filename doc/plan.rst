@@ -207,15 +207,23 @@ A 3:2 core with its long side north-south is then about 1,482 x 2,223 um. The pl
   4 x (2 x 136.97 + 80) + 3 x 15 = 1,461 um tall and 703 um wide.
 - The channel holds that slice's write registers, read registers, hold buffers and compare. Its 80 um
   give about 190 Metal5 tracks at a 0.42 um pitch.
-- West strip: ingress registers and the configuration registers. The data and mask pins of slice k sit
-  on the west edge opposite channel k, so each channel is fed straight from the west.
-- East strip: deskew and FIFO storage of lanes 4k to 4k+3 opposite channel k, pins on the east edge. The
-  header fields ride lanes 0 to 3, so the FIFO pointers and the framer sit at the south end of the strip,
-  next to the tag window.
+- West strip: the sequencer's port buffers and edge registers stand in a 30 um column along the west
+  edge, from the top of the log stack to the core's top. The data and mask pins of slice k sit on the
+  west edge opposite channel k, so each channel is fed straight from the west. The tag window and the
+  configuration registers fill the strip beside the column.
+- East strip: the capture domain and the FIFO's read side, from 20 um east of the column to the east
+  edge, with the lanes' pins. Deskew and FIFO storage of lanes 4k to 4k+3 lie opposite channel k. The
+  header fields ride lanes 0 to 3, so the FIFO pointers sit at the strip's south end. The framer is left
+  to the placer: its control lands at the south end of the column, and its beat register follows the
+  lane data into the east ends of the channels.
+- Both strips are held by placement regions (``flow/regions.tcl``). Their members are found from the
+  netlist: every register and clock gate behind ``cap_clk``, every FIFO cell and the logic in front of
+  them, and the buffer and register of each sequencer port. Other cells may still be placed inside.
 - South band: the three fail-log macros are stacked in the south-west corner, 3 x 118.78 + 80 + 15 =
   451 um tall: MX against the south edge, an 80 um channel, R0, a 15 um gap, and MX facing north into the
   band. Two log macros side by side would need 1,569 um against a core about 1,490 um wide. The rest of
-  the band holds the tag window, the fail merge, the drain, ``mbist`` and the TAP. The south pins,
+  the band holds the fail merge, the drain, ``mbist`` and the TAP. The tag window is left to the
+  placer, which puts it in the west strip north of the stack, between the ingress column and the log. The south pins,
   ``core_clk`` and ``core_rst_n`` among them, sit east of the stack.
 
 The west edge carries 283 pins on about 2,230 um, or 64 data and mask pins in each pair's 354 um of
