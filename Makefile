@@ -141,11 +141,13 @@ timing: FORCE
 
 # HAND-OFF
 # Views of the final layout for chip integration. Each corner's parasitics and timing
-# view come from sessions of their own, and each mode's constraints are written out
-# flat. The abstract and the constraints are then checked as handed off.
+# view come from sessions of their own, and so do the constraints of each mode and
+# corner, written out flat. The abstract and the constraints are then checked as handed off.
 # The parasitics are OpenROAD's extraction of the final DEF, the one that the sign-off
 # timing reads: the router's own extraction of the same layout timed 61 ps less setup
 # slack and 37 ps more hold slack at the slow corner (run 017).
+# Port delays count from the register nearest each corner's mean clock arrival (run 026),
+# so every constraint file holds for its own corner only.
 # make handoff HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS=... HANDOFF=...
 HANDOFF ?= build/handoff
 HANDOFF_DB ?= $(RESULTS)/6_final.odb
@@ -154,26 +156,27 @@ HANDOFF_GDS ?= $(FINAL)
 HANDOFF_THREADS := 4
 VIEW_CORNERS := slow typ fast
 HANDOFF_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
-HANDOFF_SESSION = DB=$(HANDOFF_DB) $(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl
-HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF)/$(mode).sdc)
+HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
 
 .PHONY: handoff handoff-lef handoff-sdc handoff-timing signoff
 handoff: $(HANDOFF_GDS)
 	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS); do test -r $$file || { echo "cannot read $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF)
+	rm -f $(foreach mode,$(MODES),$(HANDOFF)/$(mode).sdc) $(HANDOFF_SDC)
 	sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) > $(HANDOFF)/sources.sha256
 	cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN).gds
 	for corner in $(VIEW_CORNERS); do \
 	    CORNER=$$corner DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef $(HANDOFF_ENV) \
 	        openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff_spef.tcl > $(HANDOFF)/spef_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF)/spef_$$corner.log; exit 1; }; \
-	    CORNERS=$$corner SDC=constraints/views.sdc $(HANDOFF_SESSION) > $(HANDOFF)/view_$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF)/view_$$corner.log; exit 1; }; \
+	    CORNER=$$corner SDC=constraints/views.sdc DB=$(HANDOFF_DB) $(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl \
+	        > $(HANDOFF)/view_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/view_$$corner.log; exit 1; }; \
 	done
-	for mode in $(MODES); do \
-	    CORNERS="slow fast" MODE=$$mode SDC=constraints/$$mode.sdc $(HANDOFF_SESSION) > $(HANDOFF)/sdc_$$mode.log 2>&1 \
-	        || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
-	done
+	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc DEF=$(HANDOFF_DEF) $(HANDOFF_ENV) \
+	        openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff.tcl > $(HANDOFF)/sdc_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	@failed=; \
 	python3 checks/lef_abstract.py $(HANDOFF)/$(DESIGN).lef runs/pin_order.csv doc/integration.rst || failed="$$failed lef"; \
 	tclsh checks/sdc_standalone.tcl $(HANDOFF_SDC) || failed="$$failed sdc"; \
@@ -188,15 +191,19 @@ handoff-sdc:
 	tclsh checks/sdc_standalone.tcl $(HANDOFF_SDC)
 
 # The handed-off netlist, parasitics and constraints in a fresh timing session, one
-# mode and corner a session, against the worst slacks of the sign-off run of the same
-# layout: make handoff-timing SIGNOFF_RUN=build/signoff/NAME
+# mode and corner a session, against every endpoint's slack in the sign-off run of the
+# same layout:
+#   make handoff-timing SIGNOFF_RUN=build/signoff/NAME
 handoff-timing:
-	@for mode in $(MODES); do for corner in slow fast; do \
-	    MODE=$$mode CORNER=$$corner $(HANDOFF_ENV) sta -no_splash -exit -threads $(HANDOFF_THREADS) checks/handoff_timing.tcl \
-	        > $(HANDOFF)/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/timing_$${mode}_$$corner.log; exit 1; }; \
+	@test -n "$(SIGNOFF_RUN)" || { echo "SIGNOFF_RUN is not set"; exit 1; }
+	@for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+	    rm -f $(HANDOFF)/timing_$${mode}_$$corner.tsv; \
+	    MODE=$$mode CORNER=$$corner OUT=$(HANDOFF)/timing_$${mode}_$$corner.tsv $(HANDOFF_ENV) \
+	        sta -no_splash -exit -threads $(HANDOFF_THREADS) checks/handoff_timing.tcl > $(HANDOFF)/timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	python3 checks/handoff_timing.py $(SIGNOFF_RUN)/report.json $(HANDOFF)/sources.sha256 \
-	    $(foreach mode,$(MODES),$(HANDOFF)/timing_$(mode)_slow.log $(HANDOFF)/timing_$(mode)_fast.log)
+	python3 checks/handoff_timing.py --run $(SIGNOFF_RUN) --sources $(HANDOFF)/sources.sha256 --timing $(HANDOFF) \
+	    --modes "$(MODES)" --corners "$(VIEW_CORNERS)"
 
 # SIGN-OFF
 # The layout from RTL to GDS, the sign-off command, then the checks of our own. Every

@@ -15,6 +15,10 @@ set commands {
     set_min_capacitance set_port_fanout_number set_resistance set_timing_derate set_units
     set_operating_conditions set_wire_load_mode set_wire_load_model current_design
 }
+set exceptions {
+    set_case_analysis set_clock_groups set_disable_timing set_false_path set_max_delay set_min_delay
+    set_multicycle_path
+}
 set objects {
     get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets get_pins get_ports
     all_clocks all_inputs all_outputs all_registers
@@ -46,9 +50,27 @@ foreach path $argv {
     close $stream
 
     # Text, comments included
+    # Every exception has a comment right above it. Case analysis is written one object a
+    # line, so a run of it may share the comment above its first line.
     set number 0
+    set noted 0
+    set previous ""
+    set continued 0
     foreach line [split $text \n] {
         incr number
+        set word [lindex [split [string trim $line]] 0]
+        if {!$continued && [string index $word 0] eq "#"} {
+            set noted 1
+            set previous ""
+        } elseif {!$continued && $word ne ""} {
+            set covered [expr {$noted || ($word eq $previous && $word in {set_case_analysis set_disable_timing})}]
+            if {$word in $exceptions && !$covered} {
+                lappend faults "line $number: $word has no comment"
+            }
+            set previous [expr {$word in $exceptions && $covered ? $word : ""}]
+            set noted 0
+        }
+        set continued [string match {*\\} $line]
         if {[regexp {(^|[\s\{\"\[=])(/|~/)[A-Za-z0-9_.]} $line]} {
             lappend faults "line $number holds a file path: [string range [string trim $line] 0 119]"
         }

@@ -4,47 +4,157 @@ set out $::env(HANDOFF)
 set design cowfish_tcu
 
 # LIBRARIES
-# A timing view loads its own corner alone: with several loaded, the fast view would
-# take the slow corner's clock to output. A mode's constraints load slow and fast, so
-# that each port budget counts from a register near the mean clock arrival at both.
+# Each session loads one corner alone. With several loaded, the fast view would take
+# the slow corner's clock to output, and a mode's port budgets would count from one
+# register for every corner, where the sign-off takes each corner's own mean arrival.
 set views {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    typ {typ_1p20V_25C typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
+    slow {slow_1p08V_125C slow_1p08V_125C {1.08 V, 125 C}}
+    typ {typ_1p20V_25C typ_1p20V_25C {1.20 V, 25 C}}
+    fast {fast_1p32V_m40C fast_1p32V_m55C {1.32 V, -40 C}}
 }
-set corners $::env(CORNERS)
-define_corners {*}$corners
-foreach corner $corners {
-    lassign [dict get $views $corner] cells macros
-    read_liberty -corner $corner $kit/lib/sg13g2_stdcell_$cells.lib
-    foreach macro $::env(MACROS) {
-        read_liberty -corner $corner $sram/lib/${macro}_$macros.lib
-    }
+set corner $::env(CORNER)
+lassign [dict get $views $corner] cells macros conditions
+define_corners $corner
+read_liberty -corner $corner $kit/lib/sg13g2_stdcell_$cells.lib
+foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $sram/lib/${macro}_$macros.lib
 }
 
 # DESIGN
-# The parasitics come from the extraction of the same layout, one file a corner.
-read_db $::env(DB)
-foreach corner $corners {
-    read_spef -corner $corner $out/${design}_$corner.spef
+# The mode constraints are written from the DEF in OpenROAD, which reads the layout as
+# the sign-off timing does. The views and the netlist come from the database.
+if {[info exists ::env(DEF)]} {
+    read_lef $kit/lef/sg13g2_tech.lef
+    read_lef $kit/lef/sg13g2_stdcell.lef
+    foreach macro $::env(MACROS) {
+        read_lef $sram/lef/$macro.lef
+    }
+    read_def $::env(DEF)
+} else {
+    read_db $::env(DB)
 }
+read_spef $out/${design}_$corner.spef
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+
+# EXCEPTION COMMENTS
+# write_sdc drops the comments of the source files. Each exception is given the comment
+# block above its call, as -comment where the command takes one and by object name for
+# case analysis, and the written file gets them back as comment lines. The file is
+# sourced, as the sign-off timing does, so that every call's frame names its file and
+# line. A wrapper's call must stay a plain list, since the timer reads that frame too.
+proc comment_above {} {
+    for {set level [expr {[info frame] - 1}]} {$level > 0} {incr level -1} {
+        set frame [info frame $level]
+        if {[dict get $frame type] eq "source" && [string match *.sdc [dict get $frame file]]} break
+    }
+    if {$level == 0} {
+        return ""
+    }
+    set stream [open [dict get $frame file]]
+    set lines [split [read $stream] \n]
+    close $stream
+    set found {}
+    for {set number [expr {[dict get $frame line] - 2}]} {$number >= 0} {incr number -1} {
+        set line [string trim [lindex $lines $number]]
+        if {$line eq ""} {
+            break
+        }
+        if {[string index $line 0] ne "#"} {
+            if {[llength $found]} {
+                break
+            }
+            continue
+        }
+        set text [string trim [string range $line 1 end]]
+        if {![regexp {^[A-Z0-9 ()/-]+$} $text]} {
+            set found [linsert $found 0 $text]
+        }
+    }
+    return [join $found " "]
+}
+
+set noted {}
+if {[info exists ::env(MODE)]} {
+    foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups} {
+        rename ::$command ::handoff_$command
+        proc ::$command {args} [format {
+            set text [comment_above]
+            if {$text ne ""} {
+                set args [linsert $args 0 -comment $text]
+            }
+            set call [linsert $args 0 ::handoff_%s]
+            uplevel 1 $call
+        } $command]
+    }
+    foreach command {set_case_analysis} {
+        rename ::$command ::handoff_$command
+        proc ::$command {args} [format {
+            set text [comment_above]
+            foreach object [join $args] {
+                if {[regexp {^_[0-9a-f]+_p_} $object]} {
+                    dict set ::noted [get_full_name $object] $text
+                }
+            }
+            set call [linsert $args 0 ::handoff_%s]
+            uplevel 1 $call
+        } $command]
+    }
+    source $::env(SDC)
+} else {
+    read_sdc $::env(SDC)
+}
 
 # MODE CONSTRAINTS
-# Written flat, with every sourced file and helper resolved. With two corners loaded,
-# write_sdc names the slow library in each set_driving_cell, and a session with the
-# fast library alone stops at that line, so the name is dropped.
+# Written flat, with every sourced file and helper resolved, for this corner alone.
+# set_driving_cell loses its library name, which differs between corners.
 if {[info exists ::env(MODE)]} {
-    set sdc $out/$::env(MODE).sdc
+    set mode $::env(MODE)
+    set sdc $out/${mode}_$corner.sdc
     write_sdc -digits 6 -no_timestamp $sdc.part
     set stream [open $sdc.part]
     set text [read $stream]
     close $stream
-    set stream [open $sdc w]
-    puts -nonewline $stream [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
-    close $stream
     file delete $sdc.part
+    set text [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+
+    set written [list \
+        "# Generated by make handoff from constraints/$mode.sdc for the $corner corner ($conditions). Edit that file, not this one." \
+        "# Port delays count from the clock arrival at the reference registers named here, chosen at this corner," \
+        "# so the file holds only with this corner's Liberty and parasitics."]
+    set commands {}
+    set open 0
+    foreach line [split [string trimright $text \n] \n] {
+        if {$open} {
+            lset commands end [concat [lindex $commands end] [list $line]]
+        } else {
+            lappend commands [list $line]
+        }
+        set open [string match {*\\} $line]
+    }
+    set last ""
+    foreach lines $commands {
+        set note ""
+        if {[regexp {^(.*?) -comment \{([^\}]*)\}(.*)$} [lindex $lines end] -> before note after]} {
+            lset lines end $before$after
+            set last ""
+        } elseif {[regexp {^set_case_analysis \S+ \[get_\w+ \{?([^\]\}]+)\}?\]$} [lindex $lines 0] -> name]} {
+            set note [expr {[dict exists $noted $name] ? [dict get $noted $name] : ""}]
+            if {$note eq $last} {
+                set note ""
+            } else {
+                set last $note
+            }
+        } else {
+            set last ""
+        }
+        if {$note ne ""} {
+            lappend written "# $note"
+        }
+        lappend written {*}$lines
+    }
+    set stream [open $sdc w]
+    puts $stream [join $written \n]
+    close $stream
     exit
 }
 
@@ -52,11 +162,11 @@ if {[info exists ::env(MODE)]} {
 # The functional constraints without driving cells, since write_timing_model would
 # count the clock port's driver into every arc. A load set by the constraints is
 # timed only once the parasitics are read again.
-read_spef $out/${design}_$corners.spef
+read_spef $out/${design}_$corner.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corners $out/${design}_$corners.lib
-if {$corners ne "typ"} {
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+if {$corner ne "typ"} {
     exit
 }
 
