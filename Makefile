@@ -158,7 +158,7 @@ VIEW_CORNERS := slow typ fast
 HANDOFF_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
 HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
 
-.PHONY: handoff handoff-lef handoff-sdc handoff-timing signoff
+.PHONY: handoff handoff-lef handoff-sdc handoff-timing handoff-liberty signoff
 handoff: $(HANDOFF_GDS)
 	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS); do test -r $$file || { echo "cannot read $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF)
@@ -192,7 +192,7 @@ handoff-sdc:
 
 # The handed-off netlist, parasitics and constraints in a fresh timing session, one
 # mode and corner a session, against every endpoint's slack in the sign-off run of the
-# same layout:
+# same layout, then the timing views against flat timing:
 #   make handoff-timing SIGNOFF_RUN=build/signoff/NAME
 handoff-timing:
 	@test -n "$(SIGNOFF_RUN)" || { echo "SIGNOFF_RUN is not set"; exit 1; }
@@ -202,8 +202,17 @@ handoff-timing:
 	        sta -no_splash -exit -threads $(HANDOFF_THREADS) checks/handoff_timing.tcl > $(HANDOFF)/timing_$${mode}_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	@failed=; \
 	python3 checks/handoff_timing.py --run $(SIGNOFF_RUN) --sources $(HANDOFF)/sources.sha256 --timing $(HANDOFF) \
-	    --modes "$(MODES)" --corners "$(VIEW_CORNERS)"
+	    --modes "$(MODES)" --corners "$(VIEW_CORNERS)" || failed="$$failed timing"; \
+	$(MAKE) --no-print-directory handoff-liberty || failed="$$failed liberty"; \
+	if [ -n "$$failed" ]; then echo "hand-off timing checks failed:$$failed"; exit 1; fi
+
+# Each corner's timing view in a top of its own, against flat timing of the netlist
+# and parasitics, with the functional constraints of that corner at the same ports
+handoff-liberty:
+	python3 checks/liberty_view.py --handoff $(HANDOFF) --corners "$(VIEW_CORNERS)" --platform $(PLATFORM_DIR) \
+	    --sram $(SRAM_DIR) --macros "$(MACROS)" --threads $(HANDOFF_THREADS)
 
 # SIGN-OFF
 # The layout from RTL to GDS, the sign-off command, then the checks of our own. Every
