@@ -31,7 +31,7 @@ abstract            cowfish_tcu.lef                    placement and routing at 
 timing              cowfish_tcu_CORNER.lib             slow, typical and fast corners
 netlist             cowfish_tcu.v                      top-level simulation and equivalence
 parasitics          cowfish_tcu_CORNER.spef            flat timing of the top
-constraints         func.sdc, shift.sdc, bist.sdc      the block's modes
+constraints         MODE_CORNER.sdc                    each mode at each corner (func_slow.sdc ...)
 timing report       reports/timing.rpt                 worst setup and hold paths by mode and corner
 IR report           reports/ir.rpt                     worst static drop of each rail and where
 EM report           reports/em.rpt                     worst current ratio by layer and where
@@ -366,9 +366,11 @@ Run signoff-4 ran every sign-off group, with the verdict PASS. The group path de
 The full paths are in ``reports/timing.rpt``.
 
 ``make handoff-timing`` reads the handed-off netlist, SPEF and constraints in a fresh timing session, one
-corner a session. On the views of run signoff-4 the register paths gave the sign-off's worst setup and
-hold slack exactly at the slow and fast corners in every mode. Paths through ports differed by up to
-10.2 ps (output setup of ``func`` at the slow corner), because a written constraint file counts the port
-delays from one reference register at every corner, where the sign-off takes the mean arrival of each
-corner. The check allows 5 ps, so it fails on these paths; the typical corner, pulse width and the
-electrical limits were not compared.
+mode and corner a session, and compares every endpoint with the sign-off run. Each constraint file counts
+its port delays from the register nearest that corner's mean clock arrival, as the sign-off does, so it
+holds only with its own corner's Liberty and SPEF. On the views of run signoff-4 every endpoint gave the
+sign-off's slack in all three modes at the slow, typical and fast corners. The timing views agree with
+flat timing within 5 ps at every port with little wire behind its pin. At ports with long wires inside
+the block (sequencer data and mask inputs, up to 0.21 pF) and at ports timed against ``cap_clk``, whose
+pin carries 81 fF, a view reads up to 55 ps more hold slack than flat timing, so hold at those ports
+should be timed flat (run 026). Pulse width and the electrical limits were not compared.

@@ -25,3 +25,4 @@ signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF 
 signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS in all modes and corners from a clean clone; own checks pass except supply EM (3 cell-pin items; worst 1.27)
 020-release-handoff,2026-12-20,10e943f,handoff,0.073,,0.033,,,,,views of signoff-3; abstract and constraint checks pass; fresh-session port paths differ by up to 10.2 ps (check fails at 5 ps)
 signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS from a clean clone and every own check passes (supply EM worst 0.88 with cell pins judged on their own current); --release gives SIGNOFF PASS (30 groups)
+026-handoff-per-corner,2026-12-20,a9c69fe,handoff,0.073,,0.033,,,,,views of signoff-4 with constraints per mode and corner; fresh session gives the sign-off's slack at every endpoint in 3 modes at 3 corners (release 1.0 files: 10.2 ps at slow); timing views within 3.8 ps of flat at ports under 20 fF and up to 65 ps at long port wires

@@ -64,6 +64,7 @@ placed, against the planned 31,000, is accounted for by class in
 | `make final` | RTL to routed GDS, each stage redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
 | `make handoff` | the views and reports for chip integration under `build/handoff/`, from the sign-off run in `build/signoff/cowfish_tcu` |
+| `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing (`make handoff-liberty`) |
 | `make model` | the two Murphi models of the tag protocol (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder. The build needs OpenROAD-flow-scripts with the IHP SG13G2
