@@ -105,7 +105,7 @@ if {[info exists ::env(MODE)]} {
 }
 
 # MODE CONSTRAINTS
-# Written flat, with every sourced file and helper resolved, for this corner alone.
+# Written flat, with every sourced file and procedure resolved, for this corner alone.
 # set_driving_cell loses its library name, which differs between corners.
 if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)

@@ -11,9 +11,9 @@ Cause
 -----
 
 A port budget counts from the register nearest the mean clock arrival. The file of release 1.0 was
-written in a session that held the slow and fast corners at once, so the helper picked the register
-nearest the mean at both, and every corner then counted from that one register. The sign-off times one
-corner a session and picks the register nearest that corner's own mean:
+written in a session that held the slow and fast corners at once, so ``at_mean_arrival`` picked the
+register nearest the mean at both, and every corner then counted from that one register. The sign-off
+times one corner a session and picks the register nearest that corner's own mean:
 
 ======== ======================================== =======================================
 Clock    release 1.0 file, every corner           sign-off, slow corner
@@ -83,9 +83,9 @@ bad input that the check must fail on.
 Timing views against flat timing
 --------------------------------
 
-``make handoff-liberty`` (also run by ``make handoff-timing``) puts each corner's ``cowfish_tcu_CORNER.lib``
-alone into a top of the same ports and compares it with flat timing of the netlist and SPEF, port by port,
-in the functional mode, which is the mode the views are written in:
+``make handoff-liberty`` (also run by ``make handoff-timing``) puts each corner's
+``cowfish_tcu_CORNER.lib`` alone into a top of the same ports and compares it with flat timing of the
+netlist and SPEF, port by port, in the functional mode, which is the mode the views are written in:
 
 - The port delays of ``func_CORNER.sdc`` count from registers that the view does not hold, so the check
   reads each reference register's early and late clock arrival in the flat session and writes the delays
