@@ -26,3 +26,4 @@ signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF P
 020-release-handoff,2026-12-20,10e943f,handoff,0.073,,0.033,,,,,views of signoff-3; abstract and constraint checks pass; fresh-session port paths differ by up to 10.2 ps (check fails at 5 ps)
 signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS from a clean clone and every own check passes (supply EM worst 0.88 with cell pins judged on their own current); --release gives SIGNOFF PASS (30 groups)
 027-em-cell-pins,2026-12-20,5b5a112,route,,,,,,,,measured only on signoff-4: worst Metal1 rail (0.88) and rail current in cell pins (0.83) are one current in series at (752.4 529.2); merged width 1.03 um gives 0.38 at the pin; the solver joins pin nodes without metal; rail line model worst 0.77 (0.63 spread); check unchanged
+026-handoff-per-corner,2026-12-20,a9c69fe,handoff,0.073,,0.033,,,,,views of signoff-4 with constraints per mode and corner; fresh session gives the sign-off's slack at every endpoint in 3 modes at 3 corners (release 1.0 files: 10.2 ps at slow); timing views within 3.8 ps of flat at ports under 20 fF and up to 65 ps at long port wires
