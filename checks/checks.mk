@@ -50,3 +50,27 @@ CELL_NETLIST ?= build/flow/synth/cowfish_tcu.v
 .PHONY: cell-classes
 cell-classes:
 	python3 checks/cell_classes.py $(CELL_DEF) $(CELL_NETLIST)
+
+# SEQUENCER INPUTS
+# Every sequencer input path at both corners, on a sign-off run's database and extraction.
+# It fails where an input or the path onward from its register misses hold or setup, or
+# where an input carries a delay cell.
+#   make port-inputs SIGNOFF_RUN=build/signoff/NAME RUN_NAME=NAME [PORT_TABLE=runs/FILE.rst]
+PORT_SESSIONS := slow fast
+PORT_TABLES := $(PORT_SESSIONS:%=$(CHECKS)/port_inputs_%.tsv)
+PORT_SPEF_slow := slow_1p08V_125C
+PORT_SPEF_fast := fast_1p32V_m40C
+
+.PHONY: port-inputs
+$(PORT_TABLES): $(CHECKS)/port_inputs_%.tsv: FORCE
+	@mkdir -p $(CHECKS)
+	@test -r $(SIGNOFF_RUN)/layout/final.odb || { echo "no layout database in $(SIGNOFF_RUN)"; exit 1; }
+	CORNER=$* SDC=constraints/func.sdc DB=$(SIGNOFF_RUN)/layout/final.odb SPEF=$(SIGNOFF_RUN)/parasitics/$(PORT_SPEF_$*).spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+	    OUT=$@.part openroad -exit -no_init -threads 2 checks/port_inputs.tcl > $(CHECKS)/port_inputs_$*.log 2>&1 \
+	    || { tail -20 $(CHECKS)/port_inputs_$*.log; exit 1; }
+	mv $@.part $@
+
+port-inputs: $(PORT_TABLES)
+	python3 checks/port_inputs.py $(PORT_TABLES) --run $(RUN_NAME) \
+	    $(if $(PORT_TABLE),--table $(PORT_TABLE))
