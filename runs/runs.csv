@@ -25,3 +25,5 @@ signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF 
 signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS in all modes and corners from a clean clone; own checks pass except supply EM (3 cell-pin items; worst 1.27)
 020-release-handoff,2026-12-20,10e943f,handoff,0.073,,0.033,,,,,views of signoff-3; abstract and constraint checks pass; fresh-session port paths differ by up to 10.2 ps (check fails at 5 ps)
 signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS from a clean clone and every own check passes (supply EM worst 0.88 with cell pins judged on their own current); --release gives SIGNOFF PASS (30 groups)
+024-portclk1,2026-12-20,b067ae8 + working tree,signoff-partial,-0.110,-0.154,-0.085,,,,,sequencer input registers on a branch of their own at any distance; 177 of 281 inputs without delay cells; 57 port registers over 0.5 ns at slow (clocks fail); onward hold misses at a store macro
+024-portclk2,2026-12-20,958ba43,signoff-partial,-0.261,-0.261,-0.071,,,,,branch sources within 700 um and the slow corner held to 0.35 ns; 94 of 281 inputs without delay cells; clocks pass; setup miss on an input whose branch came out early after delay cells
