@@ -94,7 +94,25 @@ Diagnosis
 The branches are placed and tuned on the placement estimate, and the tree's hold repair inserts its
 delay cells on that estimate too. Routed and extracted, the branches moved against that estimate by
 -0.16 to +0.11 ns at the fast corner (portclk2), and branch 8 of portclk1, hung 1.5 mm from its source,
-came out 0.3 ns earlier than estimated. Two faults follow:
+came out 0.3 ns earlier than estimated. The global-route estimate of portclk2 (a session of our own on
+``5_1_grt.odb``, one corner) does not track the routed layout better. Mean offset of each branch's
+registers at the fast corner, in ns:
+
+======== ========= ============ ======
+Branch   placement global route routed
+======== ========= ============ ======
+0        -0.145    -0.175       -0.183
+1        -0.159    -0.010       -0.223
+2        -0.141    -0.103       -0.207
+3        +0.000    +0.051       +0.095
+4        -0.095    -0.086       -0.219
+5        +0.148    +0.198       +0.262
+6        +0.261    +0.305       +0.357
+7        +0.011    +0.018       +0.071
+8        +0.133    -0.006       -0.032
+======== ========= ============ ======
+
+Two faults follow:
 
 - A branch estimated late got delay cells at the tree (seq_data[59] took two dlygate4sd3_1, 1.55 ns at
   the slow corner), then came out early and missed setup.
@@ -121,8 +139,9 @@ Next steps
 Not checked
 -----------
 
-- The global-route stage was not timed for either layout. The tree stage was judged only by the
-  hook's own figures (FLW-984 and FLW-985 in the tree log).
+- At global route only the branch offsets of portclk2 were read. Its slacks were not timed, and
+  portclk1 was not looked at there. The tree stage was judged only by the hook's own figures
+  (FLW-984 and FLW-985 in the tree log).
 - Only slack, clocks and electrical were run. Crossings, routing, DRC, IR and the rest were not.
 - The typical corner was seen only in the clocks check (0.379 ns for portclk2, inside the window).
 - Hold buffer counts differ from run to run with the tree itself, since taking 281 registers off the
