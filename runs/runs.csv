@@ -27,3 +27,5 @@ signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF P
 signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS from a clean clone and every own check passes (supply EM worst 0.88 with cell pins judged on their own current); --release gives SIGNOFF PASS (30 groups)
 027-em-cell-pins,2026-12-20,5b5a112,route,,,,,,,,measured only on signoff-4: worst Metal1 rail (0.88) and rail current in cell pins (0.83) are one current in series at (752.4 529.2); merged width 1.03 um gives 0.38 at the pin; the solver joins pin nodes without metal; rail line model worst 0.77 (0.63 spread); check unchanged
 026-handoff-per-corner,2026-12-20,a9c69fe,handoff,0.073,,0.033,,,,,views of signoff-4 with constraints per mode and corner; fresh session gives the sign-off's slack at every endpoint in 3 modes at 3 corners (release 1.0 files: 10.2 ps at slow); timing views within 3.8 ps of flat at ports under 20 fF and up to 65 ps at long port wires
+024-portclk1,2026-12-20,b067ae8 + working tree,signoff-partial,-0.110,-0.154,-0.085,,,,,sequencer input registers on a branch of their own at any distance; 177 of 281 inputs without delay cells; 57 port registers over 0.5 ns at slow (clocks fail); onward hold misses at a store macro
+024-portclk2,2026-12-20,958ba43,signoff-partial,-0.261,-0.261,-0.071,,,,,branch sources within 700 um and the slow corner held to 0.35 ns; 94 of 281 inputs without delay cells; clocks pass; setup miss on an input whose branch came out early after delay cells
