@@ -24,7 +24,7 @@ FLOORPLAN_FILES := $(FLOW_FILES) $(addprefix flow/,dont_touch.tcl tracks.tcl lay
 	scan.tcl scan_swap.tcl ties.tcl macros.tcl after_macros.tcl pins.tcl regions.tcl rows.tcl pdn.tcl grid_spread.tcl supply_pins.tcl)
 GLOBAL_PLACE_FILES := $(FLOW_FILES) $(addprefix flow/,after_global_place.tcl scan.tcl ties.tcl scan_stitch.tcl)
 PLACE_FILES := $(FLOW_FILES) flow/place_repair.tcl
-CTS_FILES := $(FLOW_FILES) $(addprefix flow/,scan.tcl cts_before.tcl cts_after.tcl port_clocks.tcl)
+CTS_FILES := $(FLOW_FILES) $(addprefix flow/,scan.tcl cts_before.tcl cts_after.tcl)
 GRT_FILES := $(FLOW_FILES) $(addprefix flow/,global_route.tcl antennas.tcl)
 
 .PHONY: synth floorplan global_place place cts grt route final ci-flow timing pictures FORCE

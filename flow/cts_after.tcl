@@ -121,8 +121,120 @@ foreach entry $hung {
 global_connect
 detailed_placement
 
-# SEQUENCER INPUT CLOCKS
-source [file join $::env(FLOW_DIR) port_clocks.tcl]
+# EARLY PORT CLOCKS
+# The sequencer's inputs have no minimum delay beyond the mean clock arrival, so each
+# input register whose clock comes later than the mean at the fast corner took a hold
+# delay cell out of its 65% budget. A leaf buffer whose flops are mostly sequencer input
+# registers is therefore hung on a tree net, or given more drive, until its clock comes
+# 0.06 ns ahead of the mean at the fast corner. Wire counts for more there than at the
+# slow corner, so a far source is judged at both, and the slow corner keeps the leaf
+# within 0.14 ns of its own mean, inside the 2% that port registers may differ.
+set port_lead 0.06
+set port_window 0.14
+proc corner_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+        utl::error FLW 966 "no core_clk arrival at [get_full_name $pin] at the $corner corner"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+set port_flops {}
+foreach bterm [$block getBTerms] {
+    if {![string match seq_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                lappend pending [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+                dict set port_flops [[$iterm getInst] getName] 1
+            }
+        }
+    }
+}
+
+set early_leaves {}
+foreach leaf_net [lsort -unique [lmap name [dict keys $port_flops] {[[$block findInst $name] findITerm CLK] getNet}]] {
+    set sinks 0
+    set ports 0
+    foreach iterm [$leaf_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr sinks
+        if {[dict exists $port_flops [[$iterm getInst] getName]]} { incr ports }
+    }
+    set driver [net_driver $leaf_net]
+    if {$driver eq "NULL" || 2 * $ports < $sinks} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    lappend early_leaves [$driver getInst]
+}
+
+estimate_parasitics -placement
+set ::fast_aim [expr {[mean_clock_arrival core_clk fast] - $port_lead}]
+set ::slow_floor [expr {[mean_clock_arrival core_clk slow] - $port_window}]
+
+# How far a leaf's clock is from the aim; a leaf too early at the slow corner is out.
+proc leaf_miss {output} {
+    if {[corner_arrival $output slow] < $::slow_floor} { return 1e9 }
+    return [expr {abs([corner_arrival $output fast] - $::fast_aim)}]
+}
+
+set moved 0
+foreach leaf $early_leaves {
+    set output [get_pins [$leaf getName]/X]
+    set leaf_delay [expr {[corner_arrival $output fast] - [corner_arrival [get_pins [$leaf getName]/A] fast]}]
+    set source_aim [expr {$::fast_aim - $leaf_delay}]
+    lassign [$leaf getLocation] x y
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate inst net arrival cell_x cell_y
+        if {$inst eq $leaf || [llength [$net getITerms]] > 8} continue
+        set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+        if {$distance > $reach / 4} continue
+        set arrival [corner_arrival [get_pins [$inst getName]/X] fast]
+        lappend ranked [list [expr {abs($arrival - $source_aim) + 0.1 * $distance / (500.0 * $dbu)}] $net]
+    }
+    set current [[$leaf findITerm A] getNet]
+    set tries [lmap entry [lrange [lsort -real -index 0 $ranked] 0 5] {lindex $entry 1}]
+    set ancestor $current
+    for {set level 0} {$level < 3} {incr level} {
+        set driver [net_driver $ancestor]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set ancestor [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$ancestor getITerms]] <= 8} { lappend tries $ancestor }
+    }
+    set best [list [leaf_miss $output] $current]
+    foreach source [lsort -unique $tries] {
+        [$leaf findITerm A] connect $source
+        estimate_parasitics -placement
+        set miss [leaf_miss $output]
+        if {$miss < [lindex $best 0]} { set best [list $miss $source] }
+    }
+    [$leaf findITerm A] connect [lindex $best 1]
+    if {[lindex $best 1] ne $current} { incr moved }
+
+    # A leaf that is still late gets a stronger buffer.
+    foreach master {sg13g2_buf_8 sg13g2_buf_16} {
+        estimate_parasitics -placement
+        if {[corner_arrival $output fast] < $::fast_aim + 0.02} break
+        set previous [$leaf getMaster]
+        if {[$previous getName] eq $master} continue
+        set miss [leaf_miss $output]
+        $leaf swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        if {[leaf_miss $output] > $miss} { $leaf swapMaster $previous }
+    }
+}
+estimate_parasitics -placement
+set offsets [lmap name [dict keys $port_flops] {expr {[corner_arrival [get_pins $name/CLK] fast] - $::fast_aim - $port_lead}}]
+set late 0
+foreach offset $offsets { if {$offset > 0} { incr late } }
+utl::info FLW 965 "[dict size $port_flops] sequencer input registers, $moved of their [llength $early_leaves] leaf buffers moved; fast-corner clock [format %+.3f [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]] ns from the mean on average, $late registers after it"
+detailed_placement
 
 # CONSTRAINTS
 # Port budgets count from the mean arrival of the built tree, so the constraints are

@@ -12,7 +12,6 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 960 "[llength $::macro_clocks] macro clock pins taken off before the tree"
-source [file join $::env(FLOW_DIR) port_clocks.tcl]
 
 # The trunk rule is given by hand after the tree; see the hook there.
 set_cts_config -apply_ndr none
