@@ -126,6 +126,25 @@ inputs kept delay cells. For three of them no free tree net within 700 um was ea
 estimate. The fourth (branch 3) could not go earlier at the fast corner without leaving the slow
 window on the estimate.
 
+Release 1.1 layout
+------------------
+
+The branch script was taken out again (it stays in commit 958ba43), and release 1.1 keeps the
+leaf hanging of release 1.0 with the sequencer registers in their new column on the west edge (run
+022). ``make port-inputs`` on the partial sign-off of layout r4:
+
+.. code-block:: text
+
+   281 sequencer inputs, run r4; mean clock arrival 2.469 ns slow, 1.067 ns fast
+   clock offset from the mean (ns): slow -0.171 to +0.007, fast -0.073 to +0.001
+   data delay (ns): slow +0.356 to +0.765, fast +0.122 to +0.287
+   hold slack at fast (ns): +0.101 to +0.254; setup slack at slow (ns): +0.984 to +1.348
+   delay cells: 281 on 281 inputs
+
+Every input still carries exactly one delay cell, so this item stays open. The cells now cost the
+inputs little: the worst input keeps 0.98 ns of setup slack, against 0.098 ns with two delay cells in
+signoff-4, because the register stands beside its pin.
+
 Next steps
 ----------
 
