@@ -3,17 +3,17 @@ Clock trunks at the die edge
 
 The trunk check failed on four nets with 8 to 12 um of default-width wire, and an earlier
 layout had 159 um of ``cap_clk`` on Metal4 along the east edge. A route of run 009's global
-routes in a scratch session showed the same on ``cap_clk``:
+routes in a scratch session showed the same on ``cap_clk``, and the router wrote 122.1 um of wire of
+7 nets as taper (its log line is in ``tools/log_excerpts.rst`` under 013):
 
 .. code-block:: text
 
-   [WARNING DRT-9919] 122.1 um of wire of 7 nets could not keep their non-default rule away from pins and are written as taper.
    FAULT: cap_clk (cap_clk): 121.4 um of default-width wire away from its pins, on Metal4
 
 The clock port sits on the east edge, 150 um north of the tree's root buffer. The router took
 the free strip between the core and the die edge, and on the last track there the trunk rule
 has no room, so it wrote the whole run as taper. The router's own setting for this,
-``set_routing_auto_taper -all_clocks -disable``, is not kept (DRT-9932) and left the route
+``set_routing_auto_taper -all_clocks -disable``, is not kept and left the route
 identical; so did ``-first_nets`` with the trunk nets and counted edge spacing. A later run
 showed the same on the south edge, where ``jtag_tck`` ran 16 um of Metal3 along the die edge.
 
@@ -29,7 +29,7 @@ blocked strips             none        east      east      east,     east,     e
                                                            south     south     south
 trunk nets off the rule    1           0         3         3         0         1
 longest stretch            121 um      none      16 um     79 um     none      12 um
-taper written (DRT-9919)   122 um      4 um      39 um     89 um     6 um      29 um
+taper written             122 um      4 um      39 um     89 um     6 um      29 um
 router markers             0           0         0         0         0         0
 ========================== =========== ========= ========= ========= ========= =========
 

@@ -7,14 +7,15 @@ core clock, and it also reaches the scan enable of every capture-domain flop. Th
 timed as a one-cycle relation between the asynchronous core and capture clocks, which no buffer can
 meet, and every repair step went by them:
 
-.. code-block:: text
+============== ============================= ============================================
+Repair step    Ends short of the target      Worst end
+============== ============================= ============================================
+placement      2,395, repair gave up         ``scan_en`` to a deskew scan enable, -6.05 ns
+after the tree 2,437, repair gave up         ``scan_en`` to a FIFO scan enable, -6.71 ns
+global route   1,900                         ``scan_en`` to a configuration scan enable, -6.30 ns
+============== ============================= ============================================
 
-   3_4_place_resized  Found 2395 endpoints with setup violations.
-                      Unable to repair all setup violations.
-                      worst path from scan_en to u_deskew.g_lane[14].delay_line[1]/SCE, slack -6.052
-   4_1_cts            Found 2437 endpoints with setup violations.
-                      worst path from scan_en to u_fifo.g_word[1].g_slice[1].word[14]/SCE, slack -6.706
-   5_1_grt            Found 1900 endpoints with setup violations, worst -6.297
+The log lines are kept in ``tools/log_excerpts.rst`` under 021.
 
 Repair goes by the worst end, so it spent itself on these and left the real paths at zero margin.
 Sign-off holds ``scan_en`` by case analysis in every mode and never saw them.
@@ -46,7 +47,7 @@ tree repair          2,437 ends, worst -6.71 ns       43 ends, none left
 global route repair  1,900 ends, worst -6.30 ns       none
 ==================== ================================ ================================
 
-The placement repair still ends with "Unable to repair all setup violations". With ideal clocks the
+The placement repair still gives up on ends inside its margin. With ideal clocks the
 FIFO's read select, from the read pointer through the empty compare to the 1,024 storage selects,
 comes to +0.09 ns against the 0.3 ns that the repair keeps, and the tree's repair closes it. No end is
 below zero at any step.
