@@ -38,6 +38,16 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spaci
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 11
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
+# EDGE STRAPS
+# The rails end 43 to 73 um beyond the outermost TopMetal1 strap of their net, where the
+# sequencer column and the capture strip's lane registers sit, and those ends are fed
+# from one side only. A Metal4 strap of each net along each side of the core feeds them
+# from the Metal5 mesh.
+add_pdn_stripe -grid core -layer Metal4 -width 1.6 -spacing 1.6 -pitch [expr {$core_width - 8.0}] \
+    -offset 1.0 -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+
 # MACRO GRIDS
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up as Metal4 stripes. The core mesh runs on
 # over them, and each crossing of a strap and a stripe gets a via; at 22.68 um a net's
