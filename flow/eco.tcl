@@ -6,10 +6,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # PARASITICS
-# Extracted as the sign-off extracts, so that the hold margin kept here is the one that
-# sign-off reads: the same rules, each via at the technology LEF's resistance in place of
-# the platform's, and the rules' capacitance scaled by 1.12 at the slow corner and 0.88 at
-# the fast one, the spread of the kit's other rule sets.
+# Extracted as the sign-off extracts, so that the margins kept here are the ones that
+# sign-off reads: OpenROAD's extraction of the DEF with the same rules, each via at the
+# technology LEF's resistance, and the rules' capacitance scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, the spread of the kit's other rule sets. The router's
+# own extraction of the same wires read up to 0.05 ns more hold slack at a fail-log macro
+# input, on a clock net whose vias it counts at less resistance (run 025).
 set ::cut_ohms {}
 set stream [open $::env(TECH_LEF)]
 set layer ""
@@ -25,11 +27,14 @@ if {![dict size $::cut_ohms]} { utl::error FLW 976 "no via resistance found in $
 set ::capacitance_scale {slow 1.12 fast 0.88}
 
 proc signoff_parasitics {} {
-    set tech [ord::get_db_tech]
-    dict for {name ohms} $::cut_ohms { [$tech findLayer $name] setResistance $ohms }
+    set def [file join $::env(RESULTS_DIR) 5_2_route_eco_extract.def]
     set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    write_def $def
+    set log [file join $::env(LOG_DIR) 5_2_route_eco_extract.log]
+    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef CUT_OHMS=$::cut_ohms \
+                    openroad -exit -no_init -threads 4 [file join $::env(FLOW_DIR) extract.tcl] > $log 2>@1} message]} {
+        utl::error FLW 978 "extraction failed, see $log: $message"
+    }
     set stream [open $spef]
     set text [read $stream]
     close $stream
@@ -43,7 +48,7 @@ proc signoff_parasitics {} {
         read_spef -corner $corner $spef.$corner
         file delete $spef.$corner
     }
-    file delete $spef
+    file delete $spef $def
     report_worst_slack -min -digits 3
     report_worst_slack -max -digits 3
 }
