@@ -3,6 +3,204 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# STORE COLUMN CROSSINGS
+# The macros block every layer that runs north-south, so a tree net with pins on both
+# sides of a macro is routed round an end of the column, and the router often takes
+# the far end. The placement estimate draws the net straight across the macro, so the
+# tree is balanced on a wire that does not exist. Each load across a macro is hung on a
+# tree net of its own side whose driver switches at about the same time. Where there is
+# none, the driver moves beside the macros, where estimate and route take the same way.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc across_macro {first second} {
+    lassign $first x0 y0
+    lassign $second x1 y1
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$left <= min($x0, $x1) && max($x0, $x1) <= $right && min($y0, $y1) < $bottom && $top < max($y0, $y1)} {
+            return $box
+        }
+    }
+    return {}
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The clock gate or port above a tree net, through buffers and inverters.
+proc branch_root {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Whether a tree cell lies above another
+proc feeds {upper lower} {
+    set net [[$lower findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {$inst eq $upper} { return 1 }
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::pass_pins $master]} { return 0 }
+        set net [[$inst findITerm [lindex [dict get $::pass_pins $master] 0]] getNet]
+    }
+    return 0
+}
+
+proc tree_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![dict exists $::pass_pins [[[$driver getInst] getMaster] getName]]} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc crossings {} {
+    set found {}
+    foreach net [tree_nets] {
+        set driver [[net_driver $net] getInst]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[llength [across_macro [center $driver] [center [$iterm getInst]]]]} { lappend found [list $net $iterm] }
+        }
+    }
+    return $found
+}
+
+proc load_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc mean_load_arrival {net} {
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend times [get_property [load_pin $iterm] arrival_max_rise] }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Hangs a tree cell's input on the source of its own side and branch that brings the
+# probed arrival nearest the aim. The sources nearest in time are tried, and each try
+# is timed. Returns the miss and the net, the cell's own net among them where allowed.
+proc rehang {iterm aim probe keep} {
+    set load [$iterm getInst]
+    set current [$iterm getNet]
+    set root [branch_root $current]
+    estimate_parasitics -placement
+    set wanted [expr {$aim - ([{*}$probe] - [get_property [load_pin $iterm] arrival_max_rise])}]
+    lassign [center $load] x y
+    set ranked {}
+    foreach source $::sources {
+        lassign $source net inst arrival other_root cell_x cell_y
+        if {$net eq $current || $inst eq $load || $other_root ne $root || [llength [$net getITerms]] > 8} continue
+        set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+        if {$distance > $::reach || [llength [across_macro [list $cell_x $cell_y] [list $x $y]]]} continue
+        if {[dict exists $::pass_pins [[$load getMaster] getName]] && [feeds $load $inst]} continue
+        lappend ranked [list [expr {abs($arrival - $wanted) + 0.2 * $distance / $::wire_step}] $net]
+    }
+    set best [expr {$keep ? [list [expr {abs([{*}$probe] - $aim)}] $current] : {}}]
+    # Clock gates are held against repair, not against a new place in the tree.
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+        $iterm connect [lindex $entry 1]
+        estimate_parasitics -placement
+        set miss [expr {abs([{*}$probe] - $aim)}]
+        if {$best eq {} || $miss < [lindex $best 0]} { set best [list $miss [lindex $entry 1]] }
+    }
+    if {$best eq {} || (!$keep && [lindex $best 0] > 0.1)} { set best [list 0 $current] }
+    $iterm connect [lindex $best 1]
+    $load setDoNotTouch $held
+    expr {[lindex $best 1] eq $current ? {} : $best}
+}
+
+estimate_parasitics -placement
+set ::reach [expr {600 * $dbu}]
+set ::wire_step [expr {500.0 * $dbu}]
+set ::sources {}
+foreach net [tree_nets] {
+    set inst [[net_driver $net] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lassign [center $inst] x y
+    lappend ::sources [list $net $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise] [branch_root $net] $x $y]
+}
+
+# The aim of every load is the arrival that the tree builder planned for it.
+set rehung 0
+foreach crossing [crossings] {
+    lassign $crossing net iterm
+    set aim [get_property [load_pin $iterm] arrival_max_rise]
+    if {[llength [rehang $iterm $aim [list get_property [load_pin $iterm] arrival_max_rise] 0]]} { incr rehung }
+}
+
+# A driver still left with loads across a macro goes to the nearer side of it, level
+# with its own place, so that each load is reached from its row's open end. Its input
+# is then hung where its loads get back their planned arrival.
+set spans {}
+foreach crossing [crossings] {
+    lassign $crossing net iterm
+    set driver [[net_driver $net] getInst]
+    lassign [across_macro [center $driver] [center [$iterm getInst]]] box_left box_bottom box_right
+    if {[dict exists $spans $net]} {
+        lassign [dict get $spans $net] left right
+        set box_left [expr {min($left, $box_left)}]
+        set box_right [expr {max($right, $box_right)}]
+    }
+    dict set spans $net [list $box_left $box_right]
+}
+set moved 0
+set core [$block getCoreArea]
+dict for {net span} $spans {
+    lassign $span left right
+    set driver [[net_driver $net] getInst]
+    set width [[$driver getMaster] getWidth]
+    set sides {}
+    if {$left - 4 * $width > [$core xMin]} { lappend sides [expr {$left - 2 * $width}] }
+    if {$right + 4 * $width < [$core xMax]} { lappend sides [expr {$right + 2 * $width}] }
+    set input [$driver findITerm [lindex [dict get $::pass_pins [[$driver getMaster] getName]] 0]]
+    set best {}
+    foreach side $sides {
+        set length 0
+        foreach other [concat [$net getITerms] [[$input getNet] getITerms]] {
+            if {[$other getInst] eq $driver} continue
+            lassign [center [$other getInst]] other_x
+            set length [expr {$length + abs($other_x - $side)}]
+        }
+        if {$best eq {} || $length < [lindex $best 0]} { set best [list $length $side] }
+    }
+    if {$best eq {}} continue
+    estimate_parasitics -placement
+    set aim [mean_load_arrival $net]
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $driver setLocation [expr {[lindex $best 1] - $width / 2}] [lindex [$driver getLocation] 1]
+    $driver setDoNotTouch $held
+    rehang $input $aim [list mean_load_arrival $net] 1
+    incr moved
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 968 "tree nets across macros: $rehung loads hung on a source of their own side, $moved drivers moved beside the macros, [llength [crossings]] crossings left"
+
 # EARLY MACRO CLOCKS
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from the tree
 # cell whose output comes nearest 0.6 ns (and the new buffer's own delay) ahead of the
@@ -84,7 +282,7 @@ dict for {macro iterms} $pins_of {
     foreach candidate $candidates {
         lassign $candidate inst net arrival cell_x cell_y
         set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-        if {$distance > $reach} continue
+        if {$distance > $reach || [llength [across_macro [list $cell_x $cell_y] [list $x $y]]]} continue
         # A far source costs wire delay, counted as 0.2 ns for 500 um.
         lappend ranked [list [expr {abs($arrival - $target) + 0.2 * $distance / (500.0 * $dbu)}] $net]
     }
