@@ -22,7 +22,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/config.mk $(SDC_FILES) tools/tools.mk
 FLOORPLAN_FILES := $(FLOW_FILES) $(addprefix flow/,dont_touch.tcl tracks.tcl layers.tcl after_floorplan.tcl \
 	scan.tcl scan_swap.tcl ties.tcl macros.tcl after_macros.tcl pins.tcl rows.tcl pdn.tcl grid_spread.tcl supply_pins.tcl)
-GLOBAL_PLACE_FILES := $(FLOW_FILES) $(addprefix flow/,after_global_place.tcl scan.tcl ties.tcl scan_stitch.tcl)
+GLOBAL_PLACE_FILES := $(FLOW_FILES) $(addprefix flow/,after_global_place.tcl scan.tcl ties.tcl scan_stitch.tcl reset_tree.tcl)
 PLACE_FILES := $(FLOW_FILES) flow/place_repair.tcl
 CTS_FILES := $(FLOW_FILES) $(addprefix flow/,scan.tcl cts_before.tcl cts_after.tcl)
 GRT_FILES := $(FLOW_FILES) $(addprefix flow/,global_route.tcl antennas.tcl)

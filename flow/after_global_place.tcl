@@ -1,2 +1,3 @@
 source [file join $::env(FLOW_DIR) ties.tcl]
 source [file join $::env(FLOW_DIR) scan_stitch.tcl]
+source [file join $::env(FLOW_DIR) reset_tree.tcl]
