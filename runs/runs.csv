@@ -25,3 +25,6 @@ signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF 
 signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS in all modes and corners from a clean clone; own checks pass except supply EM (3 cell-pin items; worst 1.27)
 020-release-handoff,2026-12-20,10e943f,handoff,0.073,,0.033,,,,,views of signoff-3; abstract and constraint checks pass; fresh-session port paths differ by up to 10.2 ps (check fails at 5 ps)
 signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS from a clean clone and every own check passes (supply EM worst 0.88 with cell pins judged on their own current); --release gives SIGNOFF PASS (30 groups)
+023-clock-snap023a,2026-12-20,dec7762,signoff-partial,0.085,0.000,0.043,,,,,no clock tree net across a macro; core clock 2.128 to 2.522 ns (mean 2.374); reset tree reshaped by repair to 17 cells at most; slack clocks electrical pass
+023-clock-snap023b,2026-12-20,dec7762 + working tree,signoff-partial,-0.288,-1.063,0.047,,,,,as snap023a with the reset tree held and its top net left to repair (20 cells deep); tree one level deeper (mean 2.555); 7 SRAM address inputs miss setup (slack fails)
+023-clock-snap023c,2026-12-20,dec7762 + working tree,signoff-partial,-0.038,-0.038,-0.166,,,,,as snap023b with the reset top net held too: reset 9 cells deep everywhere and recovery +3.849 ns; 4 deskew registers 0.37 ns after the clock mean; hold fails at a deskew scan input (slack fails)
