@@ -29,3 +29,6 @@ signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF P
 026-handoff-per-corner,2026-12-20,a9c69fe,handoff,0.073,,0.033,,,,,views of signoff-4 with constraints per mode and corner; fresh session gives the sign-off's slack at every endpoint in 3 modes at 3 corners (release 1.0 files: 10.2 ps at slow); timing views within 3.8 ps of flat at ports under 20 fF and up to 65 ps at long port wires
 024-portclk1,2026-12-20,b067ae8 + working tree,signoff-partial,-0.110,-0.154,-0.085,,,,,sequencer input registers on a branch of their own at any distance; 177 of 281 inputs without delay cells; 57 port registers over 0.5 ns at slow (clocks fail); onward hold misses at a store macro
 024-portclk2,2026-12-20,958ba43,signoff-partial,-0.261,-0.261,-0.071,,,,,branch sources within 700 um and the slow corner held to 0.35 ns; 94 of 281 inputs without delay cells; clocks pass; setup miss on an input whose branch came out early after delay cells
+023-clock-snap023a,2026-12-20,dec7762,signoff-partial,0.085,0.000,0.043,,,,,no clock tree net across a macro; core clock 2.128 to 2.522 ns (mean 2.374); reset tree reshaped by repair to 17 cells at most; slack clocks electrical pass
+023-clock-snap023b,2026-12-20,dec7762 + working tree,signoff-partial,-0.288,-1.063,0.047,,,,,as snap023a with the reset tree held and its top net left to repair (20 cells deep); tree one level deeper (mean 2.555); 7 SRAM address inputs miss setup (slack fails)
+023-clock-snap023c,2026-12-20,dec7762 + working tree,signoff-partial,-0.038,-0.038,-0.166,,,,,as snap023b with the reset top net held too: reset 9 cells deep everywhere and recovery +3.849 ns; 4 deskew registers 0.37 ns after the clock mean; hold fails at a deskew scan input (slack fails)
