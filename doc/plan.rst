@@ -316,10 +316,18 @@ Clock tree
 
 The core clock enters on the south edge and its tree is rooted near the middle of the core. The tree is
 built from buf_4 and larger buffers with its skew bounded to 0.3 ns, and timing repair leaves it as it
-is. Every clock net above the leaf drivers is routed on a double-width, double-spacing rule, and the
+is. The store macros block Metal1 to Metal4 and Metal5 runs east-west, so no wire crosses a macro
+north-south. The tree builder's estimate draws such nets straight across, and the router takes them
+round the end of the column. No tree net therefore keeps a load on the far side of a macro from its
+driver: the hook after the tree hangs the load on a branch of its own side, or moves the driver beside
+the macros. Every clock net above the leaf drivers is routed on a double-width, double-spacing rule, and the
 routed-stage ECO routes again any trunk that the router tapers. The macros are clocked from a level about
 0.6 ns ahead of the flops' leaves. The leaves of the sequencer input registers are hung so that their
 clock comes near the mean arrival at the fast corner, where the hold of the inputs is judged.
+
+The core reset leaves its synchronizer as a buffer tree of its own, eight loads a net, built right
+after global placement and before design repair. Design repair may still add buffers to it where a
+net breaks the slew limit.
 
 Test
 ----

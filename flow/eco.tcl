@@ -76,30 +76,34 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.07
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+# Unchanged cells are locked while the new and resized ones are legalized, and every
+# net of a changed cell is routed again.
+proc changed_nets {masters} {
+    set changed 0
+    set locked {}
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            continue
         }
-        continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
     }
-    lappend changed $inst
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    utl::info FLW 970 "ECO: $changed cells added or resized, [dict size $nets] nets to route again"
+    return $nets
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-set rerouted {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set rerouted [$net getName] $net
-    }
-}
-utl::info FLW 970 "design rule and hold ECO: [llength $changed] cells added or resized, [dict size $rerouted] nets to route again"
+set rerouted [changed_nets $masters]
 
 # TRUNK NETS
 # The router may move wires of other nets to make way, and a moved trunk can come out
@@ -113,13 +117,16 @@ proc hold_trunks {nets free} {
 }
 
 # ROUTING
-hold_trunks $trunk_nets [dict keys $rerouted]
-foreach net [dict values $rerouted] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+proc route_again {nets trunk_nets} {
+    hold_trunks $trunk_nets [dict keys $nets]
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+route_again $rerouted $trunk_nets
 
 # CLOCK TRUNKS
 # The router writes default-width wire where it cannot keep the trunk rule beside the
@@ -173,4 +180,23 @@ hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
 utl::info FLW 975 "clock trunk check passed after [expr {$round - 1}] round(s) of rerouting, [llength $blockages] blockages removed"
 
 signoff_parasitics
+
+# LAST HOLD ROUND
+# The trunk rounds and the last route move the clock at a few macro pins, and layout r6
+# ended 0.005 ns of hold from its repair. While the extracted hold slack is under the
+# plan's 0.05 ns, hold is repaired again with the tree held and only the changed nets
+# routed again, at most twice.
+for {set round 1} {$round <= 2 && [worst_slack -min] < 0.05} {incr round} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    foreach inst $tree_cells { $inst setDoNotTouch 1 }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 0.07
+    foreach inst $tree_cells { $inst setDoNotTouch 0 }
+    route_again [changed_nets $masters] $trunk_nets
+    hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
+    signoff_parasitics
+}
 write_db $::env(RESULTS_DIR)/5_2_route.odb
