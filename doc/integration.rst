@@ -6,7 +6,7 @@ on three asynchronous clocks (core 133 MHz, capture 125 MHz, TCK up to 20 MHz), 
 TopMetal1 taps and leaves TopMetal2 to the chip. These notes give what the chip top needs to place,
 supply, clock, time and test it.
 
-The tables come from run signoff-4, the whole sign-off run of release 1.0 (commit c2532be), and every
+The tables come from run signoff-5, the whole sign-off run of release 1.1 (commit bb13564), and every
 figure names the run that made it. Tables marked *generated* are written by
 ``checks/integration_tables.py`` from one sign-off run, and one call refreshes them all::
 
@@ -60,11 +60,11 @@ stream, status, TAP, test pins, core clock and core reset on the south edge. The
 that feed store slice k stand opposite that slice, slice 0 lowest, and lanes 4k to 4k+3 stand opposite
 it on the east edge. The tables give the order, in runs of one bus, with the first and last pin centres
 along the edge. Every pin is listed by ``checks/pin_order.py`` in ``reports/pin_order.csv``. The order
-fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-4 pin for pin.
+fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-5 pin for pin.
 
 .. generated pins: begin
 
-.. table:: West edge, 283 pins in order of rising y, run signoff-4 (generated)
+.. table:: West edge, 283 pins in order of rising y, run signoff-5 (generated)
 
    ======= ============================== =========== ========= ==========
    Order   Pins                           From y (um) To y (um) Pitch (um)
@@ -81,7 +81,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-4
    251-282 seq_data[96] to seq_data[127]  2068.92     2107.98   1.26
    ======= ============================== =========== ========= ==========
 
-.. table:: East edge, 130 pins in order of rising y, run signoff-4 (generated)
+.. table:: East edge, 130 pins in order of rising y, run signoff-5 (generated)
 
    ====== =============================== =========== ========= ==========
    Order  Pins                            From y (um) To y (um) Pitch (um)
@@ -91,7 +91,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-4
    66-129 lane_data[64] to lane_data[127] 1660.26     2107.56   2.52
    ====== =============================== =========== ========= ==========
 
-.. table:: South edge, 113 pins in order of rising x, run signoff-4 (generated)
+.. table:: South edge, 113 pins in order of rising x, run signoff-5 (generated)
 
    ====== ========================================================================================= =========== ========= ==========
    Order  Pins                                                                                      From x (um) To x (um) Pitch (um)
@@ -115,7 +115,7 @@ Each rail enters at five TopMetal1 taps on the north-south centre line, the bloc
 
 .. generated taps: begin
 
-.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-4 (generated)
+.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-5 (generated)
 
    ==== ========= ======= ================================================= =============
    Rail Layer     x (um)  y (um)                                            Size (um)
@@ -141,25 +141,27 @@ from the currents of the sign-off IR analysis.
 
 .. generated supply: begin
 
-.. table:: Static IR drop at 125.2 mW, run signoff-4, estimate (generated)
+.. table:: Static IR drop at 124.3 mW, run signoff-5, estimate (generated)
 
-   ==== ========= =========== ================== =============================
+   ==== ========= =========== ================== ======================================
    Rail Drop (mV) At peak (%) At 1.25 x peak (%) Worst at (um)
-   ==== ========= =========== ================== =============================
-   VDD  1.95      0.162       0.203              rebuffer13633 (387.3, 1546.4)
-   VSS  2.10      0.175       0.219              input1057 (12.0, 2101.5)
-   ==== ========= =========== ================== =============================
+   ==== ========= =========== ================== ======================================
+   VDD  2.28      0.190       0.238              clkbuf_leaf_38_cap_clk (1447.7, 782.0)
+   VSS  2.67      0.222       0.278              clkbuf_6_3__f_cap_clk (1416.4, 779.0)
+   ==== ========= =========== ================== ======================================
 
-.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-4, estimate (generated)
+.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-5, estimate (generated)
 
-   ================================ ======= ===== ===================================================================
+   ================================ ======= ===== ==========================================================
    Layer                            Items   Worst Where
-   ================================ ======= ===== ===================================================================
-   Metal1                           252,061 0.88  VSS 0.1 mA over 0.44 um at (752.4, 529.2)
-   Metal1 rail current in cell pins 82,993  0.83  VSS 0.1 mA beside u_log.write_data\[126\]$_DFF_P_ at (752.2, 529.2)
-   Metal4 macro pins                16,972  0.72  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
-   Metal5                           98,798  0.67  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
-   ================================ ======= ===== ===================================================================
+   ================================ ======= ===== ==========================================================
+   Metal1                           242,068 0.63  VDD 0.1 mA over 0.44 um at (1342.1, 782.5)
+   Metal1 cell pins                 190,983 0.56  VSS 0.0 mA over 0.23 um at (1138.1, 771.1)
+   Metal1 rail current in cell pins 80,758  0.63  VSS 0.1 mA beside fanout11926 at (1373.2, 778.7)
+   Metal1 rails, line model         9,392   0.71  VSS 109.7 uA from the west over 70.6 um at (1441.2, 778.7)
+   Metal4 macro pins                16,972  0.71  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
+   Metal5                           99,891  0.66  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
+   ================================ ======= ===== ==========================================================
 
 No item is over the limit. The other 11 layers and via layers stay below 0.5.
 
@@ -197,17 +199,17 @@ SRAMs' clock pins are taken from a level of the core tree about 0.6 ns ahead of 
 
 .. generated clocks: begin
 
-.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-4 (generated)
+.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-5 (generated)
 
    ======== ====== ===== ===== ===== ===== ===== ===============
    Clock    Corner Flops Mean  Min   Max   Skew  SRAM clock pins
    ======== ====== ===== ===== ===== ===== ===== ===============
-   core_clk slow   4597  2.355 2.165 3.029 0.863 1.324 to 2.196
-   core_clk fast   4597  1.028 0.919 1.465 0.546 0.613 to 1.014
-   cap_clk  slow   1900  1.922 1.841 2.106 0.265 none
-   cap_clk  fast   1900  0.849 0.782 0.977 0.195 none
-   jtag_tck slow   289   0.647 0.641 0.659 0.018 none
-   jtag_tck fast   289   0.296 0.289 0.304 0.015 none
+   core_clk slow   4597  2.327 2.041 2.620 0.580 1.206 to 2.156
+   core_clk fast   4597  1.001 0.877 1.126 0.249 0.508 to 0.944
+   cap_clk  slow   1900  1.816 1.643 2.048 0.405 none
+   cap_clk  fast   1900  0.744 0.687 0.850 0.163 none
+   jtag_tck slow   289   0.637 0.631 0.652 0.021 none
+   jtag_tck fast   289   0.289 0.286 0.295 0.010 none
    ======== ====== ===== ===== ===== ===== ===== ===============
 
 In scan shift the trees give the same figures.
@@ -223,22 +225,22 @@ spread of that row.
 
 .. generated ports: begin
 
-.. table:: Clock arrival at the port registers (ns from the pin), run signoff-4 (generated)
+.. table:: Clock arrival at the port registers (ns from the pin), run signoff-5 (generated)
 
    ======== =================== ======= ========= ============== ============== ============== ==============
    Clock    Interface           Ports   Registers Slow           Slow from mean Fast           Fast from mean
    ======== =================== ======= ========= ============== ============== ============== ==============
-   core_clk sequencer           inputs  281       2.165 to 2.592 +0.237         0.919 to 1.174 +0.146
-   core_clk sequencer           outputs 2         2.355 to 2.366 +0.012         1.016 to 1.021 -0.013
-   core_clk fail stream, status inputs  9         1.630 to 2.395 -0.724         0.738 to 1.064 -0.290
-   core_clk fail stream, status outputs 71        2.253 to 2.388 -0.102         0.996 to 1.064 +0.036
-   cap_clk  lanes               inputs  128       1.870 to 1.964 -0.052         0.808 to 0.888 -0.041
-   jtag_tck TAP                 inputs  9         0.645 to 0.651 +0.003         0.289 to 0.298 -0.007
-   jtag_tck TAP                 outputs 1         0.659 to 0.659 +0.012         0.303 to 0.303 +0.007
-   cap_clk  scan                inputs  5         1.855 to 2.060 +0.138         0.800 to 0.938 +0.089
-   cap_clk  scan                outputs 5         1.875 to 1.947 -0.047         0.802 to 0.865 -0.047
-   core_clk scan                inputs  11        2.221 to 2.321 -0.134         0.959 to 1.057 -0.069
-   core_clk scan                outputs 11        2.235 to 2.331 -0.119         0.982 to 1.064 -0.046
+   core_clk sequencer           inputs  281       2.208 to 2.577 +0.250         0.964 to 1.105 +0.104
+   core_clk sequencer           outputs 2         2.239 to 2.240 -0.088         0.966 to 0.967 -0.034
+   core_clk fail stream, status inputs  9         1.474 to 2.476 -0.853         0.642 to 1.076 -0.359
+   core_clk fail stream, status outputs 71        2.317 to 2.364 +0.037         0.996 to 1.043 +0.042
+   cap_clk  lanes               inputs  128       1.678 to 1.845 -0.138         0.687 to 0.758 -0.057
+   jtag_tck TAP                 inputs  9         0.637 to 0.643 +0.006         0.287 to 0.292 +0.003
+   jtag_tck TAP                 outputs 1         0.652 to 0.652 +0.015         0.295 to 0.295 +0.006
+   cap_clk  scan                inputs  5         1.643 to 1.726 -0.173         0.706 to 0.744 -0.038
+   cap_clk  scan                outputs 5         1.644 to 1.728 -0.172         0.704 to 0.746 -0.040
+   core_clk scan                inputs  11        2.240 to 2.397 -0.087         0.967 to 1.079 +0.079
+   core_clk scan                outputs 11        2.296 to 2.410 +0.083         0.999 to 1.080 +0.079
    ======== =================== ======= ========= ============== ============== ============== ==============
 
 .. generated ports: end
@@ -322,7 +324,7 @@ its instruction register is 4 bits wide.
 #. Clear the run bit and set it again for another run. Clearing it during a run aborts the BIST.
 
 Fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7 and log macro
-``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-4 the BIST was done 22.2 us after the run
+``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-5 the BIST was done 22.2 us after the run
 bit, with no memory failed. When the BIST starts, the records in the log are discarded and counted as
 lost, and when it ends, the tag window, the rotation and the log restart empty.
 
@@ -331,7 +333,7 @@ Scan from the chip's pins
 
 Every flop outside the TAP is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 10
 are clocked by ``core_clk`` and chains 11 to 15 by ``cap_clk``, so no chain crosses a clock. In run
-signoff-4 the core chains held 417 to 418 flops and the capture chains 380 each.
+signoff-5 the core chains held 417 to 418 flops and the capture chains 380 each.
 
 - Set ``test_mode`` to 1 for the whole test. It forces every clock gate open and bypasses every reset
   synchronizer.
@@ -344,27 +346,27 @@ signoff-4 the core chains held 417 to 418 flops and the capture chains 380 each.
 
 Only shift is timed. Capture cycles (``test_mode`` at 1 and ``scan_en`` at 0) have no mode of their
 own, so their timing is not checked. The scan shift simulation through every chain passed on the netlist
-of run signoff-4.
+of run signoff-5.
 
 Timing at hand-off
 ------------------
 
 .. generated timing: begin
 
-.. table:: Worst slack (ns), extracted parasitics, run signoff-4 (generated)
+.. table:: Worst slack (ns), extracted parasitics, run signoff-5 (generated)
 
    ===== =============== ====== =========== ====== ==========
    Mode  Corner          Setup  Setup group Hold   Hold group
    ===== =============== ====== =========== ====== ==========
-   func  slow_1p08V_125C +0.073 core_clk    +0.293 core_clk
-   func  fast_1p32V_m40C +1.426 core_clk    +0.033 cap_clk
-   shift slow_1p08V_125C +5.547 path delay  +0.293 core_clk
-   shift fast_1p32V_m40C +6.802 path delay  +0.033 cap_clk
-   bist  slow_1p08V_125C +0.073 core_clk    +0.293 core_clk
-   bist  fast_1p32V_m40C +1.426 core_clk    +0.033 cap_clk
+   func  slow_1p08V_125C +0.739 core_clk    +0.241 core_clk
+   func  fast_1p32V_m40C +1.823 core_clk    +0.074 cap_clk
+   shift slow_1p08V_125C +5.441 path delay  +0.241 core_clk
+   shift fast_1p32V_m40C +6.769 path delay  +0.074 cap_clk
+   bist  slow_1p08V_125C +0.739 core_clk    +0.241 core_clk
+   bist  fast_1p32V_m40C +1.823 core_clk    +0.074 cap_clk
    ===== =============== ====== =========== ====== ==========
 
-Run signoff-4 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
+Run signoff-5 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
 
 .. generated timing: end
 
@@ -373,9 +375,14 @@ The full paths are in ``reports/timing.rpt``.
 ``make handoff-timing`` reads the handed-off netlist, SPEF and constraints in a fresh timing session, one
 mode and corner a session, and compares every endpoint with the sign-off run. Each constraint file counts
 its port delays from the register nearest that corner's mean clock arrival, as the sign-off does, so it
-holds only with its own corner's Liberty and SPEF. On the views of run signoff-4 every endpoint gave the
-sign-off's slack in all three modes at the slow, typical and fast corners. The timing views agree with
-flat timing within 5 ps at every port with little wire behind its pin. At ports with long wires inside
-the block (sequencer data and mask inputs, up to 0.21 pF) and at ports timed against ``cap_clk``, whose
-pin carries 81 fF, a view reads up to 55 ps more hold slack than flat timing, so hold at those ports
-should be timed flat (run 026). Pulse width and the electrical limits were not compared.
+holds only with its own corner's Liberty and SPEF. On the views of run signoff-5 every endpoint gave the
+sign-off's slack in all three modes at the slow, typical and fast corners (72 worst slacks, every one
+0.0 ps off).
+
+The timing views agree with flat timing within 5 ps at every port with little wire behind its pin but
+``jtag_tms``.
+At ports with long wires inside the block (lane, scan and sequencer pins, 0.09 to 0.14 pF on this
+layout) the view's slack differs from flat timing by up to 35 ps, because the view lumps the internal
+wire on the pin. At ``jtag_tms`` (0.019 pF) the view's hold slack differs by -9.8 ps at the slow corner,
+over the check's 5 ps, so ``make handoff-timing`` fails there on run signoff-5. Hold at the long-wire
+ports, and at ``jtag_tms``, should be timed flat (runs 026 and signoff-5). Pulse width and the electrical limits were not compared.

@@ -15,8 +15,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 014-fail-log-channel,2026-12-20,e201213,route,,,,492,0,1739675,33514,measured only: 279 nets cross the east mouth (153 Metal3 and 123 Metal5) and 28 leave by the west strip; no change
 015-lane-input-hold,2026-12-20,e201213,route,0.370,0.000,0.030,492,0,1739675,33514,flow constraints keep 0.2 ns more hold on lane_data; fast hold -0.060 ns on 63 lane inputs (E) to +0.030 ns (G)
 signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF PASS in all modes and corners; own checks: supply EM 74 items over (worst 1.59) and one clock trunk with 12 um of default-width wire
-016-supply-spread-a,2026-12-20,7fa1f59,route,-0.301,,0.059,111,0,,,trial (not committed): Metal5 every 11.34 um, TopMetal1 20 um; EM items 74 to 4; setup fails on 18 seq_data inputs
-016-supply-spread-b,2026-12-20,7fa1f59,route,0.038,,-0.003,460,0,,,trial (not committed): Metal5 every 7.56 um, TopMetal1 20 um; EM check passes (worst 0.91); hold -3 ps at a store macro input
+016-supply-spread-a,2026-12-20,7fa1f59,route,-0.301,,0.059,111,0,,,trial (not committed): Metal5 every 11.34 um and TopMetal1 20 um; EM items 74 to 4; setup fails on 18 seq_data inputs
+016-supply-spread-b,2026-12-20,7fa1f59,route,0.038,,-0.003,460,0,,,trial (not committed): Metal5 every 7.56 um and TopMetal1 20 um; EM check passes (worst 0.91); hold -3 ps at a store macro input
 017-handoff-views,2026-12-20,b8370ea,handoff,0.370,,0.030,,,,,views of build/snap0 in fresh sessions against sign-off: 24 slacks within 1.9 ps; LEF check fails on the VDD tap x of the integration notes (743.96 against 733.36 in the layout)
 018-graded-mesh-snap2,2026-12-20,9ec45b1 + working tree,signoff-partial,,,,930,,,,graded mesh G3 in the flow; EM 1 item (cell pin 1.08); trunk check 3 nets fail
 018-graded-mesh-snap3,2026-12-20,10f86e4 + working tree,signoff-partial,0.030,0.000,-0.019,1074,,,,graded mesh G5; EM 4 items (cell pins up to 1.12); hold -0.019 ns at a store macro input; 3 slew misses
@@ -25,10 +25,17 @@ signoff-2,2026-12-20,991d4f0,signoff,0.370,0.000,0.030,,0,1739675,33514,SIGNOFF 
 signoff-3,2026-12-20,10e943f,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS in all modes and corners from a clean clone; own checks pass except supply EM (3 cell-pin items; worst 1.27)
 020-release-handoff,2026-12-20,10e943f,handoff,0.073,,0.033,,,,,views of signoff-3; abstract and constraint checks pass; fresh-session port paths differ by up to 10.2 ps (check fails at 5 ps)
 signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF PASS from a clean clone and every own check passes (supply EM worst 0.88 with cell pins judged on their own current); --release gives SIGNOFF PASS (30 groups)
-027-em-cell-pins,2026-12-20,5b5a112,route,,,,,,,,measured only on signoff-4: worst Metal1 rail (0.88) and rail current in cell pins (0.83) are one current in series at (752.4 529.2); merged width 1.03 um gives 0.38 at the pin; the solver joins pin nodes without metal; rail line model worst 0.77 (0.63 spread); check unchanged
+027-em-cell-pins,2026-12-20,5b5a112,route,,,,,,,,measured on signoff-4 (the check then gained the line model): worst Metal1 rail (0.88) and rail current in cell pins (0.83) are one current in series at (752.4 529.2); merged width 1.03 um gives 0.38 at the pin; the solver joins pin nodes without metal; rail line model worst 0.77 (0.63 spread); check unchanged
 026-handoff-per-corner,2026-12-20,a9c69fe,handoff,0.073,,0.033,,,,,views of signoff-4 with constraints per mode and corner; fresh session gives the sign-off's slack at every endpoint in 3 modes at 3 corners (release 1.0 files: 10.2 ps at slow); timing views within 3.8 ps of flat at ports under 20 fF and up to 65 ps at long port wires
 024-portclk1,2026-12-20,b067ae8 + working tree,signoff-partial,-0.110,-0.154,-0.085,,,,,sequencer input registers on a branch of their own at any distance; 177 of 281 inputs without delay cells; 57 port registers over 0.5 ns at slow (clocks fail); onward hold misses at a store macro
 024-portclk2,2026-12-20,958ba43,signoff-partial,-0.261,-0.261,-0.071,,,,,branch sources within 700 um and the slow corner held to 0.35 ns; 94 of 281 inputs without delay cells; clocks pass; setup miss on an input whose branch came out early after delay cells
 023-clock-snap023a,2026-12-20,dec7762,signoff-partial,0.085,0.000,0.043,,,,,no clock tree net across a macro; core clock 2.128 to 2.522 ns (mean 2.374); reset tree reshaped by repair to 17 cells at most; slack clocks electrical pass
 023-clock-snap023b,2026-12-20,dec7762 + working tree,signoff-partial,-0.288,-1.063,0.047,,,,,as snap023a with the reset tree held and its top net left to repair (20 cells deep); tree one level deeper (mean 2.555); 7 SRAM address inputs miss setup (slack fails)
 023-clock-snap023c,2026-12-20,dec7762 + working tree,signoff-partial,-0.038,-0.038,-0.166,,,,,as snap023b with the reset top net held too: reset 9 cells deep everywhere and recovery +3.849 ns; 4 deskew registers 0.37 ns after the clock mean; hold fails at a deskew scan input (slack fails)
+022-r1,2026-12-20,b001bea + working tree,grt,,,,284,,,,capture strip with the ports still buffered at global placement: the lane buffers stayed out of the strip and sat 400 um from their pins
+021-r3,2026-12-20,b001bea,signoff-partial,0.633,,0.096,312,,,,scan_en timed like test_mode; capture strip; setup repair margin 0.3 ns; slack clocks electrical pass
+022-r4,2026-12-20,218e301,signoff-partial,0.486,,0.076,164,,,,sequencer column; slack clocks electrical power ir pass; IR 0.18% VDD 0.29% VSS; supply EM fails at an east VSS rail end (1.15)
+025-r5,2026-12-20,b1fa60e + working tree,signoff-partial,0.724,,0.007,798,,,,edge straps: supply EM passes; the ECO on the router's extraction read 0.058 ns of hold where sign-off reads 0.007 ns
+025-r6,2026-12-20,6882603,signoff-partial,0.720,,0.004,798,,,,ECO on OpenROAD's extraction: its last hold reading (0.005 ns) matches sign-off (0.004 ns); slack only
+025-r7,2026-12-20,bb13564,signoff-partial,0.739,,0.074,711,,,,clock and reset trees of run 023 merged; slack clocks electrical power ir pass; supply EM and trunk checks pass
+signoff-5,2026-12-20,bb13564,signoff,0.739,0.000,0.074,711,0,681560,33032,SIGNOFF PASS from a clean clone (29 groups with the lock) and every own check passes; --release gives SIGNOFF PASS (30 groups); make handoff passes; make handoff-timing matches sign-off at every endpoint but its Liberty view check fails at jtag_tms (9.8 ps)

@@ -11,50 +11,70 @@ data and masks, three single-port SRAMs for the fail log, a memory BIST and a JT
 
 ## Status
 
-Release 1.0 is commit c2532be (tag `release-1.0`), checked by run [signoff-4](runs/signoff-4.rst), a
+Release 1.1 is commit bb13564 (tag `release-1.1`), checked by run [signoff-5](runs/signoff-5.rst), a
 whole `make signoff` from a clean clone: the sign-off command gives SIGNOFF PASS in every group that
 applies, and every check of the project's own passes. Nothing stands in `signoff/pending`.
-`signoff run --release` on the same netlist and layout gave SIGNOFF PASS with the lock compared.
+`signoff run --release` on the same netlist and layout gave SIGNOFF PASS in 30 groups, with the lock
+compared.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.073 ns, shift +5.55 ns | signoff-4 | met |
-| hold, every mode, fast corner | no violation | +0.033 ns | signoff-4 | met |
-| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.175% (VSS), 0.162% (VDD) at 125.2 mW | signoff-4 | met |
-| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.88 (Metal1 rail); Metal5 0.67, TopVia1 0.19 | signoff-4, `make check-em` | met |
-| clock trunks on a double rule | every net above the leaf drivers | 697 of 697 trunk nets | signoff-4, `make check-trunks` | met |
-| stop-on-fail | at most 9 core cycles | 7 cycles | signoff-4, `tests/stop_latency.sh` | met |
-| compare rate, workload run | at least 99% | 99.98% | signoff-4 | met |
-| outline and utilization | 3:2 at 53%, fixed at RTL freeze | 52.6%, die 1,506.72 x 2,260.44 um | signoff-4 | met |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | signoff-4 | met |
-| scan shift and BIST on the final netlist | pass | 16 chains intact; BIST done, no memory failed | signoff-4, `make check-scan check-bist-netlist` | met |
-| four-state reset | no control output unknown | pass | signoff-4, `tools/reset_xcheck.sh` | met |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 100% (one exclusion); 30 of 30 and 19 of 20 | signoff-4 | met |
+| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.739 ns, shift +5.44 ns | signoff-5 | met |
+| hold, every mode, fast corner | no violation | +0.074 ns | signoff-5 | met |
+| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.22% (VSS), 0.19% (VDD) at 124.3 mW | signoff-5 | met |
+| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.71 (Metal1 rail line model, Metal4 macro pin); Metal5 0.66, TopVia1 0.19 | signoff-5, `make check-em` | met |
+| clock trunks on a double rule | every net above the leaf drivers | 641 of 641 trunk nets | signoff-5, `make check-trunks` | met |
+| stop-on-fail | at most 9 core cycles | 7 cycles | signoff-5, `tests/stop_latency.sh` | met |
+| compare rate, workload run | at least 99% | 99.98% | signoff-5 | met |
+| outline and utilization | 3:2 at 53%, fixed at RTL freeze | 52.2%, 33,032 cells placed, die 1,506.72 x 2,260.44 um | signoff-5 | met |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | signoff-5 | met |
+| scan shift and BIST on the final netlist | pass | 16 chains intact; BIST done, no memory failed | signoff-5, `make check-scan check-bist-netlist` | met |
+| four-state reset | no control output unknown | pass | signoff-5, `tools/reset_xcheck.sh` | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 100% (one exclusion); 30 of 30 and 19 of 20 | signoff-5 | met |
 
 Power, IR drop and EM rest on the typical Liberty and the SRAMs' typical tables, so they are
-estimates. The margins are thin: 73 ps of setup and 33 ps of hold. The supply grid is a graded Metal5
-mesh sized from the current and signal maps of the first layout ([018](runs/018-graded-mesh.rst)).
-Supply EM was open until the EM check judged each cell's supply pin with its cell's own current: the
-items it had flagged carried rail current that the solver's mesh routed through the pins' nodes (run
-018). The sequencer's inputs still carry one hold delay cell each, inside their 65% budget, and the
-core clock's skew over all flops reads 0.86 ns on the extracted wires
-([019](runs/019-port-clocks-and-eco.rst), [020](runs/020-release-handoff.rst)). The cell count as
-placed, against the planned 31,000, is accounted for by class in
-[runs/rtl-freeze.rst](runs/rtl-freeze.rst).
+estimates. The flow repairs to margins derived from the gap between its estimates and the sign-off's
+extraction ([plan, timing margins](doc/plan.rst)), and the closed layout keeps at least 0.15 ns of
+setup and 0.05 ns of hold slack in every mode at every corner. Still open:
 
-## Release 1.0
+- Each of the 281 sequencer inputs carries one hold delay cell, with at least 0.98 ns of setup slack
+  left. A clock branch of their own, tuned on placement estimates, failed sign-off after routing and
+  was taken out again ([024](runs/024-sequencer-port-clocks.rst)).
+- The core reset's tree is built before design repair, which still adds buffers to it (paths of up to
+  17 cells in run 023); holding the planned tree failed timing in two trials ([023](runs/023-core-clock-tree.rst)).
+- `make handoff-timing` fails on the Liberty views at `jtag_tms` (9.8 ps against a 5 ps bound), and
+  at ports with long internal wires the views differ from flat timing by up to 35 ps, without a bound
+  ([026](runs/026-handoff-per-corner.rst), [signoff-5](runs/signoff-5.rst)); the integration notes say
+  where to time flat.
 
-- Commit c2532be, tag `release-1.0`: RTL frozen at 90928a6, the graded Metal5 mesh, the tree built from
-  buf_4 and up with its skew bounded, and an ECO stage on the routed database for slew, capacitance,
-  hold and tapered clock trunks.
-- Signed off: run signoff-4, every group in all three modes at the slow, typical and fast corners, and
-  every check of the project's own. `signoff run --release`: SIGNOFF PASS, 30 groups.
-- Hand-off: `make handoff` builds the GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three
-  corners and the constraints of each mode, with the reports and the integration notes
-  ([doc/integration.rst](doc/integration.rst)). Read in a fresh session, the views give the sign-off's
-  register-path slack exactly; paths through ports differ by up to 10.2 ps, over the check's 5 ps, so
-  `make handoff-timing` fails ([020](runs/020-release-handoff.rst)). This is the one open item of the
-  hand-off.
+## Release 1.1
+
+Release 1.1 keeps the RTL of 1.0 (frozen at 90928a6), every locked limit and the outline, and reworks
+the layout and the hand-off. `git checkout release-1.0` still rebuilds 1.0.
+
+- The flow constraints time `scan_en` like `test_mode`, so no repair step chases paths that no buffer
+  can meet, and every repair before routing keeps 0.3 ns of setup in hand ([021](runs/021-scan-enable-and-margins.rst)).
+- The capture domain and the FIFO's read side stand in the east strip, and the sequencer's registers
+  in a column on the west edge, by placement regions found by query. Overflow at global route fell
+  from 1,122 to 164 tracks and the mean lane input from 536 to 176 um ([022](runs/022-capture-strip.rst)).
+- No clock tree net crosses a macro, so the core clock's extracted arrival follows the tree builder's
+  plan: every core flop is within 0.3 ns of the mean (2.041 to 2.620 ns at the slow corner, mean
+  2.327 ns, against 2.165 to 3.029 ns in 1.0), and the core reset is built as a tree
+  ([023](runs/023-core-clock-tree.rst)).
+- Metal4 edge straps feed the rail ends, and the routed-stage ECO times on the sign-off's own
+  extraction, with a last hold round after its trunk reroutes ([025](runs/025-edge-straps-and-eco-extraction.rst)).
+- The hand-off writes one constraint file for each mode and corner, which reproduce the sign-off's
+  slack at every endpoint, and compares the Liberty views with flat timing ([026](runs/026-handoff-per-corner.rst)).
+- The supply EM check also judges every Metal1 rail on a line model of its own metal ([027](runs/027-em-cell-pins.rst)).
+
+From run signoff-5, `make handoff` builds every view with exit 0, and the fresh timing session of
+`make handoff-timing` gives the sign-off's slack at every endpoint in every mode and corner. Its
+comparison of the Liberty views with flat timing misses its 5 ps bound at one port, `jtag_tms`
+(9.8 ps, hold at the slow corner), so the target fails; the integration notes ask for flat timing
+there ([signoff-5](runs/signoff-5.rst)).
+
+Release 1.0 is commit c2532be (tag `release-1.0`, run [signoff-4](runs/signoff-4.rst)), with 73 ps of
+setup and 33 ps of hold.
 
 ## Build and test
 
@@ -65,6 +85,7 @@ placed, against the planned 31,000, is accounted for by class in
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
 | `make handoff` | the views and reports for chip integration under `build/handoff/`, from the sign-off run in `build/signoff/cowfish_tcu` |
 | `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing (`make handoff-liberty`) |
+| `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell, which release 1.1 still does |
 | `make model` | the two Murphi models of the tag protocol (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder. The build needs OpenROAD-flow-scripts with the IHP SG13G2
@@ -72,7 +93,7 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, Python 3 with
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 4 min 23 s (commit 53a7e0b).
+`make ci` passed from a clean clone with an empty HOME in 4 min 48 s (commit bb13564).
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic, so
 the project has no test input files: `tests/cases/` and `tests/fixtures/` do not exist, and nothing
