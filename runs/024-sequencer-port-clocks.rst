@@ -141,7 +141,14 @@ leaf hanging of release 1.0 with the sequencer registers in their new column on 
    hold slack at fast (ns): +0.101 to +0.254; setup slack at slow (ns): +0.984 to +1.348
    delay cells: 281 on 281 inputs
 
-Every input still carries exactly one delay cell, so this item stays open. The cells now cost the
+On the release layout (run signoff-5) the same check gives::
+
+   281 sequencer inputs, run signoff-5; mean clock arrival 2.327 ns slow, 1.001 ns fast
+   clock offset from the mean (ns): slow -0.119 to +0.250, fast -0.037 to +0.104
+   hold slack at fast (ns): +0.128 to +0.242; setup slack at slow (ns): +0.992 to +1.336
+   delay cells: 282 on 281 inputs
+
+Every input still carries a delay cell, so this item stays open. The cells now cost the
 inputs little: the worst input keeps 0.98 ns of setup slack, against 0.098 ns with two delay cells in
 signoff-4, because the register stands beside its pin.
 

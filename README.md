@@ -37,8 +37,8 @@ estimates. The flow repairs to margins derived from the gap between its estimate
 extraction ([plan, timing margins](doc/plan.rst)), and the closed layout keeps at least 0.15 ns of
 setup and 0.05 ns of hold slack in every mode at every corner. Still open:
 
-- Each of the 281 sequencer inputs carries one hold delay cell, with at least 0.98 ns of setup slack
-  left. A clock branch of their own, tuned on placement estimates, failed sign-off after routing and
+- Each of the 281 sequencer inputs carries a hold delay cell (282 cells in all), with at least 0.99 ns
+  of setup slack left (`make port-inputs` on signoff-5). A clock branch of their own, tuned on placement estimates, failed sign-off after routing and
   was taken out again ([024](runs/024-sequencer-port-clocks.rst)).
 - The core reset's tree is built before design repair, which still adds buffers to it (paths of up to
   17 cells in run 023); holding the planned tree failed timing in two trials ([023](runs/023-core-clock-tree.rst)).
