@@ -93,7 +93,7 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, Python 3 with
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 4 min 48 s (commit bb13564).
+`make ci` passed from a clean clone with an empty HOME in 4 min 27 s (commit c55fbf5).
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic, so
 the project has no test input files: `tests/cases/` and `tests/fixtures/` do not exist, and nothing
