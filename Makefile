@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/views.mk
 
 DESIGN := cowfish_tcu
 BUILD := build/flow
@@ -169,7 +170,7 @@ handoff: $(HANDOFF_GDS)
 	    CORNER=$$corner DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef $(HANDOFF_ENV) \
 	        openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff_spef.tcl > $(HANDOFF)/spef_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF)/spef_$$corner.log; exit 1; }; \
-	    CORNER=$$corner SDC=constraints/views.sdc DB=$(HANDOFF_DB) $(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl \
+	    CORNER=$$corner SDC=constraints/views.sdc DB=$(HANDOFF_DB) $(HANDOFF_ENV) $(VIEW_TIMER) flow/handoff.tcl \
 	        > $(HANDOFF)/view_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/view_$$corner.log; exit 1; }; \
 	done
 	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \

@@ -3,6 +3,12 @@ set sram $::env(SRAM_DIR)
 set out $::env(HANDOFF)
 set design cowfish_tcu
 
+# TIMER
+# Settings that make the timer agree with the sign-off timing, given by the Makefile
+if {[info exists ::env(TIMER_SETTINGS)]} {
+    source $::env(TIMER_SETTINGS)
+}
+
 # LIBRARIES
 # Each session loads one corner alone. With several loaded, the fast view would take
 # the slow corner's clock to output, and a mode's port budgets would count from one

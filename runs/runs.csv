@@ -39,3 +39,4 @@ signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF P
 025-r6,2026-12-20,6882603,signoff-partial,0.720,,0.004,798,,,,ECO on OpenROAD's extraction: its last hold reading (0.005 ns) matches sign-off (0.004 ns); slack only
 025-r7,2026-12-20,bb13564,signoff-partial,0.739,,0.074,711,,,,clock and reset trees of run 023 merged; slack clocks electrical power ir pass; supply EM and trunk checks pass
 signoff-5,2026-12-20,bb13564,signoff,0.739,0.000,0.074,711,0,681560,33032,SIGNOFF PASS from a clean clone (29 groups with the lock) and every own check passes; --release gives SIGNOFF PASS (30 groups); make handoff passes; make handoff-timing matches sign-off at every endpoint but its Liberty view check fails at jtag_tms (9.8 ps)
+028-view-timer,2026-12-20,bb13564,handoff,,,,,,,,timing views written with the sign-off timing's choice of arc: the Liberty view check passes on the release 1.1 layout (jtag_tms hold from -9.8 to -1.9 ps at slow)
