@@ -67,4 +67,9 @@ What stays open
   those ports flat. A buffer at each clock pin would bring them into the bounded class; that is a layout
   change and was not made here.
 - The flow's own repair and the ECO still time with the router's choice of arc. On the release layout the
-  ECO's last hold reading equals the sign-off's (run 025), so this was not seen to matter there.
+  ECO's last hold reading equals the sign-off's (run 025). As a probe, the router's timer timed hold on the
+  release database, the hand-off's fast extraction and ``func_fast.sdc`` with its own choice and with the
+  sign-off's: the worst hold slack is +0.0742 ns either way. Of 18,430 endpoints, 75 read more than 5 ps
+  less slack with the router's choice (at most 23.9 ps less, at ``u_mbist.address[0]``), and the least
+  slack among them is +0.23 ns. So a timer that takes the faster conditional arcs would see no hold miss on
+  this layout. The other modes and corners were not probed.
