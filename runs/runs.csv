@@ -40,3 +40,7 @@ signoff-4,2026-12-20,c2532be,signoff,0.073,0.000,0.033,,0,696940,33381,SIGNOFF P
 025-r7,2026-12-20,bb13564,signoff-partial,0.739,,0.074,711,,,,clock and reset trees of run 023 merged; slack clocks electrical power ir pass; supply EM and trunk checks pass
 signoff-5,2026-12-20,bb13564,signoff,0.739,0.000,0.074,711,0,681560,33032,SIGNOFF PASS from a clean clone (29 groups with the lock) and every own check passes; --release gives SIGNOFF PASS (30 groups); make handoff passes; make handoff-timing matches sign-off at every endpoint but its Liberty view check fails at jtag_tms (9.8 ps)
 028-view-timer,2026-12-20,bb13564,handoff,,,,,,,,timing views written with the sign-off timing's choice of arc: the Liberty view check passes on the release 1.1 layout (jtag_tms hold from -9.8 to -1.9 ps at slow)
+029-a,2026-12-20,f67e397,eco,0.619,,0.074,,,,,sequencer leaves hung up to two levels higher at the first level that covers the shortfall (an earlier version of the branch script): 122 delay cells removed; 760 hold buffers at the repair against 498; not taken
+029-b,2026-12-20,f67e397,eco,,,-0.099,,,,,as 029-a with the onward paths held to the margin (an earlier version of the branch script): hung leaves stayed in place and took long new wires; hold -0.099 ns after the move; the end figures of its ECO were not kept
+029-c,2026-12-20,f67e397,eco,0.695,,0.073,,,,,hung leaves moved beside their new driver and planned on one timing: 4 of 30 leaves moved and 30 delay cells removed; 57 more cells and 0.043 ns less setup than release 1.1; not taken
+signoff-6,2026-12-20,78d3b04,signoff,0.739,0.000,0.074,711,0,681560,33032,SIGNOFF PASS from a clean clone (29 groups with the lock) and every own check passes; --release gives SIGNOFF PASS (30 groups); layout of release 1.1 (same final DEF); make handoff and make handoff-timing pass with the Liberty view check
