@@ -6,8 +6,9 @@ on three asynchronous clocks (core 133 MHz, capture 125 MHz, TCK up to 20 MHz), 
 TopMetal1 taps and leaves TopMetal2 to the chip. These notes give what the chip top needs to place,
 supply, clock, time and test it.
 
-The tables come from run signoff-5, the whole sign-off run of release 1.1 (commit bb13564), and every
-figure names the run that made it. Tables marked *generated* are written by
+The tables come from run signoff-6, the whole sign-off run of release 1.1.1 (commit 78d3b04), and every
+figure names the run that made it. Release 1.1.1 has the layout of release 1.1 and differs from it only
+in how the timing views are written. Tables marked *generated* are written by
 ``checks/integration_tables.py`` from one sign-off run, and one call refreshes them all::
 
    make integration-doc SIGNOFF_RUN=build/signoff/NAME RUN_NAME=NAME
@@ -64,7 +65,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-5
 
 .. generated pins: begin
 
-.. table:: West edge, 283 pins in order of rising y, run signoff-5 (generated)
+.. table:: West edge, 283 pins in order of rising y, run signoff-6 (generated)
 
    ======= ============================== =========== ========= ==========
    Order   Pins                           From y (um) To y (um) Pitch (um)
@@ -81,7 +82,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-5
    251-282 seq_data[96] to seq_data[127]  2068.92     2107.98   1.26
    ======= ============================== =========== ========= ==========
 
-.. table:: East edge, 130 pins in order of rising y, run signoff-5 (generated)
+.. table:: East edge, 130 pins in order of rising y, run signoff-6 (generated)
 
    ====== =============================== =========== ========= ==========
    Order  Pins                            From y (um) To y (um) Pitch (um)
@@ -91,7 +92,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-5
    66-129 lane_data[64] to lane_data[127] 1660.26     2107.56   2.52
    ====== =============================== =========== ========= ==========
 
-.. table:: South edge, 113 pins in order of rising x, run signoff-5 (generated)
+.. table:: South edge, 113 pins in order of rising x, run signoff-6 (generated)
 
    ====== ========================================================================================= =========== ========= ==========
    Order  Pins                                                                                      From x (um) To x (um) Pitch (um)
@@ -115,7 +116,7 @@ Each rail enters at five TopMetal1 taps on the north-south centre line, the bloc
 
 .. generated taps: begin
 
-.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-5 (generated)
+.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-6 (generated)
 
    ==== ========= ======= ================================================= =============
    Rail Layer     x (um)  y (um)                                            Size (um)
@@ -141,7 +142,7 @@ from the currents of the sign-off IR analysis.
 
 .. generated supply: begin
 
-.. table:: Static IR drop at 124.3 mW, run signoff-5, estimate (generated)
+.. table:: Static IR drop at 124.3 mW, run signoff-6, estimate (generated)
 
    ==== ========= =========== ================== ======================================
    Rail Drop (mV) At peak (%) At 1.25 x peak (%) Worst at (um)
@@ -150,7 +151,7 @@ from the currents of the sign-off IR analysis.
    VSS  2.67      0.222       0.278              clkbuf_6_3__f_cap_clk (1416.4, 779.0)
    ==== ========= =========== ================== ======================================
 
-.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-5, estimate (generated)
+.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-6, estimate (generated)
 
    ================================ ======= ===== ==========================================================
    Layer                            Items   Worst Where
@@ -199,7 +200,7 @@ SRAMs' clock pins are taken from a level of the core tree about 0.6 ns ahead of 
 
 .. generated clocks: begin
 
-.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-5 (generated)
+.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-6 (generated)
 
    ======== ====== ===== ===== ===== ===== ===== ===============
    Clock    Corner Flops Mean  Min   Max   Skew  SRAM clock pins
@@ -225,7 +226,7 @@ spread of that row.
 
 .. generated ports: begin
 
-.. table:: Clock arrival at the port registers (ns from the pin), run signoff-5 (generated)
+.. table:: Clock arrival at the port registers (ns from the pin), run signoff-6 (generated)
 
    ======== =================== ======= ========= ============== ============== ============== ==============
    Clock    Interface           Ports   Registers Slow           Slow from mean Fast           Fast from mean
@@ -353,7 +354,7 @@ Timing at hand-off
 
 .. generated timing: begin
 
-.. table:: Worst slack (ns), extracted parasitics, run signoff-5 (generated)
+.. table:: Worst slack (ns), extracted parasitics, run signoff-6 (generated)
 
    ===== =============== ====== =========== ====== ==========
    Mode  Corner          Setup  Setup group Hold   Hold group
@@ -366,7 +367,7 @@ Timing at hand-off
    bist  fast_1p32V_m40C +1.823 core_clk    +0.074 cap_clk
    ===== =============== ====== =========== ====== ==========
 
-Run signoff-5 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
+Run signoff-6 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
 
 .. generated timing: end
 
@@ -375,14 +376,15 @@ The full paths are in ``reports/timing.rpt``.
 ``make handoff-timing`` reads the handed-off netlist, SPEF and constraints in a fresh timing session, one
 mode and corner a session, and compares every endpoint with the sign-off run. Each constraint file counts
 its port delays from the register nearest that corner's mean clock arrival, as the sign-off does, so it
-holds only with its own corner's Liberty and SPEF. On the views of run signoff-5 every endpoint gave the
+holds only with its own corner's Liberty and SPEF. On the views of run signoff-6 every endpoint gave the
 sign-off's slack in all three modes at the slow, typical and fast corners (72 worst slacks, every one
 0.0 ps off).
 
-The timing views agree with flat timing within 5 ps at every port with little wire behind its pin but
-``jtag_tms``.
-At ports with long wires inside the block (lane, scan and sequencer pins, 0.09 to 0.14 pF on this
-layout) the view's slack differs from flat timing by up to 35 ps, because the view lumps the internal
-wire on the pin. At ``jtag_tms`` (0.019 pF) the view's hold slack differs by -9.8 ps at the slow corner,
-over the check's 5 ps, so ``make handoff-timing`` fails there on run signoff-5. Hold at the long-wire
-ports, and at ``jtag_tms``, should be timed flat (runs 026 and signoff-5). Pulse width and the electrical limits were not compared.
+The timing views are written with the sign-off timing's choice of arc at cells with conditional arcs
+(run 028). They agree with flat timing within 5 ps at every port with under 20 fF on its pin and on the
+pins of the clocks that time it, with the signed-off drivers, and at every port with one input
+transition (``make handoff-timing`` on run signoff-6; worst 1.9 ps with the drivers, 4.8 ps with one
+transition). At the ports with more than that (every port timed by ``cap_clk``, whose pin carries 0.09
+to 0.11 pF of wire to its tree, which takes in the lane inputs, and a few inputs with long wires of
+their own, such as ``scan_in[0]`` and some sequencer inputs) the view lumps that wire on the pin and differs from flat timing by up to 37 ps with
+the signed-off drivers. Hold at those ports should be timed flat. Pulse width and the electrical limits were not compared.

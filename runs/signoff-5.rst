@@ -95,3 +95,8 @@ The view lumps a port's internal wire on its pin, and the check bounds ports und
 ``jtag_tms`` carries 19 to 21 fF on this layout (on signoff-4 it passed), so it falls just inside the
 bound's class. The miss stays listed, and the integration notes ask for hold at that port to be timed
 flat. The ports with long wires differ by up to 35 ps and are reported without a bound, as before.
+
+Correction (run 028): the miss at ``jtag_tms`` did not come from its wire. The router's timer, which
+wrote the views, chose a faster conditional arc through one ``sg13g2_a22oi_1`` on the path to a TAP state
+register than the sign-off timing does. Release 1.1.1 writes the views with the sign-off's choice, and
+the check passes on the same layout (run signoff-6).

@@ -11,26 +11,28 @@ data and masks, three single-port SRAMs for the fail log, a memory BIST and a JT
 
 ## Status
 
-Release 1.1 is commit bb13564 (tag `release-1.1`), checked by run [signoff-5](runs/signoff-5.rst), a
-whole `make signoff` from a clean clone: the sign-off command gives SIGNOFF PASS in every group that
+Release 1.1.1 is commit 78d3b04 (tag `release-1.1.1`), checked by run [signoff-6](runs/signoff-6.rst),
+a whole `make signoff` from a clean clone: the sign-off command gives SIGNOFF PASS in every group that
 applies, and every check of the project's own passes. Nothing stands in `signoff/pending`.
 `signoff run --release` on the same netlist and layout gave SIGNOFF PASS in 30 groups, with the lock
-compared.
+compared. From that run `make handoff` and `make handoff-timing` both pass. Release 1.1.1 has the
+layout of release 1.1 (the same final DEF) and writes the hand-off timing views with the sign-off
+timing's choice of arc ([028](runs/028-view-timer.rst)).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.739 ns, shift +5.44 ns | signoff-5 | met |
-| hold, every mode, fast corner | no violation | +0.074 ns | signoff-5 | met |
-| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.22% (VSS), 0.19% (VDD) at 124.3 mW | signoff-5 | met |
-| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.71 (Metal1 rail line model, Metal4 macro pin); Metal5 0.66, TopVia1 0.19 | signoff-5, `make check-em` | met |
-| clock trunks on a double rule | every net above the leaf drivers | 641 of 641 trunk nets | signoff-5, `make check-trunks` | met |
-| stop-on-fail | at most 9 core cycles | 7 cycles | signoff-5, `tests/stop_latency.sh` | met |
-| compare rate, workload run | at least 99% | 99.98% | signoff-5 | met |
-| outline and utilization | 3:2 at 53%, fixed at RTL freeze | 52.2%, 33,032 cells placed, die 1,506.72 x 2,260.44 um | signoff-5 | met |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | signoff-5 | met |
-| scan shift and BIST on the final netlist | pass | 16 chains intact; BIST done, no memory failed | signoff-5, `make check-scan check-bist-netlist` | met |
-| four-state reset | no control output unknown | pass | signoff-5, `tools/reset_xcheck.sh` | met |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 100% (one exclusion); 30 of 30 and 19 of 20 | signoff-5 | met |
+| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.739 ns, shift +5.44 ns | signoff-6 | met |
+| hold, every mode, fast corner | no violation | +0.074 ns | signoff-6 | met |
+| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.22% (VSS), 0.19% (VDD) at 124.3 mW | signoff-6 | met |
+| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.71 (Metal1 rail line model, Metal4 macro pin); Metal5 0.66, TopVia1 0.19 | signoff-6, `make check-em` | met |
+| clock trunks on a double rule | every net above the leaf drivers | 641 of 641 trunk nets | signoff-6, `make check-trunks` | met |
+| stop-on-fail | at most 9 core cycles | 7 cycles | signoff-6, `tests/stop_latency.sh` | met |
+| compare rate, workload run | at least 99% | 99.98% | signoff-6 | met |
+| outline and utilization | 3:2 at 53%, fixed at RTL freeze | 52.2%, 33,032 cells placed, die 1,506.72 x 2,260.44 um | signoff-6 | met |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | signoff-6 | met |
+| scan shift and BIST on the final netlist | pass | 16 chains intact; BIST done, no memory failed | signoff-6, `make check-scan check-bist-netlist` | met |
+| four-state reset | no control output unknown | pass | signoff-6, `tools/reset_xcheck.sh` | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 100% (one exclusion); 30 of 30 and 19 of 20 | signoff-6 | met |
 
 Power, IR drop and EM rest on the typical Liberty and the SRAMs' typical tables, so they are
 estimates. The flow repairs to margins derived from the gap between its estimates and the sign-off's
@@ -38,14 +40,27 @@ extraction ([plan, timing margins](doc/plan.rst)), and the closed layout keeps a
 setup and 0.05 ns of hold slack in every mode at every corner. Still open:
 
 - Each of the 281 sequencer inputs carries a hold delay cell (282 cells in all), with at least 0.99 ns
-  of setup slack left (`make port-inputs` on signoff-5). A clock branch of their own, tuned on placement estimates, failed sign-off after routing and
-  was taken out again ([024](runs/024-sequencer-port-clocks.rst)).
-- The core reset's tree is built before design repair, which still adds buffers to it (paths of up to
-  17 cells in run 023); holding the planned tree failed timing in two trials ([023](runs/023-core-clock-tree.rst)).
-- `make handoff-timing` fails on the Liberty views at `jtag_tms` (9.8 ps against a 5 ps bound), and
-  at ports with long internal wires the views differ from flat timing by up to 35 ps, without a bound
-  ([026](runs/026-handoff-per-corner.rst), [signoff-5](runs/signoff-5.rst)); the integration notes say
-  where to time flat.
+  of setup slack left (`make port-inputs` on signoff-5). A clock branch of their own, tuned on placement
+  estimates, failed sign-off after routing ([024](runs/024-sequencer-port-clocks.rst)). Earlier clocks
+  set in the routed-stage ECO on the extracted wires moved 4 of 30 leaves: the nets above them are full
+  at the fanout limit, one tree level costs up to 0.26 ns at the slow corner, and the layout ended with
+  more cells and less setup slack ([029](runs/029-sequencer-clocks-eco.rst)).
+- The core reset's tree is built before design repair, which still adds buffers to it (paths of 5 to 21
+  cells on signoff-6); holding the planned tree failed timing in two trials ([023](runs/023-core-clock-tree.rst)).
+- The timing views lump a port's wire on its pin. At the ports timed by `cap_clk`, whose pin carries
+  0.09 to 0.11 pF, and at a few inputs with long wires, they differ from flat timing by up to 37 ps
+  with the signed-off drivers, and `make handoff-timing` reports them without a bound; the integration
+  notes ask for flat timing there ([signoff-6](runs/signoff-6.rst)).
+
+## Release 1.1.1
+
+Release 1.1.1 differs from 1.1 only in the hand-off. The Liberty view check of `make handoff-timing`
+failed on release 1.1 at `jtag_tms` (9.8 ps against its 5 ps bound). The cause was not the port's wire.
+The router's timer, which writes the views, chose a faster conditional arc through one
+`sg13g2_a22oi_1` on the path to a TAP state register than the sign-off timing does. The views are now
+written with the sign-off's choice (`tools/view_timer.tcl`), and the check passes at every port of its
+bounded classes, within 1.9 ps with the drivers and 4.8 ps with one transition
+([028](runs/028-view-timer.rst), [signoff-6](runs/signoff-6.rst)).
 
 ## Release 1.1
 
@@ -67,11 +82,9 @@ the layout and the hand-off. `git checkout release-1.0` still rebuilds 1.0.
   slack at every endpoint, and compares the Liberty views with flat timing ([026](runs/026-handoff-per-corner.rst)).
 - The supply EM check also judges every Metal1 rail on a line model of its own metal ([027](runs/027-em-cell-pins.rst)).
 
-From run signoff-5, `make handoff` builds every view with exit 0, and the fresh timing session of
-`make handoff-timing` gives the sign-off's slack at every endpoint in every mode and corner. Its
-comparison of the Liberty views with flat timing misses its 5 ps bound at one port, `jtag_tms`
-(9.8 ps, hold at the slow corner), so the target fails; the integration notes ask for flat timing
-there ([signoff-5](runs/signoff-5.rst)).
+From run signoff-5, `make handoff` built every view, and the fresh timing session of
+`make handoff-timing` gave the sign-off's slack at every endpoint, but its Liberty view check missed at
+`jtag_tms`; release 1.1.1 mends that.
 
 Release 1.0 is commit c2532be (tag `release-1.0`, run [signoff-4](runs/signoff-4.rst)), with 73 ps of
 setup and 33 ps of hold.
@@ -85,7 +98,7 @@ setup and 33 ps of hold.
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
 | `make handoff` | the views and reports for chip integration under `build/handoff/`, from the sign-off run in `build/signoff/cowfish_tcu` |
 | `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing (`make handoff-liberty`) |
-| `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell, which release 1.1 still does |
+| `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell, which release 1.1.1 still does |
 | `make model` | the two Murphi models of the tag protocol (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder. The build needs OpenROAD-flow-scripts with the IHP SG13G2
