@@ -112,3 +112,67 @@ while {[llength $items] > 8} {
 
 global_connect
 utl::info FLW 992 "core reset [$root getName]: $loads loads on a tree of $buffers buffers in $level levels, [llength $earlier] earlier buffers removed"
+
+# HELD TREE
+# Design repair reshaped the tree into paths of up to 17 cells (run 023), so the tree's
+# buffers and nets are held through every later repair. A buf_16 of its own drives the
+# top net from the centre of the top buffers. The synchronizer, the scan bypass and the
+# cells between them and the tree move there too: left where the placer put them, 0.8 mm
+# away, the net from them to the tree became a chain of nine buffers (run 030).
+set master [$db findMaster sg13g2_buf_16]
+set x [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double([llength $items]))}]
+set y [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / double([llength $items]))}]
+if {[inside_macro $x $y]} {
+    lassign [lindex [lsort -integer -index 0 [lmap item $items {
+        list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] [lindex $item 1] [lindex $item 2]
+    }]] 0] distance x y
+}
+set source_cells {}
+foreach inst [$block getInsts] {
+    if {[string match u_core_reset.* [$inst getName]]} { lappend source_cells $inst }
+}
+set driver [[net_driver $root] getInst]
+while {$driver ni $source_cells} {
+    lappend source_cells $driver
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+    # Towards the synchronizer: a cell of it first, then buffers, inverters and the
+    # bypass multiplexer, but never a buffer at the reset port
+    set next ""
+    foreach net $inputs {
+        set upstream [net_driver $net]
+        if {$upstream eq "NULL"} continue
+        set cell [$upstream getInst]
+        if {$cell in $source_cells} {
+            set next $cell
+            break
+        }
+        set at_port 0
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { set at_port 1 }
+        }
+        if {!$at_port && [regexp {^sg13g2_(buf|inv|mux2)_} [[$cell getMaster] getName]]} { set next $cell }
+    }
+    if {$next eq ""} break
+    set driver $next
+}
+foreach inst $source_cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set top [odb::dbInst_create $block $master core_reset_buffer_top]
+set top_net [odb::dbNet_create $block core_reset_top]
+foreach item $items { [lindex $item 0] connect $top_net }
+[$top findITerm A] connect $root
+[$top findITerm X] connect $top_net
+$top setLocation [expr {$x - [$master getWidth] / 2}] $y
+$top setPlacementStatus PLACED
+set held 0
+foreach inst [$block getInsts] {
+    if {![string match core_reset_buffer_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+    incr held
+}
+global_connect
+set micron [$block getDbUnitsPerMicron]
+utl::info FLW 993 "core reset [$root getName]: $held tree buffers and their nets held, the top net driven from ([format %.1f [expr {double($x) / $micron}]], [format %.1f [expr {double($y) / $micron}]]) um, with [join [lsort [lmap inst $source_cells {$inst getName}]] {, }] beside it"
