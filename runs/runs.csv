@@ -44,3 +44,6 @@ signoff-5,2026-12-20,bb13564,signoff,0.739,0.000,0.074,711,0,681560,33032,SIGNOF
 029-b,2026-12-20,f67e397,eco,,,-0.099,,,,,as 029-a with the onward paths held to the margin (an earlier version of the branch script): hung leaves stayed in place and took long new wires; hold -0.099 ns after the move; the end figures of its ECO were not kept
 029-c,2026-12-20,f67e397,eco,0.695,,0.073,,,,,hung leaves moved beside their new driver and planned on one timing: 4 of 30 leaves moved and 30 delay cells removed; 57 more cells and 0.043 ns less setup than release 1.1; not taken
 signoff-6,2026-12-20,78d3b04,signoff,0.739,0.000,0.074,711,0,681560,33032,SIGNOFF PASS from a clean clone (29 groups with the lock) and every own check passes; --release gives SIGNOFF PASS (30 groups); layout of release 1.1 (same final DEF); make handoff and make handoff-timing pass with the Liberty view check
+030-r9,2026-12-20,8d34b5e,signoff-partial,0.432,,0.086,734,,,33163,reset tree held and its top net driven from the tree's centre (an earlier version of flow/reset_tree.tcl): 15 cells from the synchronizer to every load; slack clocks electrical pass
+030-r10,2026-12-20,8d34b5e,signoff-partial,0.391,,0.084,734,,,33631,as r9 with the top buffer beside the reset's driver (an earlier version): 17 cells deep; electrical fails on one SRAM input slew
+030-r11,2026-12-20,8d34b5e,signoff-partial,0.654,,0.076,174,,,32718,reset tree held with the synchronizer and its bypass at the tree's centre: 7 cells from the synchronizer to every load; slack clocks electrical power ir pass

@@ -1,0 +1,69 @@
+Core reset tree held, with its synchronizer at the centre
+=========================================================
+
+Issue part: the core reset reached the ``u_config.deskew`` registers through a chain of buffers in series,
+and a production block builds a reset net as a planned tree. Release 1.1 builds the tree right after
+global placement (``flow/reset_tree.tcl``, run 023), but design repair then reshaped it: on the release
+layout (signoff-6) the reset loads sit 5 to 21 cells from the synchronizer. Two trials in run 023 held
+the tree and failed timing elsewhere. This run held it again, on the release 1.1.1 flow, in three layouts
+that differ only in ``flow/reset_tree.tcl``. Each went through the whole flow from synthesis, and then
+through the sign-off command's slack, clocks and electrical groups (``--only``; r11 also power and ir).
+
+Layouts
+-------
+
+- r9: every tree buffer and net held (``setDoNotTouch``), and a buf_16 of its own drives the top net
+  from the centre of the top buffers. The net from the reset's driver to that buffer was left to repair.
+- r10: as r9, with the top buf_16 beside the reset's driver instead.
+- r11: as r9, and the synchronizer, its scan bypass multiplexer and the cells between them and the tree
+  also move to the centre, beside the top buf_16. This is commit 8d34b5e.
+
+Results
+-------
+
+Depth, cell count and arrival come from our own OpenROAD session on each run's database and slow-corner
+extraction, walking from the synchronizer's output through buffers, inverters and the multiplexer to
+every ``RESET_B`` pin of the 2,507 loads. Slacks come from the sign-off's own reports, and cells are the
+final DEF's instances without fill, decap, tap and antenna cells.
+
+================================================== ============ ============ ============ ============
+Figure                                             signoff-6    r9           r10          r11
+================================================== ============ ============ ============ ============
+cells from the synchronizer to a load              5 to 21      15           17           7
+cells on the reset net and its tree                529          389          389          381
+latest load after the synchronizer, slow (ns)      4.33         3.85         3.58         2.66
+recovery slack, func, slow (ns)                    +2.057       +2.277       +2.960       +3.932
+removal slack, func, fast (ns)                     +0.303       +0.268       +0.257       +0.279
+removal slack, shift, fast (ns)                    +0.076       +0.175       +0.413       +0.263
+setup slack, every mode and corner (ns)            +0.739       +0.432       +0.391       +0.654
+hold slack, every mode and corner (ns)             +0.074       +0.086       +0.084       +0.076
+cells                                              33,034       33,163       33,631       32,718
+overflow at global route (tracks)                  711          734          734          174
+groups run                                         all          3 pass       electrical   5 pass
+                                                                             fails
+================================================== ============ ============ ============ ============
+
+- r9 held the tree, but the synchronizer stood 0.8 mm from the tree's centre, and repair made the net
+  from its driver to the top buffer a chain of nine buffers: every load sat 15 cells deep. Its worst
+  setup path, from ``u_log.u_word2`` to ``u_log.log_rd_q[129]``, is a read of an SRAM that was clocked
+  0.66 ns ahead of the flops' mean, against 0.83 ns on signoff-6. That is the tree builder's aim of the
+  macro clocks on a different placement, not the reset.
+- r10 put the chain ahead of the driver instead (17 cells), and failed the electrical group on one slew,
+  at ``u_log.u_word1.u_macro/A_DIN[57]`` (0.98 ns against 0.60 ns in bist at the slow corner), away from
+  the reset.
+- r11 moved the synchronizer and the bypass to the tree's centre. Every load then sits 7 cells from the
+  synchronizer, the latest 2.66 ns after it. Setup slack is 0.085 ns less than on signoff-6, hold,
+  recovery and shift removal have more, and the layout has 316 fewer cells and less overflow at global
+  route. Power is 125.0 mW against 124.3 mW (estimates).
+
+Decision
+--------
+
+r11 is taken as release 1.2 and signed off whole in run signoff-7. The setup margin that it gives up stays
+far above the plan's 0.15 ns.
+
+Not checked here
+----------------
+
+- The partial runs did not run DRC, LVS, antennas, the bench or the project's own checks; signoff-7 does.
+- The reset tree of r10 was not studied further after its electrical failure.
