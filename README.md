@@ -15,9 +15,13 @@ Release 1.1.1 is commit 78d3b04 (tag `release-1.1.1`), checked by run [signoff-6
 a whole `make signoff` from a clean clone: the sign-off command gives SIGNOFF PASS in every group that
 applies, and every check of the project's own passes. Nothing stands in `signoff/pending`.
 `signoff run --release` on the same netlist and layout gave SIGNOFF PASS in 30 groups, with the lock
-compared. From that run `make handoff` and `make handoff-timing` both pass. Release 1.1.1 has the
-layout of release 1.1 (the same final DEF) and writes the hand-off timing views with the sign-off
-timing's choice of arc ([028](runs/028-view-timer.rst)).
+compared. From that run `make handoff` and `make handoff-timing` both pass. The table below is that
+release's.
+
+The main branch has moved on to candidate 1.2 (commit 8d34b5e, run [signoff-7](runs/signoff-7.rst)),
+which holds the core reset as a planned tree. It passes the sign-off command, `--release` and every own
+check, but `make handoff-timing` misses its Liberty view bound by 0.4 ps at one port, so 1.1.1 stays the
+release until a layout mends that (below). `git checkout release-1.1.1` rebuilds the release.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -40,17 +44,40 @@ extraction ([plan, timing margins](doc/plan.rst)), and the closed layout keeps a
 setup and 0.05 ns of hold slack in every mode at every corner. Still open:
 
 - Each of the 281 sequencer inputs carries a hold delay cell (282 cells in all), with at least 0.99 ns
-  of setup slack left (`make port-inputs` on signoff-5). A clock branch of their own, tuned on placement
-  estimates, failed sign-off after routing ([024](runs/024-sequencer-port-clocks.rst)). Earlier clocks
-  set in the routed-stage ECO on the extracted wires moved 4 of 30 leaves: the nets above them are full
-  at the fanout limit, one tree level costs up to 0.26 ns at the slow corner, and the layout ended with
-  more cells and less setup slack ([029](runs/029-sequencer-clocks-eco.rst)).
-- The core reset's tree is built before design repair, which still adds buffers to it (paths of 5 to 21
-  cells on signoff-6); holding the planned tree failed timing in two trials ([023](runs/023-core-clock-tree.rst)).
+  of setup slack left (`make port-inputs` on signoff-5; on candidate 1.2, 277 cells on 275 inputs and
+  0.993 ns). A clock branch of their own, tuned on placement estimates, failed sign-off after routing
+  ([024](runs/024-sequencer-port-clocks.rst)). Earlier clocks set in the routed-stage ECO on the
+  extracted wires moved 4 of 30 leaves: the nets above them are full at the fanout limit, one tree level
+  costs up to 0.26 ns at the slow corner, and the layout ended with more cells and less setup slack
+  ([029](runs/029-sequencer-clocks-eco.rst)).
+- In release 1.1.1 the core reset's tree is reshaped by design repair (paths of 5 to 21 cells).
+  Candidate 1.2 holds it as planned, 7 cells to every load ([030](runs/030-reset-tree-held.rst)).
 - The timing views lump a port's wire on its pin. At the ports timed by `cap_clk`, whose pin carries
   0.09 to 0.11 pF, and at a few inputs with long wires, they differ from flat timing by up to 37 ps
-  with the signed-off drivers, and `make handoff-timing` reports them without a bound; the integration
-  notes ask for flat timing there ([signoff-6](runs/signoff-6.rst)).
+  with the signed-off drivers (45 ps on candidate 1.2), and `make handoff-timing` reports them without
+  a bound; the integration notes ask for flat timing there ([signoff-6](runs/signoff-6.rst)). The bound
+  of 5 ps for ports under 20 fF does not hold on every layout either: on candidate 1.2, whose `core_clk`
+  pin carries 16 fF (12.8 fF in 1.1.1), output setup at `scan_out[3]` is 5.4 ps off.
+
+## Candidate 1.2
+
+Commit 8d34b5e keeps the RTL, the limits and the outline, and holds the core reset as a planned tree
+([030](runs/030-reset-tree-held.rst)). The tree, eight loads a net, was built after global placement
+in 1.1 too, but design repair reshaped it into paths of 5 to 21 cells. Its buffers and nets are now
+held through every repair, a buf_16 of its own drives the top net, and the synchronizer and its scan
+bypass stand beside that buffer at the tree's centre. Every one of the 2,507 reset loads sits 7 cells
+from the synchronizer, the latest 2.66 ns after it at the slow corner (4.33 ns in 1.1.1). Recovery
+slack rose from +2.06 to +3.93 ns and removal in shift from +0.076 to +0.263 ns.
+
+Run signoff-7, from a clean clone, gave SIGNOFF PASS with every own check, and `--release` gave SIGNOFF
+PASS in 30 groups. The layout changed with the tree: setup slack +0.654 ns (1.1.1: +0.739), hold
++0.076 ns (+0.074), 32,713 cells placed (33,032), global route overflow 174 tracks (711), IR drop 0.23%
+on VSS at 125.0 mW (estimates), supply EM worst 0.80 (0.71), and the latest port register of
+`core_clk` 0.395 ns from the mean against the sign-off's bound of 0.5 ns (0.250 ns). `make handoff`
+passes, and the fresh timing session of `make handoff-timing` gives the sign-off's slack at every
+endpoint, but its Liberty view check fails at `scan_out[3]` (above). Moving the clock's root buffer,
+or a buffer of its own, beside the `core_clk` pin would take that wire off the pin; it was not tried.
+The layout picture is [runs/layout-1.2.png](runs/layout-1.2.png).
 
 ## Release 1.1.1
 
