@@ -23,8 +23,9 @@ Results
 
 Depth, cell count and arrival come from our own OpenROAD session on each run's database and slow-corner
 extraction, walking from the synchronizer's output through buffers, inverters and the multiplexer to
-every ``RESET_B`` pin of the 2,507 loads. Slacks come from the sign-off's own reports, and cells are the
-final DEF's instances without fill, decap, tap and antenna cells.
+every ``RESET_B`` pin of the 2,507 loads. The clock spread comes from a session of the same kind, with
+each flop's clock arrival as the sign-off's SDC helpers measure it. Slacks come from the sign-off's own
+reports, and cells are the final DEF's instances without fill, decap, tap and antenna cells.
 
 ================================================== ============ ============ ============ ============
 Figure                                             signoff-6    r9           r10          r11
@@ -37,6 +38,7 @@ removal slack, func, fast (ns)                     +0.303       +0.268       +0.
 removal slack, shift, fast (ns)                    +0.076       +0.175       +0.413       +0.263
 setup slack, every mode and corner (ns)            +0.739       +0.432       +0.391       +0.654
 hold slack, every mode and corner (ns)             +0.074       +0.086       +0.084       +0.076
+core-clock flops over 0.3 ns from the mean, slow   0            4            0            89
 cells                                              33,034       33,163       33,631       32,718
 overflow at global route (tracks)                  711          734          734          174
 groups run                                         all          3 pass       electrical   5 pass
@@ -54,15 +56,20 @@ groups run                                         all          3 pass       ele
 - r11 moved the synchronizer and the bypass to the tree's centre. Every load then sits 7 cells from the
   synchronizer, the latest 2.66 ns after it. Setup slack is 0.085 ns less than on signoff-6, hold,
   recovery and shift removal have more, and the layout has 316 fewer cells and less overflow at global
-  route. Power is 125.0 mW against 124.3 mW (estimates).
+  route. Power is 125.0 mW against 124.3 mW (estimates). But its core clock tree came out wider: 89
+  flops sit more than 0.3 ns from the mean at the slow corner, up to 0.472 ns after it (the
+  ``u_config.quad_maximum`` registers, then ``u_store.expected``, ``u_store.mask`` and
+  ``u_window.check_age``), where signoff-6 had none. The tree's bound of 0.3 ns, which release 1.1 met,
+  is the project's and not a sign-off limit, and the sign-off's clocks group passed. Why the tree grew
+  on this placement was not traced.
 
 Decision
 --------
 
 r11 is taken into the flow (commit 8d34b5e) and signed off whole in run signoff-7, as candidate 1.2. The
 setup margin that it gives up stays far above the plan's 0.15 ns. Its hand-off misses the Liberty view
-bound by 0.4 ps at ``scan_out[3]``, through the wire on the ``core_clk`` pin (signoff-7), so release
-1.1.1 stays the release. The layout is pictured in ``runs/layout-1.2.png``.
+bound by 0.4 ps at ``scan_out[3]``, through the wire on the ``core_clk`` pin (signoff-7), and its core
+clock has 89 flops outside the tree's 0.3 ns bound, so release 1.1.1 stays the release. The layout is pictured in ``runs/layout-1.2.png``.
 
 Not checked here
 ----------------

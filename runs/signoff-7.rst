@@ -61,7 +61,10 @@ workload's current, from ``make check-em``:
 
 The worst item rose from 0.71 to 0.80, on a Metal1 rail at (815.6, 480.1) um; the limit is 1.0.
 
-Clocks: the core clock's mean arrival at the slow corner is 2.316 ns (2.327). The registers on port
+Clocks: the core clock's mean arrival at the slow corner is 2.316 ns (2.327), with its 4,597 flops from
+2.093 to 2.787 ns (2.041 to 2.620). Of them, 89 lie more than 0.3 ns from the mean, up to 0.472 ns
+after it (``u_config.quad_maximum``, ``u_store.expected``, ``u_store.mask``, ``u_window.check_age``),
+where signoff-6 had none (run 030). The registers on port
 paths keep inside the sign-off's bound of 0.5 ns from the mean, the latest
 ``u_ingress.edge_data[62]`` at 0.395 ns after it in func at the slow corner (signoff-6: 0.250 ns). The
 sequencer inputs carry 277 hold delay cells on 275 of their 281 inputs (282 on signoff-6), with at least

@@ -20,8 +20,8 @@ release's.
 
 The main branch has moved on to candidate 1.2 (commit 8d34b5e, run [signoff-7](runs/signoff-7.rst)),
 which holds the core reset as a planned tree. It passes the sign-off command, `--release` and every own
-check, but `make handoff-timing` misses its Liberty view bound by 0.4 ps at one port, so 1.1.1 stays the
-release until a layout mends that (below). `git checkout release-1.1.1` rebuilds the release.
+check, but `make handoff-timing` misses its Liberty view bound by 0.4 ps at one port, and 89 core-clock
+flops sit outside the tree's 0.3 ns bound that 1.1 met, so 1.1.1 stays the release (below). `git checkout release-1.1.1` rebuilds the release.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -73,7 +73,9 @@ Run signoff-7, from a clean clone, gave SIGNOFF PASS with every own check, and `
 PASS in 30 groups. The layout changed with the tree: setup slack +0.654 ns (1.1.1: +0.739), hold
 +0.076 ns (+0.074), 32,713 cells placed (33,032), global route overflow 174 tracks (711), IR drop 0.23%
 on VSS at 125.0 mW (estimates), supply EM worst 0.80 (0.71), and the latest port register of
-`core_clk` 0.395 ns from the mean against the sign-off's bound of 0.5 ns (0.250 ns). `make handoff`
+`core_clk` 0.395 ns from the mean against the sign-off's bound of 0.5 ns (0.250 ns). The core clock
+tree came out wider: 89 flops sit more than 0.3 ns from the mean, up to 0.472 ns after it, where 1.1.1
+has none; that bound is the tree's own, not a sign-off limit, and the cause was not traced. `make handoff`
 passes, and the fresh timing session of `make handoff-timing` gives the sign-off's slack at every
 endpoint, but its Liberty view check fails at `scan_out[3]` (above). Moving the clock's root buffer,
 or a buffer of its own, beside the `core_clk` pin would take that wire off the pin; it was not tried.
@@ -133,7 +135,7 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, Python 3 with
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 4 min 27 s (commit c55fbf5).
+`make ci` passed from a clean clone with an empty HOME in 5 min 1 s (commit 5c383cf).
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic, so
 the project has no test input files: `tests/cases/` and `tests/fixtures/` do not exist, and nothing
