@@ -60,8 +60,12 @@ groups run                                         all          3 pass       ele
   flops sit more than 0.3 ns from the mean at the slow corner, up to 0.472 ns after it (the
   ``u_config.quad_maximum`` registers, then ``u_store.expected``, ``u_store.mask`` and
   ``u_window.check_age``), where signoff-6 had none. The tree's bound of 0.3 ns, which release 1.1 met,
-  is the project's and not a sign-off limit, and the sign-off's clocks group passed. Why the tree grew
-  on this placement was not traced.
+  is the project's and not a sign-off limit, and the sign-off's clocks group passed. A late-side path
+  report on signoff-7 (slow, 5% late derate) shows the latest flops 12 buffers below the root. Two
+  trunk stages there are buf_4 cells driving about 0.15 pF each (``clkbuf_3_0_0_core_clk`` and
+  ``clkbuf_4_0_0_core_clk``, 0.26 ns slew, 0.34 and 0.39 ns), and two more drive a single buffer each
+  (``clkbuf_8_1_0_core_clk``, ``clkbuf_9_1_0_core_clk``). Why the tree builder sized and stacked them
+  so on this placement was not traced.
 
 Decision
 --------
