@@ -72,7 +72,7 @@ Decision
 
 r11 is taken into the flow (commit 8d34b5e) and signed off whole in run signoff-7, as candidate 1.2. The
 setup margin that it gives up stays far above the plan's 0.15 ns. Its hand-off misses the Liberty view
-bound by 0.4 ps at ``scan_out[3]``, through the wire on the ``core_clk`` pin (signoff-7), and its core
+bound by 0.4 ps at ``scan_out[3]``, a port timed by ``core_clk``, whose pin load grew (signoff-7), and its core
 clock has 89 flops outside the tree's 0.3 ns bound, so release 1.1.1 stays the release. The layout is pictured in ``runs/layout-1.2.png``.
 
 Not checked here

@@ -84,12 +84,13 @@ at one port::
    FAULT: slow drivers output max: the view's slack at scan_out[3] differs from flat timing by -5.4 ps, over 5 ps
    LIBERTY VIEW CHECK FAILED: 1 fault(s)
 
-``scan_out[3]`` is timed by ``core_clk``, whose pin carries 16 fF of wire to the tree's root on this
-layout (12.8 fF on signoff-6, where the same port was 3.8 ps off). The likely cause, which was not
-traced path by path: with the signed-off driver on that pin, flat timing sees the wire's resistance
-shield part of it, while the view lumps it on the pin, so the view reads the clock, and the output
-after it, later. The check's classes count a port as short
-below 20 fF and bound it at 5 ps; this layout shows that the bound does not hold up to 20 fF. The miss
+``scan_out[3]`` is timed by ``core_clk``, whose pin carries 16 fF on this layout against 12.8 fF on
+signoff-6, where the same port was 3.8 ps off. The tree's root buffer stands about 70 um from the pin in
+both layouts, but it is a buf_8 here (8.0 fF at its input) and a buf_4 there (3.5 fF). The check's
+classes count a port as short below 20 fF and bound it at 5 ps; this layout shows that the bound does
+not hold up to 20 fF. Why the view's error grows with the clock pin's load was not traced: the view
+lumps the pin's wire and the buffer's input on the pin, where flat timing sees the wire's resistance,
+which is one candidate. The miss
 stays, and 1.1.1 stays the release. Every other bounded class is within 4.1 ps; the long class differs
 by up to 45 ps (``scan_out[11]``, slow).
 

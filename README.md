@@ -57,7 +57,8 @@ setup and 0.05 ns of hold slack in every mode at every corner. Still open:
   with the signed-off drivers (45 ps on candidate 1.2), and `make handoff-timing` reports them without
   a bound; the integration notes ask for flat timing there ([signoff-6](runs/signoff-6.rst)). The bound
   of 5 ps for ports under 20 fF does not hold on every layout either: on candidate 1.2, whose `core_clk`
-  pin carries 16 fF (12.8 fF in 1.1.1), output setup at `scan_out[3]` is 5.4 ps off.
+  pin carries 16 fF (12.8 fF in 1.1.1, whose root buffer is a buf_4 where the candidate has a buf_8), output setup
+  at `scan_out[3]` is 5.4 ps off. Why the error grows with that load was not traced.
 
 ## Candidate 1.2
 
@@ -77,8 +78,7 @@ on VSS at 125.0 mW (estimates), supply EM worst 0.80 (0.71), and the latest port
 tree came out wider: 89 flops sit more than 0.3 ns from the mean, up to 0.472 ns after it, where 1.1.1
 has none; that bound is the tree's own, not a sign-off limit, and the cause was not traced. `make handoff`
 passes, and the fresh timing session of `make handoff-timing` gives the sign-off's slack at every
-endpoint, but its Liberty view check fails at `scan_out[3]` (above). Moving the clock's root buffer,
-or a buffer of its own, beside the `core_clk` pin would take that wire off the pin; it was not tried.
+endpoint, but its Liberty view check fails at `scan_out[3]` (above).
 The layout picture is [runs/layout-1.2.png](runs/layout-1.2.png).
 
 ## Release 1.1.1
