@@ -90,9 +90,8 @@ both layouts, but it is a buf_8 here (8.0 fF at its input) and a buf_4 there (3.
 classes count a port as short below 20 fF and bound it at 5 ps; this layout shows that the bound does
 not hold up to 20 fF. Why the view's error grows with the clock pin's load was not traced: the view
 lumps the pin's wire and the buffer's input on the pin, where flat timing sees the wire's resistance,
-which is one candidate. The miss
-stays, and 1.1.1 stays the release. Every other bounded class is within 4.1 ps; the long class differs
-by up to 45 ps (``scan_out[11]``, slow).
+which is one candidate. The miss stays, and 1.1.1 stays the release. Every other bounded class is
+within 4.1 ps; the long class differs by up to 45 ps (``scan_out[11]``, slow).
 
 ``make integration-doc ... RUN_NAME=signoff-7`` ran in the clone with exit 0; the integration notes in
 the repository stay those of release 1.1.1 (signoff-6).
