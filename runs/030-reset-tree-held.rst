@@ -64,8 +64,14 @@ groups run                                         all          3 pass       ele
   report on signoff-7 (slow, 5% late derate) shows the latest flops 12 buffers below the root. Two
   trunk stages there are buf_4 cells driving about 0.15 pF each (``clkbuf_3_0_0_core_clk`` and
   ``clkbuf_4_0_0_core_clk``, 0.26 ns slew, 0.34 and 0.39 ns), and two more drive a single buffer each
-  (``clkbuf_8_1_0_core_clk``, ``clkbuf_9_1_0_core_clk``). Why the tree builder sized and stacked them
-  so on this placement was not traced.
+  (``clkbuf_8_1_0_core_clk``, ``clkbuf_9_1_0_core_clk``). The two buf_4 stages are loaded by the macro clock
+  hook of ``flow/cts_after.tcl``, not by the tree builder: in the final DEF, ``clkbuf_3_0_0_core_clk``
+  at (261.6, 1598.9) um drives ``macro_clock_buf_10`` at (763.7, 2033.6), and ``clkbuf_4_0_0_core_clk``
+  at (231.8, 1708.6) drives ``macro_clock_buf_6`` at (763.7, 2097.9), each about 0.9 mm away. The hook
+  picks an SRAM's source net by its arrival within 1.2 mm and does not weigh the wire that it adds to a
+  small driver, so every flop below those two stages comes late. A bound on that wire, or a stronger
+  driver where a macro buffer joins a net, is the next step; it was not tried. Why the two stages stack
+  single-load buffers below them was not traced.
 
 Decision
 --------

@@ -76,7 +76,8 @@ PASS in 30 groups. The layout changed with the tree: setup slack +0.654 ns (1.1.
 on VSS at 125.0 mW (estimates), supply EM worst 0.80 (0.71), and the latest port register of
 `core_clk` 0.395 ns from the mean against the sign-off's bound of 0.5 ns (0.250 ns). The core clock
 tree came out wider: 89 flops sit more than 0.3 ns from the mean, up to 0.472 ns after it, where 1.1.1
-has none; that bound is the tree's own, not a sign-off limit, and the cause was not traced. `make handoff`
+has none; that bound is the tree's own, not a sign-off limit. The SRAM clock hook had hung two macro
+clock buffers, each 0.9 mm away, on two buf_4 trunk stages above those flops (run 030). `make handoff`
 passes, and the fresh timing session of `make handoff-timing` gives the sign-off's slack at every
 endpoint, but its Liberty view check fails at `scan_out[3]` (above).
 The layout picture is [runs/layout-1.2.png](runs/layout-1.2.png).
