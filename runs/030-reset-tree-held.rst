@@ -81,6 +81,18 @@ setup margin that it gives up stays far above the plan's 0.15 ns. Its hand-off m
 bound by 0.4 ps at ``scan_out[3]``, a port timed by ``core_clk``, whose pin load grew (signoff-7), and its core
 clock has 89 flops outside the tree's 0.3 ns bound, so release 1.1.1 stays the release. The layout is pictured in ``runs/layout-1.2.png``.
 
+Next step, tried once (r12)
+---------------------------
+
+Branch ``exp/macro-clock-sources`` (commit c077ce7) lets a tree cell smaller than buf_8 take a macro clock
+buffer only within 200 um, on the flow of candidate 1.2. The flow ran to GDS, and no sign-off group was
+run. At the tree stage the two north macros then found no early source: ``u_store.u_msk3`` was clocked
+at 1.79 ns and ``u_store.u_exp3`` at 1.76 ns for an aim of 1.45 ns, where candidate 1.2 had 1.33 and
+1.74 ns from the two buf_4 stages. The ECO ended with setup +0.074 ns and hold +0.070 ns, under the
+plan's setup margin, so it was not taken; the worst path was not read. Giving the chosen source a
+stronger driver, where a far macro buffer joins a small one, keeps the early source and the flops' clock
+both; it was not tried.
+
 Not checked here
 ----------------
 
