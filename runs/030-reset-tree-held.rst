@@ -81,8 +81,8 @@ setup margin that it gives up stays far above the plan's 0.15 ns. Its hand-off m
 bound by 0.4 ps at ``scan_out[3]``, a port timed by ``core_clk``, whose pin load grew (signoff-7), and its core
 clock has 89 flops outside the tree's 0.3 ns bound, so release 1.1.1 stays the release. The layout is pictured in ``runs/layout-1.2.png``.
 
-Next step, tried once (r12)
----------------------------
+Next steps, tried (r12, r13)
+----------------------------
 
 Branch ``exp/macro-clock-sources`` (commit c077ce7) lets a tree cell smaller than buf_8 take a macro clock
 buffer only within 200 um, on the flow of candidate 1.2. The flow ran to GDS, and no sign-off group was
@@ -90,8 +90,15 @@ run. At the tree stage the two north macros then found no early source: ``u_stor
 at 1.79 ns and ``u_store.u_exp3`` at 1.76 ns for an aim of 1.45 ns, where candidate 1.2 had 1.33 and
 1.74 ns from the two buf_4 stages. The ECO ended with setup +0.074 ns and hold +0.070 ns, under the
 plan's setup margin, so it was not taken; the worst path was not read. Giving the chosen source a
-stronger driver, where a far macro buffer joins a small one, keeps the early source and the flops' clock
-both; it was not tried.
+stronger driver, where a far macro buffer joins a small one, was tried next (r13).
+
+Branch ``exp/macro-clock-drivers`` (commit 0754d0c) makes any tree cell up to buf_8 that takes a macro
+clock buffer more than 200 um away a buf_16. Six cells were upsized, two of them leaf buffers. The
+sign-off's slack, clocks and electrical groups passed, with setup +0.397 ns; the ECO ended with hold
++0.085 ns. Of the core-clock flops, 29 sit more than 0.3 ns from the mean, the latest
+``u_compare.aligned_beat[72]`` at 0.308 ns. The worst setup path runs from
+``u_window.packet_tag[3]`` to ``u_window.timeout_event``. It was not taken: the spread is nearly closed
+but the setup margin fell by a third against candidate 1.2, and no whole sign-off was run.
 
 Not checked here
 ----------------

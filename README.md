@@ -77,7 +77,9 @@ on VSS at 125.0 mW (estimates), supply EM worst 0.80 (0.71), and the latest port
 `core_clk` 0.395 ns from the mean against the sign-off's bound of 0.5 ns (0.250 ns). The core clock
 tree came out wider: 89 flops sit more than 0.3 ns from the mean, up to 0.472 ns after it, where 1.1.1
 has none; that bound is the tree's own, not a sign-off limit. The SRAM clock hook had hung two macro
-clock buffers, each 0.9 mm away, on two buf_4 trunk stages above those flops (run 030). `make handoff`
+clock buffers, each 0.9 mm away, on two buf_4 trunk stages above those flops. A buf_16 on such stages
+brought the count to 29, the latest at 0.308 ns, but setup to +0.397 ns, and was not taken (run 030).
+`make handoff`
 passes, and the fresh timing session of `make handoff-timing` gives the sign-off's slack at every
 endpoint, but its Liberty view check fails at `scan_out[3]` (above).
 The layout picture is [runs/layout-1.2.png](runs/layout-1.2.png).
