@@ -59,7 +59,7 @@ $(STAMPS)/cts: $(PLACED) $(CTS_FILES) FORCE
 	$(stamp)
 $(STAMPS)/grt: $(CTS) $(GRT_FILES) FORCE
 	$(stamp)
-$(STAMPS)/route: $(GLOBAL_ROUTE) $(FLOW_FILES) flow/eco.tcl flow/extract.tcl flow/scan.tcl checks/clock_trunks.py FORCE
+$(STAMPS)/route: $(GLOBAL_ROUTE) $(FLOW_FILES) flow/eco.tcl flow/port_clocks.tcl flow/extract.tcl flow/scan.tcl checks/clock_trunks.py FORCE
 	$(stamp)
 $(STAMPS)/final: $(ROUTED) $(FLOW_FILES) FORCE
 	$(stamp)

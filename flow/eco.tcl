@@ -54,28 +54,6 @@ proc signoff_parasitics {} {
 }
 signoff_parasitics
 
-# DESIGN RULES, SETUP AND HOLD
-# Slew, capacitance, setup and hold are repaired again on the extracted wires, with
-# 0.2 ns of setup and 0.07 ns of hold in hand, so that the rerouted layout keeps the
-# margins of the plan at sign-off. The tree's drivers are held, and only new and resized
-# cells move.
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set tree_cells {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [net_driver $net]
-    if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} { lappend tree_cells [$driver getInst] }
-}
-foreach inst $tree_cells { $inst setDoNotTouch 1 }
-global_route -start_incremental
-repair_design_helper
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
-repair_timing -hold -hold_margin 0.07
-foreach inst $tree_cells { $inst setDoNotTouch 0 }
-
 # Unchanged cells are locked while the new and resized ones are legalized, and every
 # net of a changed cell is routed again.
 proc changed_nets {masters} {
@@ -103,7 +81,6 @@ proc changed_nets {masters} {
     utl::info FLW 970 "ECO: $changed cells added or resized, [dict size $nets] nets to route again"
     return $nets
 }
-set rerouted [changed_nets $masters]
 
 # TRUNK NETS
 # The router may move wires of other nets to make way, and a moved trunk can come out
@@ -126,6 +103,51 @@ proc route_again {nets trunk_nets} {
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
 }
+
+# SEQUENCER INPUT CLOCKS
+# Leaf buffers of the sequencer input registers are hung higher in the tree and their
+# delay cells removed (flow/port_clocks.tcl). Resized leaves are legalized, and the
+# changed nets are routed and extracted again before the repair, so that the repair
+# reads the moved clocks on their own wires.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+source [file join $::env(FLOW_DIR) port_clocks.tcl]
+set port_route [dict merge $port_route [changed_nets $masters]]
+if {[dict size $port_route]} {
+    route_again $port_route $trunk_nets
+    hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
+    signoff_parasitics
+    port_clock_report
+} else {
+    global_route -end_incremental
+}
+
+# DESIGN RULES, SETUP AND HOLD
+# Slew, capacitance, setup and hold are repaired again on the extracted wires, with
+# 0.2 ns of setup and 0.07 ns of hold in hand, so that the rerouted layout keeps the
+# margins of the plan at sign-off. The tree's drivers are held, and only new and resized
+# cells move.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set tree_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} { lappend tree_cells [$driver getInst] }
+}
+foreach inst $tree_cells { $inst setDoNotTouch 1 }
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -hold -hold_margin 0.07
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
+
+set rerouted [changed_nets $masters]
 route_again $rerouted $trunk_nets
 
 # CLOCK TRUNKS
