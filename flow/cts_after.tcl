@@ -209,6 +209,7 @@ utl::info FLW 968 "tree nets across macros: $rehung loads hung on a source of th
 set lead 0.6
 set buffer_delay 0.22
 set reach [expr {1200 * $dbu}]
+set short_branch [expr {200 * $dbu}]
 set buffer_master [$db findMaster sg13g2_buf_8]
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -237,7 +238,7 @@ foreach inst [$block getInsts] {
     if {[llength [$output getITerms]] > 8} continue
     set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
     lassign [$inst getLocation] x y
-    lappend candidates [list $inst $output $arrival $x $y]
+    lappend candidates [list $inst $output $arrival $x $y [[$inst getMaster] getName]]
 }
 
 set pins_of {}
@@ -280,9 +281,12 @@ dict for {macro iterms} $pins_of {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set ranked {}
     foreach candidate $candidates {
-        lassign $candidate inst net arrival cell_x cell_y
+        lassign $candidate inst net arrival cell_x cell_y master
         set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
         if {$distance > $reach || [llength [across_macro [list $cell_x $cell_y] [list $x $y]]]} continue
+        # A small driver takes a short branch only: two buf_4 trunk stages that each fed a
+        # macro buffer 0.9 mm away made every flop below them 0.45 ns late (run 030).
+        if {$master ni {sg13g2_buf_8 sg13g2_buf_16} && $distance > $short_branch} continue
         # A far source costs wire delay, counted as 0.2 ns for 500 um.
         lappend ranked [list [expr {abs($arrival - $target) + 0.2 * $distance / (500.0 * $dbu)}] $net]
     }
