@@ -209,6 +209,7 @@ utl::info FLW 968 "tree nets across macros: $rehung loads hung on a source of th
 set lead 0.6
 set buffer_delay 0.22
 set reach [expr {1200 * $dbu}]
+set ::short_branch [expr {200 * $dbu}]
 set buffer_master [$db findMaster sg13g2_buf_8]
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -267,6 +268,16 @@ proc hang_macro {buffer pin ranked} {
         if {abs($arrival - $aim) < 0.1} break
     }
     [$buffer findITerm A] connect [lindex $best 0]
+    # A far macro buffer on a small tree cell slowed every flop below it (run 030): such
+    # a source gets a buf_16.
+    set driver [[net_driver [lindex $best 0]] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) > $::short_branch
+            && [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        utl::info FLW 969 "[$driver getName] made a buf_16 for a macro clock buffer [expr {(abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)) / 1000}] um away"
+    }
     if {$current ne "NULL"} { set used [lsearch -all -inline -not -exact $used [$current getName]] }
     lappend used [[lindex $best 0] getName]
     return $best
