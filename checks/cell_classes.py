@@ -8,7 +8,7 @@ from collections import Counter, defaultdict
 # cell, an antenna diode, a fill or a decap is known by its master.
 ADDED = [
     ("clock tree buffers", r"clkbuf_.*|clkload\d+|macro_clock_buf_\d+"),
-    ("reset tree buffers", r"core_reset_buffer_(\d+_\d+|top)"),
+    ("reset tree buffers", r"core_reset_buffer_\d+_\d+"),
     ("setup repair", r"(rebuffer|split|remap)\d+"),
     ("slew, capacitance and fanout repair", r"(load_slew|fanout|max_cap|max_length|wire)\d+"),
     ("hold delay", r"hold\d+"),

@@ -326,11 +326,8 @@ routed-stage ECO routes again any trunk that the router tapers. The macros are c
 clock comes near the mean arrival at the fast corner, where the hold of the inputs is judged.
 
 The core reset leaves its synchronizer as a buffer tree of its own, eight loads a net, built right
-after global placement: buf_4 at the leaves, buf_8 above them and buf_16 higher up, each buffer at the
-centre of its loads, and one buf_16 on the top net. The synchronizer, its scan bypass and the inverter
-after it stand beside that top buffer, at the centre of the tree, and every buffer and net of the tree
-is held through the later repairs. So every reset load sits the same number of cells from the
-synchronizer (seven cells on layout r11, the bypass multiplexer and an inverter among them).
+after global placement and before design repair. Design repair may still add buffers to it where a
+net breaks the slew limit.
 
 Test
 ----
