@@ -132,6 +132,8 @@ Address   Name        Reset       Fields
                                   the lost-record counter; reads as 0.
                                   [2] clear_fail: writing 1 clears ``seq_fail``, ``stat_fail``,
                                   ``stat_fifo_overflow`` and ``stat_log_lost``; reads as 0.
+                                  [3] keep_first: read/write. 1 discards a record that finds the
+                                  log full, 0 lets it overwrite the oldest record.
 8'h01     TIMEOUT     1023        [11:0] response timeout in core cycles
 8'h08+w   WIN0..WIN7  min 0,      [11:0] minimum latency of window w, [27:16] maximum latency of
                       max 1000    window w, both in core cycles
@@ -296,15 +298,36 @@ Log and fail stream
 The log holds 256 records. At most one record is written in a cycle, in this order of priority:
 MISCOMPARE, header records (EARLY, LATE, UNEXPECTED, OVERRUN, STATUS and FRAMING, in arrival order,
 from a queue of four), PROTOCOL, FIFO_OVERFLOW, TIMEOUT (the
-lowest tag first). A drain read uses a cycle in which no record is written. A record written to a full log
-overwrites the oldest record and counts one lost record. A header record that finds its queue full, and a
-PROTOCOL record that finds the previous one still waiting, are lost and counted. A FIFO overflow that
-finds the previous one still waiting adds no record.
+lowest tag first). The log has a single port, so a drain read uses a cycle in which no record is written.
+A header record that finds its queue full, and a PROTOCOL record that finds the previous one still
+waiting, are lost and counted. A FIFO overflow that finds the previous one still waiting adds no record.
+
+A record that reaches the log while it holds 256 records counts one lost record and sets
+``stat_log_lost``. What is lost depends on ``CTRL.keep_first`` in the cycle in which the record reaches
+the log:
+
+- keep_first 0: the record is written over the oldest record, which is lost.
+- keep_first 1: the record is discarded. It is not written, and the records in the log keep their order.
+  It makes way for the next record as a written record would, so record selection and priority are
+  unchanged. A discarded record takes no cycle of the log, so a drain read can use that cycle.
+
+A record that reaches the log in the cycle that ends at the edge where a CTRL write takes effect follows
+the old keep_first value. The first record after a drain read has taken a full log down to 255 records
+is written and fills the log again.
 
 The fail stream sends each record as three words, word 0 first, on ``fail_data``. A word moves on each
 rising edge at which ``fail_valid`` and ``fail_ready`` are both 1. ``fail_valid`` stays 1 and the word stays
 unchanged until it moves. The unit holds up to two drained records in its output buffer. The first word
 after the core reset ends is a word 0.
+
+The stream moves one word a cycle and a record is three words, so the log drains at most one record
+every three core cycles (44.3 million records a second). Under the heaviest load a record reaches the
+log in every core cycle. With keep_first 0 every cycle is then a write cycle, and no drain read takes
+place until the records stop. With keep_first 1 and ``fail_ready`` held at 1, the first 256 records of the
+burst fill the log, and from then on the log drains one record every three core cycles. Each drain read
+takes the cycle of a discarded record and frees one slot, which the next record takes, so of every three
+records one is written and two are lost and counted. The stream delivers the first 256 records of the
+burst in order, then the records that found a freed slot, in order.
 
 Stop-on-fail
 ~~~~~~~~~~~~
@@ -397,7 +420,16 @@ store write (port A) and read (port B) of one address       cannot happen: port 
 log write and drain read in one cycle                       the write wins, the drain waits
 several records ready in one cycle                          priority as under Log and fail stream
 several entries time out in one cycle                       all time out, records lowest tag first
-write to a full log                                         the oldest record is lost and counted
+write to a full log, keep_first 0                           the oldest record is lost and counted
+record reaching a full log, keep_first 1                    the record is discarded and counted, the log
+                                                            keeps its records in order
+discarded record and drain read in one cycle                the drain read takes the cycle
+keep_first taking effect as a record reaches a full log     a record in the cycle that ends at that edge
+                                                            follows the old value
+keep_first cleared while the log is full                    the next record overwrites the oldest
+BIST start or end with keep_first 1                         as under TAP and memory BIST, keep_first
+                                                            keeps its value
+first record after the log falls from full to 255           written, the log is full again
 clear action and counter or flag event in one cycle         flags keep the event, counters clear
 configuration write and response header near in time        free within three cycles of taking effect
 BIST request and traffic                                    waits as under TAP and memory BIST
