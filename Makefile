@@ -248,3 +248,4 @@ include model/model.mk
 include checks/checks.mk
 include ci.mk
 include checks/handoff_reports.mk
+include eco/eco.mk
