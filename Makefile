@@ -151,9 +151,9 @@ timing: FORCE
 # so every constraint file holds for its own corner only.
 # make handoff HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS=... HANDOFF=...
 HANDOFF ?= build/handoff
-HANDOFF_DB ?= $(RESULTS)/6_final.odb
-HANDOFF_DEF ?= $(RESULTS)/6_final.def
-HANDOFF_GDS ?= $(FINAL)
+HANDOFF_DB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(ECO_RESULTS)/6_final.def
+HANDOFF_GDS ?= $(ECO_FINAL)
 HANDOFF_THREADS := 4
 VIEW_CORNERS := slow typ fast
 HANDOFF_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
@@ -216,18 +216,20 @@ handoff-liberty:
 	    --sram $(SRAM_DIR) --macros "$(MACROS)" --threads $(HANDOFF_THREADS)
 
 # SIGN-OFF
-# The layout from RTL to GDS, the sign-off command, then the checks of our own. Every
-# step runs, each failure is noted, and the target fails at the end if any step did.
-# Only the line that calls make holds $(MAKE), so make -n runs nothing else.
+# The released layout from RTL to GDS, the keep-first ECO on it, the sign-off command on
+# the ECO's layout, then the checks of our own on that layout and on the patched RTL.
+# Every step runs, each failure is noted, and the target fails at the end if any step
+# did. Only the line that calls make holds $(MAKE), so make -n runs nothing else.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
-signoff: $(FINAL)
+ECO_CHECKS = CHECK_DEF=$(ECO_RESULTS)/6_final.def SIGNOFF_RUN=build/signoff/$(DESIGN)-eco
+signoff: $(ECO_FINAL)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
-	tests/stop_latency.sh || echo stop_latency >> $(SIGNOFF_FAILED)
-	tools/reset_xcheck.sh || echo reset_xcheck >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || echo $$check >> $(SIGNOFF_FAILED); done
+	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/tb tests/stop_latency.sh || echo stop_latency >> $(CURDIR)/$(SIGNOFF_FAILED)
+	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/tb $(CURDIR)/tools/reset_xcheck.sh || echo reset_xcheck >> $(CURDIR)/$(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: `cat $(SIGNOFF_FAILED)`"; exit 1; fi
 	@echo "sign-off and own checks passed"
 

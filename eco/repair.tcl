@@ -83,6 +83,20 @@ proc changed_nets {masters} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
+        if {[dict exists $::start_places $name]} {
+            set place [concat [$inst getLocation] [$inst getOrient]]
+            if {[dict get $::start_places $name] ne $place} {
+                # Repair can shift a released cell by a site; it goes back to its place.
+                lassign [dict get $::start_places $name] x y orient
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                utl::warn FLW 989 "released cell $name moved back from $place"
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+                }
+            }
+        }
         if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
@@ -218,7 +232,12 @@ for {set round 1} {[check_antennas] > 0} {incr round} {
 # free, and the rest of each gap gets new ones.
 set taken {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_places [$inst getName]]} continue
+    set name [$inst getName]
+    set place [concat [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $start_places $name]} {
+        if {[dict get $start_places $name] eq $place} continue
+        utl::error FLW 990 "released cell $name moved from [dict get $start_places $name] to $place"
+    }
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
@@ -239,7 +258,7 @@ foreach filler $fillers {
     $inst setPlacementStatus PLACED
     incr restored
 }
-filler_placement $::env(FILL_CELLS)
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 utl::info FLW 988 "fillers: $restored of [llength $fillers] released ones back in place"
 check_placement -verbose
 
