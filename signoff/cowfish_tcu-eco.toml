@@ -124,7 +124,32 @@ reason = "test_mode is 1 only in scan test, which the scan shift simulation on t
 start = "build/flow/results/ihp-sg13g2/cowfish_tcu/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1"]
-reason = "keep-first ECO on the released routed database"
+except = [
+    # keep_first's register, a new sink of the core clock tree
+    "u_config.keep_first$_DFFE_PP0P_",
+    # the 132 cells that the cone swap leaves dead and removes, as eco/patch.tcl lists them
+    # in its report (eco_patch.txt): 106 gates and 26 repair, slew and hold buffers of the released logic
+    "_15988_", "_15989_", "_15990_", "_15991_", "_15992_", "_15994_", "_15995_", "_15996_",
+    "_15997_", "_15998_", "_15999_", "_16000_", "_16001_", "_16002_", "_16003_", "_16004_",
+    "_16005_", "_16006_", "_16007_", "_16008_", "_16009_", "_16010_", "_16087_", "_16088_",
+    "_19695_", "_19696_", "_19698_", "_19699_", "_19700_", "_19701_", "_19702_", "_19703_",
+    "_19704_", "_19705_", "_19706_", "_19707_", "_19708_", "_19709_", "_19710_", "_19711_",
+    "_19712_", "_19713_", "_19714_", "_19715_", "_19716_", "_19717_", "_19720_", "_19721_",
+    "_19723_", "_19724_", "_19725_", "_19727_", "_19728_", "_19731_", "_19732_", "_19734_",
+    "_19735_", "_19739_", "_19740_", "_19742_", "_19743_", "_19746_", "_19747_", "_19751_",
+    "_19752_", "_19754_", "_19755_", "_26135_", "_26136_", "_26137_", "_26138_", "_26139_",
+    "_26143_", "_26144_", "_26146_", "_26148_", "_26149_", "_26152_", "_26153_", "_26154_",
+    "_26155_", "_26159_", "_26160_", "_26161_", "_26162_", "_26163_", "_26164_", "_26165_",
+    "_26166_", "_26168_", "_26170_", "_26171_", "_26172_", "_26173_", "_26174_", "_26176_",
+    "_26177_", "_26179_", "_26180_", "_26181_", "_27215_", "_27216_", "_27217_", "_27218_",
+    "_27220_", "fanout4722", "load_slew12563", "load_slew12565", "load_slew4720", "load_slew4721",
+    "load_slew5145", "load_slew5146", "load_slew5147", "load_slew5148", "load_slew5149",
+    "load_slew5150", "load_slew5151", "load_slew5152", "load_slew5366", "load_slew5367",
+    "load_slew5368", "load_slew5369", "load_slew5370", "load_slew5641", "load_slew5642",
+    "rebuffer10093", "rebuffer10119", "rebuffer10120", "rebuffer10121", "rebuffer8115",
+    "rebuffer8116", "rebuffer8192"
+]
+reason = "keep-first ECO on the released routed database: the new register joins the clock tree, and the gates that fed only the replaced logic are removed"
 
 # ECO TARGETS
 # From the netlist patch: 136 cells copied and 132 released cells swept. Repair may add
