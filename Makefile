@@ -38,6 +38,8 @@ grt: $(GLOBAL_ROUTE)
 route: $(ROUTED)
 final: $(FINAL)
 
+include eco/eco.mk
+
 # STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash
 # changes, so a stage reruns on new content and never on a new file date alone.
@@ -235,8 +237,8 @@ signoff: $(ECO_FINAL)
 
 # Pictures of the final DEF: the floorplan for the README and the supply grid alone for
 # the grid's run records
-runs/layout.png runs/grid.png: runs/%.png: $(FINAL)
-	VIEW=$* DEF=$(RESULTS)/6_final.def PNG=$@ HEIGHT=800 QT_QPA_PLATFORM=offscreen \
+runs/layout.png runs/grid.png runs/eco.png: runs/%.png: $(ECO_FINAL)
+	VIEW=$* DEF=$(ECO_RESULTS)/6_final.def PNG=$@ HEIGHT=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads 2 flow/picture.tcl > $(BUILD)/picture_$*.log 2>&1 || { tail -20 $(BUILD)/picture_$*.log; exit 1; }
 
 pictures: FORCE
@@ -250,4 +252,3 @@ include model/model.mk
 include checks/checks.mk
 include ci.mk
 include checks/handoff_reports.mk
-include eco/eco.mk

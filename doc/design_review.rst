@@ -149,3 +149,52 @@ Second reading
      - The framer hunts for an idle beat after a FRAMING record, a FIFO overflow, a core reset and the end
        of a BIST, as after a capture reset.
      - ``framing``, ``core_reset``
+
+Change review: keep-first log mode
+----------------------------------
+
+The keep-first mode (``CTRL.keep_first``) was added to the taped-out block as a functional ECO on its
+routed database. The change, with the requirements, the specification, the plan and the fail log RTL,
+was given to a reviewer with no part in it. The function held under the cases worked: a drain read and a
+log write never meet on the single-port macros, a write after a drain to the slot just read is safe, the
+lost-record increment fits, and the stop-on-fail path is untouched. The three faults were in the ECO's
+procedure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Copying only the fan-in cones of the changed registers left the log macros' ``wr`` and ``en`` on
+       the released ``retire``. With keep_first 1 and the log full, record 257 was treated as lost by the
+       pointers but written over record 1 at address 0, and the next drain sent record 257.
+     - serious
+     - Every compare point of the released and the resynthesized netlists (registers, macro inputs,
+       clock-gate enables, outputs) is compared, and every point whose function changed is rebuilt
+       (``eco/cones.py``): 61 points changed, among them ``A_WEN``, ``A_MEN``, ``A_REN`` and ``A_ADDR`` of
+       the three log macros, and the new register's two pins were added.
+     - Equivalence of the ECO's final netlist with the resynthesized RTL (equiv and rtl checks of run
+       signoff-8); ``keep_first`` drains the first 256 records of a burst in order on the ECO's final
+       netlist (gate simulation of signoff-8)
+   * - E2
+     - Freezing the supply grid's layers cannot pass an ECO that routes on every layer: new cells reach
+       their pins on Metal1, and ECO nets and the neighbours that the router moves land on Metal5, which
+       carries grid straps and signals.
+     - serious
+     - Only TopVia1 and TopMetal1, which carry no signal wiring, are frozen as layers, with the reason
+       written. The Metal1 to Metal5 grid is judged again on the ECO's database.
+     - Frozen, grid and ir checks of signoff-8; ``make check-em`` on signoff-8
+   * - E3
+     - Taking the ECO's own cells as the only exceptions contradicts the cone swap and the timing repair:
+       gates that fed only the replaced logic are dead and removed, and repair resizes and moves cells.
+     - serious
+     - The released cells are held from repair and locked at every legalization, so none is resized or
+       moved. The exceptions are the new register (a new clock sink) and the 132 cells that the cone swap
+       removes, named from the ECO's dry run. No dead cell stays.
+     - Frozen check of signoff-8, with ``cells_added``, ``cells_removed``, ``cells_resized``,
+       ``cells_moved`` and ``nets_rerouted`` against the ECO's goals

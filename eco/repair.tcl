@@ -56,9 +56,10 @@ proc signoff_parasitics {} {
 signoff_parasitics
 
 # DESIGN RULES, SETUP AND HOLD
-# The patch's nets are repaired on the extracted wires with the release's margins. Every
-# cell of the released layout is held, so repair only adds buffers and sizes the patch's
-# own cells, and the released placement stays as it is.
+# The patch's nets are repaired on the extracted wires. Setup is repaired up to the
+# release's worst slack of 0.739 ns, so that the patch's x1 gates on long wires do not
+# become the block's worst paths. Every cell of the released layout is held, so repair
+# only adds buffers and sizes the patch's own cells, and the released placement stays.
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -71,7 +72,7 @@ foreach inst [$block getInsts] {
 foreach inst $held_cells { $inst setDoNotTouch 1 }
 global_route -start_incremental
 repair_design_helper
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -setup -setup_margin 0.75 -repair_tns 100
 repair_timing -hold -hold_margin 0.07
 foreach inst $held_cells { $inst setDoNotTouch 0 }
 

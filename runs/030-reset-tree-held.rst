@@ -76,18 +76,18 @@ groups run                                         all          3 pass       ele
 Decision
 --------
 
-r11 is taken into the flow (commit 8d34b5e) and signed off whole in run signoff-7, as candidate 1.2. The
+r11 is taken into the flow (commit 8d34b5e) and signed off whole in run signoff-7, as the reset-tree candidate (branch candidate-1.2-reset-tree). The
 setup margin that it gives up stays far above the plan's 0.15 ns. Its hand-off misses the Liberty view
 bound by 0.4 ps at ``scan_out[3]``, a port timed by ``core_clk``, whose pin load grew (signoff-7), and its core
-clock has 89 flops outside the tree's 0.3 ns bound, so release 1.1.1 stays the release. The layout is pictured in ``runs/layout-1.2.png``.
+clock has 89 flops outside the tree's 0.3 ns bound, so release 1.1.1 stays the release. The layout is pictured in ``runs/layout-reset-tree.png``.
 
 Next steps, tried (r12, r13)
 ----------------------------
 
 Branch ``exp/macro-clock-sources`` (commit c077ce7) lets a tree cell smaller than buf_8 take a macro clock
-buffer only within 200 um, on the flow of candidate 1.2. The flow ran to GDS, and no sign-off group was
+buffer only within 200 um, on the flow of the reset-tree candidate. The flow ran to GDS, and no sign-off group was
 run. At the tree stage the two north macros then found no early source: ``u_store.u_msk3`` was clocked
-at 1.79 ns and ``u_store.u_exp3`` at 1.76 ns for an aim of 1.45 ns, where candidate 1.2 had 1.33 and
+at 1.79 ns and ``u_store.u_exp3`` at 1.76 ns for an aim of 1.45 ns, where the reset-tree candidate had 1.33 and
 1.74 ns from the two buf_4 stages. The ECO ended with setup +0.074 ns and hold +0.070 ns, under the
 plan's setup margin, so it was not taken; the worst path was not read. Giving the chosen source a
 stronger driver, where a far macro buffer joins a small one, was tried next (r13).
@@ -98,7 +98,7 @@ sign-off's slack, clocks and electrical groups passed, with setup +0.397 ns; the
 +0.085 ns. Of the core-clock flops, 29 sit more than 0.3 ns from the mean, the latest
 ``u_compare.aligned_beat[72]`` at 0.308 ns. The worst setup path runs from
 ``u_window.packet_tag[3]`` to ``u_window.timeout_event``. It was not taken: the spread is nearly closed
-but the setup margin fell by a third against candidate 1.2, and no whole sign-off was run.
+but the setup margin fell by a third against the reset-tree candidate, and no whole sign-off was run.
 
 Not checked here
 ----------------

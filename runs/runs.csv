@@ -47,6 +47,6 @@ signoff-6,2026-12-20,78d3b04,signoff,0.739,0.000,0.074,711,0,681560,33032,SIGNOF
 030-r9,2026-12-20,8d34b5e,signoff-partial,0.432,,0.086,734,,,33163,reset tree held and its top net driven from the tree's centre (an earlier version of flow/reset_tree.tcl): 15 cells from the synchronizer to every load; slack clocks electrical pass
 030-r10,2026-12-20,8d34b5e,signoff-partial,0.391,,0.084,734,,,33631,as r9 with the top buffer beside the reset's driver (an earlier version): 17 cells deep; electrical fails on one SRAM input slew
 030-r11,2026-12-20,8d34b5e,signoff-partial,0.654,,0.076,174,,,32718,reset tree held with the synchronizer and its bypass at the tree's centre: 7 cells from the synchronizer to every load; slack clocks electrical power ir pass
-signoff-7,2026-12-20,8d34b5e,signoff,0.654,0.000,0.076,174,0,683145,32713,SIGNOFF PASS from a clean clone (29 groups with the lock) and every own check passes; --release gives SIGNOFF PASS (30 groups); make handoff passes; make handoff-timing matches sign-off at every endpoint but its Liberty view check fails at scan_out[3] (5.4 ps against 5); candidate 1.2 not released
-030-r12,2026-12-20,c077ce7,eco,0.074,,0.070,,,,,as candidate 1.2 with small tree cells kept from far macro clock buffers: the two north store macros lose their early source and setup falls to +0.074 ns at the ECO's end; not taken
-030-r13,2026-12-20,0754d0c,signoff-partial,0.397,,0.085,,,,,as candidate 1.2 with a buf_16 on any tree cell that takes a macro clock buffer over 200 um away: flops over 0.3 ns from the mean fall from 89 to 29 (latest 0.308 ns); slack clocks electrical pass; not taken
+signoff-7,2026-12-20,8d34b5e,signoff,0.654,0.000,0.076,174,0,683145,32713,SIGNOFF PASS from a clean clone (29 groups with the lock) and every own check passes; --release gives SIGNOFF PASS (30 groups); make handoff passes; make handoff-timing matches sign-off at every endpoint but its Liberty view check fails at scan_out[3] (5.4 ps against 5); reset-tree candidate not released
+030-r12,2026-12-20,c077ce7,eco,0.074,,0.070,,,,,as the reset-tree candidate with small tree cells kept from far macro clock buffers: the two north store macros lose their early source and setup falls to +0.074 ns at the ECO's end; not taken
+030-r13,2026-12-20,0754d0c,signoff-partial,0.397,,0.085,,,,,as the reset-tree candidate with a buf_16 on any tree cell that takes a macro clock buffer over 200 um away: flops over 0.3 ns from the mean fall from 89 to 29 (latest 0.308 ns); slack clocks electrical pass; not taken

@@ -1,5 +1,5 @@
-Seventh whole sign-off run (release 1.2)
-========================================
+Seventh whole sign-off run (reset-tree candidate)
+=================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 8d34b5e with an empty ``build/``. The
 flow rebuilt layout r11 of run 030 (the same final DEF), whose core reset tree is held with its
