@@ -88,16 +88,10 @@ switch $view {
         gui::set_display_controls "Instances/*" visible true
         gui::set_display_controls "Instances/Physical/Fill cell" visible false
         gui::set_display_controls "Misc/Instances/Names" visible true
-        set patch 0
         foreach inst [$block getInsts] {
             if {![regexp {^eco_|keep_first} [$inst getName]]} continue
             gui::highlight_inst [$inst getName] 1
-            incr patch
         }
-        set x [expr {[$die xMax] / double($dbu) + 60}]
-        set y [expr {[$die yMax] / double($dbu) - 100}]
-        gui::add_label $x $y "$patch patch cells" "left center" yellow 10
-        set margin 740
     }
     grid {
         # SUPPLY GRID
