@@ -3,11 +3,11 @@
 # Each reads the layout from its own copy, taken again whenever the flow's DEF changes,
 # so a flow run that rewrites the DEF meanwhile never leaves a check reading half a file.
 CHECKS := build/checks
-CHECK_DEF ?= build/flow/cowfish_tcu_routed.def
+CHECK_DEF ?= $(ECO_RESULTS)/6_final.def
 CHECK_LAYOUT := $(CHECKS)/cowfish_tcu_routed.def
 CHECK_NETLIST := $(CHECKS)/cowfish_tcu_routed.v
 CHECK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-SIGNOFF_RUN ?= build/signoff/cowfish_tcu
+SIGNOFF_RUN ?= build/signoff/cowfish_tcu-eco
 EM_DEF ?= $(SIGNOFF_RUN)/layout/final.def
 
 .PHONY: check-trunks check-scan check-bist-netlist check-em check-taps FORCE
@@ -44,8 +44,8 @@ check-taps: $(CHECK_LAYOUT)
 	python3 checks/tap_positions.py $(CHECK_LAYOUT)
 
 # Placed cells by class against the synthesis netlist, for the cell count in the run records
-CELL_DEF ?= $(RESULTS)/6_final.def
-CELL_NETLIST ?= build/flow/synth/cowfish_tcu.v
+CELL_DEF ?= $(ECO_RESULTS)/6_final.def
+CELL_NETLIST ?= $(ECO_NETLIST)
 
 .PHONY: cell-classes
 cell-classes:

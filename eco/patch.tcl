@@ -99,6 +99,27 @@ foreach cell $eco_cells {
     }
 }
 
+# RELEASED DEAD CELLS
+# Gates and buffers of the released layout whose outputs drive nothing. Unread macro
+# outputs are left alone.
+proc has_load {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+set released_dead {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [has_load $net]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {$inst in $patch_insts || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lappend released_dead [$net getName]
+    puts $report "drives nothing in the released layout: [$inst getName]"
+}
+
 # REWIRED PINS
 set old_nets {}
 foreach point $eco_rewired {
@@ -115,14 +136,9 @@ foreach point $eco_rewired {
 
 # DEAD CELLS
 # Gates that fed only the replaced logic are removed, with the antenna diodes on their
-# nets, back to the first net that still has a load.
-proc has_load {net} {
-    if {[llength [$net getBTerms]]} { return 1 }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { return 1 }
-    }
-    return 0
-}
+# nets, back to the first net that still has a load. So are released gates that
+# already drove nothing.
+set old_nets [concat $old_nets $released_dead]
 set removed {}
 set kept_nets {}
 while {[llength $old_nets]} {

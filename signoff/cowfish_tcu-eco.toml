@@ -127,6 +127,8 @@ layers = ["TopVia1", "TopMetal1"]
 except = [
     # keep_first's register, a new sink of the core clock tree
     "u_config.keep_first$_DFFE_PP0P_",
+    # a clock tree buffer of the released layout that drives nothing, removed with the dead gates
+    "clkbuf_9_17__f_core_clk",
     # the 132 cells that the cone swap leaves dead and removes, as eco/patch.tcl lists them
     # in its report (eco_patch.txt): 106 gates and 26 repair, slew and hold buffers of the released logic
     "_15988_", "_15989_", "_15990_", "_15991_", "_15992_", "_15994_", "_15995_", "_15996_",
@@ -149,7 +151,7 @@ except = [
     "rebuffer10093", "rebuffer10119", "rebuffer10120", "rebuffer10121", "rebuffer8115",
     "rebuffer8116", "rebuffer8192"
 ]
-reason = "keep-first ECO on the released routed database: the new register joins the clock tree, and the gates that fed only the replaced logic are removed"
+reason = "keep-first ECO on the released routed database: the new register joins the clock tree, and the gates that fed only the replaced logic are removed, with a released clock buffer that drove nothing"
 
 # ECO TARGETS
 # From the netlist patch: 136 cells copied and 132 released cells swept. Repair may add
