@@ -119,10 +119,10 @@ Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A CONFIG beat writes the register at its address with bits of ``seq_data``. A write to an address that is
-not listed has no effect. A write takes effect at the second rising edge of ``core_clk`` after the transfer
-edge: the register holds the new value from that edge, and a CTRL action clears its flags and counters
-at that edge. The timeout in use follows two edges later. A response header that is checked within
-three cycles of the write taking effect can see the old or the new value.
+not listed has no effect. The register is loaded at the first rising edge of ``core_clk`` after the
+transfer edge and holds the new value from that edge. A CTRL action clears its flags and counters one
+edge later, at the second edge, and the timeout in use follows by the fourth edge. A response header
+that is checked between the first and the fourth edge can see the old or the new value.
 
 ========= =========== =========== ===================================================================
 Address   Name        Reset       Fields
@@ -311,8 +311,8 @@ the log:
   It makes way for the next record as a written record would, so record selection and priority are
   unchanged. A discarded record takes no cycle of the log, so a drain read can use that cycle.
 
-A record that reaches the log in the cycle that ends at the edge where a CTRL write takes effect follows
-the old keep_first value. The first record after a drain read has taken a full log down to 255 records
+A record that reaches the log in the cycle that ends at the edge where keep_first is loaded follows the
+old value. The first record after a drain read has taken a full log down to 255 records
 is written and fills the log again.
 
 The fail stream sends each record as three words, word 0 first, on ``fail_data``. A word moves on each
@@ -424,14 +424,14 @@ write to a full log, keep_first 0                           the oldest record is
 record reaching a full log, keep_first 1                    the record is discarded and counted, the log
                                                             keeps its records in order
 discarded record and drain read in one cycle                the drain read takes the cycle
-keep_first taking effect as a record reaches a full log     a record in the cycle that ends at that edge
+keep_first loaded as a record reaches a full log            a record in the cycle that ends at that edge
                                                             follows the old value
 keep_first cleared while the log is full                    the next record overwrites the oldest
 BIST start or end with keep_first 1                         as under TAP and memory BIST, keep_first
                                                             keeps its value
 first record after the log falls from full to 255           written, the log is full again
 clear action and counter or flag event in one cycle         flags keep the event, counters clear
-configuration write and response header near in time        free within three cycles of taking effect
+configuration write and response header near in time        free from the first to the fourth edge
 BIST request and traffic                                    waits as under TAP and memory BIST
 DESKEW write and capture reset                              both lead to hunt, settings sent after both
 =========================================================== =============================================
