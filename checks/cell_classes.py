@@ -13,6 +13,7 @@ ADDED = [
     ("slew, capacitance and fanout repair", r"(load_slew|fanout|max_cap|max_length|wire)\d+"),
     ("hold delay", r"hold\d+"),
     ("port buffers", r"(input|output)\d+|scan_(in|out)_\d+_buffer"),
+    ("keep-first ECO patch", r"eco_(cell|tie)_\d+|u_config\.keep_first\$\w+"),
 ]
 BY_MASTER = [
     ("antenna diodes", r"sg13g2_antennan?p"),

@@ -45,7 +45,7 @@ check-taps: $(CHECK_LAYOUT)
 
 # Placed cells by class against the synthesis netlist, for the cell count in the run records
 CELL_DEF ?= $(ECO_RESULTS)/6_final.def
-CELL_NETLIST ?= $(ECO_NETLIST)
+CELL_NETLIST ?= build/flow/synth/cowfish_tcu.v
 
 .PHONY: cell-classes
 cell-classes:
