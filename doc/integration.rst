@@ -6,9 +6,9 @@ on three asynchronous clocks (core 133 MHz, capture 125 MHz, TCK up to 20 MHz), 
 TopMetal1 taps and leaves TopMetal2 to the chip. These notes give what the chip top needs to place,
 supply, clock, time and test it.
 
-The tables come from run signoff-6, the whole sign-off run of release 1.1.1 (commit 78d3b04), and every
-figure names the run that made it. Release 1.1.1 has the layout of release 1.1 and differs from it only
-in how the timing views are written. Tables marked *generated* are written by
+The tables come from run signoff-8, the whole sign-off run of release 1.2 (commit 24cec77), and every
+figure names the run that made it. Release 1.2 is release 1.1.1's layout with the keep-first ECO of the
+fail log (below). Tables marked *generated* are written by
 ``checks/integration_tables.py`` from one sign-off run, and one call refreshes them all::
 
    make integration-doc SIGNOFF_RUN=build/signoff/NAME RUN_NAME=NAME
@@ -16,12 +16,27 @@ in how the timing views are written. Tables marked *generated* are written by
 IR drop and EM figures rest on the power of the peak workload, which the sign-off command takes from
 the typical Liberty and the SRAMs' typical tables, so they are estimates.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the fail log's keep-first mode, ``CTRL[3]``, which resets to 0 and leaves the unit as
+1.1.1 while it is 0. For the chip top:
+
+- Ports, pin shapes, pin order, outline, supply taps and the TopMetal1 grid are those of 1.1.1. The LEF
+  abstract is unchanged in everything that the top reads.
+- The netlist, parasitics and timing views are new, since 136 cells were added by the patch and 122 by
+  its repair, and 133 removed. Every view must be taken again from this release.
+- The scan chain on ``scan_in[4]`` and ``scan_out[4]`` is one flop longer (419 flops): the new register
+  sits between ``u_compare.tag_stage2[1]`` and ``u_ingress.position[0]``. Test patterns for that chain
+  must be generated again.
+- Software that writes CTRL must write bit 3 as 0 to keep the behaviour of 1.1.1.
+
 Views and reports
 -----------------
 
-``make handoff`` builds the views from the final database under ``build/handoff/``. It also makes the
-reports under ``build/handoff/reports/`` (``make handoff-reports``) from the sign-off run that
-``make signoff`` leaves in ``build/signoff/cowfish_tcu``, or from the run that ``SIGNOFF_RUN`` names.
+``make handoff`` builds the views from the ECO's final database under ``build/handoff/``. It also makes
+the reports under ``build/handoff/reports/`` (``make handoff-reports``) from the sign-off run that
+``make signoff`` leaves in ``build/signoff/cowfish_tcu-eco``, or from the run that ``SIGNOFF_RUN`` names.
 The reports use that run's report, its own copy of the layout, its database and its extraction.
 
 =================== ================================== ==============================================
@@ -61,11 +76,11 @@ stream, status, TAP, test pins, core clock and core reset on the south edge. The
 that feed store slice k stand opposite that slice, slice 0 lowest, and lanes 4k to 4k+3 stand opposite
 it on the east edge. The tables give the order, in runs of one bus, with the first and last pin centres
 along the edge. Every pin is listed by ``checks/pin_order.py`` in ``reports/pin_order.csv``. The order
-fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-5 pin for pin.
+fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-8 pin for pin.
 
 .. generated pins: begin
 
-.. table:: West edge, 283 pins in order of rising y, run signoff-6 (generated)
+.. table:: West edge, 283 pins in order of rising y, run signoff-8 (generated)
 
    ======= ============================== =========== ========= ==========
    Order   Pins                           From y (um) To y (um) Pitch (um)
@@ -82,7 +97,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-5
    251-282 seq_data[96] to seq_data[127]  2068.92     2107.98   1.26
    ======= ============================== =========== ========= ==========
 
-.. table:: East edge, 130 pins in order of rising y, run signoff-6 (generated)
+.. table:: East edge, 130 pins in order of rising y, run signoff-8 (generated)
 
    ====== =============================== =========== ========= ==========
    Order  Pins                            From y (um) To y (um) Pitch (um)
@@ -92,7 +107,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-5
    66-129 lane_data[64] to lane_data[127] 1660.26     2107.56   2.52
    ====== =============================== =========== ========= ==========
 
-.. table:: South edge, 113 pins in order of rising x, run signoff-6 (generated)
+.. table:: South edge, 113 pins in order of rising x, run signoff-8 (generated)
 
    ====== ========================================================================================= =========== ========= ==========
    Order  Pins                                                                                      From x (um) To x (um) Pitch (um)
@@ -116,7 +131,7 @@ Each rail enters at five TopMetal1 taps on the north-south centre line, the bloc
 
 .. generated taps: begin
 
-.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-6 (generated)
+.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-8 (generated)
 
    ==== ========= ======= ================================================= =============
    Rail Layer     x (um)  y (um)                                            Size (um)
@@ -142,23 +157,23 @@ from the currents of the sign-off IR analysis.
 
 .. generated supply: begin
 
-.. table:: Static IR drop at 124.3 mW, run signoff-6, estimate (generated)
+.. table:: Static IR drop at 124.4 mW, run signoff-8, estimate (generated)
 
    ==== ========= =========== ================== ======================================
    Rail Drop (mV) At peak (%) At 1.25 x peak (%) Worst at (um)
    ==== ========= =========== ================== ======================================
-   VDD  2.28      0.190       0.238              clkbuf_leaf_38_cap_clk (1447.7, 782.0)
+   VDD  2.29      0.191       0.238              clkbuf_leaf_38_cap_clk (1447.7, 782.0)
    VSS  2.67      0.222       0.278              clkbuf_6_3__f_cap_clk (1416.4, 779.0)
    ==== ========= =========== ================== ======================================
 
-.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-6, estimate (generated)
+.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-8, estimate (generated)
 
    ================================ ======= ===== ==========================================================
    Layer                            Items   Worst Where
    ================================ ======= ===== ==========================================================
-   Metal1                           242,068 0.63  VDD 0.1 mA over 0.44 um at (1342.1, 782.5)
-   Metal1 cell pins                 190,983 0.56  VSS 0.0 mA over 0.23 um at (1138.1, 771.1)
-   Metal1 rail current in cell pins 80,758  0.63  VSS 0.1 mA beside fanout11926 at (1373.2, 778.7)
+   Metal1                           242,338 0.63  VDD 0.1 mA over 0.44 um at (1342.1, 782.5)
+   Metal1 cell pins                 191,468 0.56  VSS 0.0 mA over 0.23 um at (1138.1, 771.1)
+   Metal1 rail current in cell pins 80,967  0.63  VSS 0.1 mA beside fanout11926 at (1373.2, 778.7)
    Metal1 rails, line model         9,392   0.71  VSS 109.7 uA from the west over 70.6 um at (1441.2, 778.7)
    Metal4 macro pins                16,972  0.71  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
    Metal5                           99,891  0.66  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
@@ -200,13 +215,13 @@ SRAMs' clock pins are taken from a level of the core tree about 0.6 ns ahead of 
 
 .. generated clocks: begin
 
-.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-6 (generated)
+.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-8 (generated)
 
    ======== ====== ===== ===== ===== ===== ===== ===============
    Clock    Corner Flops Mean  Min   Max   Skew  SRAM clock pins
    ======== ====== ===== ===== ===== ===== ===== ===============
-   core_clk slow   4597  2.327 2.041 2.620 0.580 1.206 to 2.156
-   core_clk fast   4597  1.001 0.877 1.126 0.249 0.508 to 0.944
+   core_clk slow   4598  2.327 2.041 2.612 0.571 1.206 to 2.156
+   core_clk fast   4598  1.000 0.877 1.122 0.245 0.508 to 0.944
    cap_clk  slow   1900  1.816 1.643 2.048 0.405 none
    cap_clk  fast   1900  0.744 0.687 0.850 0.163 none
    jtag_tck slow   289   0.637 0.631 0.652 0.021 none
@@ -226,22 +241,22 @@ spread of that row.
 
 .. generated ports: begin
 
-.. table:: Clock arrival at the port registers (ns from the pin), run signoff-6 (generated)
+.. table:: Clock arrival at the port registers (ns from the pin), run signoff-8 (generated)
 
    ======== =================== ======= ========= ============== ============== ============== ==============
    Clock    Interface           Ports   Registers Slow           Slow from mean Fast           Fast from mean
    ======== =================== ======= ========= ============== ============== ============== ==============
-   core_clk sequencer           inputs  281       2.208 to 2.577 +0.250         0.964 to 1.105 +0.104
+   core_clk sequencer           inputs  281       2.208 to 2.569 +0.242         0.963 to 1.101 +0.100
    core_clk sequencer           outputs 2         2.239 to 2.240 -0.088         0.966 to 0.967 -0.034
-   core_clk fail stream, status inputs  9         1.474 to 2.476 -0.853         0.642 to 1.076 -0.359
-   core_clk fail stream, status outputs 71        2.317 to 2.364 +0.037         0.996 to 1.043 +0.042
-   cap_clk  lanes               inputs  128       1.678 to 1.845 -0.138         0.687 to 0.758 -0.057
-   jtag_tck TAP                 inputs  9         0.637 to 0.643 +0.006         0.287 to 0.292 +0.003
+   core_clk fail stream, status inputs  9         1.473 to 2.483 -0.853         0.642 to 1.078 -0.359
+   core_clk fail stream, status outputs 71        2.316 to 2.366 +0.039         0.995 to 1.043 +0.043
+   cap_clk  lanes               inputs  128       1.678 to 1.844 -0.138         0.687 to 0.757 -0.057
+   jtag_tck TAP                 inputs  9         0.637 to 0.643 +0.007         0.287 to 0.292 +0.003
    jtag_tck TAP                 outputs 1         0.652 to 0.652 +0.015         0.295 to 0.295 +0.006
    cap_clk  scan                inputs  5         1.643 to 1.726 -0.173         0.706 to 0.744 -0.038
-   cap_clk  scan                outputs 5         1.644 to 1.728 -0.172         0.704 to 0.746 -0.040
-   core_clk scan                inputs  11        2.240 to 2.397 -0.087         0.967 to 1.079 +0.079
-   core_clk scan                outputs 11        2.296 to 2.410 +0.083         0.999 to 1.080 +0.079
+   cap_clk  scan                outputs 5         1.645 to 1.728 -0.171         0.704 to 0.746 -0.040
+   core_clk scan                inputs  11        2.240 to 2.398 -0.087         0.967 to 1.080 +0.080
+   core_clk scan                outputs 11        2.299 to 2.415 +0.088         0.999 to 1.082 +0.081
    ======== =================== ======= ========= ============== ============== ============== ==============
 
 .. generated ports: end
@@ -325,7 +340,7 @@ its instruction register is 4 bits wide.
 #. Clear the run bit and set it again for another run. Clearing it during a run aborts the BIST.
 
 Fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7 and log macro
-``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-5 the BIST was done 22.2 us after the run
+``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-8 the BIST was done 22.2 us after the run
 bit, with no memory failed. When the BIST starts, the records in the log are discarded and counted as
 lost, and when it ends, the tag window, the rotation and the log restart empty.
 
@@ -334,7 +349,8 @@ Scan from the chip's pins
 
 Every flop outside the TAP is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 10
 are clocked by ``core_clk`` and chains 11 to 15 by ``cap_clk``, so no chain crosses a clock. In run
-signoff-5 the core chains held 417 to 418 flops and the capture chains 380 each.
+signoff-8 the core chains held 417 to 419 flops (419 on chain 4, which holds the keep-first register) and
+the capture chains 380 each.
 
 - Set ``test_mode`` to 1 for the whole test. It forces every clock gate open and bypasses every reset
   synchronizer.
@@ -347,27 +363,27 @@ signoff-5 the core chains held 417 to 418 flops and the capture chains 380 each.
 
 Only shift is timed. Capture cycles (``test_mode`` at 1 and ``scan_en`` at 0) have no mode of their
 own, so their timing is not checked. The scan shift simulation through every chain passed on the netlist
-of run signoff-5.
+of run signoff-8.
 
 Timing at hand-off
 ------------------
 
 .. generated timing: begin
 
-.. table:: Worst slack (ns), extracted parasitics, run signoff-6 (generated)
+.. table:: Worst slack (ns), extracted parasitics, run signoff-8 (generated)
 
    ===== =============== ====== =========== ====== ==========
    Mode  Corner          Setup  Setup group Hold   Hold group
    ===== =============== ====== =========== ====== ==========
-   func  slow_1p08V_125C +0.739 core_clk    +0.241 core_clk
-   func  fast_1p32V_m40C +1.823 core_clk    +0.074 cap_clk
-   shift slow_1p08V_125C +5.441 path delay  +0.241 core_clk
+   func  slow_1p08V_125C +0.766 core_clk    +0.260 core_clk
+   func  fast_1p32V_m40C +1.820 core_clk    +0.074 cap_clk
+   shift slow_1p08V_125C +5.441 path delay  +0.260 core_clk
    shift fast_1p32V_m40C +6.769 path delay  +0.074 cap_clk
-   bist  slow_1p08V_125C +0.739 core_clk    +0.241 core_clk
-   bist  fast_1p32V_m40C +1.823 core_clk    +0.074 cap_clk
+   bist  slow_1p08V_125C +0.766 core_clk    +0.260 core_clk
+   bist  fast_1p32V_m40C +1.820 core_clk    +0.074 cap_clk
    ===== =============== ====== =========== ====== ==========
 
-Run signoff-6 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
+Run signoff-8 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
 
 .. generated timing: end
 
@@ -376,14 +392,14 @@ The full paths are in ``reports/timing.rpt``.
 ``make handoff-timing`` reads the handed-off netlist, SPEF and constraints in a fresh timing session, one
 mode and corner a session, and compares every endpoint with the sign-off run. Each constraint file counts
 its port delays from the register nearest that corner's mean clock arrival, as the sign-off does, so it
-holds only with its own corner's Liberty and SPEF. On the views of run signoff-6 every endpoint gave the
+holds only with its own corner's Liberty and SPEF. On the views of run signoff-8 every endpoint gave the
 sign-off's slack in all three modes at the slow, typical and fast corners (72 worst slacks, every one
 0.0 ps off).
 
 The timing views are written with the sign-off timing's choice of arc at cells with conditional arcs
 (run 028). They agree with flat timing within 5 ps at every port with under 20 fF on its pin and on the
 pins of the clocks that time it, with the signed-off drivers, and at every port with one input
-transition (``make handoff-timing`` on run signoff-6; worst 1.9 ps with the drivers, 4.8 ps with one
+transition (``make handoff-timing`` on run signoff-8; worst 3.9 ps with the drivers, 4.9 ps with one
 transition). At the ports with more than that (every port timed by ``cap_clk``, whose pin carries 0.09
 to 0.11 pF of wire to its tree, which takes in the lane inputs, and a few inputs with long wires of
 their own, such as ``scan_in[0]`` and some sequencer inputs) the view lumps that wire on the pin and differs from flat timing by up to 37 ps with

@@ -50,3 +50,7 @@ signoff-6,2026-12-20,78d3b04,signoff,0.739,0.000,0.074,711,0,681560,33032,SIGNOF
 signoff-7,2026-12-20,8d34b5e,signoff,0.654,0.000,0.076,174,0,683145,32713,SIGNOFF PASS from a clean clone (29 groups with the lock) and every own check passes; --release gives SIGNOFF PASS (30 groups); make handoff passes; make handoff-timing matches sign-off at every endpoint but its Liberty view check fails at scan_out[3] (5.4 ps against 5); reset-tree candidate not released
 030-r12,2026-12-20,c077ce7,eco,0.074,,0.070,,,,,as the reset-tree candidate with small tree cells kept from far macro clock buffers: the two north store macros lose their early source and setup falls to +0.074 ns at the ECO's end; not taken
 030-r13,2026-12-20,0754d0c,signoff-partial,0.397,,0.085,,,,,as the reset-tree candidate with a buf_16 on any tree cell that takes a macro clock buffer over 200 um away: flops over 0.3 ns from the mean fall from 89 to 29 (latest 0.308 ns); slack clocks electrical pass; not taken
+031-a,2026-12-21,5133621,signoff-partial,0.397,,0.074,,,682750,33167,keep-first ECO on release 1.1.1's routed database with repair at the release's 0.2 ns setup margin: frozen equiv slack clocks electrical pass; worst path through the copied CONFIG decode into u_config.keep_first
+031-b,2026-12-21,cb5001b,signoff-partial,0.772,,0.074,,,682910,33181,as 031-a with setup repaired to 0.75 ns: 14 more buffers and 6 patch gates upsized; nets rerouted 969
+031-c,2026-12-21,f25b81b,signoff-partial,0.766,,0.074,,,682710,33157,as 031-b with the released clock buffer that drove nothing swept: 133 cells removed; nets rerouted 1000 after two trunk rounds; power ir grid routing pass
+signoff-8,2026-12-21,24cec77,signoff,0.766,0.000,0.074,,0,682706,33157,release 1.2: release 1.1.1's database rebuilt and the keep-first ECO applied from a clean clone; SIGNOFF PASS with the ECO's configuration (31 groups with the lock and the frozen check) and every own check passes; --release gives SIGNOFF PASS (32 groups); make handoff and make handoff-timing pass

@@ -11,78 +11,82 @@ data and masks, three single-port SRAMs for the fail log, a memory BIST and a JT
 
 ## Status
 
-Release 1.1.1 is commit 78d3b04 (tag `release-1.1.1`), checked by run [signoff-6](runs/signoff-6.rst),
-a whole `make signoff` from a clean clone: the sign-off command gives SIGNOFF PASS in every group that
-applies, and every check of the project's own passes. Nothing stands in `signoff/pending`.
-`signoff run --release` on the same netlist and layout gave SIGNOFF PASS in 30 groups, with the lock
-compared. From that run `make handoff` and `make handoff-timing` both pass. The table below is that
-release's.
-
-The main branch has moved on to candidate 1.2 (commit 8d34b5e, run [signoff-7](runs/signoff-7.rst)),
-which holds the core reset as a planned tree. It passes the sign-off command, `--release` and every own
-check, but `make handoff-timing` misses its Liberty view bound by 0.4 ps at one port, and 89 core-clock
-flops sit outside the tree's 0.3 ns bound that 1.1 met, so 1.1.1 stays the release (below). `git checkout release-1.1.1` rebuilds the release.
+Release 1.2 is commit 24cec77 (tag `release-1.2`), checked by run [signoff-8](runs/signoff-8.rst), a
+whole `make signoff` from a clean clone. It rebuilds release 1.1.1's routed database unchanged, applies
+the keep-first ECO to it (below), and signs off the ECO's layout with its own configuration,
+`signoff/cowfish_tcu-eco.toml`: SIGNOFF PASS in every group that applies, the frozen check and the
+faults included, and every check of the project's own passes. Nothing stands in `signoff/pending`.
+`signoff run --release` on the same netlist and layout gave SIGNOFF PASS in 32 groups, and from that
+run `make handoff` and `make handoff-timing` both pass. The table below is that release's. `git checkout
+release-1.1.1` still rebuilds 1.1.1.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.739 ns, shift +5.44 ns | signoff-6 | met |
-| hold, every mode, fast corner | no violation | +0.074 ns | signoff-6 | met |
-| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.22% (VSS), 0.19% (VDD) at 124.3 mW | signoff-6 | met |
-| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.71 (Metal1 rail line model, Metal4 macro pin); Metal5 0.66, TopVia1 0.19 | signoff-6, `make check-em` | met |
-| clock trunks on a double rule | every net above the leaf drivers | 641 of 641 trunk nets | signoff-6, `make check-trunks` | met |
-| stop-on-fail | at most 9 core cycles | 7 cycles | signoff-6, `tests/stop_latency.sh` | met |
-| compare rate, workload run | at least 99% | 99.98% | signoff-6 | met |
-| outline and utilization | 3:2 at 53%, fixed at RTL freeze | 52.2%, 33,032 cells placed, die 1,506.72 x 2,260.44 um | signoff-6 | met |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | signoff-6 | met |
-| scan shift and BIST on the final netlist | pass | 16 chains intact; BIST done, no memory failed | signoff-6, `make check-scan check-bist-netlist` | met |
-| four-state reset | no control output unknown | pass | signoff-6, `tools/reset_xcheck.sh` | met |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 100% (one exclusion); 30 of 30 and 19 of 20 | signoff-6 | met |
+| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.766 ns, shift +5.44 ns | signoff-8 | met |
+| hold, every mode, fast corner | no violation | +0.074 ns | signoff-8 | met |
+| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.22% (VSS), 0.19% (VDD) at 124.4 mW | signoff-8 | met |
+| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.71 (Metal1 rail line model, Metal4 macro pin); Metal5 0.66, TopVia1 0.19 | signoff-8, `make check-em` | met |
+| clock trunks on a double rule | every net above the leaf drivers | 641 of 641 trunk nets | signoff-8, `make check-trunks` | met |
+| stop-on-fail | at most 9 core cycles | 7 cycles | signoff-8, `tests/stop_latency.sh` | met |
+| compare rate, workload run | at least 99% | 99.98% | signoff-8 | met |
+| keep-first drain at the heaviest load | one record every 3 core cycles | every 3 cycles, first 256 records in order | signoff-8 | met |
+| outline and utilization | 3:2 at 53%, fixed at RTL freeze | die 1,506.72 x 2,260.44 um, 33,157 cells placed | signoff-8 | met |
+| DRC and LVS | clean | 0 markers, LVS pass | signoff-8 | met |
+| scan shift and BIST on the final netlist | pass | 16 chains intact, the new register on chain 4; BIST done, no memory failed | signoff-8, `make check-scan check-bist-netlist` | met |
+| four-state reset | no control output unknown | pass | signoff-8, `tools/reset_xcheck.sh` | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines and branches 100% (one exclusion); 30 of 30 and 19 of 20; 4 of 4 keep-first faults | signoff-8 | met |
+| ECO size, own goals | added 600, removed 750, resized 0, moved 0, rerouted 1,000 at most | 258, 133, 0, 0, 1,000 | signoff-8 | met |
 
 Power, IR drop and EM rest on the typical Liberty and the SRAMs' typical tables, so they are
-estimates. The flow repairs to margins derived from the gap between its estimates and the sign-off's
-extraction ([plan, timing margins](doc/plan.rst)), and the closed layout keeps at least 0.15 ns of
-setup and 0.05 ns of hold slack in every mode at every corner. Still open:
+estimates. Still open:
 
 - Each of the 281 sequencer inputs carries a hold delay cell (282 cells in all), with at least 0.99 ns
-  of setup slack left (`make port-inputs` on signoff-5; on candidate 1.2, 277 cells on 275 inputs and
-  0.993 ns). A clock branch of their own, tuned on placement estimates, failed sign-off after routing
-  ([024](runs/024-sequencer-port-clocks.rst)). Earlier clocks set in the routed-stage ECO on the
-  extracted wires moved 4 of 30 leaves: the nets above them are full at the fanout limit, one tree level
-  costs up to 0.26 ns at the slow corner, and the layout ended with more cells and less setup slack
-  ([029](runs/029-sequencer-clocks-eco.rst)).
-- In release 1.1.1 the core reset's tree is reshaped by design repair (paths of 5 to 21 cells).
-  Candidate 1.2 holds it as planned, 7 cells to every load ([030](runs/030-reset-tree-held.rst)).
-- The timing views lump a port's wire on its pin. At the ports timed by `cap_clk`, whose pin carries
-  0.09 to 0.11 pF, and at a few inputs with long wires, they differ from flat timing by up to 37 ps
-  with the signed-off drivers (45 ps on candidate 1.2), and `make handoff-timing` reports them without
-  a bound; the integration notes ask for flat timing there ([signoff-6](runs/signoff-6.rst)). The bound
-  of 5 ps for ports under 20 fF does not hold on every layout either: on candidate 1.2, whose `core_clk`
-  pin carries 16 fF (12.8 fF in 1.1.1, whose root buffer is a buf_4 where the candidate has a buf_8), output setup
-  at `scan_out[3]` is 5.4 ps off. Why the error grows with that load was not traced.
+  of setup slack left (`make port-inputs` on signoff-5). A clock branch of their own failed sign-off
+  after routing ([024](runs/024-sequencer-port-clocks.rst)), and earlier clocks set in the routed-stage
+  ECO moved 4 of 30 leaves ([029](runs/029-sequencer-clocks-eco.rst)).
+- The core reset's tree is reshaped by design repair (paths of 5 to 21 cells). A flow that holds it as
+  planned is kept on the branch `candidate-1.2-reset-tree` (below).
+- The timing views lump a port's wire on its pin. At the ports timed by `cap_clk` and at a few inputs
+  with long wires they differ from flat timing by up to 37 ps on release 1.1.1, and `make
+  handoff-timing` reports them without a bound; the integration notes ask for flat timing there.
+- Nets rerouted by the ECO sit at their goal of 1,000, and 28 of its 136 cells were legalized more than
+  12 rows from their start, one 191.7 um away, since the rows around the log's pointer logic are full
+  ([031](runs/031-keep-first-eco.rst)).
+- A header record lost to a full header queue is counted, but no test reaches that case from the ports:
+  the write register frees every cycle outside a BIST, and beats are dropped during one.
 
-## Candidate 1.2
+## Release 1.2: keep-first log mode
 
-Commit 8d34b5e keeps the RTL, the limits and the outline, and holds the core reset as a planned tree
-([030](runs/030-reset-tree-held.rst)). The tree, eight loads a net, was built after global placement
-in 1.1 too, but design repair reshaped it into paths of 5 to 21 cells. Its buffers and nets are now
-held through every repair, a buf_16 of its own drives the top net, and the synchronizer and its scan
-bypass stand beside that buffer at the tree's centre. Every one of the 2,507 reset loads sits 7 cells
-from the synchronizer, the latest 2.66 ns after it at the slow corner (4.33 ns in 1.1.1). Recovery
-slack rose from +2.06 to +3.93 ns and removal in shift from +0.076 to +0.263 ns.
+`CTRL[3]` (`keep_first`) makes the fail log keep the first records of a burst: a record that finds the
+log full is discarded and counted, not written over the oldest, and its cycle serves a drain read. At
+the heaviest load the log then drains one record every three core cycles, the fail stream's full rate
+([interface, log and fail stream](doc/interface.rst)). With `keep_first` 0 the unit behaves as 1.1.1.
+The ports, pins and outline are unchanged.
 
-Run signoff-7, from a clean clone, gave SIGNOFF PASS with every own check, and `--release` gave SIGNOFF
-PASS in 30 groups. The layout changed with the tree: setup slack +0.654 ns (1.1.1: +0.739), hold
-+0.076 ns (+0.074), 32,713 cells placed (33,032), global route overflow 174 tracks (711), IR drop 0.23%
-on VSS at 125.0 mW (estimates), supply EM worst 0.80 (0.71), and the latest port register of
-`core_clk` 0.395 ns from the mean against the sign-off's bound of 0.5 ns (0.250 ns). The core clock
-tree came out wider: 89 flops sit more than 0.3 ns from the mean, up to 0.472 ns after it, where 1.1.1
-has none; that bound is the tree's own, not a sign-off limit. The SRAM clock hook had hung two macro
-clock buffers, each 0.9 mm away, on two buf_4 trunk stages above those flops. A buf_16 on such stages
-brought the count to 29, the latest at 0.308 ns, but setup to +0.397 ns, and was not taken (run 030).
-`make handoff`
-passes, and the fresh timing session of `make handoff-timing` gives the sign-off's slack at every
-endpoint, but its Liberty view check fails at `scan_out[3]` (above).
-The layout picture is [runs/layout-1.2.png](runs/layout-1.2.png).
+The block was taped out as 1.1.1, so the change is an ECO on its routed database
+([031](runs/031-keep-first-eco.rst)). The RTL, model and testbench changes stand as patches in `eco/`,
+which `make eco-src` applies to a copy; the patched RTL is synthesized as the reference netlist. A
+comparison of every compare point of the released and resynthesized netlists found 61 changed points,
+the log macros' write, enable and address pins among them, and the new register. The patch copies 136
+cells, takes every other net from the released layout by its function, and sweeps the 133 cells left
+driving nothing. It is placed beside its loads with every released cell locked, routed on the touched
+nets, and repaired on the sign-off's extraction with every released cell held. The frozen check keeps
+ports, pins, pin order, outline, clock tree, placement and the TopVia1 and TopMetal1 layers. The change
+review, cases E1 to E3, is in [doc/design_review.rst](doc/design_review.rst).
+
+The first version of the keep-first run failed on the patched RTL: the interface note said that a
+configuration write loads its register at the second edge after the transfer, and every register field
+has been loaded at the first edge since 1.0, with only the CTRL actions at the second. The note was
+corrected and the run's expectation follows it.
+
+## Reset-tree candidate
+
+Branch `candidate-1.2-reset-tree` (commit 8d34b5e, run [signoff-7](runs/signoff-7.rst)) holds the core
+reset as a planned tree on the flow of 1.1.1: every one of the 2,507 reset loads sits 7 cells from the
+synchronizer ([030](runs/030-reset-tree-held.rst)). It passes the sign-off command, `--release` and
+every own check, but its core clock tree came out wider (89 flops more than 0.3 ns from the mean, none in
+1.1.1), its setup slack is +0.654 ns, and `make handoff-timing` misses its Liberty view bound by 0.4 ps
+at `scan_out[3]`. It was not taken. Its picture is [runs/layout-reset-tree.png](runs/layout-reset-tree.png).
 
 ## Release 1.1.1
 
@@ -125,24 +129,25 @@ setup and 33 ps of hold.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through the sign-off command, the flow through global placement with its checks, the equivalence proof and the early sign-off |
-| `make final` | RTL to routed GDS, each stage redone only when its inputs' content changes |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
-| `make handoff` | the views and reports for chip integration under `build/handoff/`, from the sign-off run in `build/signoff/cowfish_tcu` |
+| `make ci` | the test command: model tests, the bench through the sign-off command on the release's and the ECO's configurations, the flow through global placement with its checks, the equivalence proof and the early sign-off |
+| `make final` | RTL to routed GDS of release 1.1.1's database, each stage redone only when its inputs' content changes |
+| `make eco` | the keep-first ECO on that database: the patched copy (`make eco-src`), its synthesis, the netlist patch, its placement and route, repair and GDS |
+| `make signoff` | the ECO's layout through the sign-off command with `signoff/cowfish_tcu-eco.toml`, then the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
+| `make handoff` | the views and reports for chip integration under `build/handoff/`, from the ECO's layout and the sign-off run in `build/signoff/cowfish_tcu-eco` |
 | `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing (`make handoff-liberty`) |
 | `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell, which release 1.1.1 still does |
 | `make model` | the two Murphi models of the tag protocol (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder. The build needs OpenROAD-flow-scripts with the IHP SG13G2
-platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, Python 3 with pytest, and the
+platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Python 3 with pytest, and the
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
 `make ci` passed from a clean clone with an empty HOME in 5 min 1 s (commit 5c383cf).
 
-The testbenches build their stimulus in code, from directed sequences and seeded random traffic, so
-the project has no test input files: `tests/cases/` and `tests/fixtures/` do not exist, and nothing
-in the tests is taken from elsewhere.
+The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
+`tests/cases/` holds the planted mutants of the keep-first lines that the ECO's configuration lists as
+faults. Nothing in the tests is taken from elsewhere, so `tests/fixtures/` does not exist.
 
 ## Documents
 
