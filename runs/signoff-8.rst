@@ -3,8 +3,9 @@ Eighth whole sign-off run (release 1.2)
 
 ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 24cec77 with an empty ``build/``. The
 flow rebuilt release 1.1.1's routed database: its final DEF has the same checksum as the main
-checkout's rebuild of it (``bf2e0f72...``); signoff-6 did not write its checksum down, so the two
-could not be compared directly. The keep-first ECO then ran on it (run 031), and its final DEF equals
+checkout's rebuild of it (``bf2e0f72...``). signoff-6 did not write its checksum down, so the two
+could not be compared directly, but the RTL, constraints and every script of the stages are those of
+commit 78d3b04 (``git diff`` shows only the picture script, the tool table and our own checks). The keep-first ECO then ran on it (run 031), and its final DEF equals
 that of the ECO's last dry run (``1fb7a952...``). The sign-off command ran with the ECO's configuration,
 ``signoff/cowfish_tcu-eco.toml``, beside the working checkout, so the lock was compared too. The figures
 are in ``runs/signoff.csv`` under ``cowfish_tcu-eco``.
