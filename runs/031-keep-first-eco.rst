@@ -76,7 +76,8 @@ Figure                                      signoff-6        signoff-8        EC
 setup slack, every mode and corner (ns)     +0.739           +0.766
 hold slack, every mode and corner (ns)      +0.074           +0.074
 power at the peak workload (mW)             124.3            124.37
-IR drop (%)                                 0.22             0.22
+IR drop, VSS (%)                            0.22             0.22
+supply EM, worst ratio                      0.71             0.71
 cells added                                                  258              at most 600
 cells removed                                                133              at most 750
 cells resized                                                0                0
@@ -84,9 +85,10 @@ cells moved                                                  0                0
 nets rerouted                                                1,000            at most 1,000
 =========================================== ================ ================ ==============
 
-The goals were written from the patch's size before the first layout run of the ECO: 136 copied cells,
-up to 64 repair buffers and up to two new fillers for each new cell, and 132 swept cells with up to
-three fillers under each new cell. The frozen check counts no filler, so the filler allowance is unused.
+The goals were written from the patch's size after the patch step of the first layout run, before its
+repair and before any sign-off check had read it: 136 copied cells (``cones.txt``), up to 64 repair
+buffers and up to two new fillers for each new cell, and the 132 cells that the patch step swept, with up
+to three fillers under each new cell. The frozen check counts no filler, so the filler allowance is unused.
 Nets rerouted sits at its bound: the patch routes 230 nets and repair 223, and the rest are neighbours
 that the detailed router moved and two rounds of the trunk reroute. An earlier layout of the ECO without
 the dead clock buffer's removal and its trunk rounds rerouted 969.
