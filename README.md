@@ -143,7 +143,7 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Pyth
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 5 min 1 s (commit 5c383cf).
+`make ci` passed from a clean clone with an empty HOME in 5 min 9 s (commit 065517c), with the bench on both configurations.
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
 `tests/cases/` holds the planted mutants of the keep-first lines that the ECO's configuration lists as
