@@ -105,7 +105,10 @@ than 12 runs: the first 256 records of a burst drain in order and then one recor
 keep_first is cleared and set while the log is full, the log refills at 255, a BIST starts and ends with
 keep_first 1, and a core reset in mid-burst is followed by an access in the first cycle. Four planted
 mutants of the changed lines (``tests/cases/``) are faults of the ECO's configuration, and the run catches
-each. On the unpatched RTL the phases fail in eleven places.
+each. On the unpatched RTL the phases fail in eleven places. With keep_first at 0 the release's runs
+print the same on the patched RTL as on 1.1.1's (CI of commit 065517c, both configurations: the logs
+differ only in file paths and wall time, and the peak run's release part is unchanged before its
+keep-first phases).
 
 The first version of the run failed on the patched RTL by one edge: a register field of CTRL is loaded
 at the first edge after the transfer, and the interface note said the second. Every register has been
