@@ -299,8 +299,21 @@ The log holds 256 records. At most one record is written in a cycle, in this ord
 MISCOMPARE, header records (EARLY, LATE, UNEXPECTED, OVERRUN, STATUS and FRAMING, in arrival order,
 from a queue of four), PROTOCOL, FIFO_OVERFLOW, TIMEOUT (the
 lowest tag first). The log has a single port, so a drain read uses a cycle in which no record is written.
-A header record that finds its queue full, and a PROTOCOL record that finds the previous one still
-waiting, are lost and counted. A FIFO overflow that finds the previous one still waiting adds no record.
+A PROTOCOL record that finds the previous one still waiting is lost and counted. A FIFO overflow that
+finds the previous one still waiting adds no record.
+
+No header record is lost, because the header queue never holds more than two records:
+
+- A header record and a MISCOMPARE record both reach the record select four core cycles after their
+  beat is loaded into the FIFO output register. Two records that met there would come from one beat,
+  which is either a header or a data beat, so they never meet. While the log is in use a header record
+  is therefore written in the cycle in which it arrives, and the queue holds at most that one record.
+- A BIST start takes the log only when every tag is free and no data beat is being compared, so no
+  MISCOMPARE record follows, and the framer drops every beat from the start on. Only the header records
+  of the beats loaded in the four cycles before the start can still arrive, and at most two of those
+  beats give one, because a header is followed by a data beat and a FRAMING record by the hunt. These
+  records wait in the queue, behind any record in the write register, and are written first after the
+  BIST.
 
 A record that reaches the log while it holds 256 records counts one lost record and sets
 ``stat_log_lost``. What is lost depends on ``CTRL.keep_first`` in the cycle in which the record reaches

@@ -21,16 +21,10 @@ TIMEOUT_LIMIT = 4032
 TIMEOUT_MARGIN = 8
 COUNTER_LIMIT = 0xFFFF
 LOG_DEPTH = 256
-HEADER_QUEUE_DEPTH = 4
 OUTPUT_RECORDS = 2
 CONFIG_DELAY = 4
 READY_AFTER_RESET = 2
 READ_BODY_LIMIT = 1000
-
-# A MISCOMPARE record reaches the log arbiter this many cycles after the header records
-# of the same time base, as in the planned compare pipeline. The interface leaves the
-# figure open, and it sets the log order of records that are detected close together.
-MISCOMPARE_DELAY = 3
 
 # The interface gives no figure for the hand-off of the deskew settings to the capture
 # domain, so the model takes them as applied this many core cycles after a capture
@@ -174,7 +168,7 @@ class Record:
     word2: int = 0
     beat: int = 0
     lanes: int = 0
-    cycle: int = None  # model cycle of the log write
+    cycle: int = None  # model cycle of the log write or discard
     time: int = None  # word 0 timestamp
 
     @property
@@ -210,6 +204,7 @@ class TransactionCompareUnit:
         self.offered = deque()
         self.fail_ready = True
         self.records = []
+        self.discarded = []
         self.stream = []
         self.drained = []
         self.accepted = []
@@ -223,6 +218,7 @@ class TransactionCompareUnit:
         self.reset_cycle = t
         self.ready_from = t + READY_AFTER_RESET
         self.stop_on_fail = False
+        self.keep_first = False
         self.timeout = 1023
         self.windows = [(0, 1000)] * 8
         self.deskew = 0
@@ -261,7 +257,7 @@ class TransactionCompareUnit:
         self.load_beat = 0
         self.ready_prev = False
         self.lag = deque([(0, False), (0, False)], maxlen=2)
-        self.miscompares = {}
+        self.miscompare = None
         self.header_queue = deque()
         self.protocol_slot = None
         self.overflow_slot = None
@@ -346,6 +342,7 @@ class TransactionCompareUnit:
     def _configure(self, t, address, value):
         if address == 0x00:
             self.stop_on_fail = bool(value & 1)
+            self.keep_first = bool(value & 8)
             if value & 2:
                 self.clear_counters_now = True
             if value & 4:
@@ -546,7 +543,7 @@ class TransactionCompareUnit:
         if lanes:
             record = Record(Kind.MISCOMPARE, tag, value & WORD_MASK, value >> 64 & WORD_MASK,
                             index, lanes)
-            self.miscompares[t + MISCOMPARE_DELAY] = record
+            self.miscompare = record
             self._detected()
 
     def _age(self, t, stamp):
@@ -565,10 +562,7 @@ class TransactionCompareUnit:
 
     def _header_record(self, record):
         self._detected()
-        if len(self.header_queue) < HEADER_QUEUE_DEPTH:
-            self.header_queue.append(record)
-        else:
-            self._lose()
+        self.header_queue.append(record)
 
     def _framing(self, value):
         tag = value >> 8 & 0x3F
@@ -611,14 +605,18 @@ class TransactionCompareUnit:
     # LOG WRITE AND DRAIN
     def _arbitrate(self, t):
         record = self._next_record(t)
-        if record is not None:
-            self._write(t, record)
-        elif self.log and len(self.out_buffer) < OUTPUT_RECORDS:
+
+        # A record discarded by a full log leaves the macro free, so a drain read can take the cycle.
+        written = record is not None and self._write(t, record)
+        if not written and self.log and len(self.out_buffer) < OUTPUT_RECORDS:
             self.out_buffer.append([self.log.popleft(), 0, t + 1])
 
     def _next_record(self, t):
-        if t in self.miscompares:
-            return self.miscompares.pop(t)
+        # A MISCOMPARE record comes from this cycle's beat, as a header record does, so
+        # the two never meet here and the header queue empties in every cycle.
+        if self.miscompare is not None:
+            record, self.miscompare = self.miscompare, None
+            return record
         if self.header_queue:
             return self.header_queue.popleft()
         if self.protocol_slot is not None:
@@ -633,10 +631,14 @@ class TransactionCompareUnit:
         record.cycle = t
         record.time = (t - self.reset_cycle) & TIME_MASK
         if len(self.log) == LOG_DEPTH:
-            self.log.popleft()
             self._lose()
+            if self.keep_first:
+                self.discarded.append(record)
+                return False
+            self.log.popleft()
         self.log.append(record)
         self.records.append(record)
+        return True
 
     def _stream(self, t):
         if not (self.out_buffer and self.fail_ready):

@@ -13,6 +13,8 @@ DATA = tuple(int.from_bytes(bytes((17 * beat + byte) & 0xFF for byte in range(16
 OTHER = tuple(value ^ ALL_ONES for value in DATA)
 TIMEOUT = 1023  # reset value, above every reset window maximum plus 8
 FRAMER_READY = [idle(20)]
+KEEP_FIRST = 0b1000
+REFUSED = 0x3 << 20
 
 
 def run(events, tags=8, until=None):
@@ -128,15 +130,35 @@ def test_timeout_record_then_second_timeout_frees_tag():
 # LOG AND STREAM
 def test_record_priority_in_one_busy_stretch():
     bad = tuple(value ^ lane(1) for value in DATA)
-    events = [Read(2, 0), Read(6, 1, data=DATA)] + packet(1020, 1, bad)
-    events += packet(1025, 5, DATA[:1]) + packet(1027, 5, DATA[:1])
-    events += [Command(1025, 0x3 << 20), FifoOverflow(1029)]
+    events = [Read(2, 0), Read(6, 1, data=DATA), Read(10, 2, data=DATA)]
+    events += packet(1020, 1, bad) + packet(1025, 2, bad) + packet(1030, 5, DATA[:1])
+    events += [Command(1022, 0x3 << 20), FifoOverflow(1031)]
     model = run(events)
 
-    expected = [Kind.LATE] + [Kind.MISCOMPARE] * 4 + [Kind.UNEXPECTED] * 2
-    expected += [Kind.PROTOCOL, Kind.FIFO_OVERFLOW, Kind.TIMEOUT]
+    # A record in every cycle from 1020 to 1030 holds back the PROTOCOL record and the
+    # TIMEOUT of tag 0, and the overflow joins them where the last packet's beat is dropped
+    late_packet = [Kind.LATE] + [Kind.MISCOMPARE] * 4
+    expected = late_packet * 2 + [Kind.UNEXPECTED, Kind.PROTOCOL, Kind.FIFO_OVERFLOW, Kind.TIMEOUT]
     assert model.kinds() == expected
-    assert [record.cycle for record in model.records] == [1020] + list(range(1024, 1033))
+    assert [record.cycle for record in model.records] == list(range(1020, 1034))
+
+
+def test_header_records_never_wait_behind_miscompares():
+    bad = tuple(value ^ lane(2) for value in DATA)
+    events = [Read(2, 0, data=DATA), Read(6, 1, data=DATA)]
+    events += packet(1020, 0, bad) + packet(1025, 1, bad)
+    events += packet(1030, 6, DATA[:1]) + packet(1032, 7, DATA[:1])
+    model = TransactionCompareUnit(8)
+    model.schedule(FRAMER_READY + events)
+
+    # Each record is written in the cycle of its beat, so the header queue is empty after every cycle
+    while model.cycle <= 1040:
+        model.step()
+        assert not model.header_queue
+    late_packet = [Kind.LATE] + [Kind.MISCOMPARE] * 4
+    assert model.kinds() == late_packet * 2 + [Kind.UNEXPECTED] * 2
+    assert [record.cycle for record in model.records] == list(range(1020, 1031)) + [1032]
+    assert model.lost == 0 and not model.stat_log_lost
 
 
 def test_timeouts_in_one_cycle_are_logged_lowest_tag_first():
@@ -173,6 +195,136 @@ def test_stop_on_fail_and_clear():
 
     quiet = run([Read(3, 0, data=DATA)] + packet(40, 0, bad))
     assert quiet.stat_fail and not quiet.seq_fail
+
+
+def refused(first, count, skip=()):
+    sent = [cycle for cycle in range(first, first + count) if cycle not in skip]
+    return [Command(cycle, REFUSED | cycle % 64) for cycle in sent]
+
+
+def cycles(records):
+    return [record.cycle for record in records]
+
+
+# KEEP-FIRST LOG
+def test_keep_first_0_overwrites_oldest_as_before():
+    events = [FailReady(0, False), Config(2, 0x00, 0b0001)] + refused(3, 300)
+    model = run(events, until=302)
+    assert not model.keep_first and model.stop_on_fail
+    assert cycles(model.records) == list(range(3, 303))
+    assert model.discarded == []
+    assert model.lost == 44 and model.stat_log_lost
+    assert list(model.log) == model.records[44:]
+    assert not model.out_buffer
+
+    # One record a cycle leaves no cycle for a drain read
+    model = run([Config(2, 0x00, 0)] + refused(3, 300), until=302)
+    assert model.stream == []
+    model.run(until=302 + 3 * 256 + 8)
+    assert model.drained == model.records[44:]
+
+
+def test_keep_first_1_discards_counts_and_keeps_order():
+    events = [FailReady(0, False), Config(2, 0x00, KEEP_FIRST)] + refused(3, 300)
+    model = run(events, until=302)
+    assert model.keep_first
+    written = model.records
+    assert cycles(written) == list(range(3, 259)) + [260, 262]
+    assert cycles(model.discarded) == [259, 261] + list(range(263, 303))
+    assert model.lost == 42 and model.stat_log_lost
+
+    # The discards in cycles 259 and 261 let drain reads fill the output buffer
+    assert [item[0] for item in model.out_buffer] == written[:2]
+    assert [item[2] for item in model.out_buffer] == [260, 262]
+    assert list(model.log) == written[2:]
+
+    model.run([FailReady(303, True)], until=303 + 3 * 258 + 8)
+    assert model.drained == written
+    times = [record.time for record in model.drained]
+    assert times == sorted(set(times))
+    assert model.lost == 42
+
+
+def test_keep_first_cleared_while_full_overwrites_from_next_record():
+    events = [FailReady(0, False), Config(2, 0x00, KEEP_FIRST), Config(280, 0x00, 0)]
+    model = run(events + refused(3, 300, skip=(280,)), until=302)
+    assert not model.keep_first
+    assert cycles(model.discarded)[-1] == 283
+    assert cycles(model.records)[-20:] == [262] + list(range(284, 303))
+    assert cycles(model.log) == list(range(24, 259)) + [260, 262] + list(range(284, 303))
+    assert model.lost == 22 + 19  # discarded, then overwritten
+
+
+def test_keep_first_set_while_full_follows_value_in_cycle_of_arrival():
+    events = [FailReady(0, False), Config(2, 0x00, 0), Config(280, 0x00, KEEP_FIRST)]
+    model = run(events + refused(3, 300, skip=(280,)), until=302)
+    assert model.keep_first
+
+    # The write takes effect at the start of cycle 284, so the record of 283 still overwrites
+    assert cycles(model.records)[-4:] == [281, 282, 283, 285]
+    assert cycles(model.discarded) == [284] + list(range(286, 303))
+    assert cycles(item[0] for item in model.out_buffer) == [24, 27]
+    assert cycles(model.log) == list(range(28, 280)) + [281, 282, 283, 285]
+    assert model.lost == 23 + 18  # overwritten, then discarded
+
+
+def test_first_record_after_full_log_falls_to_255_is_written():
+    events = [FailReady(0, False), Config(2, 0x00, KEEP_FIRST)] + refused(3, 256)
+    model = run(events + refused(260, 3), until=262)
+    assert len(model.out_buffer) == 2
+    assert [item[2] for item in model.out_buffer] == [260, 262]
+    assert cycles(model.records)[-2:] == [260, 262]
+    assert cycles(model.discarded) == [261]
+    assert model.lost == 1
+    assert len(model.log) == 256
+
+
+def test_bist_start_with_keep_first_empties_log_and_keeps_mode():
+    events = [FailReady(0, False), Config(2, 0x00, KEEP_FIRST)] + refused(3, 300)
+    model = run(events + [BistRequest(310)], until=315)
+    assert model.stat_bist_active
+    assert model.lost == 42 + 256
+    assert len(model.log) == 0 and len(model.out_buffer) == 2
+    assert model.keep_first
+
+    model.run([BistEnd(320)] + refused(330, 257), until=600)
+    assert not model.stat_bist_active and model.keep_first
+    assert cycles(model.log) == list(range(330, 586))
+    assert cycles(model.discarded)[-1] == 586
+    assert model.lost == 42 + 256 + 1
+
+
+def test_core_reset_clears_keep_first():
+    events = [FailReady(0, False), Config(2, 0x00, KEEP_FIRST), CoreReset(10)]
+    model = run(events + refused(20, 260), until=279)
+    assert not model.keep_first
+    assert model.discarded == []
+    assert model.lost == 4
+    assert list(model.log) == model.records[4:]
+
+
+def test_keep_first_peak_drains_one_record_every_three_cycles():
+    burst = 256 + 3 * 200
+    model = run([Config(2, 0x00, KEEP_FIRST)] + refused(3, burst), until=2 + burst)
+    last = 2 + burst
+
+    # The first discard gives the first drain read, and the stream then runs at its full rate
+    assert cycles(model.discarded)[0] == 259
+    stream_cycles = [cycle for cycle, word in model.stream]
+    assert stream_cycles == list(range(260, last + 1))
+
+    # Steady state over 300 cycles: 100 records drained, 100 written, 200 lost
+    window = range(400, 700)
+    assert sum(1 for cycle in stream_cycles if cycle in window) == 300
+    assert sum(1 for record in model.records if record.cycle in window) == 100
+    assert sum(1 for record in model.discarded if record.cycle in window) == 200
+
+    model.run(until=last + 3 * 260 + 8)
+    assert model.drained == model.records
+    assert cycles(model.drained[:256]) == list(range(3, 259))
+    later = cycles(model.drained[256:])
+    assert later == sorted(set(later)) and later[0] > 258
+    assert model.lost == len(model.discarded) == burst - len(model.records)
 
 
 # REVIEW FINDINGS

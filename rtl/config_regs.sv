@@ -8,6 +8,7 @@ module config_regs (
   input  logic [23:0]  write_value,   // {bits 27:16, bits 11:0} of the value
   input  logic [79:0]  write_deskew,
   output logic         stop_on_fail,
+  output logic         keep_first,
   output logic         clear_counters,
   output logic         clear_fail,
   output logic [11:0]  timeout_limit,
@@ -61,6 +62,7 @@ module config_regs (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stop_on_fail   <= 1'b0;
+      keep_first     <= 1'b0;
       clear_counters <= 1'b0;
       clear_fail     <= 1'b0;
     end else begin
@@ -68,6 +70,7 @@ module config_regs (
       clear_fail     <= write_valid && write_address == ADDRESS_CTRL && write_value[2];
       if (write_valid && write_address == ADDRESS_CTRL) begin
         stop_on_fail <= write_value[0];
+        keep_first   <= write_value[3];
       end
     end
   end

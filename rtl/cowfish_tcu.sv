@@ -50,6 +50,7 @@ module cowfish_tcu #(
 
   // CONFIGURATION
   logic         stop_on_fail;
+  logic         keep_first;
   logic         clear_counters;
   logic         clear_fail;
   logic [11:0]  timeout_limit;
@@ -195,6 +196,7 @@ module cowfish_tcu #(
     .write_value        (config_value),
     .write_deskew       (config_deskew),
     .stop_on_fail       (stop_on_fail),
+    .keep_first         (keep_first),
     .clear_counters     (clear_counters),
     .clear_fail         (clear_fail),
     .timeout_limit      (timeout_limit),
@@ -368,6 +370,7 @@ module cowfish_tcu #(
     .fail_data           (fail_data),
     .clear_counters      (clear_counters),
     .clear_fail          (clear_fail),
+    .keep_first          (keep_first),
     .bist_active         (bist_active),
     .bist_start          (bist_start),
     .bist_end            (bist_end),

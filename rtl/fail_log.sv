@@ -25,6 +25,7 @@ module fail_log (
   output logic [63:0]  fail_data,
   input  logic         clear_counters,
   input  logic         clear_fail,
+  input  logic         keep_first,
   input  logic         bist_active,
   input  logic         bist_start,
   input  logic         bist_end,
@@ -48,7 +49,6 @@ module fail_log (
   localparam int         QUEUE_DEPTH        = 4;
 
   logic                                queue_push;
-  logic                                header_lost;
   logic [1:0]                          queue_head;
   logic [1:0]                          queue_tail;
   logic [2:0]                          queue_fill;
@@ -89,7 +89,9 @@ module fail_log (
   logic [7:0]                          read_pointer;
   logic [8:0]                          log_count;
   logic                                log_full;
-  logic                                overwrite;
+  logic                                full_loss;
+  logic                                discard;        // record lost to a full log in keep-first mode
+  logic                                store;
   logic                                read_issue;
   logic                                read_wait;
   logic                                read_ready;
@@ -115,9 +117,11 @@ module fail_log (
   // HEADER RECORD QUEUE
   // An entry keeps the kind and lanes 0 to 3 of the header. The record's tag
   // field is lane 1 bits 5:0 for every header kind, so it is taken from there.
+  // The queue has no full check. A header record and the miscompare of the next
+  // cycle come from the same framer cycle, so outside a BIST an entry leaves in
+  // the cycle after its push. At most two wait while a BIST holds the log.
   assign queue_ready = queue_fill != 3'd0;
-  assign queue_push  = header_record_valid && queue_fill != 3'(QUEUE_DEPTH);
-  assign header_lost = header_record_valid && queue_fill == 3'(QUEUE_DEPTH);
+  assign queue_push  = header_record_valid;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic entry_clk;
@@ -256,11 +260,15 @@ module fail_log (
   end
 
   // LOG MACROS
+  // A record that finds the log full is lost either way. In keep-first mode it
+  // is discarded and its cycle is free for a drain read.
   assign log_full   = log_count[8];
-  assign overwrite  = retire && log_full;
-  assign read_issue = !write_valid && !log_blocked && log_count != 9'd0 && held != 2'd2;
-  assign macro_en   = retire || read_issue;
-  assign macro_addr = retire ? write_pointer : read_pointer;
+  assign full_loss  = retire && log_full;
+  assign discard    = full_loss && keep_first;
+  assign store      = retire && !discard;
+  assign read_issue = (!write_valid || discard) && !log_blocked && log_count != 9'd0 && held != 2'd2;
+  assign macro_en   = store || read_issue;
+  assign macro_addr = store ? write_pointer : read_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,7 +282,7 @@ module fail_log (
     end else if (bist_start) begin
       read_pointer <= write_pointer;
       log_count    <= '0;
-    end else if (retire) begin
+    end else if (store) begin
       write_pointer <= write_pointer + 8'd1;
       if (log_full) begin
         read_pointer <= read_pointer + 8'd1;
@@ -291,7 +299,7 @@ module fail_log (
     .clk          (clk),
     .bist_en      (bist_en),
     .en           (macro_en),
-    .wr           (retire),
+    .wr           (store),
     .addr         (macro_addr),
     .wr_data      ({START_CODE, write_kind, write_tag, write_beat, write_lanes, write_time}),
     .rd_data      (macro_pins[63:0]),
@@ -305,7 +313,7 @@ module fail_log (
     .clk          (clk),
     .bist_en      (bist_en),
     .en           (macro_en),
-    .wr           (retire),
+    .wr           (store),
     .addr         (macro_addr),
     .wr_data      (write_data[63:0]),
     .rd_data      (macro_pins[127:64]),
@@ -319,7 +327,7 @@ module fail_log (
     .clk          (clk),
     .bist_en      (bist_en),
     .en           (macro_en),
-    .wr           (retire),
+    .wr           (store),
     .addr         (macro_addr),
     .wr_data      (write_data[127:64]),
     .rd_data      (macro_pins[191:128]),
@@ -422,7 +430,7 @@ module fail_log (
   end
 
   // LOST RECORDS AND FLAGS
-  assign lost_increment = (bist_start ? log_count : 9'd0) + 9'(overwrite) + 9'(header_lost) + 9'(protocol_lost);
+  assign lost_increment = (bist_start ? log_count : 9'd0) + 9'(full_loss) + 9'(protocol_lost);
   assign lost_sum       = {1'b0, lost_count} + {8'd0, lost_increment};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -449,6 +457,7 @@ module fail_log (
       miscompare_always_taken : assert ($past(rst_n) !== 1'b1 || !miscompare_valid || slot_free);
       log_idle_in_bist : assert ($past(rst_n) !== 1'b1 || !bist_en || !macro_en);
       slot_free_for_record : assert ($past(rst_n) !== 1'b1 || !read_ready || !slot_valid[following]);
+      header_queue_bound : assert ($past(rst_n) !== 1'b1 || queue_fill <= 3'd2);
     end
   end
 

@@ -73,3 +73,16 @@ master changed function. On a copy of the DEF with one hold cell renamed ``spare
    cannot classify 1 instances:
      spare_cell_1 (sg13g2_dlygate4sd3_1)
    make: *** [checks/checks.mk:52: cell-classes] Error 1
+
+Reopened for release 1.3
+------------------------
+
+The RTL freeze was reopened for release 1.3 for exactly two changes:
+
+- Keep-first moved from the ECO into the source. Release 1.3 is a new spin from source, so the
+  ``CTRL.keep_first`` change that release 1.2 applied as a patch to a copy is now main's own RTL, model
+  and testbench, and its four planted mutants are faults of the main sign-off configuration.
+- The header-queue loss logic was removed. No port sequence can put more than two records into the
+  four-entry header queue (interface, log and fail stream), so the full check and its lost-record term
+  were logic that no input reaches. An assertion in the fail log holds the bound on every testbench run,
+  and the peak run reaches it at a BIST start.

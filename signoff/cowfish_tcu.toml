@@ -114,3 +114,22 @@ macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.51
 module = "reset_sync"
 text = ["assign rst_out_n = test_mode ? rst_in_n : stage[1];"]
 reason = "test_mode is 1 only in scan test, which the scan shift simulation on the netlist covers; the functional bench holds it at 0"
+
+# FAULTS
+# Mutants of the keep-first lines. The peak run, which goes on with the keep-first
+# phases, must catch each.
+[[fault]]
+patch = "tests/cases/keep_first_no_drain.patch"
+fails = "bench:run/test=peak"
+
+[[fault]]
+patch = "tests/cases/keep_first_store_on_discard.patch"
+fails = "bench:run/test=peak"
+
+[[fault]]
+patch = "tests/cases/keep_first_not_counted.patch"
+fails = "bench:run/test=peak"
+
+[[fault]]
+patch = "tests/cases/keep_first_not_reset.patch"
+fails = "bench:run/test=peak"

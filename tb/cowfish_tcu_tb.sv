@@ -229,6 +229,7 @@ module cowfish_tcu_tb;
   int            cfg_win_max[8];
   config_write_t cfg_pending[$];
   longint        win_changed_at = -NEVER;
+  longint        ctrl_changed_at = -NEVER;
   int            win_old_min[8];
   int            win_old_max[8];
 
@@ -389,6 +390,7 @@ module cowfish_tcu_tb;
   string   group_text[64];
   bit      count_only = 1'b0;          // records are checked for form only
   longint  lost_watch_from = -1;       // first record of a run of records that fills the log
+  bit      lost_watch_sure = 1'b1;     // the stream is held, so the log is full at the 259th record
   longint  records_received = 0;
   longint  timestamp_base = 0;
   longint  last_timestamp = -1;
@@ -487,7 +489,7 @@ module cowfish_tcu_tb;
     // the log wraps at the 257th record at the soonest and at the 259th at the latest
     if (lost_watch_from >= 0 && expect_order - lost_watch_from == 257)
       flag_event(F_LOST, detect - 4, NEVER, 1'b0);
-    if (lost_watch_from >= 0 && expect_order - lost_watch_from == 259)
+    if (lost_watch_from >= 0 && lost_watch_sure && expect_order - lost_watch_from == 259)
       flag_event(F_LOST, detect - 4, detect + 64, 1'b1);
     record_event(detect, late, !optional && current_group == 0);
   endfunction
@@ -749,6 +751,7 @@ module cowfish_tcu_tb;
       note($sformatf("configuration %h takes effect: %h", write.address, write.value[31:0]));
       if (write.address == ADDR_CTRL) begin
         cfg_stop = write.value[0];
+        ctrl_changed_at = cycle;
         if (write.value[1]) begin
           for (int i = 0; i < 16; i++)
             lane_count[i] = 0;
@@ -1484,6 +1487,8 @@ module cowfish_tcu_tb;
   int      fail_ready_percent = 70;
   bit      fail_ready_prev = 1'b0;
   bit      fail_valid_prev = 1'b0;
+  bit      trace_stream = 1'b0;
+  longint  moved_cycles[$];            // cycles in which a fail stream word moved, while traced
   logic [63:0] fail_data_prev = '0;
   bit      seq_valid_prev = 1'b0;
   bit      checks_on = 1'b0;
@@ -1560,8 +1565,11 @@ module cowfish_tcu_tb;
         else if (fail_data !== fail_data_prev)
           fail($sformatf("fail_data changed while not ready: %h to %h", fail_data_prev, fail_data));
       end
-      if (moved)
+      if (moved) begin
+        if (trace_stream)
+          moved_cycles.push_back(cycle);
         take_word(fail_data_prev);
+      end
 
       bist_monitor();
       model_cap_reset();
@@ -2118,7 +2126,10 @@ module cowfish_tcu_tb;
     start_bench();
     case (test_name)
       "workload": run_workload();
-      "peak": run_peak();
+      "peak": begin
+        run_peak();
+        run_keep_first();
+      end
       "delayed": run_delayed();
       "core_reset": run_core_reset();
       "cap_reset": run_cap_reset();
@@ -2129,6 +2140,7 @@ module cowfish_tcu_tb;
       "framing": run_framing();
       "mixed": run_mixed();
       "stop_latency": run_stop_latency();
+      "keep_first": run_keep_first();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_bench(20000);
@@ -2144,7 +2156,7 @@ module cowfish_tcu_tb;
         "trst": limit_us = 500;
         "timeouts": limit_us = 300;
         "framing": limit_us = 1200;
-        "mixed": limit_us = 400;
+        "mixed", "peak", "keep_first": limit_us = 400;
         default: limit_us = 150;
       endcase
     #(limit_us * 1000.0);

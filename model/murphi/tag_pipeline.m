@@ -1,7 +1,7 @@
 -- Tag window pipeline, one rule firing per core cycle.
 -- Left out: configuration packets, the capture side before the FIFO output, the log contents and
--- drain, and the stages after the store read. Port A takes a beat in every cycle, so the ingress
--- queue is modelled as the one register that it holds then.
+-- drain, the memory BIST, and the stages after the store read. Port A takes a beat in every cycle,
+-- so the ingress queue is modelled as the one register that it holds then.
 
 const
   TAGS: 2;
@@ -409,12 +409,11 @@ begin
   end;
 
   -- NEW RECORDS
-  -- A full header queue loses the record.
   beat_fail := port_b_valid & fail;
-  if header_record & header_queue < HEADER_QUEUE then
+  if header_record then
     header_queue := header_queue + 1;
   end;
-  if framing_record & header_queue < HEADER_QUEUE then
+  if framing_record then
     header_queue := header_queue + 1;
   end;
 
@@ -483,6 +482,10 @@ begin
   port_a.valid := false;
   rotation := 0;
 end;
+
+-- Only a BIST start, which the model leaves out, lets a second header record wait.
+invariant "header queue holds one record at most"
+  header_queue <= 1;
 
 invariant "count within four"
   forall t: tag_t do
