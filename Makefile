@@ -19,13 +19,16 @@ CTS := $(RESULTS)/4_cts.odb
 GLOBAL_ROUTE := $(RESULTS)/5_1_grt.odb
 ROUTED := $(RESULTS)/5_route.odb
 FINAL := $(RESULTS)/6_final.gds
+SPARE_LIST := $(RESULTS)/6_final.spares
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_FILES := flow/config.mk $(SDC_FILES) tools/tools.mk
 FLOORPLAN_FILES := $(FLOW_FILES) $(addprefix flow/,dont_touch.tcl tracks.tcl layers.tcl after_floorplan.tcl \
-	scan.tcl scan_swap.tcl ties.tcl macros.tcl after_macros.tcl pins.tcl regions.tcl rows.tcl pdn.tcl grid_spread.tcl supply_pins.tcl)
-GLOBAL_PLACE_FILES := $(FLOW_FILES) $(addprefix flow/,after_global_place.tcl scan.tcl ties.tcl scan_stitch.tcl reset_tree.tcl)
-PLACE_FILES := $(FLOW_FILES) flow/place_repair.tcl
-CTS_FILES := $(FLOW_FILES) $(addprefix flow/,scan.tcl cts_before.tcl cts_after.tcl)
+	scan.tcl scan_swap.tcl ties.tcl macros.tcl after_macros.tcl pins.tcl regions.tcl rows.tcl spare_group.tcl spare_sites.tcl \
+	pdn.tcl grid_spread.tcl supply_pins.tcl)
+GLOBAL_PLACE_FILES := $(FLOW_FILES) $(addprefix flow/,after_global_place.tcl scan.tcl ties.tcl spare_group.tcl spares.tcl \
+	scan_stitch.tcl reset_tree.tcl spare_hold.tcl)
+PLACE_FILES := $(FLOW_FILES) flow/place_repair.tcl flow/dead_cells.tcl
+CTS_FILES := $(FLOW_FILES) $(addprefix flow/,scan.tcl spare_group.tcl dead_cells.tcl cts_before.tcl cts_after.tcl)
 GRT_FILES := $(FLOW_FILES) $(addprefix flow/,global_route.tcl antennas.tcl)
 
 .PHONY: synth floorplan global_place place cts grt route final ci-flow timing pictures FORCE
@@ -37,8 +40,6 @@ cts: $(CTS)
 grt: $(GLOBAL_ROUTE)
 route: $(ROUTED)
 final: $(FINAL)
-
-include eco/eco.mk
 
 # STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash
@@ -61,7 +62,8 @@ $(STAMPS)/cts: $(PLACED) $(CTS_FILES) FORCE
 	$(stamp)
 $(STAMPS)/grt: $(CTS) $(GRT_FILES) FORCE
 	$(stamp)
-$(STAMPS)/route: $(GLOBAL_ROUTE) $(FLOW_FILES) flow/eco.tcl flow/extract.tcl flow/scan.tcl checks/clock_trunks.py FORCE
+$(STAMPS)/route: $(GLOBAL_ROUTE) $(FLOW_FILES) flow/eco.tcl flow/extract.tcl flow/scan.tcl flow/spare_group.tcl \
+	flow/dead_cells.tcl checks/clock_trunks.py FORCE
 	$(stamp)
 $(STAMPS)/final: $(ROUTED) $(FLOW_FILES) FORCE
 	$(stamp)
@@ -105,8 +107,14 @@ $(ROUTED): $(STAMPS)/route
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	DB=$@ DEF=$(BUILD)/$(DESIGN)_routed.def $(LAYOUT) flow/write_def.tcl
 
+# The spare list names every cell that may drive nothing: the groups that the flow
+# placed, and any cell that a later metal-only ECO abandons and ties.
 $(FINAL): $(STAMPS)/final
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	awk '/^COMPONENTS/, /^END COMPONENTS/ { if ($$1 == "-" && $$2 ~ /^spare_g[0-9]+_/) print $$2 }' \
+	    $(RESULTS)/6_final.def > $(SPARE_LIST).part
+	test -s $(SPARE_LIST).part
+	mv $(SPARE_LIST).part $(SPARE_LIST)
 
 # CHECKS
 # Synthesis through global placement, held to the constraints, the macro and supply
@@ -153,9 +161,9 @@ timing: FORCE
 # so every constraint file holds for its own corner only.
 # make handoff HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS=... HANDOFF=...
 HANDOFF ?= build/handoff
-HANDOFF_DB ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_DEF ?= $(ECO_RESULTS)/6_final.def
-HANDOFF_GDS ?= $(ECO_FINAL)
+HANDOFF_DB ?= $(RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(RESULTS)/6_final.def
+HANDOFF_GDS ?= $(FINAL)
 HANDOFF_THREADS := 4
 VIEW_CORNERS := slow typ fast
 HANDOFF_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
@@ -218,27 +226,25 @@ handoff-liberty:
 	    --sram $(SRAM_DIR) --macros "$(MACROS)" --threads $(HANDOFF_THREADS)
 
 # SIGN-OFF
-# The released layout from RTL to GDS, the keep-first ECO on it, the sign-off command on
-# the ECO's layout, then the checks of our own on that layout and on the patched RTL.
-# Every step runs, each failure is noted, and the target fails at the end if any step
-# did. Only the line that calls make holds $(MAKE), so make -n runs nothing else.
+# The layout from RTL to GDS, the sign-off command, then the checks of our own. Every
+# step runs, each failure is noted, and the target fails at the end if any step did.
+# Only the line that calls make holds $(MAKE), so make -n runs nothing else.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps
+OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps check-dead-cells check-spares
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
-ECO_CHECKS = CHECK_DEF=$(ECO_RESULTS)/6_final.def SIGNOFF_RUN=build/signoff/$(DESIGN)-eco
-signoff: $(ECO_FINAL)
+signoff: $(FINAL)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || echo $$check >> $(SIGNOFF_FAILED); done
-	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/tb tests/stop_latency.sh || echo stop_latency >> $(CURDIR)/$(SIGNOFF_FAILED)
-	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/tb $(CURDIR)/tools/reset_xcheck.sh || echo reset_xcheck >> $(CURDIR)/$(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	tests/stop_latency.sh || echo stop_latency >> $(SIGNOFF_FAILED)
+	tools/reset_xcheck.sh || echo reset_xcheck >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: `cat $(SIGNOFF_FAILED)`"; exit 1; fi
 	@echo "sign-off and own checks passed"
 
-# Pictures of the final DEF: the floorplan for the README and the supply grid alone for
-# the grid's run records
-runs/layout.png runs/grid.png runs/eco.png: runs/%.png: $(ECO_FINAL)
-	VIEW=$* DEF=$(ECO_RESULTS)/6_final.def PNG=$@ HEIGHT=800 QT_QPA_PLATFORM=offscreen \
+# Pictures of the final DEF: the floorplan with the spare groups for the README, and
+# the supply grid alone for the grid's run records
+runs/layout.png runs/grid.png: runs/%.png: $(FINAL)
+	VIEW=$* DEF=$(RESULTS)/6_final.def PNG=$@ HEIGHT=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads 2 flow/picture.tcl > $(BUILD)/picture_$*.log 2>&1 || { tail -20 $(BUILD)/picture_$*.log; exit 1; }
 
 pictures: FORCE

@@ -26,8 +26,6 @@ ci-model:
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/$(DESIGN)-eco.toml --only lock,design,bench --out build/signoff/ci-eco
 
 # Constraints and taps on the placed design, before any routing
 ci-early:
