@@ -1,3 +1,5 @@
 source [file join $::env(FLOW_DIR) ties.tcl]
+source [file join $::env(FLOW_DIR) spares.tcl]
 source [file join $::env(FLOW_DIR) scan_stitch.tcl]
 source [file join $::env(FLOW_DIR) reset_tree.tcl]
+source [file join $::env(FLOW_DIR) spare_hold.tcl]

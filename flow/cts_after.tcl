@@ -1,4 +1,6 @@
 source [file join $::env(FLOW_DIR) scan.tcl]
+source [file join $::env(FLOW_DIR) spare_group.tcl]
+source [file join $::env(FLOW_DIR) dead_cells.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -455,10 +457,12 @@ foreach net [$block getNets] {
     set driver [net_driver $net]
     if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} { lappend tree_cells [$driver getInst] }
 }
+lappend tree_cells {*}[spare_flops]
 foreach inst $tree_cells { $inst setDoNotTouch 1 }
 repair_timing_helper
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
-utl::info FLW 967 "[llength $tree_cells] tree cells held during timing repair"
+utl::info FLW 967 "[llength $tree_cells] tree cells and spare flops held during timing repair"
+remove_dead_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,3 +15,7 @@ utl::info FLW 960 "[llength $::macro_clocks] macro clock pins taken off before t
 
 # The trunk rule is given by hand after the tree; see the hook there.
 set_cts_config -apply_ndr none
+
+# The tree builder connects the spare flops' clock pins, so their hold ends here.
+source [file join $::env(FLOW_DIR) spare_group.tcl]
+foreach inst [spare_flops] { $inst setDoNotTouch 0 }

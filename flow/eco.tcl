@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_unrepaired.odb 5_1_grt.sdc
 source [file join $::env(FLOW_DIR) scan.tcl]
+source [file join $::env(FLOW_DIR) spare_group.tcl]
+source [file join $::env(FLOW_DIR) dead_cells.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -69,12 +71,14 @@ foreach net [$block getNets] {
     set driver [net_driver $net]
     if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} { lappend tree_cells [$driver getInst] }
 }
+lappend tree_cells {*}[spare_flops]
 foreach inst $tree_cells { $inst setDoNotTouch 1 }
 global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.07
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
+set swept [remove_dead_cells]
 
 # Unchanged cells are locked while the new and resized ones are legalized, and every
 # net of a changed cell is routed again.
@@ -103,7 +107,7 @@ proc changed_nets {masters} {
     utl::info FLW 970 "ECO: $changed cells added or resized, [dict size $nets] nets to route again"
     return $nets
 }
-set rerouted [changed_nets $masters]
+set rerouted [dict merge [changed_nets $masters] $swept]
 
 # TRUNK NETS
 # The router may move wires of other nets to make way, and a moved trunk can come out

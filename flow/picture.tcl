@@ -45,7 +45,8 @@ switch $view {
         gui::set_display_controls "Misc/Labels" visible true
 
         # Registers keep their unit in their names, so they show where each unit is placed.
-        # Highlight group 0 is the green of Metal3, which the pin markers use, so it is left out.
+        # Highlight group 0 is the green of Metal3, which the pin markers use, and is kept for
+        # the spare groups.
         set units {
             u_deskew 1 u_fifo 1
             u_window 2
@@ -62,6 +63,11 @@ switch $view {
             gui::highlight_inst [$inst getName] [dict get $units $unit]
         }
 
+        # Spare groups take group 0, the pin markers' green, which no cell inside the core has.
+        foreach inst [$block getInsts] {
+            if {[string match spare_g* [$inst getName]]} { gui::highlight_inst [$inst getName] 0 }
+        }
+
         # Legend in the highlight colours, beside the east edge
         set legend {
             yellow "deskew, FIFO"
@@ -72,6 +78,7 @@ switch $view {
             dark_magenta "framer, ingress, config"
             blue "BIST, TAP, snapshots"
             gray "other logic, buffers"
+            green "spare groups"
             white "pins: Metal3 green, Metal2 red"
         }
         set x [expr {[$die xMax] / double($dbu) + 60}]
@@ -81,17 +88,6 @@ switch $view {
             set y [expr {$y - 55}]
         }
         set margin 740
-    }
-    eco {
-        # ECO CELLS
-        # The cells of a netlist patch, by their names, over the standard cells in gray
-        gui::set_display_controls "Instances/*" visible true
-        gui::set_display_controls "Instances/Physical/Fill cell" visible false
-        gui::set_display_controls "Misc/Instances/Names" visible true
-        foreach inst [$block getInsts] {
-            if {![regexp {^eco_|keep_first} [$inst getName]]} continue
-            gui::highlight_inst [$inst getName] 1
-        }
     }
     grid {
         # SUPPLY GRID

@@ -4,3 +4,6 @@
 # repair has only the skew to answer for. Hold waits for the tree.
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+source [file join $::env(FLOW_DIR) dead_cells.tcl]
+remove_dead_cells
