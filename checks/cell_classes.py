@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
 from collections import Counter, defaultdict
@@ -84,16 +85,33 @@ def class_of_added(name, master, synthesized):
     return None
 
 
-def main(def_path, netlist_path):
+def read_spares(path):
+    names = [line.strip() for line in open(path) if line.strip() and not line.lstrip().startswith("#")]
+    if any(len(name.split()) != 1 for name in names):
+        raise ValueError("%s holds a line with more than one name" % path)
+    return {re.sub(r"\\(.)", r"\1", name) for name in names}
+
+
+def main(def_path, netlist_path, spares_path=None):
     synthesized = read_netlist(netlist_path)
     placed = read_def(def_path)
+    spares = read_spares(spares_path) if spares_path else set()
+    stale = sorted(spares - set(placed))
+    if stale:
+        raise ValueError("%d listed spare cells are not in the layout, such as %s" % (len(stale), stale[0]))
 
     # SYNTHESIS CELLS IN THE LAYOUT
     kept = Counter()
     removed = Counter()
     unknown = []
+    spare = Counter()
+    spare_masters = Counter()
     for name, master in synthesized.items():
         if re.fullmatch(MACRO, master):
+            continue
+        if name in spares:
+            spare["abandoned"] += 1
+            spare_masters[placed[name]] += 1
             continue
         if name not in placed:
             group = "tie cells" if "tie" in master else "buffers and inverters" \
@@ -119,6 +137,10 @@ def main(def_path, netlist_path):
             macros += 1
             continue
         if name in synthesized:
+            continue
+        if name in spares:
+            spare["added"] += 1
+            spare_masters[master] += 1
             continue
         label = class_of_added(name, master, synthesized)
         if label is None:
@@ -147,6 +169,11 @@ def main(def_path, netlist_path):
             top = ", ".join("%s %d" % (master[len("sg13g2_"):], count)
                             for master, count in masters[label].most_common(3))
             rows.append(("added: " + label, added[label], top))
+    if spares_path:
+        if spare["abandoned"]:
+            rows.append(("abandoned to the spare list", -spare["abandoned"], ""))
+        top = ", ".join("%s %d" % (master[len("sg13g2_"):], count) for master, count in spare_masters.most_common(3))
+        rows.append(("spare cells", sum(spare.values()), top))
     rows.append(("as placed", placed_cells, "fill, decap and macros left out"))
 
     width = max(len(row[0]) for row in rows)
@@ -159,8 +186,12 @@ def main(def_path, netlist_path):
     for label in NOT_PLACED:
         print("%s cells: %s" % (label, format(added[label], ",")))
     print("macros: %d" % macros)
+    if spares_path:
+        print("spare cells: %s" % format(sum(spare.values()), ","))
+        print("placed cells without spares: %s" % format(placed_cells - sum(spare.values()), ","))
 
-    balance = logic_cells - sum(removed.values()) + sum(added[label] for label in added if label not in NOT_PLACED)
+    balance = logic_cells - sum(removed.values()) + sum(added[label] for label in added if label not in NOT_PLACED) \
+        + spare["added"]
     if balance != placed_cells:
         print("classes add to %d, not the %d placed cells" % (balance, placed_cells))
         return 1
@@ -168,9 +199,12 @@ def main(def_path, netlist_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: cell_classes.py FINAL_DEF SYNTHESIS_NETLIST")
+    parser = argparse.ArgumentParser(usage="cell_classes.py FINAL_DEF SYNTHESIS_NETLIST [--spares LIST]")
+    parser.add_argument("layout")
+    parser.add_argument("netlist")
+    parser.add_argument("--spares")
+    arguments = parser.parse_args()
     try:
-        sys.exit(main(sys.argv[1], sys.argv[2]))
+        sys.exit(main(arguments.layout, arguments.netlist, arguments.spares))
     except (OSError, ValueError) as error:
         sys.exit("cell_classes.py: %s" % error)

@@ -3,11 +3,11 @@
 # Each reads the layout from its own copy, taken again whenever the flow's DEF changes,
 # so a flow run that rewrites the DEF meanwhile never leaves a check reading half a file.
 CHECKS := build/checks
-CHECK_DEF ?= $(ECO_RESULTS)/6_final.def
+CHECK_DEF ?= $(RESULTS)/6_final.def
 CHECK_LAYOUT := $(CHECKS)/cowfish_tcu_routed.def
 CHECK_NETLIST := $(CHECKS)/cowfish_tcu_routed.v
 CHECK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-SIGNOFF_RUN ?= build/signoff/cowfish_tcu-eco
+SIGNOFF_RUN ?= build/signoff/cowfish_tcu
 EM_DEF ?= $(SIGNOFF_RUN)/layout/final.def
 
 .PHONY: check-trunks check-scan check-bist-netlist check-em check-taps FORCE
@@ -43,13 +43,28 @@ check-em:
 check-taps: $(CHECK_LAYOUT)
 	python3 checks/tap_positions.py $(CHECK_LAYOUT)
 
+# SPARE CELLS AND DEAD CELLS
+# The flow writes the spare list from the routed layout, and a metal-only ECO adds the cells
+# that it abandons.
+#   make check-spares [SPARE_TABLE=doc/FILE.rst]
+CHECK_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef)
+
+.PHONY: check-dead-cells check-spares
+check-dead-cells: $(CHECK_LAYOUT)
+	@test -r $(SPARE_LIST) || { echo "cannot read the spare list $(SPARE_LIST)"; exit 1; }
+	python3 checks/dead_cells.py $(CHECK_LAYOUT) $(SPARE_LIST) $(CHECK_CELL_LEFS)
+
+check-spares: $(CHECK_LAYOUT)
+	@test -r $(SPARE_LIST) || { echo "cannot read the spare list $(SPARE_LIST)"; exit 1; }
+	python3 checks/spare_groups.py $(CHECK_LAYOUT) $(SPARE_LIST) $(if $(SPARE_TABLE),--table $(SPARE_TABLE))
+
 # Placed cells by class against the synthesis netlist, for the cell count in the run records
-CELL_DEF ?= $(ECO_RESULTS)/6_final.def
+CELL_DEF ?= $(RESULTS)/6_final.def
 CELL_NETLIST ?= build/flow/synth/cowfish_tcu.v
 
 .PHONY: cell-classes
 cell-classes:
-	python3 checks/cell_classes.py $(CELL_DEF) $(CELL_NETLIST)
+	python3 checks/cell_classes.py $(CELL_DEF) $(CELL_NETLIST) --spares $(SPARE_LIST)
 
 # SEQUENCER INPUTS
 # Every sequencer input path at both corners, on a sign-off run's database and extraction.
