@@ -198,3 +198,65 @@ procedure.
        removes, named from the ECO's dry run. No dead cell stays.
      - Frozen check of signoff-8, with ``cells_added``, ``cells_removed``, ``cells_resized``,
        ``cells_moved`` and ``nets_rerouted`` against the ECO's goals
+
+Change review: release 1.3 spare cells
+--------------------------------------
+
+Release 1.3 folds keep-first into the source, adds spare cell groups for metal-only ECOs, settles the
+header-queue loss and removes dead cells in the flow. The plan of the spin, with the requirements, the
+plan and the block as released, was given to a reviewer with no part in it. Chain lengths held, and
+five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A spare flop with ``dont_touch`` stops the flow at global placement: the scan stitch cannot connect
+       its ``SCD`` or ``Q``, and clearing the flag there stops the tree builder. A spare flop with ``CLK``
+       open has no clock for the stitch to find. CI runs the flow through global placement, so every
+       landing fails.
+     - serious
+     - Spare flops carry no ``dont_touch`` and get ``CLK`` when created. They are held from sizing only
+       around each repair, and let go before the tree. Spare gates and ties get ``dont_touch`` after
+       the stitch.
+     - CI's flow through global placement; ``make check-scan`` on the final netlist of signoff-9
+   * - P2
+     - One tie cell per group breaks the tie fanout: 22 gate inputs and 2 flop data pins on one tie-low,
+       against a fanout of eight, and a tie-low cannot hold ``RESET_B`` inactive.
+     - serious
+     - Three tie-low cells and one tie-high in each group, eight loads at most on each.
+     - Electrical group of signoff-9; ``make check-spares`` (tie fanout)
+   * - P3
+     - Spare flops on the wrong or a gated clock: beside the TAP a core-clock spare used for a TAP
+       register makes an unsynchronized TCK-to-core path, and in the tag window the nearest leaf is
+       usually behind one of the 144 entry clock gates.
+     - serious
+     - Spare flops hang on the port net of the clock whose logic they serve, so the tree puts them on an
+       ungated leaf: capture clock in the capture strip, TCK for the group beside the TAP with the TAP's
+       own plain flops off the chains, core clock elsewhere.
+     - Crossings and clocks groups of signoff-9; ``make check-spares``, which traces every spare flop to
+       its port through no clock gate, and the group table in the integration notes
+   * - P4
+     - 40 groups cannot meet the 200 um reach in the channels: with groups at the mouths and the centre of
+       a 702.83 um store channel, a cell in its top row is 209.6 um from the nearest. Groups added after
+       global placement are pushed away from full rows, as run 031 legalized a cell 191.7 um from its
+       start.
+     - serious
+     - The groups follow from a covering of the rows at a reach reduced by the bin and the group's own
+       width, with three groups in each store channel and in the fail-log channel. Their sites are held
+       by hard blockages through global placement, and the groups are locked in them.
+     - ``make check-spares`` on the routed DEF of signoff-9, seen to fail once with a group removed
+       (run 032)
+   * - P5
+     - A metal-only ECO cannot pass the dead-cell check: an abandoned cell stays placed and drives
+       nothing, and removing it changes placement and fill, which a metal-only ECO may not.
+     - moderate
+     - An abandoned cell gets its inputs tied on metal and joins the spare list that the dead-cell check
+       reads. The metal-only ECO's [frozen] table keeps placement and clock tree with no exception.
+     - Not yet run: the first metal-only ECO on release 1.3. The dead-cell check reads the list (run 032).

@@ -337,3 +337,46 @@ domain, so no lockup latches are needed. Chains are stitched by location after g
 scan ports on the south edge. ``test_mode`` forces every clock gate on and bypasses every reset
 synchronizer. No chain ends on a synchronizer's first stage. The TAP controls the memory BIST and stays
 off the chains. Scan and BIST are both simulated on the final netlist.
+
+Spare cells
+-----------
+
+Spare cell groups let a later fix be made in the metal layers alone. A group holds two flops, two
+NAND2, two NOR2, two inverters, a MUX2, an AOI21, an OAI21, an XOR2 and a buf_4 for a long wire, with
+three tie-low cells and one tie-high of its own. Gate and flop data inputs are tied low and flop resets
+held inactive, with at most eight loads on a tie, the flow's tie fanout. Outputs are left open. A group
+stands in two abutting rows, 37.44 x 7.56 um, flops and two ties below and the gates above. Spares are
+not part of the design's size, and the cell counts give them apart.
+
+Every logic cell must have a whole group within 200 um, Manhattan: within 200 um of the centre of every
+cell of the group. The number of groups follows from a covering of the rows, worked out once the rows
+are cut (``flow/spare_sites.tcl``):
+
+- The rows are judged in bins of 20 sites by 2 rows (9.6 x 7.56 um). A group covers a bin when its
+  centre lies within 171.3 um of every point in it: 200 um less half the bin (8.58 um), the farthest cell
+  centre of the group from its own centre (19.65 um) and one site for snapping (0.48 um).
+- Each store channel and the fail-log channel first get groups of their own, evenly along the channel.
+  A channel is 80 um high and 702.83 um (store) or 784.48 um (log) long. A group at its centre line
+  covers about 2 x (171.3 - 40) = 263 um of its length, so three are placed in each.
+- The rest are taken greedily: the candidate site that covers the most open bins, until none is open.
+  A candidate stands on two whole rows, clear of the hard blockages and of the sequencer edge column.
+
+The first estimate of about 60 groups took each group's reach as the full 200 um. The bins and the
+group's own width take 29 um of it, and the narrow west strip and the channels give a group less open
+row to cover, so the covering takes more.
+
+The sites are held by hard placement blockages through global placement, so that the dense rows around
+the log pointers and the configuration decode cannot push the groups out. Right after the tie sharing
+and before the scan stitch, the groups are placed into the sites and locked. Each spare flop's clock
+pin is connected to its clock port's net when the flop is created, so the tree builder hangs it on an
+ungated leaf of that clock: the capture clock for groups in the capture strip, TCK for the group nearest
+the TAP's flops, and the core clock for the rest. Core and capture spare flops are scan flops and join
+their domain's chains like any other flop. The TCK flops are plain flops like the TAP's, off the chains.
+Spare gates and ties are held from every change after the stitch. Spare flops are held only around
+each timing repair, since the tree builder must connect them.
+
+The flow removes every cell whose outputs reach no load, after placement repair, after the tree's own
+repair and in the routed-stage ECO (``flow/dead_cells.tcl``). Spares, ties and cells without outputs
+(fill, decap, antenna diodes) stay. ``make check-dead-cells`` finds such cells on the routed DEF, with
+the spare list as its exemptions, and ``make check-spares`` checks the groups, their reach, the
+channels and the spare flops' clocks.
