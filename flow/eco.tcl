@@ -58,11 +58,11 @@ signoff_parasitics
 
 # DESIGN RULES, SETUP AND HOLD
 # Slew, capacitance, setup and hold are repaired again on the extracted wires, with
-# 0.6 ns of setup and 0.07 ns of hold in hand, so that the rerouted layout keeps the
+# 0.75 ns of setup and 0.07 ns of hold in hand, so that the rerouted layout keeps the
 # margins of the plan at sign-off. At 0.2 ns of setup the first layout of release 1.3
 # signed off at +0.41 ns on three paths from the tag window, which the repair had left
-# alone above its margin (run 032). The tree's drivers are held, and only new and
-# resized cells move.
+# alone above its margin, and at 0.6 ns it came to +0.61 ns (run 032). The tree's
+# drivers are held, and only new and resized cells move.
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -77,7 +77,7 @@ lappend tree_cells {*}[spare_flops]
 foreach inst $tree_cells { $inst setDoNotTouch 1 }
 global_route -start_incremental
 repair_design_helper
-repair_timing -setup -setup_margin 0.6 -repair_tns 100
+repair_timing -setup -setup_margin 0.75 -repair_tns 100
 repair_timing -hold -hold_margin 0.07
 foreach inst $tree_cells { $inst setDoNotTouch 0 }
 set swept [remove_dead_cells]
