@@ -159,11 +159,12 @@ timing: FORCE
 # slack and 37 ps more hold slack at the slow corner (run 017).
 # Port delays count from the register nearest each corner's mean clock arrival (run 026),
 # so every constraint file holds for its own corner only.
-# make handoff HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS=... HANDOFF=...
+# make handoff HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS=... HANDOFF_SPARES=... HANDOFF=...
 HANDOFF ?= build/handoff
 HANDOFF_DB ?= $(RESULTS)/6_final.odb
 HANDOFF_DEF ?= $(RESULTS)/6_final.def
 HANDOFF_GDS ?= $(FINAL)
+HANDOFF_SPARES ?= $(SPARE_LIST)
 HANDOFF_THREADS := 4
 VIEW_CORNERS := slow typ fast
 HANDOFF_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
@@ -171,11 +172,12 @@ HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOF
 
 .PHONY: handoff handoff-lef handoff-sdc handoff-timing handoff-liberty signoff
 handoff: $(HANDOFF_GDS)
-	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS); do test -r $$file || { echo "cannot read $$file"; exit 1; }; done
+	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_SPARES); do test -r $$file || { echo "cannot read $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF)
 	rm -f $(foreach mode,$(MODES),$(HANDOFF)/$(mode).sdc) $(HANDOFF_SDC)
 	sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) > $(HANDOFF)/sources.sha256
 	cp $(HANDOFF_GDS) $(HANDOFF)/$(DESIGN).gds
+	cp $(HANDOFF_SPARES) $(HANDOFF)/$(DESIGN).spares
 	for corner in $(VIEW_CORNERS); do \
 	    CORNER=$$corner DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef $(HANDOFF_ENV) \
 	        openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff_spef.tcl > $(HANDOFF)/spef_$$corner.log 2>&1 \

@@ -16,27 +16,27 @@ fail log (below). Tables marked *generated* are written by
 IR drop and EM figures rest on the power of the peak workload, which the sign-off command takes from
 the typical Liberty and the SRAMs' typical tables, so they are estimates.
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-Release 1.2 adds the fail log's keep-first mode, ``CTRL[3]``, which resets to 0 and leaves the unit as
-1.1.1 while it is 0. For the chip top:
+Release 1.3 is a new layout from the RTL, with the keep-first mode of release 1.2 in the source and
+spare cell groups for later metal-only changes. The ports, pins, pin order, outline, supply taps,
+clocks, modes and port budgets are those of 1.2. For the chip top:
 
-- Ports, pin shapes, pin order, outline, supply taps and the TopMetal1 grid are those of 1.1.1. The LEF
-  abstract is unchanged in everything that the top reads.
-- The netlist, parasitics and timing views are new, since 136 cells were added by the patch and 122 by
-  its repair, and 133 removed. Every view must be taken again from this release.
-- The scan chain on ``scan_in[4]`` and ``scan_out[4]`` is one flop longer (419 flops): the new register
-  sits between ``u_compare.tag_stage2[1]`` and ``u_ingress.position[0]``. Test patterns for that chain
-  must be generated again.
-- Software that writes CTRL must write bit 3 as 0 to keep the behaviour of 1.1.1.
+- Every view is new and must be taken again from this release: the netlist, parasitics, timing views,
+  GDS and LEF abstract. The abstract's pins and obstructions are in the same places.
+- The scan chains are new, stitched again by place with the spare flops in them (chains 0 to 10 on
+  ``core_clk`` and 11 to 15 on ``cap_clk``, at most 450 flops). Test patterns must be generated again.
+- The function at the ports is that of 1.2. A header record is no longer counted as lost to a full
+  header queue, since the queue cannot fill (interface note, log and fail stream).
+- The spare list, ``cowfish_tcu.spares``, is handed off with the views.
 
 Views and reports
 -----------------
 
-``make handoff`` builds the views from the ECO's final database under ``build/handoff/``. It also makes
-the reports under ``build/handoff/reports/`` (``make handoff-reports``) from the sign-off run that
-``make signoff`` leaves in ``build/signoff/cowfish_tcu-eco``, or from the run that ``SIGNOFF_RUN`` names.
+``make handoff`` builds the views from the final database under ``build/handoff/``. It also makes the
+reports under ``build/handoff/reports/`` (``make handoff-reports``) from the sign-off run that ``make
+signoff`` leaves in ``build/signoff/cowfish_tcu``, or from the run that ``SIGNOFF_RUN`` names.
 The reports use that run's report, its own copy of the layout, its database and its extraction.
 
 =================== ================================== ==============================================
@@ -48,6 +48,7 @@ timing              cowfish_tcu_CORNER.lib             slow, typical and fast co
 netlist             cowfish_tcu.v                      top-level simulation and equivalence
 parasitics          cowfish_tcu_CORNER.spef            flat timing of the top
 constraints         MODE_CORNER.sdc                    each mode at each corner (func_slow.sdc ...)
+spare list          cowfish_tcu.spares                 cells that may drive nothing (metal-only ECOs)
 timing report       reports/timing.rpt                 worst setup and hold paths by mode and corner
 IR report           reports/ir.rpt                     worst static drop of each rail and where
 EM report           reports/em.rpt                     worst current ratio by layer and where
@@ -404,3 +405,31 @@ transition). At the ports with more than that (every port timed by ``cap_clk``, 
 to 0.11 pF of wire to its tree, which takes in the lane inputs, and a few inputs with long wires of
 their own, such as ``scan_in[0]`` and some sequencer inputs) the view lumps that wire on the pin and differs from flat timing by up to 37 ps with
 the signed-off drivers. Hold at those ports should be timed flat. Pulse width and the electrical limits were not compared.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The block carries 92 spare groups so that a later fix can be made in the metal layers alone. A group
+has two flops, two NAND2, two NOR2, two inverters, a MUX2, an AOI21, an OAI21, an XOR2 and a buf_4, and
+three tie-low cells and one tie-high of its own. Gate and flop data inputs are tied low, flop resets are
+held inactive and outputs are open. Every logic cell has a whole group within 200 um, Manhattan, and
+each store channel and the fail-log channel hold three. Each spare flop hangs on an ungated leaf of the
+clock whose logic it serves: ``cap_clk`` in the capture strip, ``jtag_tck`` beside the TAP (plain flops
+like the TAP's, off the chains) and ``core_clk`` elsewhere. The core and capture spare flops are on the
+scan chains. The groups' places and their flops' clock nets are in the spare group table
+(``doc/spare_groups.rst``), which ``make check-spares SPARE_TABLE=doc/spare_groups.rst`` writes from the
+routed layout.
+
+A metal-only ECO is made on the final database as follows:
+
+- Only Metal1 to Metal5 and Via1 to Via4 change. Cells, their places, fill, the base layers, TopVia1,
+  TopMetal1 and the clock tree stay as they are.
+- A spare gate is used by taking its inputs off its tie net and onto the new nets, and its output onto
+  its loads. A spare flop is used in the same way. It keeps its clock and its place on the scan chain,
+  and its reset may be moved from the tie-high to the domain's reset net. A used spare leaves the spare
+  list.
+- A cell that the ECO abandons stays placed. Its inputs are tied on metal to a tie cell of a nearby group
+  (eight loads at most on a tie), and it joins the spare list, which ``make check-dead-cells`` reads.
+- The ECO's sign-off configuration keeps the same limits, and its [frozen] table keeps ``ports``,
+  ``pins``, ``pin_order``, ``outline``, ``placement``, ``clock_tree`` and ``base_layers`` with no
+  exception, with TopVia1 and TopMetal1 as frozen layers.

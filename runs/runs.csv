@@ -54,3 +54,6 @@ signoff-7,2026-12-20,8d34b5e,signoff,0.654,0.000,0.076,174,0,683145,32713,SIGNOF
 031-b,2026-12-21,cb5001b,signoff-partial,0.772,,0.074,,,682910,33181,as 031-a with setup repaired to 0.75 ns: 14 more buffers and 6 patch gates upsized; nets rerouted 969
 031-c,2026-12-21,f25b81b,signoff-partial,0.766,,0.074,,,682710,33157,as 031-b with the released clock buffer that drove nothing swept: 133 cells removed; nets rerouted 1000 after two trunk rounds; power ir grid routing pass
 signoff-8,2026-12-21,24cec77,signoff,0.766,0.000,0.074,,0,682706,33157,release 1.2: release 1.1.1's database rebuilt and the keep-first ECO applied from a clean clone; SIGNOFF PASS with the ECO's configuration (31 groups with the lock and the frozen check) and every own check passes; --release gives SIGNOFF PASS (32 groups); make handoff and make handoff-timing pass
+032-a,2026-12-21,c01b81e,signoff-partial,0.406,,0.087,828,0,710174,34798,release 1.3 from source with 92 spare groups (worst reach 193.9 um) and the dead-cell sweep (0 removed); routed-stage ECO setup margin 0.2 ns; size structure equiv crossings clocks slack electrical placement pass; three tag-window paths under 0.5 ns
+032-b,2026-12-21,f70e9ca,signoff-partial,0.614,,0.083,828,0,,,as 032-a with the ECO's setup margin at 0.6 ns: 646 cells changed; slack electrical pass
+032-c,2026-12-21,4a9c497,signoff-partial,0.970,,0.090,828,0,,,as 032-a with the ECO's setup margin at 0.75 ns: 1096 cells changed; slack electrical pass; worst paths at the sequencer inputs
