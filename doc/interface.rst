@@ -296,9 +296,8 @@ Log and fail stream
 ~~~~~~~~~~~~~~~~~~~
 
 The log holds 256 records. At most one record is written in a cycle, in this order of priority:
-MISCOMPARE, header records (EARLY, LATE, UNEXPECTED, OVERRUN, STATUS and FRAMING, in arrival order,
-from a queue of four), PROTOCOL, FIFO_OVERFLOW, TIMEOUT (the
-lowest tag first). The log has a single port, so a drain read uses a cycle in which no record is written.
+MISCOMPARE, header records (EARLY, LATE, UNEXPECTED, OVERRUN, STATUS and FRAMING, in arrival order),
+PROTOCOL, FIFO_OVERFLOW, TIMEOUT (the lowest tag first). The log has a single port, so a drain read uses a cycle in which no record is written.
 A PROTOCOL record that finds the previous one still waiting is lost and counted. A FIFO overflow that
 finds the previous one still waiting adds no record.
 
@@ -312,8 +311,11 @@ No header record is lost, because the header queue never holds more than two rec
   MISCOMPARE record follows, and the framer drops every beat from the start on. Only the header records
   of the beats loaded in the four cycles before the start can still arrive, and at most two of those
   beats give one, because a header is followed by a data beat and a FRAMING record by the hunt. These
-  records wait in the queue, behind any record in the write register, and are written first after the
-  BIST.
+  records, at most two, wait in the queue behind the record in the write register, if there is one.
+  After the BIST the write register's record is written first and keeps the time of the cycle in which
+  it was selected, before the start. The queued records follow in arrival order, one a cycle, with the
+  time at which they are written, in the first cycles after ``stat_bist_active`` falls. At most three
+  records detected before a start are therefore written after it, ahead of any later record.
 
 A record that reaches the log while it holds 256 records counts one lost record and sets
 ``stat_log_lost``. What is lost depends on ``CTRL.keep_first`` in the cycle in which the record reaches
@@ -411,8 +413,9 @@ to 10.
 Setting the BIST run bit requests a BIST. Clearing it, by a BIST_CTRL write, Test-Logic-Reset or
 ``jtag_trst_n``, aborts a BIST that is running and withdraws one that waits.
 
-A requested BIST starts only when every tag is free, no sequencer beat or response beat is on its way
-through the unit, and no read is half transferred. While it waits, the sequencer port accepts only beats
+A requested BIST starts only when every tag is free, no sequencer beat is on its way to the store, no
+data beat is being compared, and no read is half transferred. Beats of dropped packets do not delay it,
+and every beat loaded from the start on is dropped without a record. While it waits, the sequencer port accepts only beats
 1 to 3 of an accepted read. When it starts, the records in the log are discarded and counted as lost,
 while the output buffer still sends the records that it holds. Records detected but not yet written wait
 and are written into the log after the BIST. While it runs, ``seq_ready`` is 0 and the FIFO output is dropped. It runs March C- on

@@ -1779,17 +1779,39 @@
 
   // BIST start and end with keep_first 1: the start discards the full log, the buffered
   // records still go out, and after the end the first records fill the log again. The
-  // BIST waits for a read whose response is followed by an idle beat and UNEXPECTED
-  // headers, so it starts while records wait to be written. With the bench's clocks the
-  // header beats meet the start so that two records wait in the header queue, behind one
-  // in the write register.
+  // BIST waits for a read whose response is followed by an idle beat and a run of
+  // one-beat UNEXPECTED packets, so that a header is loaded in every other cycle up to the
+  // start and past it. Any four cycles of that run hold two headers, whose records wait
+  // in the header queue through the BIST behind the write register's record, unless the
+  // FIFO output skips a cycle among them. The phase then runs again with the response
+  // sent a few cycles later.
+  localparam int HEADER_RUN = 8;
+
   task automatic keep_first_bist();
-    int manual;
-    int tag;
-    int held_records;
-    int buffered;
-    int waiting;
-    int dropped;
+    int waiting = 0;
+    for (int pass = 0; pass < 3 && waiting < 3; pass++)
+      keep_first_bist_pass(5 * pass, waiting);
+    if (waiting < 3)
+      fail($sformatf("keep_first BIST: at most %0d records waited through the BIST, never the write register's and two queued",
+                     waiting));
+  endtask
+
+  task automatic keep_first_bist_pass(input int delay, output int waiting);
+    int           manual;
+    int           tag;
+    int           held_records;
+    int           buffered;
+    int           stamped_after;
+    int           first;
+    int           previous;
+    int           header;
+    int           entry;
+    int           dropped;
+    longint       ended_at;
+    longint       stamp;
+    logic [127:0] beat;
+    logic [63:0]  header_word[$];      // word 1 of each header's record, in bus order
+    int           header_entry[$];     // and its expected entry, for headers the model delivered
 
     set_control(1'b1, 1'b1, 1'b1);
     fail_ready_mode = 0;
@@ -1807,27 +1829,41 @@
     bist_discards = 1'b1;
     request_bist(1'b1);
 
-    // the response, an idle beat, then UNEXPECTED headers back to back
-    wait_cycles(20);
+    // the response, an idle beat, then headers of free tags, each with its own status
+    wait_cycles(20 + delay);
     push_packet(packet_of(tag, 4, 0, '0));
     u_device.push({16{CODE_IDLE}}, 0, -1);
-    for (int i = 0; i < 3; i++)
-      send_unindexed((tag + 1) % TAGS, 1, 0);
+    for (int i = 0; i < HEADER_RUN; i++) begin
+      send_unindexed((tag + 1 + i) % TAGS, 1, 8'h40 + i);
+      beat = header_beat((tag + 1 + i) % TAGS, 1, 8'h40 + i);
+      header_word.push_back({32'b0, beat[31:0]});
+    end
     expect_bist_start(5000);
     bist_discards = 1'b0;
 
-    // The unit may drop headers that the model delivered just before the start. Header
-    // records of the last beats before it wait through the BIST and are stamped after it.
+    // the unit may drop headers that the model delivered just before the start
     for (int i = burst_first; i < expected.size(); i++) begin
       if (expected[i].detect >= bist_started_at - FIFO_SPREAD - 1) begin
         expected[i].optional = 1'b1;
         burst_uncertain++;
       end
-      if (expected[i].detect >= bist_started_at - FIFO_SPREAD - 8)
-        expected[i].late = NEVER;
+      if (expected[i].kinds == 16'(kind_bit(K_UNEXPECTED)))
+        foreach (header_word[k])
+          if (expected[i].word1 == header_word[k] && header_entry.size() == k)
+            header_entry.push_back(i);
     end
     held_records = expected.size() - burst_first;
+    if (header_entry.size() < 3 || header_entry.size() == HEADER_RUN)
+      fail($sformatf("bench: keep_first BIST: %0d of %0d headers came before the start, so they do not span it",
+                     header_entry.size(), HEADER_RUN));
+
+    // Records of the headers loaded in the last cycles before the start are written after
+    // the BIST, ahead of every other record, so their latency runs to the end.
     expect_bist_end(200000);
+    ended_at = bist_started_at + last_bist_cycles;
+    foreach (header_entry[k])
+      if (expected[header_entry[k]].detect >= bist_started_at - WRITE_DELAY_MAX - FIFO_SPREAD - 1)
+        expected[header_entry[k]].late = ended_at + 4;
     check_march_length();
     request_bist(1'b0);
 
@@ -1839,17 +1875,58 @@
       return;
     end
     expect_run(0, buffered, 0, "records buffered at the BIST start");
+
+    // Waiting records come in header order, the write register's first and then the
+    // queued ones, which are stamped as the log comes back. The write register's record
+    // may keep a stamp from the start.
     waiting = 0;
+    stamped_after = 0;
+    first = -1;
+    previous = -1;
     while (buffered + waiting < burst_position.size() && burst_position[buffered + waiting] < held_records) begin
-      if (!expected[burst_first + burst_position[buffered + waiting]].kinds[K_UNEXPECTED])
-        fail("keep_first BIST: a record that is not one of the last headers waited through the BIST");
+      entry = burst_first + burst_position[buffered + waiting];
+      stamp = burst_stamp[buffered + waiting];
+      header = -1;
+      foreach (header_entry[k])
+        if (header_entry[k] == entry)
+          header = k;
+      if (header < 0)
+        fail($sformatf("keep_first BIST: a record that is not one of the headers waited through the BIST (kinds %h)",
+                       expected[entry].kinds));
+      else if (first < 0)
+        first = header;
+      else if (header != previous + 1)
+        fail($sformatf("keep_first BIST: the record of header %0d waited after that of header %0d", header, previous));
+      previous = header;
+      if (stamp < ended_at - 1) begin
+        if (waiting != 0 || stamp > bist_started_at + 2)
+          fail($sformatf("keep_first BIST: waiting record %0d is stamped %0d, the BIST started in cycle %0d", waiting,
+                         stamp, bist_started_at));
+      end else begin
+        if (stamp > ended_at + 3)
+          fail($sformatf("keep_first BIST: a waiting record is stamped %0d, the BIST ended in cycle %0d", stamp,
+                         ended_at));
+        stamped_after++;
+      end
       waiting++;
     end
-    $display("keep_first BIST: records that waited through the BIST: %0d", waiting);
+    $display("keep_first BIST: %0d records waited through the BIST, %0d of them stamped after it", waiting,
+             stamped_after);
     if (waiting > 3)
-      fail($sformatf("keep_first BIST: %0d records waited through the BIST, more than the write register and two queue entries hold",
+      fail($sformatf("keep_first BIST: %0d records waited through the BIST, more than the write register and two queued",
                      waiting));
     expect_run(buffered + waiting, 256 - waiting, held_records, "first records after the BIST");
+
+    // Every header after the waiting ones was loaded at the start or later and dropped.
+    // The one before them came early enough to be written before the start.
+    if (first >= 0) begin
+      for (int k = first + waiting; k < header_entry.size(); k++)
+        if (!expected[header_entry[k]].optional)
+          fail($sformatf("keep_first BIST: the record of header %0d was lost at the BIST start", k));
+      if (first > 0 && expected[header_entry[first - 1]].detect + WRITE_DELAY_MIN >= bist_started_at)
+        fail($sformatf("keep_first BIST: the record of header %0d neither waited nor could be written before the start",
+                       first - 1));
+    end
 
     // every record detected before the start is delivered or counted lost
     dropped = 0;
