@@ -29,7 +29,7 @@ blocked strips             none        east      east      east,     east,     e
                                                            south     south     south
 trunk nets off the rule    1           0         3         3         0         1
 longest stretch            121 um      none      16 um     79 um     none      12 um
-taper written             122 um      4 um      39 um     89 um     6 um      29 um
+taper written              122 um      4 um      39 um     89 um     6 um      29 um
 router markers             0           0         0         0         0         0
 ========================== =========== ========= ========= ========= ========= =========
 

@@ -103,16 +103,16 @@ the multiplexer, the inverter and the three cells ahead of it, and the latest lo
 2.70 ns after the synchronizer's output, with a recovery slack of +3.849 ns at the slow corner and a
 removal slack of +0.499 ns at the fast corner. That run failed elsewhere (below).
 
-================================================= =========== =========== ===========
-Core reset, slow corner, extracted                signoff-4   snap023a    snap023b
-================================================= =========== =========== ===========
-cells from the synchronizer to a load, longest    23          17          20
-cells from the synchronizer to a load, mean       14.0        9.8         14.3
-buffers and inverters on the reset               524         489         395
-latest load after the synchronizer's output (ns) 4.42        3.74        4.37
-recovery slack, slow corner (ns)                  +2.095      +2.553      +1.919
-removal slack, fast corner (ns)                   +0.512      +0.436      +0.595
-================================================= =========== =========== ===========
+================================================== =========== =========== ===========
+Core reset, slow corner, extracted                 signoff-4   snap023a    snap023b
+================================================== =========== =========== ===========
+cells from the synchronizer to a load, longest     23          17          20
+cells from the synchronizer to a load, mean        14.0        9.8         14.3
+buffers and inverters on the reset                 524         489         395
+latest load after the synchronizer's output (ns)   4.42        3.74        4.37
+recovery slack, slow corner (ns)                   +2.095      +2.553      +1.919
+removal slack, fast corner (ns)                    +0.512      +0.436      +0.595
+================================================== =========== =========== ===========
 
 The depths and arrivals come from a session of our own on each run's layout and slow-corner parasitics,
 and the slacks from the sign-off's own reports (paths from ``u_core_reset.stage[1]``). The committed

@@ -1,5 +1,5 @@
 Sequencer input clocks on the routed layout (not taken)
-======================================================
+=======================================================
 
 Issue part: the sequencer input registers should be clocked ahead of the mean, so that each input
 meets hold with its wire and flop alone and needs no delay cell. Run 024 set such clocks on placement
@@ -21,17 +21,17 @@ registers (``5_2_route_eco_port_clocks.tsv`` of trial c). Hold figures are at th
 is the hold slack less the early delay of the input's delay cells, which is an estimate, since removing
 a cell also changes its neighbour's load and wire.
 
-============================================== ======================
-Figure                                          281 input registers
-============================================== ======================
-hold slack with the delay cells (ns)           +0.097 to +0.237
-early delay of the delay cells (ns)            0.081 to 0.353, mean 0.185
-hold slack without them (ns), estimate          -0.157 to +0.039, median -0.016
-inputs under 0 ns without them                 167
-inputs under the ECO's 0.08 ns aim without them all 281
-clock offset from the mean, fast (ns)          -0.036 to +0.105
-clock offset from the mean, slow (ns)          -0.115 to +0.254
-============================================== ======================
+==================================================== ================================
+Figure                                               281 input registers
+==================================================== ================================
+hold slack with the delay cells (ns)                 +0.097 to +0.237
+early delay of the delay cells (ns)                  0.081 to 0.353, mean 0.185
+hold slack without them (ns), estimate               -0.157 to +0.039, median -0.016
+inputs under 0 ns without them                       167
+inputs under the ECO's 0.08 ns aim without them      all 281
+clock offset from the mean, fast (ns)                -0.036 to +0.105
+clock offset from the mean, slow (ns)                -0.115 to +0.254
+==================================================== ================================
 
 So every input needs its clock earlier at the fast corner to meet the aim of 0.07 ns of margin and
 0.01 ns for the new wires. The registers hang on 40 leaf nets. Thirty of them are driven by a buffer
