@@ -336,13 +336,17 @@ unchanged until it moves. The unit holds up to two drained records in its output
 after the core reset ends is a word 0.
 
 The stream moves one word a cycle and a record is three words, so the log drains at most one record
-every three core cycles (44.3 million records a second). Under the heaviest load a record reaches the
-log in every core cycle. With keep_first 0 every cycle is then a write cycle, and no drain read takes
-place until the records stop. With keep_first 1 and ``fail_ready`` held at 1, the first 256 records of the
+every three core cycles (44.3 million records a second). Under the heaviest load every beat that leaves
+the capture FIFO gives a record. The FIFO output holds a beat in about 15 of every 16 core cycles (the
+ratio of the clock periods), and where the cycle without a record falls depends on the phase of the two
+clocks. With keep_first 0 every cycle with a record is a write cycle, and a drain read takes only the
+cycles without one. With keep_first 1 and ``fail_ready`` held at 1, the first 256 records of the
 burst fill the log, and from then on the log drains one record every three core cycles. Each drain read
 takes the cycle of a discarded record and frees one slot, which the next record takes, so of every three
 records one is written and two are lost and counted. The stream delivers the first 256 records of the
-burst in order, then the records that found a freed slot, in order.
+burst in order, then the records that found a freed slot, in the order in which they were selected for
+the log. A PROTOCOL, FIFO_OVERFLOW or TIMEOUT record waits for a cycle without a MISCOMPARE or header
+record, so it can follow records detected after it.
 
 Stop-on-fail
 ~~~~~~~~~~~~

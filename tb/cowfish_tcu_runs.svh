@@ -1519,6 +1519,7 @@
   // Ends the burst, drains the log and lists what the stream delivered of the burst
   task automatic end_burst();
     int optional = 0;
+    int previous = -1;
     wait_queue_empty(200000);
     wait_all_free(20000);
     wait_cycles(40);
@@ -1539,10 +1540,15 @@
         optional++;
     if (optional != burst_uncertain)
       fail("bench: a burst record is optional");
-    for (int i = 1; i < burst_position.size(); i++)
-      if (burst_position[i] <= burst_position[i - 1])
-        fail($sformatf("keep_first: burst record %0d delivered after record %0d", burst_position[i],
-                       burst_position[i - 1]));
+    // A PROTOCOL record waits behind MISCOMPARE and header records, so it can follow
+    // records detected after it. The others are written in the order of detection.
+    foreach (burst_position[i]) begin
+      if (expected[burst_first + burst_position[i]].kinds[K_PROTOCOL])
+        continue;
+      if (burst_position[i] <= previous)
+        fail($sformatf("keep_first: burst record %0d delivered after record %0d", burst_position[i], previous));
+      previous = burst_position[i];
+    end
     $display("keep_first: burst of %0d records, %0d delivered", burst_size, burst_position.size());
   endtask
 
@@ -1556,11 +1562,14 @@
       end
   endfunction
 
+  int lost_read;                       // lost-record counter as last read
+
   task automatic check_lost_counter_between(input int low, input int high);
     logic [511:0] value;
     tap_snapshot();
     tap_ir(IR_COUNTERS);
     tap_dr('0, 272, value);
+    lost_read = int'(value[271:256]);
     if ($isunknown(value[271:256]) || int'(value[271:256]) < low || int'(value[271:256]) > high)
       fail($sformatf("lost-record counter %0d, expected %0d%s", value[271:256], low,
                      high > low ? $sformatf(" to %0d", high) : ""));
@@ -1571,9 +1580,29 @@
   endtask
 
   task automatic run_keep_first();
+    bit seen;
     keep_first_peak();
-    keep_first_cleared();
-    keep_first_set();
+
+    // A phase shows where keep_first takes effect only if a record reaches the log in the
+    // cycle between the two edges of the write. The FIFO output skips a core cycle now and
+    // then, so a phase that meets a skip there runs again with the write one read later.
+    // A delay in core cycles would not help, since the write waits for a free tag.
+    seen = 1'b0;
+    for (int pass = 0; pass < 3 && !seen; pass++) begin
+      if (pass > 0)
+        set_control(1'b1, 1'b0, 1'b0);
+      keep_first_cleared(5 * pass, seen);
+    end
+    if (!seen)
+      fail("keep_first cleared: in three bursts no record was written between the two edges of the write");
+    seen = 1'b0;
+    for (int pass = 0; pass < 3 && !seen; pass++) begin
+      if (pass > 0)
+        set_control(1'b0, 1'b0, 1'b0);
+      keep_first_set(5 * pass, seen);
+    end
+    if (!seen)
+      fail("keep_first set: in three bursts no record was discarded between the two edges of the write");
     keep_first_refill();
     keep_first_bist();
     keep_first_core_reset();
@@ -1645,7 +1674,7 @@
 
   // keep_first cleared while the log is full: the next record overwrites the oldest.
   // The same write clears the lost-record counter, so the counter holds the overwrites.
-  task automatic keep_first_cleared();
+  task automatic keep_first_cleared(input int later, output bit seen);
     int buffered;
     int written;
     int first_written;
@@ -1654,7 +1683,7 @@
 
     fail_ready_mode = 0;
     start_burst(80);
-    wait_burst_records(300);
+    wait_burst_records(300 + later);
     config_write(ADDR_CTRL, control_value(1'b0, 1'b1, 1'b0));
     wait_configs();
     // keep_first loads one edge before the write's counter clear acts
@@ -1682,13 +1711,15 @@
     if (burst_stamp[first_written] < change - STAMP_SLACK || burst_stamp[first_written] > change)
       fail($sformatf("keep_first cleared in cycle %0d, but the first record written to the full log is stamped %0d",
                      change, burst_stamp[first_written]));
-    // the overwrite in the cycle between the two edges is counted before the clear
-    check_lost_counter(written - 1);
+    // The overwrite in the cycle between the two edges is counted before the clear. Where
+    // the FIFO output skipped the cycle before, no record reaches the log between them.
+    seen = burst_stamp[first_written] < change;
+    check_lost_counter(written - int'(seen));
   endtask
 
   // keep_first set while the log is full: the log keeps what it holds. The same write
   // clears the lost-record counter, so the counter holds the discarded records.
-  task automatic keep_first_set();
+  task automatic keep_first_set(input int later, output bit seen);
     int buffered;
     int last;
     int delivered;
@@ -1700,7 +1731,7 @@
 
     fail_ready_mode = 0;
     start_burst(80);
-    wait_burst_records(300);
+    wait_burst_records(300 + later);
     config_write(ADDR_CTRL, control_value(1'b1, 1'b1, 1'b0));
     wait_configs();
     change = ctrl_changed_at - 1;
@@ -1719,11 +1750,13 @@
       fail("bench: keep_first set: too few records overwritten or discarded");
     $display("keep_first set in cycle %0d, last overwrites stamped %0d %0d %0d", change, burst_stamp[delivered - 3],
              burst_stamp[delivered - 2], burst_stamp[delivered - 1]);
-    if (burst_stamp[delivered - 1] < change - 1 - STAMP_SLACK || burst_stamp[delivered - 1] > change - 1)
+    if (burst_stamp[delivered - 1] < change - 2 - STAMP_SLACK || burst_stamp[delivered - 1] > change - 1)
       fail($sformatf("keep_first set in cycle %0d, but the last record written to the full log is stamped %0d",
                      change, burst_stamp[delivered - 1]));
-    // the discard in the cycle between the two edges is counted before the clear
-    check_lost_counter(burst_size - 2 - last);
+    // The discard in the cycle between the two edges is counted before the clear. Where
+    // the FIFO output skipped the cycle before, nothing is discarded between them.
+    check_lost_counter_between(burst_size - 2 - last, burst_size - 1 - last);
+    seen = lost_read == burst_size - 2 - last;
   endtask
 
   // The stream moves one record at a time, each drain takes the log from full to 255
