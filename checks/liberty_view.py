@@ -172,6 +172,7 @@ def main():
         stream.write(top_netlist(ports))
 
     faults = []
+    short_ports = set()
     print("%-5s %-7s %-5s %-6s %-5s %6s %9s %9s %9s %9s %s" % ("corner", "inputs", "ports", "check", "side", "count", "flat",
                                                               "view", "diff (ps)", "port (ps)", "at (lumped capacitance)"))
     for corner in arguments.corners.split():
@@ -247,7 +248,11 @@ def main():
                         "long": [item for item in both if lumped.get(item[0], 1.0) >= SHORT_PF]}
                     for ports, items in classes.items():
                         if not items:
+                            if ports == "short":
+                                print("%-5s %-7s %-5s %-6s %-5s no port is short, so none is bounded" % (corner, inputs, ports, check, side))
                             continue
+                        if ports == "short":
+                            short_ports.update(port for port, _, _ in items)
                         worst_flat = min(theirs for _, theirs, _ in items)
                         worst_view = min(ours for _, _, ours in items)
                         port, theirs, ours = max(items, key=lambda item: abs(item[2] - item[1]))
@@ -264,7 +269,7 @@ def main():
         print("LIBERTY VIEW CHECK FAILED: %d fault(s)" % len(faults))
         return 1
     print("liberty view check passed: every port within %.0f ps with one input transition, and every short port with the drivers"
-          % (TOLERANCE_NS * 1000))
+          " (%d short ports)" % (TOLERANCE_NS * 1000, len(short_ports)))
     return 0
 
 
