@@ -6,9 +6,9 @@ on three asynchronous clocks (core 133 MHz, capture 125 MHz, TCK up to 20 MHz), 
 TopMetal1 taps and leaves TopMetal2 to the chip. These notes give what the chip top needs to place,
 supply, clock, time and test it.
 
-The tables come from run signoff-8, the whole sign-off run of release 1.2 (commit 24cec77), and every
-figure names the run that made it. Release 1.2 is release 1.1.1's layout with the keep-first ECO of the
-fail log (below). Tables marked *generated* are written by
+The tables come from run signoff-9, the whole sign-off run of release 1.3 (commit bc90c3e), and every
+figure names the run that made it. Release 1.3 is laid out again from the RTL, with keep-first in the
+source and spare cell groups (below). Tables marked *generated* are written by
 ``checks/integration_tables.py`` from one sign-off run, and one call refreshes them all::
 
    make integration-doc SIGNOFF_RUN=build/signoff/NAME RUN_NAME=NAME
@@ -77,11 +77,11 @@ stream, status, TAP, test pins, core clock and core reset on the south edge. The
 that feed store slice k stand opposite that slice, slice 0 lowest, and lanes 4k to 4k+3 stand opposite
 it on the east edge. The tables give the order, in runs of one bus, with the first and last pin centres
 along the edge. Every pin is listed by ``checks/pin_order.py`` in ``reports/pin_order.csv``. The order
-fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-8 pin for pin.
+fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-9 pin for pin.
 
 .. generated pins: begin
 
-.. table:: West edge, 283 pins in order of rising y, run signoff-8 (generated)
+.. table:: West edge, 283 pins in order of rising y, run signoff-9 (generated)
 
    ======= ============================== =========== ========= ==========
    Order   Pins                           From y (um) To y (um) Pitch (um)
@@ -98,7 +98,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-8
    251-282 seq_data[96] to seq_data[127]  2068.92     2107.98   1.26
    ======= ============================== =========== ========= ==========
 
-.. table:: East edge, 130 pins in order of rising y, run signoff-8 (generated)
+.. table:: East edge, 130 pins in order of rising y, run signoff-9 (generated)
 
    ====== =============================== =========== ========= ==========
    Order  Pins                            From y (um) To y (um) Pitch (um)
@@ -108,7 +108,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-8
    66-129 lane_data[64] to lane_data[127] 1660.26     2107.56   2.52
    ====== =============================== =========== ========= ==========
 
-.. table:: South edge, 113 pins in order of rising x, run signoff-8 (generated)
+.. table:: South edge, 113 pins in order of rising x, run signoff-9 (generated)
 
    ====== ========================================================================================= =========== ========= ==========
    Order  Pins                                                                                      From x (um) To x (um) Pitch (um)
@@ -132,7 +132,7 @@ Each rail enters at five TopMetal1 taps on the north-south centre line, the bloc
 
 .. generated taps: begin
 
-.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-8 (generated)
+.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-9 (generated)
 
    ==== ========= ======= ================================================= =============
    Rail Layer     x (um)  y (um)                                            Size (um)
@@ -158,29 +158,28 @@ from the currents of the sign-off IR analysis.
 
 .. generated supply: begin
 
-.. table:: Static IR drop at 124.4 mW, run signoff-8, estimate (generated)
+.. table:: Static IR drop at 127.4 mW, run signoff-9, estimate (generated)
 
-   ==== ========= =========== ================== ======================================
+   ==== ========= =========== ================== =====================================
    Rail Drop (mV) At peak (%) At 1.25 x peak (%) Worst at (um)
-   ==== ========= =========== ================== ======================================
-   VDD  2.29      0.191       0.238              clkbuf_leaf_38_cap_clk (1447.7, 782.0)
-   VSS  2.67      0.222       0.278              clkbuf_6_3__f_cap_clk (1416.4, 779.0)
-   ==== ========= =========== ================== ======================================
+   ==== ========= =========== ================== =====================================
+   VDD  2.53      0.211       0.264              clkbuf_4_5__f_cap_clk (1469.7, 782.0)
+   VSS  2.77      0.231       0.288              clkbuf_4_5__f_cap_clk (1469.7, 779.0)
+   ==== ========= =========== ================== =====================================
 
-.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-8, estimate (generated)
+.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-9, estimate (generated)
 
-   ================================ ======= ===== ==========================================================
+   ================================ ======= ===== ===========================================================
    Layer                            Items   Worst Where
-   ================================ ======= ===== ==========================================================
-   Metal1                           242,338 0.63  VDD 0.1 mA over 0.44 um at (1342.1, 782.5)
-   Metal1 cell pins                 191,468 0.56  VSS 0.0 mA over 0.23 um at (1138.1, 771.1)
-   Metal1 rail current in cell pins 80,967  0.63  VSS 0.1 mA beside fanout11926 at (1373.2, 778.7)
-   Metal1 rails, line model         9,392   0.71  VSS 109.7 uA from the west over 70.6 um at (1441.2, 778.7)
-   Metal4 macro pins                16,972  0.71  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
-   Metal5                           99,891  0.66  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
-   ================================ ======= ===== ==========================================================
+   ================================ ======= ===== ===========================================================
+   Metal1                           247,940 0.68  VDD 0.1 mA over 0.44 um at (1343.0, 782.5)
+   Metal1 rail current in cell pins 85,651  0.67  VSS 0.1 mA beside clkbuf_leaf_11__00889_ at (1373.4, 778.7)
+   Metal1 rails, line model         9,392   0.62  VSS 95.8 uA from the west over 33.8 um at (1141.2, 1232.3)
+   Metal4 macro pins                16,972  0.73  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
+   Metal5                           99,891  0.67  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
+   ================================ ======= ===== ===========================================================
 
-No item is over the limit. The other 11 layers and via layers stay below 0.5.
+No item is over the limit. The other 12 layers and via layers stay below 0.5.
 
 .. generated supply: end
 
@@ -216,17 +215,17 @@ SRAMs' clock pins are taken from a level of the core tree about 0.6 ns ahead of 
 
 .. generated clocks: begin
 
-.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-8 (generated)
+.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-9 (generated)
 
    ======== ====== ===== ===== ===== ===== ===== ===============
    Clock    Corner Flops Mean  Min   Max   Skew  SRAM clock pins
    ======== ====== ===== ===== ===== ===== ===== ===============
-   core_clk slow   4598  2.327 2.041 2.612 0.571 1.206 to 2.156
-   core_clk fast   4598  1.000 0.877 1.122 0.245 0.508 to 0.944
-   cap_clk  slow   1900  1.816 1.643 2.048 0.405 none
-   cap_clk  fast   1900  0.744 0.687 0.850 0.163 none
-   jtag_tck slow   289   0.637 0.631 0.652 0.021 none
-   jtag_tck fast   289   0.289 0.286 0.295 0.010 none
+   core_clk slow   4736  2.556 2.333 2.902 0.569 1.522 to 1.963
+   core_clk fast   4736  1.125 1.031 1.301 0.270 0.704 to 0.853
+   cap_clk  slow   1944  1.745 1.554 1.928 0.374 none
+   cap_clk  fast   1944  0.715 0.618 0.804 0.186 none
+   jtag_tck slow   291   0.648 0.640 0.661 0.021 none
+   jtag_tck fast   291   0.300 0.291 0.309 0.018 none
    ======== ====== ===== ===== ===== ===== ===== ===============
 
 In scan shift the trees give the same figures.
@@ -242,22 +241,22 @@ spread of that row.
 
 .. generated ports: begin
 
-.. table:: Clock arrival at the port registers (ns from the pin), run signoff-8 (generated)
+.. table:: Clock arrival at the port registers (ns from the pin), run signoff-9 (generated)
 
    ======== =================== ======= ========= ============== ============== ============== ==============
    Clock    Interface           Ports   Registers Slow           Slow from mean Fast           Fast from mean
    ======== =================== ======= ========= ============== ============== ============== ==============
-   core_clk sequencer           inputs  281       2.208 to 2.569 +0.242         0.963 to 1.101 +0.100
-   core_clk sequencer           outputs 2         2.239 to 2.240 -0.088         0.966 to 0.967 -0.034
-   core_clk fail stream, status inputs  9         1.473 to 2.483 -0.853         0.642 to 1.078 -0.359
-   core_clk fail stream, status outputs 71        2.316 to 2.366 +0.039         0.995 to 1.043 +0.043
-   cap_clk  lanes               inputs  128       1.678 to 1.844 -0.138         0.687 to 0.757 -0.057
-   jtag_tck TAP                 inputs  9         0.637 to 0.643 +0.007         0.287 to 0.292 +0.003
-   jtag_tck TAP                 outputs 1         0.652 to 0.652 +0.015         0.295 to 0.295 +0.006
-   cap_clk  scan                inputs  5         1.643 to 1.726 -0.173         0.706 to 0.744 -0.038
-   cap_clk  scan                outputs 5         1.645 to 1.728 -0.171         0.704 to 0.746 -0.040
-   core_clk scan                inputs  11        2.240 to 2.398 -0.087         0.967 to 1.080 +0.080
-   core_clk scan                outputs 11        2.299 to 2.415 +0.088         0.999 to 1.082 +0.081
+   core_clk sequencer           inputs  281       2.354 to 2.812 +0.256         1.033 to 1.208 -0.092
+   core_clk sequencer           outputs 2         2.467 to 2.482 -0.089         1.082 to 1.084 -0.043
+   core_clk fail stream, status inputs  9         1.774 to 2.605 -0.783         0.807 to 1.139 -0.317
+   core_clk fail stream, status outputs 71        2.383 to 2.623 -0.173         1.066 to 1.166 -0.059
+   cap_clk  lanes               inputs  128       1.555 to 1.756 -0.190         0.618 to 0.755 -0.097
+   jtag_tck TAP                 inputs  9         0.650 to 0.660 +0.012         0.303 to 0.308 +0.009
+   jtag_tck TAP                 outputs 1         0.657 to 0.657 +0.009         0.309 to 0.309 +0.009
+   cap_clk  scan                inputs  5         1.567 to 1.765 -0.178         0.663 to 0.727 -0.052
+   cap_clk  scan                outputs 5         1.571 to 1.916 -0.174         0.667 to 0.801 +0.086
+   core_clk scan                inputs  11        2.467 to 2.752 +0.196         1.082 to 1.293 +0.168
+   core_clk scan                outputs 11        2.556 to 2.752 +0.196         1.130 to 1.293 +0.169
    ======== =================== ======= ========= ============== ============== ============== ==============
 
 .. generated ports: end
@@ -341,7 +340,7 @@ its instruction register is 4 bits wide.
 #. Clear the run bit and set it again for another run. Clearing it during a run aborts the BIST.
 
 Fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7 and log macro
-``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-8 the BIST was done 22.2 us after the run
+``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-9 the BIST was done 22.2 us after the run
 bit, with no memory failed. When the BIST starts, the records in the log are discarded and counted as
 lost, and when it ends, the tag window, the rotation and the log restart empty.
 
@@ -350,8 +349,7 @@ Scan from the chip's pins
 
 Every flop outside the TAP is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 10
 are clocked by ``core_clk`` and chains 11 to 15 by ``cap_clk``, so no chain crosses a clock. In run
-signoff-8 the core chains held 417 to 419 flops (419 on chain 4, which holds the keep-first register) and
-the capture chains 380 each.
+signoff-9 the core chains held 426 to 431 flops and the capture chains 388 to 389, spare flops included.
 
 - Set ``test_mode`` to 1 for the whole test. It forces every clock gate open and bypasses every reset
   synchronizer.
@@ -364,27 +362,27 @@ the capture chains 380 each.
 
 Only shift is timed. Capture cycles (``test_mode`` at 1 and ``scan_en`` at 0) have no mode of their
 own, so their timing is not checked. The scan shift simulation through every chain passed on the netlist
-of run signoff-8.
+of run signoff-9.
 
 Timing at hand-off
 ------------------
 
 .. generated timing: begin
 
-.. table:: Worst slack (ns), extracted parasitics, run signoff-8 (generated)
+.. table:: Worst slack (ns), extracted parasitics, run signoff-9 (generated)
 
    ===== =============== ====== =========== ====== ==========
    Mode  Corner          Setup  Setup group Hold   Hold group
    ===== =============== ====== =========== ====== ==========
-   func  slow_1p08V_125C +0.766 core_clk    +0.260 core_clk
-   func  fast_1p32V_m40C +1.820 core_clk    +0.074 cap_clk
-   shift slow_1p08V_125C +5.441 path delay  +0.260 core_clk
-   shift fast_1p32V_m40C +6.769 path delay  +0.074 cap_clk
-   bist  slow_1p08V_125C +0.766 core_clk    +0.260 core_clk
-   bist  fast_1p32V_m40C +1.820 core_clk    +0.074 cap_clk
+   func  slow_1p08V_125C +0.970 core_clk    +0.295 cap_clk
+   func  fast_1p32V_m40C +1.765 core_clk    +0.090 cap_clk
+   shift slow_1p08V_125C +5.537 path delay  +0.295 cap_clk
+   shift fast_1p32V_m40C +6.800 path delay  +0.090 cap_clk
+   bist  slow_1p08V_125C +0.970 core_clk    +0.295 cap_clk
+   bist  fast_1p32V_m40C +1.765 core_clk    +0.090 cap_clk
    ===== =============== ====== =========== ====== ==========
 
-Run signoff-8 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
+Run signoff-9 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
 
 .. generated timing: end
 
@@ -393,18 +391,19 @@ The full paths are in ``reports/timing.rpt``.
 ``make handoff-timing`` reads the handed-off netlist, SPEF and constraints in a fresh timing session, one
 mode and corner a session, and compares every endpoint with the sign-off run. Each constraint file counts
 its port delays from the register nearest that corner's mean clock arrival, as the sign-off does, so it
-holds only with its own corner's Liberty and SPEF. On the views of run signoff-8 every endpoint gave the
+holds only with its own corner's Liberty and SPEF. On the views of run signoff-9 every endpoint gave the
 sign-off's slack in all three modes at the slow, typical and fast corners (72 worst slacks, every one
 0.0 ps off).
 
 The timing views are written with the sign-off timing's choice of arc at cells with conditional arcs
-(run 028). They agree with flat timing within 5 ps at every port with under 20 fF on its pin and on the
-pins of the clocks that time it, with the signed-off drivers, and at every port with one input
-transition (``make handoff-timing`` on run signoff-8; worst 3.9 ps with the drivers, 4.9 ps with one
-transition). At the ports with more than that (every port timed by ``cap_clk``, whose pin carries 0.09
-to 0.11 pF of wire to its tree, which takes in the lane inputs, and a few inputs with long wires of
-their own, such as ``scan_in[0]`` and some sequencer inputs) the view lumps that wire on the pin and differs from flat timing by up to 37 ps with
-the signed-off drivers. Hold at those ports should be timed flat. Pulse width and the electrical limits were not compared.
+(run 028). With one input transition at every port they agree with flat timing within 5 ps at every
+port (``make handoff-timing`` on run signoff-9; worst 2.7 ps, at ``scan_out[0]``). With the signed-off
+drivers the view lumps a port's wire, and the wire of the clock pins that time it, on the pin. The check
+bounds that only at ports with under 20 fF there, and in release 1.3 no port is under it: the
+``core_clk`` pin carries 38.5 fF in the slow view, since the tree's root buffer is a buf_16 115 um from
+the pin, ``cap_clk`` carries 118.5 fF and ``jtag_tck`` 20.4 fF. With the drivers the views differ from
+flat timing by up to 41.8 ps (``scan_out[11]``, slow). Hold and setup at the ports should therefore be
+timed flat at the top. Pulse width and the electrical limits were not compared.
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -417,8 +416,8 @@ each store channel and the fail-log channel hold three. Each spare flop hangs on
 clock whose logic it serves: ``cap_clk`` in the capture strip, ``jtag_tck`` beside the TAP (plain flops
 like the TAP's, off the chains) and ``core_clk`` elsewhere. The core and capture spare flops are on the
 scan chains. The groups' places and their flops' clock nets are in the spare group table
-(``doc/spare_groups.rst``), which ``make check-spares SPARE_TABLE=doc/spare_groups.rst`` writes from the
-routed layout.
+(``doc/spare_groups.rst``), which ``make check-spares SPARE_TABLE=doc/spare_groups.rst`` wrote from the
+routed layout of run signoff-9.
 
 A metal-only ECO is made on the final database as follows:
 

@@ -57,3 +57,4 @@ signoff-8,2026-12-21,24cec77,signoff,0.766,0.000,0.074,,0,682706,33157,release 1
 032-a,2026-12-21,c01b81e,signoff-partial,0.406,,0.087,828,0,710174,34798,release 1.3 from source with 92 spare groups (worst reach 193.9 um) and the dead-cell sweep (0 removed); routed-stage ECO setup margin 0.2 ns; size structure equiv crossings clocks slack electrical placement pass; three tag-window paths under 0.5 ns
 032-b,2026-12-21,f70e9ca,signoff-partial,0.614,,0.083,828,0,,,as 032-a with the ECO's setup margin at 0.6 ns: 646 cells changed; slack electrical pass
 032-c,2026-12-21,4a9c497,signoff-partial,0.970,,0.090,828,0,,,as 032-a with the ECO's setup margin at 0.75 ns: 1096 cells changed; slack electrical pass; worst paths at the sequencer inputs
+signoff-9,2026-12-21,bc90c3e,signoff,0.970,0.000,0.090,828,0,713440,35087,release 1.3: layout from the RTL with keep-first in the source and 92 spare groups; SIGNOFF PASS from a clean clone (30 groups with the lock) and every own check passes (dead cells none, worst spare reach 193.9 um); --release gives SIGNOFF PASS (31 groups); make handoff and make handoff-timing pass (no port short enough for the drivers' bound)

@@ -7,77 +7,94 @@ expected data under its mask, and logs each failure on a 64-bit stream. It is on
 `cowfish_tcu`, in IHP SG13G2 at 133 MHz, with 48 tags in flops, eight two-port SRAMs for the expected
 data and masks, three single-port SRAMs for the fail log, a memory BIST and a JTAG TAP.
 
-<img src="runs/layout.png" alt="Placed and routed block: store column in the middle, fail log in the south-west" width="400">
+<img src="runs/layout.png" alt="Placed and routed block: store column in the middle, fail log in the south-west, spare groups in green" width="400">
 
 ## Status
 
-Release 1.2 is commit 24cec77 (tag `release-1.2`), checked by run [signoff-8](runs/signoff-8.rst), a
-whole `make signoff` from a clean clone. It rebuilds release 1.1.1's routed database unchanged, applies
-the keep-first ECO to it (below), and signs off the ECO's layout with its own configuration,
-`signoff/cowfish_tcu-eco.toml`: SIGNOFF PASS in every group that applies, the frozen check and the
-faults included, and every check of the project's own passes. Nothing stands in `signoff/pending`.
-`signoff run --release` on the same netlist and layout gave SIGNOFF PASS in 32 groups, and from that
-run `make handoff` and `make handoff-timing` both pass. The table below is that release's. `git checkout
-release-1.1.1` still rebuilds 1.1.1.
+Release 1.3 is commit bc90c3e (tag `release-1.3`), checked by run [signoff-9](runs/signoff-9.rst), a
+whole `make signoff` from a clean clone: the layout from the RTL, SIGNOFF PASS in every group that
+applies, the lock included, and every check of the project's own. Nothing stands in `signoff/pending`.
+`signoff run --release` on the same netlist and layout gave SIGNOFF PASS, and from that run `make
+handoff` and `make handoff-timing` both pass. The table below is that release's. Earlier releases
+rebuild from their tags (below).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.766 ns, shift +5.44 ns | signoff-8 | met |
-| hold, every mode, fast corner | no violation | +0.074 ns | signoff-8 | met |
-| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.22% (VSS), 0.19% (VDD) at 124.4 mW | signoff-8 | met |
-| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.71 (Metal1 rail line model, Metal4 macro pin); Metal5 0.66, TopVia1 0.19 | signoff-8, `make check-em` | met |
-| clock trunks on a double rule | every net above the leaf drivers | 641 of 641 trunk nets | signoff-8, `make check-trunks` | met |
-| stop-on-fail | at most 9 core cycles | 7 cycles | signoff-8, `tests/stop_latency.sh` | met |
-| compare rate, workload run | at least 99% | 99.98% | signoff-8 | met |
-| keep-first drain at the heaviest load | one record every 3 core cycles | every 3 cycles, first 256 records in order | signoff-8 | met |
-| outline and utilization | 3:2 at 53%, fixed at RTL freeze | die 1,506.72 x 2,260.44 um, 33,157 cells placed | signoff-8 | met |
-| DRC and LVS | clean | 0 markers, LVS pass | signoff-8 | met |
-| scan shift and BIST on the final netlist | pass | 16 chains intact, the new register on chain 4; BIST done, no memory failed | signoff-8, `make check-scan check-bist-netlist` | met |
-| four-state reset | no control output unknown | pass | signoff-8, `tools/reset_xcheck.sh` | met |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines and branches 100% (one exclusion); 30 of 30 and 19 of 20; 4 of 4 keep-first faults | signoff-8 | met |
-| ECO size, own goals | added 600, removed 750, resized 0, moved 0, rerouted 1,000 at most | 258, 133, 0, 0, 1,000 | signoff-8 | met |
+| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.970 ns, shift +5.537 ns | signoff-9 | met |
+| hold, every mode, fast corner | no violation | +0.090 ns | signoff-9 | met |
+| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.23% (worst rail) at 127.4 mW | signoff-9 | met |
+| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.73 (Metal4 macro pin); Metal1 0.68, Metal5 0.67, TopVia1 0.19 | signoff-9, `make check-em` | met |
+| clock trunks on a double rule | every net above the leaf drivers | 695 of 695 trunk nets | signoff-9, `make check-trunks` | met |
+| stop-on-fail | at most 9 core cycles | 7 cycles | signoff-9, `tests/stop_latency.sh` | met |
+| compare rate, workload run | at least 99% | 99.98% | signoff-9 | met |
+| keep-first drain at the heaviest load | one record every 3 core cycles | every 3 cycles | signoff-9 | met |
+| outline and utilization | 3:2 at 53%, fixed at RTL freeze | die 1,506.72 x 2,260.44 um, 53.2%, 33,523 logic cells and 1,564 spare cells placed | signoff-9, `make cell-classes` | met |
+| DRC and LVS | clean | 0 markers, LVS pass | signoff-9 | met |
+| scan shift and BIST on the final netlist | pass | 16 chains intact with the spare flops; BIST done, no memory failed | signoff-9, `make check-scan check-bist-netlist` | met |
+| four-state reset | no control output unknown | pass | signoff-9, `tools/reset_xcheck.sh` | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines and branches 100% (one exclusion); 30 of 30 and 19 of 20; 4 of 4 keep-first faults | signoff-9 | met |
+| spare reach | a whole group within 200 um of every logic cell | 92 groups, worst 193.9 um; three in each channel | signoff-9, `make check-spares` | met |
+| no dead cells | no placed cell without a load but spares, fill, ties and diodes | none | signoff-9, `make check-dead-cells` | met |
 
 Power, IR drop and EM rest on the typical Liberty and the SRAMs' typical tables, so they are
 estimates. Still open:
 
-- Each of the 281 sequencer inputs carries a hold delay cell (282 cells in all), with at least 0.99 ns
-  of setup slack left (`make port-inputs` on signoff-5). A clock branch of their own failed sign-off
-  after routing ([024](runs/024-sequencer-port-clocks.rst)), and earlier clocks set in the routed-stage
-  ECO moved 4 of 30 leaves ([029](runs/029-sequencer-clocks-eco.rst)).
-- The core reset's tree is reshaped by design repair (paths of 5 to 21 cells). A flow that holds it as
-  planned is kept on the branch `candidate-1.2-reset-tree` (below).
-- The timing views lump a port's wire on its pin. At the ports timed by `cap_clk` and at a few inputs
-  with long wires they differ from flat timing by up to 37 ps on release 1.1.1, and `make
-  handoff-timing` reports them without a bound; the integration notes ask for flat timing there.
-- Nets rerouted by the ECO sit at their goal of 1,000, and 28 of its 136 cells were legalized more than
-  12 rows from their start, one 191.7 um away, since the rows around the log's pointer logic are full
-  ([031](runs/031-keep-first-eco.rst)).
-- A header record lost to a full header queue is counted, but no test reaches that case from the ports:
-  the write register frees every cycle outside a BIST, and beats are dropped during one.
+- Each of the 281 sequencer inputs carries a hold delay cell. A clock branch of their own failed
+  sign-off after routing ([024](runs/024-sequencer-port-clocks.rst)), and earlier clocks set in the
+  routed-stage ECO moved 4 of 30 leaves ([029](runs/029-sequencer-clocks-eco.rst)). They are now the
+  worst setup paths, at +0.970 ns.
+- The core reset's tree is reshaped by design repair (paths of 5 to 21 cells in 1.1.1). A flow that
+  holds it as planned is kept on the branch `candidate-1.2-reset-tree` (below).
+- The timing views lump a port's wire, and that of the clock pins that time it, on the pin. With one
+  input transition they agree with flat timing within 2.7 ps at every port, but with the signed-off
+  drivers `make handoff-timing` bounds only ports with under 20 fF there, and in 1.3 none is: the core
+  clock's root buffer is a buf_16 115 um from its pin (38.5 fF in the slow view). The views then differ
+  by up to 41.8 ps (`scan_out[11]`), and the integration notes ask for flat timing at the ports.
+- The keep-first BIST phase of the testbench needs three records to wait through a BIST start, which it
+  seeks over up to three passes. At the nominal period it reaches them on the first pass, but at some
+  other core periods (7.20 and 7.66 ns among them) it does not, and the run fails there.
+- The first metal-only ECO on this release has not been made, so the spare groups' use (design review
+  P5) rests on the integration notes alone.
 
-## Release 1.2: keep-first log mode
+## Release 1.3: the next spin
 
-`CTRL[3]` (`keep_first`) makes the fail log keep the first records of a burst: a record that finds the
-log full is discarded and counted, not written over the oldest, and its cycle serves a drain read. At
-the heaviest load the log then drains one record every three core cycles, the fail stream's full rate
-([interface, log and fail stream](doc/interface.rst)). With `keep_first` 0 the unit behaves as 1.1.1.
-The ports, pins and outline are unchanged.
+Release 1.3 is laid out again from the RTL, with the ports, pins, outline, clocks, modes, port budgets
+and every locked limit of 1.2.
 
-The block was taped out as 1.1.1, so the change is an ECO on its routed database
-([031](runs/031-keep-first-eco.rst)). The RTL, model and testbench changes stand as patches in `eco/`,
-which `make eco-src` applies to a copy; the patched RTL is synthesized as the reference netlist. A
-comparison of every compare point of the released and resynthesized netlists found 61 changed points,
-the log macros' write, enable and address pins among them, and the new register. The patch copies 136
-cells, takes every other net from the released layout by its function, and sweeps the 133 cells left
-driving nothing. It is placed beside its loads with every released cell locked, routed on the touched
-nets, and repaired on the sign-off's extraction with every released cell held. The frozen check keeps
-ports, pins, pin order, outline, clock tree, placement and the TopVia1 and TopMetal1 layers. The change
-review, cases E1 to E3, is in [doc/design_review.rst](doc/design_review.rst).
+- The keep-first mode of 1.2 is in the RTL, model and testbench, and its four planted mutants are
+  faults of `signoff/cowfish_tcu.toml`.
+- The header queue cannot fill: a header record and a miscompare reach the record select in the same
+  cycle of their beat, so outside a BIST none waits, and across a BIST start at most two do. The
+  interface note gives the bound, an assertion holds it on every bench run, a bench run reaches two,
+  and the loss logic is gone.
+- 92 spare groups (two flops, eight gates, a buffer and four ties each) cover the rows so that every
+  logic cell has a whole group within 200 um. Their sites are held by blockages through global
+  placement and the groups are locked in them. Spare flops hang on ungated leaves of the clock they
+  serve (138 on `core_clk`, 44 on `cap_clk`, 2 on `jtag_tck`), and the scan flops among them are on the
+  chains ([plan, spare cells](doc/plan.rst), [group table](doc/spare_groups.rst), change review P1 to P5
+  in [doc/design_review.rst](doc/design_review.rst)).
+- The flow removes cells that drive nothing after each repair, and `make check-dead-cells` finds none.
+- The routed-stage ECO repairs setup to 0.75 ns on the sign-off's extraction, up from 0.2 ns, since the
+  first layout signed off at +0.406 ns ([032](runs/032-spare-cells.rst)).
 
-The first version of the keep-first run failed on the patched RTL: the interface note said that a
-configuration write loads its register at the second edge after the transfer, and every register field
-has been loaded at the first edge since 1.0, with only the CTRL actions at the second. The note was
-corrected and the run's expectation follows it.
+| Figure | 1.2 (signoff-8) | 1.3 (signoff-9) |
+|---|---|---|
+| setup, func and bist, slow (ns) | +0.766 | +0.970 |
+| hold, fast (ns) | +0.074 | +0.090 |
+| power at the peak workload (mW) | 124.37 | 127.4 |
+| IR drop, worst rail (%) | 0.22 | 0.23 |
+| supply EM, worst ratio | 0.71 | 0.73 |
+| clock trunk nets on the double rule | 641 of 641 | 695 of 695 |
+| stop-on-fail (core cycles) | 7 | 7 |
+| logic cells placed | 33,157 | 33,523 |
+| spare cells placed | 0 | 1,564 (4.7% of the logic cells) |
+| utilization | 52.2% | 53.2% |
+
+Power rose by 3.1 mW: the spare flops add 184 clock sinks and the tree that serves them, which takes
+1.9 mW more clock power, and the ECO's larger setup repair added cells. The IR drop and the worst EM
+ratio, a Metal4 pin of a log macro at (772.0, 269.9), follow that current. All stay far inside their
+limits. `git checkout release-1.2` rebuilds release 1.2 (`make eco` and `make signoff` there), and
+`git checkout release-1.1.1` rebuilds 1.1.1.
 
 ## Reset-tree candidate
 
@@ -87,6 +104,14 @@ synchronizer ([030](runs/030-reset-tree-held.rst)). It passes the sign-off comma
 every own check, but its core clock tree came out wider (89 flops more than 0.3 ns from the mean, none in
 1.1.1), its setup slack is +0.654 ns, and `make handoff-timing` misses its Liberty view bound by 0.4 ps
 at `scan_out[3]`. It was not taken. Its picture is [runs/layout-reset-tree.png](runs/layout-reset-tree.png).
+
+## Release 1.2
+
+Release 1.2 (commit 24cec77, tag `release-1.2`, run [signoff-8](runs/signoff-8.rst)) added the keep-first
+log mode to the taped-out 1.1.1 as a functional ECO on its routed database, with its own sign-off
+configuration and a frozen check ([031](runs/031-keep-first-eco.rst)). Its first keep-first run found
+that the interface note gave the wrong edge for a CONFIG write's register fields, and the note was
+corrected.
 
 ## Release 1.1.1
 
@@ -129,13 +154,13 @@ setup and 33 ps of hold.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench through the sign-off command on the release's and the ECO's configurations, the flow through global placement with its checks, the equivalence proof and the early sign-off |
-| `make final` | RTL to routed GDS of release 1.1.1's database, each stage redone only when its inputs' content changes |
-| `make eco` | the keep-first ECO on that database: the patched copy (`make eco-src`), its synthesis, the netlist patch, its placement and route, repair and GDS |
-| `make signoff` | the ECO's layout through the sign-off command with `signoff/cowfish_tcu-eco.toml`, then the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
-| `make handoff` | the views and reports for chip integration under `build/handoff/`, from the ECO's layout and the sign-off run in `build/signoff/cowfish_tcu-eco` |
+| `make ci` | the test command: model tests, the bench, coverage and mutants through the sign-off command, the flow through global placement with its checks, the equivalence proof and the early sign-off |
+| `make final` | RTL to routed GDS, each stage redone only when its inputs' content changes, and the spare list |
+| `make signoff` | the layout through the sign-off command with `signoff/cowfish_tcu.toml`, then the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
+| `make handoff` | the views, reports and spare list for chip integration under `build/handoff/`, from the final layout and the sign-off run in `build/signoff/cowfish_tcu` |
 | `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing (`make handoff-liberty`) |
-| `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell, which release 1.1.1 still does |
+| `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell, which release 1.3 still does |
+| `make check-spares SPARE_TABLE=doc/spare_groups.rst` | the spare group check, writing the group table |
 | `make model` | the two Murphi models of the tag protocol (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder. The build needs OpenROAD-flow-scripts with the IHP SG13G2
@@ -143,10 +168,10 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Pyth
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 5 min 9 s (commit 065517c), with the bench on both configurations.
+`make ci` passed from a clean clone with an empty HOME in CITIME (commit CICOMMIT).
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
-`tests/cases/` holds the planted mutants of the keep-first lines that the ECO's configuration lists as
+`tests/cases/` holds the planted mutants of the keep-first lines that the configuration lists as
 faults. Nothing in the tests is taken from elsewhere, so `tests/fixtures/` does not exist.
 
 ## Documents
@@ -156,5 +181,6 @@ faults. Nothing in the tests is taken from elsewhere, so `tests/fixtures/` does 
 | [doc/plan.rst](doc/plan.rst) | the plan: data flow, sizes, budgets, floorplan, clocks, grid |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, framing, checks, records, resets, TAP |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, pins, taps, clocks, budgets and supply for the chip top |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, pins, taps, clocks, budgets, supply and metal-only ECOs for the chip top |
+| [doc/spare_groups.rst](doc/spare_groups.rst) | each spare group's place and its flops' clock nets (generated) |
 | [runs/](runs/) | the table of layout runs and a record of each run that decided something |
