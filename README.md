@@ -93,8 +93,8 @@ and every locked limit of 1.2.
 Power rose by 3.1 mW: the spare flops add 184 clock sinks and the tree that serves them, which takes
 1.9 mW more clock power, and the ECO's larger setup repair added cells. The IR drop and the worst EM
 ratio, a Metal4 pin of a log macro at (772.0, 269.9), follow that current. All stay far inside their
-limits. `git checkout release-1.2` rebuilds release 1.2 (`make eco` and `make signoff` there), and
-`git checkout release-1.1.1` rebuilds 1.1.1.
+limits. `git checkout release-1.2` (commit 24cec77) rebuilds release 1.2 (`make eco` and `make signoff`
+there), and `git checkout release-1.1.1` (commit 78d3b04) rebuilds 1.1.1.
 
 ## Reset-tree candidate
 
@@ -168,7 +168,7 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Pyth
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in CITIME (commit CICOMMIT).
+`make ci` passed from a clean clone with an empty HOME in 4 min 57 s (commit 7eb9139).
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
 `tests/cases/` holds the planted mutants of the keep-first lines that the configuration lists as
