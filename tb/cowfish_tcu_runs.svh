@@ -1816,20 +1816,96 @@
   // one-beat UNEXPECTED packets, so that a header is loaded in every other cycle up to the
   // start and past it. Any four cycles of that run hold two headers, whose records wait
   // in the header queue through the BIST behind the write register's record, unless the
-  // FIFO output skips a cycle among them. The phase then runs again with the response
-  // sent a few cycles later.
+  // FIFO output skips a cycle among them.
   localparam int HEADER_RUN = 8;
+  localparam int SKIP_SPAN = 6;        // beats from the response's last data beat to the third header
+  localparam int LAUNCH_SEARCH = 400;  // capture edges searched for a launch phase
 
+  // The start follows the response's last data beat by a fixed number of core cycles, so
+  // the third header is loaded too late where the FIFO output skips a cycle in the next
+  // SKIP_SPAN beats. Where the skip falls depends only on the phase of the core clock at
+  // which the response is launched. The phases that miss form one arc, SKIP_SPAN times the
+  // drift of that phase from one beat to the next. While the arc is at most half the core
+  // period, a second launch half a period from the first always reaches the case. Three
+  // launches a third apart cover an arc of up to two thirds, as at a core period of 7.2 ns.
   task automatic keep_first_bist();
-    int waiting = 0;
-    for (int pass = 0; pass < 3 && waiting < 3; pass++)
-      keep_first_bist_pass(5 * pass, waiting);
+    int      waiting = 0;
+    realtime capture_period;
+    real     miss_arc;
+    real     phase;
+    real     target[1:2];
+
+    keep_first_bist_pass(-1.0, phase, capture_period, waiting);
+    miss_arc = SKIP_SPAN * (capture_period - core_period) / core_period;
+    if (miss_arc <= 0.5) begin
+      target[1] = phase + 0.5;
+      target[2] = phase + 0.25;
+    end else begin
+      target[1] = phase + 1.0 / 3.0;
+      target[2] = phase + 2.0 / 3.0;
+    end
+    for (int pass = 1; pass < 3 && waiting < 3; pass++)
+      keep_first_bist_pass(target[pass], phase, capture_period, waiting);
     if (waiting < 3)
       fail($sformatf("keep_first BIST: at most %0d records waited through the BIST, never the write register's and two queued",
                      waiting));
   endtask
 
-  task automatic keep_first_bist_pass(input int delay, output int waiting);
+  // Time of a falling capture edge that has just passed, and the capture period
+  task automatic measure_capture(output realtime fall, output realtime period);
+    @(negedge cap_clk);
+    fall = $realtime;
+    @(negedge cap_clk);
+    period = $realtime - fall;
+    fall = $realtime;
+  endtask
+
+  // Position of a capture edge within the core period, as a fraction from a rising core edge
+  function automatic real launch_phase(input realtime launch, input realtime core_edge);
+    real position;
+    position = (launch - core_edge) / core_period;
+    return position - $floor(position);
+  endfunction
+
+  // Waits the given number of core cycles and then until just after a rising capture edge,
+  // so that the device sends a beat pushed now on the next falling edge. For a negative
+  // target that is the first falling edge after the wait, else the one of the next
+  // LAUNCH_SEARCH whose phase lies nearest the target.
+  task automatic wait_launch_phase(input int cycles, input real target, output real phase,
+                                   output realtime capture_period);
+    realtime core_edge;
+    realtime fall;
+    real     distance;
+    real     nearest = 1.0;
+    int      first;
+    int      best;
+
+    @(posedge core_clk);
+    core_edge = $realtime;
+    measure_capture(fall, capture_period);
+    first = int'($floor((core_edge + (cycles - 1) * core_period - fall) / capture_period)) + 1;
+    if (first < 1)
+      first = 1;
+    best = first;
+
+    if (target >= 0.0)
+      for (int k = first; k < first + LAUNCH_SEARCH; k++) begin
+        distance = launch_phase(fall + k * capture_period, core_edge) - target;
+        distance = distance - $floor(distance + 0.5);
+        if (distance < 0.0)
+          distance = -distance;
+        if (distance < nearest) begin
+          nearest = distance;
+          best = k;
+        end
+      end
+    repeat (best - 1) @(negedge cap_clk);
+    @(posedge cap_clk);
+    phase = launch_phase(fall + best * capture_period, core_edge);
+  endtask
+
+  task automatic keep_first_bist_pass(input real target, output real phase, output realtime capture_period,
+                                      output int waiting);
     int           manual;
     int           tag;
     int           held_records;
@@ -1863,7 +1939,7 @@
     request_bist(1'b1);
 
     // the response, an idle beat, then headers of free tags, each with its own status
-    wait_cycles(20 + delay);
+    wait_launch_phase(20, target, phase, capture_period);
     push_packet(packet_of(tag, 4, 0, '0));
     u_device.push({16{CODE_IDLE}}, 0, -1);
     for (int i = 0; i < HEADER_RUN; i++) begin
@@ -1943,11 +2019,14 @@
       end
       waiting++;
     end
-    $display("keep_first BIST: %0d records waited through the BIST, %0d of them stamped after it", waiting,
-             stamped_after);
+    $display("keep_first BIST: response launched at phase %0.3f, %0d records waited through the BIST, %0d of them stamped after it",
+             phase, waiting, stamped_after);
     if (waiting > 3)
       fail($sformatf("keep_first BIST: %0d records waited through the BIST, more than the write register and two queued",
                      waiting));
+    // three waiting records include the write register's, which keeps its stamp
+    if (waiting == 3 && stamped_after != 2)
+      fail("keep_first BIST: of three waiting records, the write register's was not stamped before the start");
     expect_run(buffered + waiting, 256 - waiting, held_records, "first records after the BIST");
 
     // Every header after the waiting ones was loaded at the start or later and dropped.
