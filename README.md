@@ -50,9 +50,11 @@ estimates. Still open:
   drivers `make handoff-timing` bounds only ports with under 20 fF there, and in 1.3 none is: the core
   clock's root buffer is a buf_16 115 um from its pin (38.5 fF in the slow view). The views then differ
   by up to 41.8 ps (`scan_out[11]`), and the integration notes ask for flat timing at the ports.
-- The keep-first BIST phase of the testbench needs three records to wait through a BIST start, which it
-  seeks over up to three passes. At the nominal period it reaches them on the first pass, but at some
-  other core periods (7.20 and 7.66 ns among them) it does not, and the run fails there.
+- The keep-first BIST phase of the testbench needs three records to wait through a BIST start. In the
+  release it seeks them over up to three passes, and at some core periods other than the nominal one
+  (7.20 and 7.66 ns among them) it misses them and fails. Commit b0511d0, after the release, launches
+  the response at chosen phases of the core clock instead. It passes at the nominal period, but the
+  period sweep was not repeated on it.
 - The first metal-only ECO on this release has not been made, so the spare groups' use (design review
   P5) rests on the integration notes alone.
 
