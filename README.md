@@ -53,8 +53,9 @@ estimates. Still open:
 - The keep-first BIST phase of the testbench needs three records to wait through a BIST start. In the
   release it seeks them over up to three passes, and at some core periods other than the nominal one
   (7.20 and 7.66 ns among them) it misses them and fails. Commit b0511d0, after the release, launches
-  the response at chosen phases of the core clock instead. It passes at the nominal period, but the
-  period sweep was not repeated on it.
+  the response at chosen phases of the core clock instead: the sweep then passed 216 of 216 runs in the
+  simulator (197 before), and sign-off's bench, coverage, mutants and faults pass at the nominal period.
+  In Verilator 3 runs at 7.90 ns still fail earlier, in the peak phase, as they did before.
 - The first metal-only ECO on this release has not been made, so the spare groups' use (design review
   P5) rests on the integration notes alone.
 
