@@ -134,6 +134,8 @@ Address   Name        Reset       Fields
                                   ``stat_fifo_overflow`` and ``stat_log_lost``; reads as 0.
                                   [3] keep_first: read/write. 1 discards a record that finds the
                                   log full, 0 lets it overwrite the oldest record.
+                                  [4] status_no_stop: read/write, from release 1.4. 1 keeps STATUS
+                                  records from setting ``seq_fail``.
 8'h01     TIMEOUT     1023        [11:0] response timeout in core cycles
 8'h08+w   WIN0..WIN7  min 0,      [11:0] minimum latency of window w, [27:16] maximum latency of
                       max 1000    window w, both in core cycles
@@ -359,6 +361,15 @@ set by every record, whatever ``stop_on_fail`` holds. Both are set when the reco
 when the record is later lost, and by every FIFO overflow, also one that adds no record. ``stat_log_lost`` is set by every lost record, including those that a BIST
 start discards.
 
+While ``CTRL.status_no_stop`` is 1, a STATUS record does not set ``seq_fail``. It is still detected,
+logged or lost as any other record, sets ``stat_fail`` and ``stat_log_lost`` as any other record and is
+drained as any other record. Every other record kind sets ``seq_fail`` as above, whatever
+``status_no_stop`` holds. A STATUS record detected in the same cycle as another record, or as a
+miscompared data beat, sets ``seq_fail`` through the other record. ``stop_on_fail`` and
+``status_no_stop`` are read in one cycle, the one that ends at the edge at which the record would set
+``seq_fail``, so a CTRL write that changes both takes effect for a record at once, never one bit before
+the other. With ``status_no_stop`` at 0 the unit behaves as release 1.3.
+
 Lane error counters
 ~~~~~~~~~~~~~~~~~~~
 
@@ -447,6 +458,13 @@ discarded record and drain read in one cycle                the drain read takes
 keep_first loaded as a record reaches a full log            a record in the cycle that ends at that edge
                                                             follows the old value
 keep_first cleared while the log is full                    the next record overwrites the oldest
+one CTRL write sets stop_on_fail and status_no_stop, a      the record does not set ``seq_fail``: both
+STATUS record detected near the load edge                   bits are read in one cycle, and neither the
+                                                            old nor the new value stops on it
+CTRL write changes status_no_stop, a STATUS record          the record follows the old or the new value
+detected near the load edge                                 of both bits, never a mix
+STATUS record and another record or a miscompared beat      the other sets ``seq_fail`` if stop_on_fail
+in one cycle, status_no_stop 1                              is 1; both are logged as usual
 BIST start or end with keep_first 1                         as under TAP and memory BIST, keep_first
                                                             keeps its value
 first record after the log falls from full to 255           written, the log is full again
