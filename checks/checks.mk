@@ -44,9 +44,10 @@ check-taps: $(CHECK_LAYOUT)
 	python3 checks/tap_positions.py $(CHECK_LAYOUT)
 
 # SPARE CELLS AND DEAD CELLS
-# The flow writes the spare list from the routed layout, and a metal-only ECO adds the cells
-# that it abandons.
-#   make check-spares [SPARE_TABLE=doc/FILE.rst]
+# The flow writes the spare list from the routed layout, and a metal-only ECO takes out
+# the cells that it uses and adds the cells that it abandons. After an ECO the released
+# list names the groups that it used.
+#   make check-spares [SPARE_TABLE=doc/FILE.rst] [SPARE_LIST=ECO.spares SPARE_RELEASED=RELEASE.spares]
 CHECK_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_DIR)/lef/%.lef)
 
 .PHONY: check-dead-cells check-spares
@@ -56,7 +57,8 @@ check-dead-cells: $(CHECK_LAYOUT)
 
 check-spares: $(CHECK_LAYOUT)
 	@test -r $(SPARE_LIST) || { echo "cannot read the spare list $(SPARE_LIST)"; exit 1; }
-	python3 checks/spare_groups.py $(CHECK_LAYOUT) $(SPARE_LIST) $(if $(SPARE_TABLE),--table $(SPARE_TABLE))
+	python3 checks/spare_groups.py $(CHECK_LAYOUT) $(SPARE_LIST) $(if $(SPARE_TABLE),--table $(SPARE_TABLE)) \
+	    $(if $(SPARE_RELEASED),--released $(SPARE_RELEASED))
 
 # Placed cells by class against the synthesis netlist, for the cell count in the run records
 CELL_DEF ?= $(RESULTS)/6_final.def

@@ -64,9 +64,9 @@ def driver_of(layout, masters, net):
 
 
 # GROUPS
-def read_groups(spares, layout, faults):
+def read_groups(spares, layout, faults, released=None):
     groups, strangers = defaultdict(dict), []
-    for name in sorted(spares):
+    for name in sorted(spares if released is None else released):
         member = MEMBER.fullmatch(name)
         if not member:
             continue
@@ -77,7 +77,8 @@ def read_groups(spares, layout, faults):
     if strangers:
         faults.append("%d listed names have a group prefix but no group role, such as %s"
                       % (len(strangers), " ".join(strangers[:4])))
-    unlisted = sorted(name for name in layout["cells"] if MEMBER.fullmatch(name) and name not in spares)
+    unlisted = sorted(name for name in layout["cells"] if MEMBER.fullmatch(name) and name not in spares
+                      and (released is None or name not in released))
     if unlisted:
         faults.append("%d cells are placed as spare group cells but are not on the spare list, such as %s"
                       % (len(unlisted), " ".join(unlisted[:4])))
@@ -90,9 +91,11 @@ def read_groups(spares, layout, faults):
     return groups
 
 
-def check_group(number, members, layout, masters, faults, used):
+def check_group(number, members, layout, masters, faults, used, taken=()):
     """Checks one group, and returns True when it is whole and placed."""
     label = "group g%s" % number
+    if taken:
+        return check_used_group(label, members, layout, masters, faults, taken)
     lacking = [role for role in ROLES if role not in members]
     if lacking:
         faults.append("%s: the spare list lacks %s" % (label, ", ".join(lacking)))
@@ -160,6 +163,27 @@ def check_group(number, members, layout, masters, faults, used):
     if len(rows) > 2:
         print("NOTE: %s stands on %d rows" % (label, len(rows)))
     return True
+
+
+def check_used_group(label, members, layout, masters, faults, taken):
+    """A group that an ECO used: its cells stay placed, and the cells left over stay tied."""
+    absent = [name for name in members.values() if name not in layout["cells"] or layout["cells"][name]["box"] is None]
+    if absent:
+        faults.append("%s: %d cells are not placed after the ECO: %s" % (label, len(absent), " ".join(absent)))
+    ties = [members[role] for role in TIES_LOW if role in members]
+    for role, name in members.items():
+        if name in taken or name in absent or role in TIES_LOW + (TIE_HIGH,):
+            continue
+        master = masters[layout["cells"][name]["master"]]
+        for pin in sorted(master["inputs"]):
+            if role in FLOPS and pin not in ("D", "RESET_B"):
+                continue
+            net = layout["pins_of"][name].get(pin)
+            drivers = driver_of(layout, masters, net) if net else []
+            wanted = [members[TIE_HIGH]] if pin == "RESET_B" else ties
+            if len(drivers) != 1 or drivers[0][0] not in wanted:
+                faults.append("%s: input %s of %s, left over by the ECO, is not tied by the group's own ties" % (label, pin, name))
+    return False
 
 
 # FLOORPLAN
@@ -314,18 +338,26 @@ def write_table(path, rows):
     os.replace(path + ".part", path)
 
 
-def main(def_path, list_path, table_path):
+def main(def_path, list_path, table_path, released_path=None):
     spares = read_spare_list(list_path)
+    released = read_spare_list(released_path) if released_path else None
+    taken = released - spares if released is not None else set()
+    if released is not None and spares - released:
+        print("NOTE: %d cells joined the spare list after release, such as %s"
+              % (len(spares - released), " ".join(sorted(spares - released)[:4])))
     masters = read_masters(default_lefs(def_path))
     layout = read_def(def_path, masters)
     clocks = [clock["port"] for clock in json.load(open(os.path.join(ROOT, "design.json")))["clocks"]]
     faults = []
 
     # GROUPS
-    groups = read_groups(spares, layout, faults)
-    used, whole = [], {}
+    groups = read_groups(spares, layout, faults, released)
+    used, whole, eco_groups = [], {}, {}
     for number in sorted(groups):
-        if check_group(number, groups[number], layout, masters, faults, used):
+        group_taken = sorted(name for name in groups[number].values() if name in taken)
+        if group_taken:
+            eco_groups[number] = group_taken
+        if check_group(number, groups[number], layout, masters, faults, used, group_taken):
             whole[number] = groups[number]
     if not groups:
         faults.append("the spare list names no spare group")
@@ -359,7 +391,7 @@ def main(def_path, list_path, table_path):
     reach, far_cell, far_group = worst_reach(logic, points)
     if far_cell is None and logic:
         reach = float("inf")
-    if reach > REACH:
+    if reach > REACH and released is None:
         where = "%s at (%.2f, %.2f)" % (far_cell, *logic[far_cell]) if far_cell else "every logic cell"
         faults.append("worst reach %.1f um, more than %g: %s, nearest whole group %s"
                       % (reach, REACH, where, "g" + far_group if far_group else "none"))
@@ -395,14 +427,19 @@ def main(def_path, list_path, table_path):
     # SUMMARY
     for text in used:
         print("USED: " + text)
+    for number, names in sorted(eco_groups.items()):
+        print("USED BY THE ECO: group g%s, %d cells: %s" % (number, len(names), " ".join(names)))
+    if released is not None:
+        print("groups used by the ECO: %d (%s)" % (len(eco_groups), " ".join("g" + n for n in sorted(eco_groups)) or "none"))
     placed_spares = sum(1 for name in spares if name in layout["cells"])
     print("spare groups: %d whole of %d listed" % (len(whole), len(groups)))
     print("spare cells: %s placed (%s in groups, %d others), %.2f%% of %s logic cells"
           % (format(placed_spares, ","), format(sum(1 for name in spares if MEMBER.fullmatch(name) and name in layout["cells"]), ","),
              len(others) - len(missing), 100.0 * placed_spares / max(len(logic), 1), format(len(logic), ",")))
     if far_group:
-        print("worst reach: %.1f um, from %s at (%.2f, %.2f) to group g%s (limit %g um)"
-              % (reach, far_cell, *logic[far_cell], far_group, REACH))
+        print("worst reach: %.1f um, from %s at (%.2f, %.2f) to group g%s (%s)"
+              % (reach, far_cell, *logic[far_cell], far_group,
+                 "limit %g um" % REACH if released is None else "to a whole group after the ECO, recorded, not held to %g um" % REACH))
     else:
         print("worst reach: no whole group to reach")
     print("spare flops by clock port: %s" % (", ".join("%s %d" % (port, by_port[port])
@@ -422,13 +459,14 @@ def main(def_path, list_path, table_path):
 
 
 if __name__ == "__main__":
-    parser = argparse.ArgumentParser(usage="spare_groups.py ROUTED.def SPARE_LIST [--table FILE.rst]")
+    parser = argparse.ArgumentParser(usage="spare_groups.py ROUTED.def SPARE_LIST [--table FILE.rst] [--released LIST]")
     parser.add_argument("layout")
     parser.add_argument("spare_list")
     parser.add_argument("--table")
+    parser.add_argument("--released", help="spare list of the released layout that a metal-only ECO started from")
     arguments = parser.parse_args()
     try:
-        sys.exit(main(arguments.layout, arguments.spare_list, arguments.table))
+        sys.exit(main(arguments.layout, arguments.spare_list, arguments.table, arguments.released))
     except (OSError, Unreadable, AttributeError, IndexError, ValueError, KeyError) as error:
         print("SPARE GROUP CHECK FAILED: cannot read the inputs: %s" % error)
         sys.exit(2)

@@ -36,7 +36,7 @@ foreach line [split [read $stream] \n] {
         lappend created $net_name
     }
     $iterm connect $net
-    dict set touched $net_name 1
+    dict set touched [$net getName] 1
 }
 close $stream
 
@@ -65,9 +65,14 @@ puts "patch: [dict size $touched] nets touched, [llength $created] created"
 # Every other net becomes special, its wires and vias copied shape by shape.
 set shape [odb::dbShape]
 set itr [odb::dbWireShapeItr]
-set held 0
+set held {}
+set supplies 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net isSpecial]} {
+        incr supplies
+        continue
+    }
+    if {[dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set swire [odb::dbSWire_create $net ROUTED]
@@ -87,9 +92,12 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
     $net setSpecial
-    incr held
+    lappend held $net
 }
-puts "held: $held nets"
+puts "held: [llength $held] nets"
+if {[llength $held] + [dict size $touched] != [llength [$block getNets]] - $supplies} {
+    utl::error FLW 995 "held and touched nets do not add up to the signal nets"
+}
 
 # ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -100,4 +108,10 @@ global_route -guide_file $out/route.guide -congestion_iterations 30 -verbose
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas -report_file $out/antenna.rpt
+
+# The scratch DEF carries only the new routes. The held copies go first, since the DEF
+# writer takes a rectangle of odd width on both sides for no wire.
+foreach net $held {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+}
 write_def $out/scratch.def

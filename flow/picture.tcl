@@ -89,6 +89,48 @@ switch $view {
         }
         set margin 740
     }
+    eco {
+        # METAL-ONLY ECO
+        # The spare cells that the ECO used in red, the other spares in green, and the
+        # nets that it routed in yellow, over the placed cells. The wiring that it held
+        # stays hidden, and the picture takes the used groups and 150 um around them.
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Instances/*" visible true
+        gui::set_display_controls "Instances/Physical/Fill cell" visible false
+        gui::set_display_controls "Shape Types/*" visible true
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+        gui::set_display_controls "Misc/Labels" visible true
+        set stream [open $::env(ECO_TOUCHED)]
+        set touched [lmap line [split [string trim [read $stream]] \n] { lindex $line 0 }]
+        close $stream
+        foreach inst [$block getInsts] {
+            if {[string match spare_g* [$inst getName]]} { gui::highlight_inst [$inst getName] 0 }
+        }
+        foreach name $::env(ECO_USED) { gui::highlight_inst $name 4 }
+        set xs {}
+        set ys {}
+        foreach name $::env(ECO_USED) {
+            set box [[$block findInst $name] getBBox]
+            lappend xs [expr {[$box xMin] - 150 * $dbu}] [expr {[$box xMax] + 150 * $dbu}]
+            lappend ys [expr {[$box yMin] - 150 * $dbu}] [expr {[$box yMax] + 150 * $dbu}]
+        }
+        foreach name $touched {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+            if {$net eq "NULL"} { utl::error FLW 981 "no net $name in the layout" }
+            gui::highlight_net [$net getName] 1
+        }
+        set legend {red "spare cells used" green "spare cells left" yellow "nets routed by the ECO"}
+        set x [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 10}]
+        set y [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) - 20}]
+        foreach {colour text} $legend {
+            gui::add_label $x $y $text "left center" $colour 14
+            set y [expr {$y - 30}]
+        }
+        set area [list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] \
+            [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 150}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
+        set resolution [expr {([lindex $area 3] - [lindex $area 1]) / 900.0}]
+    }
     grid {
         # SUPPLY GRID
         gui::set_display_controls "Nets/Power" visible true
@@ -101,6 +143,8 @@ switch $view {
 }
 
 # The picture takes the die, the pin markers outside it and the legend on the east.
-set area [list [expr {[$die xMin] / double($dbu) - 60}] [expr {[$die yMin] / double($dbu) - 40}] \
-    [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + 40}]]
+if {![info exists area]} {
+    set area [list [expr {[$die xMin] / double($dbu) - 60}] [expr {[$die yMin] / double($dbu) - 40}] \
+        [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + 40}]]
+}
 save_image -area $area -resolution $resolution $::env(PNG)
