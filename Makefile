@@ -41,6 +41,8 @@ grt: $(GLOBAL_ROUTE)
 route: $(ROUTED)
 final: $(FINAL)
 
+include eco/eco.mk
+
 # STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash
 # changes, so a stage reruns on new content and never on a new file date alone.
@@ -159,12 +161,13 @@ timing: FORCE
 # slack and 37 ps more hold slack at the slow corner (run 017).
 # Port delays count from the register nearest each corner's mean clock arrival (run 026),
 # so every constraint file holds for its own corner only.
+# The defaults hand off release 1.4, the ECO's layout.
 # make handoff HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS=... HANDOFF_SPARES=... HANDOFF=...
 HANDOFF ?= build/handoff
-HANDOFF_DB ?= $(RESULTS)/6_final.odb
-HANDOFF_DEF ?= $(RESULTS)/6_final.def
-HANDOFF_GDS ?= $(FINAL)
-HANDOFF_SPARES ?= $(SPARE_LIST)
+HANDOFF_DB ?= $(ECO_DB)
+HANDOFF_DEF ?= $(ECO_DEF)
+HANDOFF_GDS ?= $(ECO_FINAL)
+HANDOFF_SPARES ?= $(ECO_SPARES)
 HANDOFF_THREADS := 4
 VIEW_CORNERS := slow typ fast
 HANDOFF_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
@@ -276,4 +279,3 @@ include model/model.mk
 include checks/checks.mk
 include ci.mk
 include checks/handoff_reports.mk
-include eco/eco.mk

@@ -259,4 +259,59 @@ five faults were shown.
      - moderate
      - An abandoned cell gets its inputs tied on metal and joins the spare list that the dead-cell check
        reads. The metal-only ECO's [frozen] table keeps placement and clock tree with no exception.
-     - Not yet run: the first metal-only ECO on release 1.3. The dead-cell check reads the list (run 032).
+     - Release 1.4, the first metal-only ECO on release 1.3 (run 033, signoff-10). It abandoned no cell,
+       its [frozen] table keeps placement and clock tree with no exception, and the dead-cell check read
+       its spare list.
+
+Change review: release 1.4 metal-only ECO
+-----------------------------------------
+
+Release 1.4 adds CTRL[4] ``status_no_stop``, which keeps STATUS records from setting ``seq_fail``, as a
+metal-only ECO on release 1.3's spare groups. The plan, with the requirements and the block as
+released, was given to a reviewer with no part in it, and four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A used spare flop's reset overloads a reset leaf. The core reset tree splits its loads into nets of
+       eight or fewer, and eight is the fanout limit on every net, so moving a spare flop's ``RESET_B``
+       from its tie-high to the nearest reset net can make nine, and no buffer may be added.
+     - serious
+     - A used flop's reset goes to the nearest net of the tree with seven loads or fewer in release 1.3,
+       or a spare buf_4 takes one slot of a full leaf. Every existing net that the ECO taps is held to
+       eight.
+     - Electrical group of signoff-10; ``make check-tapped-nets``, which lists every touched net with its
+       loads before and after (run 033) and fails on a ninth load
+   * - M2
+     - One CTRL write that sets ``stop_on_fail`` and ``status_no_stop`` stops on a STATUS record in
+       flight, if the exclusion is decided beside ``other_fail``: the new bit still reads 0 for a record
+       loaded just before the load edge, and two edges later ``seq_fail`` reads the new ``stop_on_fail``.
+     - serious
+     - Two new stages carry a STATUS-only flag beside ``other_fail`` and ``transport_fail``, and
+       ``seq_fail`` reads both CTRL bits at its own edge. The interface note gives the case.
+     - The testbench's STATUS phase, which writes both bits at once with a STATUS record at every offset
+       around the load edge, on the RTL and on the ECO's netlist (signoff-10); the planted mutant that
+       decides it beside ``other_fail`` is a fault of the ECO's configuration
+   * - M3
+     - The done criterion asked for the port-inputs check to pass, but it fails while any sequencer input
+       carries a hold delay cell. Release 1.3 has 281, and a metal-only ECO removes none.
+     - moderate
+     - The must-pass checks are those that release 1.3 passed. ``make port-inputs`` is run and recorded
+       against release 1.3.
+     - The release record of 1.4 (run 033)
+   * - M4
+     - Nothing ties the ECO to the taped-out database. [frozen] compares the ECO with its own rebuilt
+       start, so a rebuild that drifted would pass while the new metal fits a base that is not on the
+       wafers.
+     - serious
+     - The ECO stage stops unless the rebuilt release 1.3 DEF has the checksum of signoff-9's DEF, and
+       the run record gives both checksums.
+     - ``make eco-start``, in the ECO stage, seen to stop once on a changed DEF (run 033)
+

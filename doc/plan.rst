@@ -380,3 +380,57 @@ repair and in the routed-stage ECO (``flow/dead_cells.tcl``). Spares, ties and c
 (fill, decap, antenna diodes) stay. ``make check-dead-cells`` finds such cells on the routed DEF, with
 the spare list as its exemptions, and ``make check-spares`` checks the groups, their reach, the
 channels and the spare flops' clocks.
+
+Release 1.4: STATUS records without stop
+----------------------------------------
+
+Release 1.4 adds CTRL[4] ``status_no_stop`` as a metal-only ECO on release 1.3 (commit bc90c3e, run
+signoff-9), the first use of the spare groups. The RTL, model and testbench change as patches in
+``eco/``, which make applies to a copy, so that main's sources still build release 1.3.
+
+The ECO starts only from the taped-out database. ``make eco-start`` compares the rebuilt release 1.3
+DEF with the checksum of signoff-9's DEF in ``eco/start.sha256`` and stops on any other, and the ECO
+stage runs it first.
+
+Cut points
+~~~~~~~~~~
+
+The points were read from the 1.3 netlist. Release 1.3 sets ``seq_fail`` from an a22oi (``_30983_``)
+whose inputs are ``transport_fail`` and ``stop_on_fail``, ``seq_fail`` and the inverse of
+``clear_fail``. ``stop_on_fail`` is loaded through an a22oi mux whose select is the CTRL write decode
+``_12106_``. The header record's kind and valid, ``protocol_valid``, ``timeout_event`` and the FIFO's
+overflow are each a register output.
+
+============================ ================ =================================================
+Function                     Group            Cells
+============================ ================ =================================================
+CTRL[4] and its load mux     g37              flop0, inv0, nand0, o21ai
+STATUS header record         g76              nand0, nand1, nor0
+no other record event        g76, g28         nor1 (g76), nor0 and nand0 (g28)
+first stage                  g76              mux (tie-low when another event), flop0
+second stage                 g28              mux (tie-low on ``beat_fail``), flop0
+stop_on_fail at the gate     g28              inv1, a21oi into ``_30983_`` pin A2
+============================ ================ =================================================
+
+The a21oi gives ``stop_on_fail && !(status_transport && status_no_stop)`` in place of
+``stop_on_fail`` at the a22oi, so both CTRL bits are read at the ``seq_fail`` edge and the miscompare
+path through ``transport_fail`` is untouched. g37's mux output and g28's first inverter output lie under
+other nets' Metal2 and have no access point once those nets are held, so the register's mux is an
+o21ai with an inverter and a nand2, and g28's second inverter is used. ``eco/connections.txt`` lists
+every pin that moves.
+
+Each used flop keeps its clock, place and chain position, and its reset goes to the nearest net of the
+synchronized core reset's tree (by the nearest pin) that has seven loads or fewer in release 1.3:
+``core_reset_2_8`` for g37 (4 loads) and ``core_reset_2_13`` for g76 and g28 (6 loads, 8 after). The
+ECO abandons no cell.
+
+Routing
+~~~~~~~
+
+The router moves untouched neighbours and clock trunks when it reroutes a few nets on a routed
+database. So ``eco/metal.tcl`` destroys the wires of the 40 nets that the patch touches and, in a
+scratch copy, turns every other signal net into special wiring, shape by shape. Global and detailed
+routing then see them as fixed shapes and route only the 40 nets, and ``eco/splice.py`` puts those
+routes into the patched DEF. Fill, taps and every other wire stay as released. Timing, slew and
+antenna problems of the new wiring would be fixed by routing or by spare buffers and inverters, never
+by a new cell.
