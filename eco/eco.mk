@@ -93,3 +93,11 @@ ECO_USED = $(shell awk '$$1 ~ /^spare_g/ { print $$1 }' eco/connections.txt | so
 runs/eco.png: $(ECO_DEF) flow/picture.tcl
 	VIEW=eco DEF=$(ECO_DEF) PNG=$@ ECO_TOUCHED=$(ECO_METAL)/touched.txt ECO_USED="$(ECO_USED)" QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads 2 flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+
+# Setup and hold of the used flops' inputs and of the stop flag's input, from a sign-off run
+#   make eco-endpoints [ENDPOINT_RUN=build/signoff/NAME]
+ENDPOINT_RUN ?= $(ECO_RUN)
+.PHONY: eco-endpoints
+eco-endpoints:
+	python3 eco/endpoints.py $(ENDPOINT_RUN) \
+	    $(foreach flop,$(filter %_flop0 %_flop1,$(ECO_USED)),$(flop)/D $(flop)/RESET_B) 'u_compare.seq_fail$$_DFF_PP0_/D'
