@@ -117,11 +117,26 @@ text = ["assign rst_out_n = test_mode ? rst_in_n : stage[1];"]
 reason = "test_mode is 1 only in scan test, which the scan shift simulation on the netlist covers; the functional bench holds it at 0"
 
 # FAULTS
-# Mutants of the lines that the ECO changes, written against the patched copy. The
-# STATUS-record phase must catch each.
+# Mutants of the lines that the ECO changes, written against the patched copy. The STATUS
+# phase, which the framing run goes on with, must catch each. A status_no_stop that the core
+# reset leaves alone (eco/cases/status_no_stop_not_reset.patch) cannot be seen at the ports,
+# since stop_on_fail resets to 0 and every CTRL write loads both bits, so the four-state reset
+# check catches that one instead.
 [[fault]]
 patch = "eco/cases/status_no_stop_not_loaded.patch"
-fails = "bench:run/test=status_no_stop"
+fails = "bench:run/test=framing,then=status_no_stop"
+
+[[fault]]
+patch = "eco/cases/status_no_stop_early.patch"
+fails = "bench:run/test=framing,then=status_no_stop"
+
+[[fault]]
+patch = "eco/cases/status_kind_late.patch"
+fails = "bench:run/test=framing,then=status_no_stop"
+
+[[fault]]
+patch = "eco/cases/status_with_timeout.patch"
+fails = "bench:run/test=framing,then=status_no_stop"
 
 # FROZEN
 # The ECO starts from the rebuilt release 1.3 DEF, which eco/eco.mk holds to the

@@ -1,0 +1,680 @@
+diff --git a/tb/cowfish_tcu_runs.svh b/tb/cowfish_tcu_runs.svh
+index 3c4ab94..e94d801 100644
+--- a/tb/cowfish_tcu_runs.svh
++++ b/tb/cowfish_tcu_runs.svh
+@@ -1152,7 +1152,6 @@
+     int           tag;
+     int           tags[8];
+     logic [127:0] beat;
+-    real          saved_half;
+ 
+     set_ctrl(1'b1, 1'b0, 1'b0);
+     manual = add_plan(plan_of(RP_NONE, 0));
+@@ -1298,7 +1297,27 @@
+     wait_state(tag, TS_TIMED_OUT, 2000);
+     wait_all_free(2000);
+ 
+-    // slow the core clock below the capture clock: the FIFO overflows
++    overflow_fifo();
++    auto_plan = add_plan(plan_of(RP_GOOD, 100));
++    auto_window = 0;
++    send_reads(20);
++    wait_all_free(3000);
++    drain_log(50);
++    set_ctrl(1'b1, 1'b0, 1'b1);
++    wait_cycles(10);
++    expect_flag(stat_fifo_overflow, 1'b0, "stat_fifo_overflow after clear_fail");
++    expect_flag(stat_fail, 1'b0, "stat_fail after clear_fail");
++    expect_flag(seq_fail, 1'b0, "seq_fail after clear_fail");
++    overflow_from = NEVER;
++
++    saturate_counters();
++  endtask
++
++  // Slow the core clock below the capture clock: the FIFO overflows
++  task automatic overflow_fifo();
++    real saved_half;
++    int  records_before;
++    records_before = overflow_records;
+     hold_bus();
+     fifo_unknown = 1'b1;
+     overflow_from = cycle;
+@@ -1319,23 +1338,10 @@
+     settings_ready = $realtime;
+     fifo_unknown = 1'b0;
+     wait_cycles(SETTLE);
+-    if (overflow_records == 0)
++    if (overflow_records == records_before)
+       fail("no FIFO_OVERFLOW record after the core clock ran slower than the capture clock");
+     expect_flag(stat_fifo_overflow, 1'b1, "stat_fifo_overflow");
+     bus_held = 1'b0;
+-    auto_plan = add_plan(plan_of(RP_GOOD, 100));
+-    auto_window = 0;
+-    send_reads(20);
+-    wait_all_free(3000);
+-    drain_log(50);
+-    set_ctrl(1'b1, 1'b0, 1'b1);
+-    wait_cycles(10);
+-    expect_flag(stat_fifo_overflow, 1'b0, "stat_fifo_overflow after clear_fail");
+-    expect_flag(stat_fail, 1'b0, "stat_fail after clear_fail");
+-    expect_flag(seq_fail, 1'b0, "seq_fail after clear_fail");
+-    overflow_from = NEVER;
+-
+-    saturate_counters();
+   endtask
+ 
+   // Drive every lane counter and the lost-record counter to their stops, then clear them
+@@ -1435,22 +1441,28 @@
+   // ======================================================================
+   // ISOLATED MISCOMPARES FOR THE STOP-ON-FAIL LATENCY
+   // One failing beat between clears, so each rise of seq_fail belongs to one beat.
++  // With +status_no_stop every header also carries a status, so a STATUS record that
++  // stopped would raise seq_fail earlier than the failing beat does.
+ 
+   task automatic run_stop_latency();
+     int manual;
+     int tag;
++    bit no_stop;
++    no_stop = $test$plusargs("status_no_stop");
+     manual = add_plan(plan_of(RP_NONE, 0));
+-    set_ctrl(1'b1, 1'b0, 1'b0);
++    config_write(ADDR_CTRL, {123'b0, no_stop, 4'b0001});
++    wait_configs();
+     write_deskew(random_deskew());
+     for (int i = 0; i < 60; i++) begin
+       issue_read(0, manual, tag);
+       wait_queue_empty(2000);
+       wait_armed(tag);
+       wait_cycles(20 + $urandom_range(9));
+-      send_packet(tag, 4, 0, 4'(1 << $urandom_range(3)));
++      send_packet(tag, 4, no_stop ? 8'h21 : 8'h00, 4'(1 << $urandom_range(3)));
+       wait_state(tag, TS_FREE, 2000);
+       wait_cycles(20);
+-      set_ctrl(1'b1, 1'b0, 1'b1);
++      config_write(ADDR_CTRL, {123'b0, no_stop, 4'b0101});
++      wait_configs();
+     end
+   endtask
+ 
+@@ -1481,6 +1493,10 @@
+     plan = plan_of(RP_GOOD, 4 * TAGS);
+     plan.status = 8'h81;
+     plan.corrupt = 4'hF;
++    start_burst_of(plan, reads);
++  endtask
++
++  task automatic start_burst_of(input plan_t plan, input int reads);
+     auto_plan = add_plan(plan);
+     auto_window = 0;
+     auto_mask_style = 0;
+@@ -2088,3 +2104,351 @@
+     lost_count = burst_size - burst_position.size();
+     check_counters();
+   endtask
++
++  // ======================================================================
++  // STATUS RECORDS THAT DO NOT STOP
++  // CTRL.status_no_stop keeps STATUS records from setting seq_fail. Every other kind
++  // still stops, and stop_on_fail and status_no_stop are read in one cycle.
++
++  function automatic logic [127:0] ctrl_word(input bit stop, input bit no_stop, input bit keep, input bit clear_counters,
++                                             input bit clear_fail);
++    return {123'b0, no_stop, keep, clear_fail, clear_counters, stop};
++  endfunction
++
++  task automatic set_stop_mode(input bit stop, input bit no_stop, input bit clear_fail);
++    config_write(ADDR_CTRL, ctrl_word(stop, no_stop, 1'b0, 1'b0, clear_fail));
++    wait_configs();
++  endtask
++
++  int no_stop_manual;                  // plan of reads that the phase answers by hand
++
++  task automatic armed_read(input int window, output int tag);
++    issue_read(window, no_stop_manual, tag);
++    wait_queue_empty(2000);
++    wait_armed(tag);
++    wait_cycles(20);
++  endtask
++
++  task automatic settle_records();
++    wait_bus_idle(30);
++    wait_all_free(3000);
++    drain_log(40);
++  endtask
++
++  task automatic expect_no_stop(input string what);
++    expect_flag(seq_fail, 1'b0, $sformatf("seq_fail after %s", what));
++    expect_flag(stat_fail, 1'b1, $sformatf("stat_fail after %s", what));
++  endtask
++
++  // Samples at the falling edge, so rise is the rising edge that set seq_fail
++  task automatic expect_stop(input string what, output longint rise);
++    int waited = 0;
++    @(negedge core_clk);
++    while (seq_fail !== 1'b1 && waited < 400) begin
++      @(negedge core_clk);
++      waited++;
++    end
++    rise = cycle;
++    if (seq_fail !== 1'b1)
++      fail($sformatf("status_no_stop 1: %s did not set seq_fail", what));
++  endtask
++
++  // The write keeps status_no_stop at 1 and clears the flags once every record is in
++  task automatic clear_stop(input string what);
++    settle_records();
++    set_stop_mode(1'b1, 1'b1, 1'b1);
++    expect_flag(seq_fail, 1'b0, $sformatf("seq_fail after clear_fail, following %s", what));
++    expect_flag(stat_fail, 1'b0, $sformatf("stat_fail after clear_fail, following %s", what));
++  endtask
++
++  function automatic int last_expected(input int kind, input int tag);
++    for (int i = expected.size() - 1; i >= 0; i--)
++      if (expected[i].kinds[kind] && expected[i].tag == tag)
++        return i;
++    return -1;
++  endfunction
++
++  task automatic run_status_no_stop();
++    int           tag;
++    int           other;
++    int           status_before;
++    int           entry;
++    int           delivered;
++    longint       rise;
++    plan_t        plan;
++    seq_item_t    item;
++    logic [127:0] beat;
++    logic [7:0]   statuses[5];
++
++    // SET-UP
++    no_stop_manual = add_plan(plan_of(RP_NONE, 0));
++    set_all_windows(0, 300);
++    set_window(1, 60, 160);
++    config_write(ADDR_TIMEOUT, 128'd0);
++    config_write(ADDR_CTRL, ctrl_word(1'b1, 1'b1, 1'b0, 1'b1, 1'b1));
++    wait_configs();
++    if (timeout_in_use() != 308)
++      fail("bench: clamp arithmetic");
++    fail_ready_mode = 2;
++
++    // STATUS RECORDS
++    statuses = '{8'h01, 8'h21, 8'h5A, 8'h80, 8'hFF};
++    status_before = kind_seen[K_STATUS];
++    foreach (statuses[i]) begin
++      armed_read(0, tag);
++      send_packet(tag, 4, statuses[i], '0);
++      wait_bus_idle(10);
++    end
++    // a read in two packets gives one STATUS record for each header
++    armed_read(0, tag);
++    send_packet(tag, 2, 8'h11, '0);
++    wait_bus_idle(10);
++    send_packet(tag, 2, 8'h12, '0);
++    settle_records();
++    if (kind_seen[K_STATUS] - status_before != 7)
++      fail($sformatf("status_no_stop 1: %0d STATUS records drained, expected 7", kind_seen[K_STATUS] - status_before));
++    expect_no_stop("STATUS records with status_no_stop 1");
++
++    // EVERY OTHER KIND STOPS
++    set_stop_mode(1'b1, 1'b1, 1'b1);
++    armed_read(0, tag);
++    send_packet(tag, 4, 0, 4'b0100);
++    expect_stop("a MISCOMPARE record", rise);
++    entry = last_expected(K_MISCOMPARE, tag);
++    if (entry < 0)
++      fail("status_no_stop 1: seq_fail was set before the failing beat was delivered");
++    else begin
++      $display("status_no_stop 1: seq_fail set %0d cycles after the model delivered the failing beat",
++               rise - (expected[entry].detect - 5));
++      if (rise - (expected[entry].detect - 5) > 9 + FIFO_SPREAD)
++        fail($sformatf("status_no_stop 1: seq_fail set %0d cycles after the failing beat, bound 9 after the FIFO output",
++                       rise - (expected[entry].detect - 5)));
++    end
++    clear_stop("a MISCOMPARE record");
++
++    armed_read(1, tag);
++    send_packet(tag, 4, 0, '0);
++    expect_stop("an EARLY record", rise);
++    clear_stop("an EARLY record");
++
++    armed_read(1, tag);
++    send_at_age(tag, 200, 4, 0, '0);
++    expect_stop("a LATE record", rise);
++    clear_stop("a LATE record");
++
++    send_unindexed((seq_next_tag + 7) % TAGS, 1, 0);
++    expect_stop("an UNEXPECTED record", rise);
++    clear_stop("an UNEXPECTED record");
++
++    armed_read(0, tag);
++    send_packet(tag, 3, 0, '0);
++    send_unindexed(tag, 2, 0);
++    send_packet(tag, 1, 0, '0);
++    expect_stop("an OVERRUN record", rise);
++    clear_stop("an OVERRUN record");
++
++    beat = random_expected();
++    beat[7:0] = 8'h33;
++    u_device.push(beat, 3, -1);
++    expect_stop("a FRAMING record", rise);
++    clear_stop("a FRAMING record");
++
++    item.data = random_beat();
++    item.mask = random_beat();
++    item.plan = -1;
++    item.side = 24'h7005A5;
++    seq_queue.push_back(item);
++    wait_queue_empty(2000);
++    expect_stop("a PROTOCOL record", rise);
++    clear_stop("a PROTOCOL record");
++
++    issue_read(0, no_stop_manual, tag);
++    wait_queue_empty(2000);
++    wait_state(tag, TS_TIMED_OUT, 1000);
++    expect_stop("a TIMEOUT record", rise);
++    wait_state(tag, TS_FREE, 1000);
++    clear_stop("a TIMEOUT record");
++
++    overflow_fifo();
++    expect_stop("a FIFO_OVERFLOW record", rise);
++    clear_stop("a FIFO_OVERFLOW record");
++    overflow_from = NEVER;
++
++    // a STATUS header right behind a miscompared beat: the MISCOMPARE stops, both are logged
++    issue_read(0, no_stop_manual, tag);
++    issue_read(0, no_stop_manual, other);
++    wait_queue_empty(2000);
++    wait_armed(other);
++    wait_cycles(20);
++    send_packet(tag, 4, 0, 4'b1000);
++    send_packet(other, 4, 8'h33, '0);
++    expect_stop("a MISCOMPARE record next to a STATUS record", rise);
++    clear_stop("a MISCOMPARE record next to a STATUS record");
++
++    // CLEAR_FAIL AND OTHER REGISTERS KEEP THE BIT
++    config_write(ADDR_TIMEOUT, 128'd0);
++    wait_configs();
++    armed_read(0, tag);
++    send_packet(tag, 4, 8'h07, '0);
++    settle_records();
++    expect_no_stop("a STATUS record following clear_fail and a TIMEOUT write");
++
++    // ONE WRITE CHANGES BOTH BITS
++    status_sweep(1'b1);
++    status_sweep(1'b0);
++
++    // BIST START AND END
++    set_stop_mode(1'b1, 1'b1, 1'b1);
++    request_bist(1'b1);
++    expect_bist_start(2000);
++    expect_bist_end(200000);
++    check_march_length();
++    request_bist(1'b0);
++    armed_read(0, tag);
++    send_packet(tag, 4, 8'h44, '0);
++    settle_records();
++    expect_no_stop("a STATUS record after a BIST");
++    armed_read(0, tag);
++    send_packet(tag, 4, 0, 4'b0001);
++    expect_stop("a MISCOMPARE record after a BIST", rise);
++    clear_stop("a MISCOMPARE record after a BIST");
++
++    // FULL LOG WITH KEEP_FIRST
++    // The stream is held, so the output buffer and the log keep the first records and
++    // every later STATUS record is discarded and counted.
++    config_write(ADDR_CTRL, ctrl_word(1'b1, 1'b1, 1'b1, 1'b1, 1'b1));
++    wait_configs();
++    fail_ready_mode = 0;
++    plan = plan_of(RP_GOOD, 4 * TAGS);
++    plan.status = 8'h81;
++    start_burst_of(plan, 300);
++    wait_queue_empty(200000);
++    wait_all_free(20000);
++    wait_cycles(40);
++    expect_flag(stat_log_lost, 1'b1, "stat_log_lost with the log full of STATUS records");
++    expect_flag(seq_fail, 1'b0, "seq_fail with the log full of STATUS records");
++    end_burst();
++    delivered = burst_position.size();
++    if (burst_size != 300)
++      fail($sformatf("bench: status_no_stop 1: %0d records in a burst of 300 reads", burst_size));
++    for (int i = burst_first; i < expected.size(); i++)
++      if (expected[i].kinds != 16'(kind_bit(K_STATUS)))
++        fail("bench: status_no_stop 1: a burst record is not a STATUS record");
++    if (delivered < 256 || delivered > 258)
++      fail($sformatf("status_no_stop 1: %0d STATUS records delivered from a full log, expected 256 to 258", delivered));
++    expect_run(0, delivered, 0, "STATUS records kept by the full log");
++    lost_count = burst_size - delivered;
++    check_counters();
++    expect_no_stop("a full log of STATUS records");
++    set_stop_mode(1'b1, 1'b1, 1'b1);
++
++    // CORE RESET
++    // STATUS traffic with the bit at 1, a core reset in mid-traffic, and a CTRL write of
++    // stop_on_fail alone offered in the first cycle after it
++    plan = plan_of(RP_GOOD, 120);
++    plan.status = 8'h42;
++    auto_plan = add_plan(plan);
++    auto_window = 0;
++    auto_mask_style = 1;
++    fail_ready_mode = 2;
++    auto_reads = 1 << 30;
++    wait_cycles(400);
++    expect_no_stop("STATUS traffic");
++    auto_reads = 0;
++    bus_held = 1'b1;
++    core_reset_cycles = 5;
++    core_reset_request = 1'b1;
++    @(posedge core_clk);
++    u_device.pending.delete();
++    wait_cycles(2);
++    config_write(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0, 1'b0, 1'b0));
++    fail_ready_mode = 1;
++    while (core_reset_request)
++      @(posedge core_clk);
++    if (seq_valid !== 1'b1)
++      fail("bench: no CTRL write offered in the first cycle after the reset");
++    wait_configs();
++    wait_cycles(SETTLE);
++    bus_held = 1'b0;
++    armed_read(0, tag);
++    send_packet(tag, 4, 8'h42, '0);
++    expect_stop("a STATUS record with stop_on_fail 1 and status_no_stop 0 after the core reset", rise);
++    settle_records();
++  endtask
++
++  // The unit's own detection cycle is hidden, so the model's delivery of the header is
++  // swept from 16 cycles before the CTRL load edge to 6 after. The FIFO output follows the
++  // model by at most FIFO_SPREAD cycles and sets seq_fail at most 9 later, so both the
++  // detection and the cycle that reads the bits meet every cycle from three before the
++  // load edge to two after.
++  localparam int SWEEP_FIRST = -16;
++  localparam int SWEEP_LAST = 6;
++
++  // set_both: from stop_on_fail 0 and status_no_stop 0 to both 1, else back
++  task automatic status_sweep(input bit set_both);
++    bit          reached[SWEEP_LAST - SWEEP_FIRST + 1];
++    int          tag;
++    int          lead;
++    int          offset;
++    int          entry;
++    int          waited;
++    longint      header_before;
++    realtime     arrival;
++    logic [31:0] word;
++    string       change;
++
++    change = "cleared";
++    if (set_both)
++      change = "set";
++    foreach (reached[i])
++      reached[i] = 1'b0;
++    lead = 2;                          // edges from queuing the write to its load edge
++    for (int target = SWEEP_FIRST; target <= SWEEP_LAST; target++)
++      for (int attempt = 0; attempt < 3 && !reached[target - SWEEP_FIRST]; attempt++) begin
++        set_stop_mode(!set_both, !set_both, 1'b1);
++        armed_read(0, tag);
++        header_before = last_header_at;
++        word = header_beat(tag, 4, 8'h60 + target - SWEEP_FIRST);
++        send_packet(tag, 4, 8'h60 + target - SWEEP_FIRST, '0);
++
++        // the header's arrival at the model's FIFO output is known once the device sends it
++        arrival = -1.0;
++        waited = 0;
++        while (arrival < 0.0 && waited < 100) begin
++          @(posedge core_clk);
++          waited++;
++          foreach (fifo_model[i])
++            if (fifo_model[i].kind == 1 && fifo_model[i].beat[31:0] == word)
++              arrival = fifo_model[i].arrival;
++        end
++        if (arrival < 0.0)
++          fail("bench: STATUS header of the sweep not sent");
++        while ($ceil((arrival - $realtime) / core_period) > target + lead)
++          @(posedge core_clk);
++        config_write(ADDR_CTRL, ctrl_word(set_both, set_both, 1'b0, 1'b0, 1'b0));
++        wait_configs();
++        waited = 0;
++        while (last_header_at == header_before && waited < 200) begin
++          @(posedge core_clk);
++          waited++;
++        end
++        offset = int'(last_header_at - (ctrl_transfer_at + 1));
++        note($sformatf("STATUS header delivered %0d cycles from the CTRL load edge, target %0d, lead %0d", offset,
++                       target, lead));
++        lead += target - offset;
++        if (offset >= SWEEP_FIRST && offset <= SWEEP_LAST)
++          reached[offset - SWEEP_FIRST] = 1'b1;
++
++        wait_state(tag, TS_FREE, 2000);
++        drain_log(30);
++        expect_flag(seq_fail, 1'b0, $sformatf("seq_fail, CTRL %s with a STATUS header %0d cycles from the load edge,",
++                                             change, offset));
++        expect_flag(stat_fail, 1'b1, $sformatf("stat_fail, STATUS header %0d cycles from the load edge,", offset));
++        entry = last_expected(K_STATUS, tag);
++        if (entry < 0 || !expected[entry].matched)
++          fail($sformatf("STATUS record %0d cycles from the CTRL load edge not drained", offset));
++      end
++    foreach (reached[i])
++      if (!reached[i])
++        fail($sformatf("bench: the sweep of CTRL %s did not reach offset %0d", change, SWEEP_FIRST + i));
++  endtask
+diff --git a/tb/cowfish_tcu_tb.sv b/tb/cowfish_tcu_tb.sv
+index 7ae52a4..6caa019 100644
+--- a/tb/cowfish_tcu_tb.sv
++++ b/tb/cowfish_tcu_tb.sv
+@@ -149,6 +149,7 @@ module cowfish_tcu_tb;
+   // ERROR REPORTING
+   int    errors = 0;
+   string test_name = "workload";
++  string then_name = "";
+   int    seed = 1;
+   bit    verbose = 1'b0;
+ 
+@@ -224,12 +225,14 @@ module cowfish_tcu_tb;
+   } config_write_t;
+ 
+   bit            cfg_stop;
++  bit            cfg_no_stop;            // CTRL.status_no_stop
+   int            cfg_timeout;
+   int            cfg_win_min[8];
+   int            cfg_win_max[8];
+   config_write_t cfg_pending[$];
+   longint        win_changed_at = -NEVER;
+   longint        ctrl_changed_at = -NEVER;
++  longint        ctrl_transfer_at = -NEVER;
+   int            win_old_min[8];
+   int            win_old_max[8];
+ 
+@@ -266,6 +269,7 @@ module cowfish_tcu_tb;
+ 
+   function automatic void config_reset();
+     cfg_stop = 1'b0;
++    cfg_no_stop = 1'b0;
+     cfg_timeout = 1023;
+     for (int w = 0; w < 8; w++) begin
+       cfg_win_min[w] = 0;
+@@ -333,6 +337,7 @@ module cowfish_tcu_tb;
+   bit          bist_running = 1'b0;
+   bit          fifo_unknown = 1'b0;   // the test holds the FIFO timing as unknown
+   longint      delivered_beats = 0;   // headers and data beats the model delivered
++  longint      last_header_at = -NEVER;
+   longint      first_delivery_cycle = -1;
+   longint      last_delivery_cycle = 0;
+   realtime     last_delivery_time = 0.0;
+@@ -442,21 +447,82 @@ module cowfish_tcu_tb;
+       flag_must_from[which] = late;
+   endfunction
+ 
+-  // A record becomes an event for stat_fail and, with stop-on-fail, for seq_fail.
++  // A record becomes an event for stat_fail and, with stop-on-fail, for seq_fail. Its
++  // kinds are those the model allows for it, and none stands for a kind that always stops.
+   function automatic void record_event(input longint detect, input longint late, input bit certain);
+-    stop_event(detect, late, certain);
++    kinds_event('0, detect, late, certain);
++  endfunction
++
++  function automatic void kinds_event(input logic [15:0] kinds, input longint detect, input longint late,
++                                      input bit certain);
++    stop_event(kinds, detect, late, certain);
+     flag_event(F_STAT_FAIL, detect - 4, late, certain);
+   endfunction
+ 
+-  function automatic void stop_event(input longint detect, input longint late, input bit certain);
+-    bit near_change = 1'b0;
++  // Whether a record stops under one CTRL value: 0 never, 1 by its kind, 2 always
++  localparam int STOP_NEVER = 0;
++  localparam int STOP_MAYBE = 1;
++  localparam int STOP_ALWAYS = 2;
++
++  function automatic int stop_outcome(input logic [15:0] kinds, input bit stop, input bit no_stop);
++    if (!stop)
++      return STOP_NEVER;
++    if (!no_stop || !kinds[K_STATUS])
++      return STOP_ALWAYS;
++    if (kinds == 16'(kind_bit(K_STATUS)))
++      return STOP_NEVER;
++    return STOP_MAYBE;
++  endfunction
++
++  // Records detected lately, so that a CTRL write transferred after the model's detection
++  // can still decide them. The unit reads both bits up to about 9 + FIFO_SPREAD cycles
++  // after the model delivers the beat.
++  localparam int STOP_LOOKBACK = 16;
++
++  typedef struct {
++    logic [15:0] kinds;
++    longint      detect;
++    longint      late;
++  } stop_record_t;
++
++  stop_record_t stop_recent[$];
++
++  // Both CTRL bits are read in one cycle, so only whole values are candidates: the one in
++  // force and every pending one. The unit loads CTRL an edge before the model does.
++  function automatic void stop_event(input logic [15:0] kinds, input longint detect, input longint late,
++                                     input bit certain);
++    int           lowest;
++    int           highest;
++    int           outcome;
++    bit           near_change = 1'b0;
++    stop_record_t entry;
++
++    lowest = stop_outcome(kinds, cfg_stop, cfg_no_stop);
++    highest = lowest;
+     foreach (cfg_pending[i])
+-      if (cfg_pending[i].address == ADDR_CTRL)
++      if (cfg_pending[i].address == ADDR_CTRL) begin
++        outcome = stop_outcome(kinds, cfg_pending[i].value[0], cfg_pending[i].value[4]);
+         near_change = 1'b1;
+-    if (cfg_stop)
+-      flag_event(F_SEQ_FAIL, detect - 4, late, certain && !near_change);
+-    else if (near_change)
+-      flag_event(F_SEQ_FAIL, detect - 4, late, 1'b0);
++        lowest = (outcome < lowest) ? outcome : lowest;
++        highest = (outcome > highest) ? outcome : highest;
++      end
++    if (highest != STOP_NEVER)
++      flag_event(F_SEQ_FAIL, detect - 4, late, certain && !near_change && lowest == STOP_ALWAYS);
++
++    while (stop_recent.size() != 0 && stop_recent[0].detect < cycle - STOP_LOOKBACK)
++      void'(stop_recent.pop_front());
++    entry.kinds = kinds;
++    entry.detect = detect;
++    entry.late = late;
++    stop_recent.push_back(entry);
++  endfunction
++
++  // A CTRL write transferred now may still decide the records detected just before
++  function automatic void stop_lookback(input logic [127:0] value);
++    foreach (stop_recent[i])
++      if (stop_recent[i].detect >= cycle - STOP_LOOKBACK &&
++          stop_outcome(stop_recent[i].kinds, value[0], value[4]) != STOP_NEVER)
++        flag_event(F_SEQ_FAIL, stop_recent[i].detect - 4, stop_recent[i].late, 1'b0);
+   endfunction
+ 
+   function automatic void add_expect(input int kind_mask, input int tag, input int beat, input logic [15:0] lanes,
+@@ -491,7 +557,7 @@ module cowfish_tcu_tb;
+       flag_event(F_LOST, detect - 4, NEVER, 1'b0);
+     if (lost_watch_from >= 0 && lost_watch_sure && expect_order - lost_watch_from == 259)
+       flag_event(F_LOST, detect - 4, detect + 64, 1'b1);
+-    record_event(detect, late, !optional && current_group == 0);
++    kinds_event(16'(kind_mask), detect, late, !optional && current_group == 0);
+   endfunction
+ 
+   function automatic int kind_bit(input int kind);
+@@ -717,6 +783,10 @@ module cowfish_tcu_tb;
+         write.address = item.side[7:0];
+         write.value = item.data;
+         cfg_pending.push_back(write);
++        if (write.address == ADDR_CTRL) begin
++          ctrl_transfer_at = cycle;
++          stop_lookback(item.data);
++        end
+         if (write.address == ADDR_DESKEW) begin
+           u_device.set_skew(item.data);
+           deskew_value = item.data;
+@@ -751,6 +821,7 @@ module cowfish_tcu_tb;
+       note($sformatf("configuration %h takes effect: %h", write.address, write.value[31:0]));
+       if (write.address == ADDR_CTRL) begin
+         cfg_stop = write.value[0];
++        cfg_no_stop = write.value[4];
+         ctrl_changed_at = cycle;
+         if (write.value[1]) begin
+           for (int i = 0; i < 16; i++)
+@@ -822,6 +893,7 @@ module cowfish_tcu_tb;
+     status = int'(beat[31:24]);
+     packet_group = 0;
+     packet_alt = 0;
++    last_header_at = cycle;
+     if (tag < TAGS)
+       tag_last_beat[tag] = cycle;
+     if (tag < TAGS)
+@@ -2122,7 +2194,9 @@ module cowfish_tcu_tb;
+       void'($urandom(seed));
+     verbose = $test$plusargs("verbose");
+     keep_delivered = $test$plusargs("keep_delivered");
+-    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
++    void'($value$plusargs("then=%s", then_name));
++    $display("run %s%s, seed %0d, core period %0.3f ns", test_name, then_name != "" ? {" then ", then_name} : "", seed,
++             core_period);
+     start_bench();
+     case (test_name)
+       "workload": run_workload();
+@@ -2141,8 +2215,15 @@ module cowfish_tcu_tb;
+       "mixed": run_mixed();
+       "stop_latency": run_stop_latency();
+       "keep_first": run_keep_first();
++      "status_no_stop": run_status_no_stop();
+       default: fail($sformatf("unknown run %s", test_name));
+     endcase
++    // the bench may have no more than twelve runs, so a phase can follow another in one
++    if (then_name != "")
++      case (then_name)
++        "status_no_stop": run_status_no_stop();
++        default: fail($sformatf("unknown run %s", then_name));
++      endcase
+     finish_bench(20000);
+   end
+ 
+@@ -2150,15 +2231,18 @@ module cowfish_tcu_tb;
+   initial begin
+     longint limit_us;
+     #1;
+-    if (!$value$plusargs("watchdog_us=%d", limit_us))
++    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
+       case (test_name)
+         "workload", "bist": limit_us = 200;
+         "trst": limit_us = 500;
+         "timeouts": limit_us = 300;
+         "framing": limit_us = 1200;
+-        "mixed", "peak", "keep_first": limit_us = 400;
++        "mixed", "peak", "keep_first", "status_no_stop": limit_us = 400;
+         default: limit_us = 150;
+       endcase
++      if (then_name != "")
++        limit_us += 400;
++    end
+     #(limit_us * 1000.0);
+     fail("watchdog expired");
+     $display("BENCH FAIL watchdog");
