@@ -1,5 +1,5 @@
 diff --git a/tb/cowfish_tcu_runs.svh b/tb/cowfish_tcu_runs.svh
-index 3c4ab94..e94d801 100644
+index 3c4ab94..9cd6908 100644
 --- a/tb/cowfish_tcu_runs.svh
 +++ b/tb/cowfish_tcu_runs.svh
 @@ -1152,7 +1152,6 @@
@@ -107,7 +107,7 @@ index 3c4ab94..e94d801 100644
      auto_plan = add_plan(plan);
      auto_window = 0;
      auto_mask_style = 0;
-@@ -2088,3 +2104,351 @@
+@@ -2088,3 +2104,577 @@
      lost_count = burst_size - burst_position.size();
      check_counters();
    endtask
@@ -292,6 +292,18 @@ index 3c4ab94..e94d801 100644
 +    expect_stop("a MISCOMPARE record next to a STATUS record", rise);
 +    clear_stop("a MISCOMPARE record next to a STATUS record");
 +
++    // STATUS RECORD AND ANOTHER RECORD IN ONE CYCLE
++    // A short timeout keeps the sweep against another tag's timeout quick
++    set_all_windows(0, 80);
++    wait_configs();
++    if (timeout_in_use() != 88)
++      fail("bench: clamp arithmetic");
++    status_meets_timeout();
++    status_meets_protocol();
++    set_all_windows(0, 300);
++    set_window(1, 60, 160);
++    wait_configs();
++
 +    // CLEAR_FAIL AND OTHER REGISTERS KEEP THE BIT
 +    config_write(ADDR_TIMEOUT, 128'd0);
 +    wait_configs();
@@ -458,6 +470,220 @@ index 3c4ab94..e94d801 100644
 +    foreach (reached[i])
 +      if (!reached[i])
 +        fail($sformatf("bench: the sweep of CTRL %s did not reach offset %0d", change, SWEEP_FIRST + i));
++  endtask
++
++  // The unit's detection cycles are hidden. A header record reaches the log four cycles
++  // after the unit loads the header into the FIFO output register, so the STATUS record's
++  // timestamp gives that cycle without the spread of the FIFO. The timeout and the refused
++  // beat are timed by the core clock alone, so the model has their cycles. Each sweep
++  // places the other record from a few cycles before the header to a few after and must
++  // reach every offset of its range.
++  localparam int HEADER_TO_LOG = 4;
++  localparam int MEET_TIMEOUT_FIRST = -3;
++  localparam int MEET_TIMEOUT_LAST = 5;
++  localparam int MEET_PROTOCOL_FIRST = -2;
++  localparam int MEET_PROTOCOL_LAST = 6;
++  localparam int MEET_ATTEMPTS = 6;
++  localparam int MEET_READ_GAP = 40;     // stamp of the answered read after the lost one
++
++  // The FIFO output follows the model's delivery by one cycle or none, so the model offset
++  // aimed at alternates between the one above the wanted offset and the wanted offset
++  function automatic int meet_aim(input int wanted, input int attempt);
++    case (attempt % 3)
++      0: return wanted + 1;
++      1: return wanted;
++      default: return (attempt < 3) ? wanted + 2 : wanted - 1;
++    endcase
++  endfunction
++
++  // Cycles from this rising edge to the model's delivery of a header that the next falling
++  // core edge hands to the device. The device sends it at its next falling edge, and its
++  // deskewed word is complete 36 ns later.
++  function automatic int delivery_in(input realtime fall, input realtime period);
++    realtime handed;
++    realtime sent;
++    handed = $realtime + core_half;
++    sent = fall + period * $ceil((handed - fall) / period);
++    return int'($ceil((sent + 36.0 + FIFO_NS - $realtime) / core_period));
++  endfunction
++
++  // Cycle in which the unit wrote the record matched to an expected entry
++  function automatic longint written_at(input int entry);
++    for (int i = match_index.size() - 1; i >= 0; i--)
++      if (match_index[i] == entry)
++        return match_cycle[i];
++    return NEVER;
++  endfunction
++
++  // Checks that a record of the model was drained as predicted
++  task automatic expect_drained(input int entry, input int kind, input string what);
++    if (entry < 0)
++      fail($sformatf("bench: no %s record predicted %s", kind_name(kind), what));
++    else if (expected[entry].kinds != 16'(kind_bit(kind)) || expected[entry].optional)
++      fail($sformatf("bench: the %s record %s is not certain", kind_name(kind), what));
++    else if (!expected[entry].matched)
++      fail($sformatf("status_no_stop 1: %s record of tag %0d %s not drained with its predicted content",
++                     kind_name(kind), expected[entry].tag, what));
++  endtask
++
++  // offset: the model's timeout of a lost read minus the unit's FIFO output of the STATUS header
++  task automatic status_meets_timeout();
++    bit     reached[MEET_TIMEOUT_LAST - MEET_TIMEOUT_FIRST + 1];
++    int     lost;
++    int     tag;
++    int     lead;
++    int     offset;
++    int     aim;
++    int     model_offset;
++    int     status;
++    int     waited;
++    int     status_entry;
++    int     timeout_entry;
++    longint  due;
++    longint  header_before;
++    realtime fall;
++    realtime period;
++    string   what;
++
++    set_stop_mode(1'b1, 1'b1, 1'b1);
++    measure_capture(fall, period);
++    foreach (reached[i])
++      reached[i] = 1'b0;
++    lead = 0;
++    for (int target = MEET_TIMEOUT_FIRST; target <= MEET_TIMEOUT_LAST; target++)
++      for (int attempt = 0; attempt < MEET_ATTEMPTS && !reached[target - MEET_TIMEOUT_FIRST]; attempt++) begin
++        issue_read(0, no_stop_manual, lost);
++        wait_queue_empty(2000);
++        while (cycle < tag_stamp[lost] + MEET_READ_GAP)
++          @(posedge core_clk);
++        issue_read(0, no_stop_manual, tag);
++        wait_queue_empty(2000);
++        wait_armed(tag);
++        if (tag_state[lost] != TS_ARMED)
++          fail("bench: the lost read is not armed");
++
++        // the lost read times out in the model at its stamp plus the timeout in use
++        due = tag_stamp[lost] + timeout_in_use();
++        header_before = last_header_at;
++        status = 8'h90 + target - MEET_TIMEOUT_FIRST;
++        aim = meet_aim(target, attempt);
++        while (cycle + delivery_in(fall, period) + lead < due - aim)
++          @(posedge core_clk);
++        send_packet(tag, 4, status, '0);
++
++        waited = 0;
++        while ((last_header_at == header_before || tag_state[lost] != TS_TIMED_OUT) && waited < 400) begin
++          @(posedge core_clk);
++          waited++;
++        end
++        settle_records();
++        status_entry = last_expected(K_STATUS, tag);
++        timeout_entry = last_expected(K_TIMEOUT, lost);
++        if (status_entry < 0 || timeout_entry < 0 || !expected[status_entry].matched) begin
++          fail("status_no_stop 1: STATUS record or TIMEOUT of the sweep missing");
++          clear_stop("a TIMEOUT sweep step");
++          continue;
++        end
++        model_offset = int'(expected[timeout_entry].detect - last_header_at);
++        offset = int'(expected[timeout_entry].detect - (written_at(status_entry) - HEADER_TO_LOG));
++        note($sformatf("tag %0d times out %0d cycles after the STATUS header of tag %0d, %0d by the model, aim %0d",
++                       lost, offset, tag, model_offset, aim));
++        lead += aim - model_offset;
++        if (offset >= MEET_TIMEOUT_FIRST && offset <= MEET_TIMEOUT_LAST)
++          reached[offset - MEET_TIMEOUT_FIRST] = 1'b1;
++
++        what = $sformatf("%0d cycles after the FIFO output of a STATUS header", offset);
++        if (seq_fail !== 1'b1)
++          fail($sformatf("status_no_stop 1: a TIMEOUT record detected %s did not set seq_fail", what));
++        expect_drained(status_entry, K_STATUS, $sformatf("%0d cycles before a TIMEOUT", offset));
++        expect_drained(timeout_entry, K_TIMEOUT, what);
++        clear_stop({"a TIMEOUT record ", what});
++      end
++    foreach (reached[i])
++      if (!reached[i])
++        fail($sformatf("bench: the sweep of a TIMEOUT against a STATUS header did not reach offset %0d",
++                       MEET_TIMEOUT_FIRST + i));
++  endtask
++
++  // offset: the model's detection of a refused beat minus the unit's FIFO output of the STATUS header
++  task automatic status_meets_protocol();
++    bit          reached[MEET_PROTOCOL_LAST - MEET_PROTOCOL_FIRST + 1];
++    int          tag;
++    int          lead;
++    int          offset;
++    int          aim;
++    int          model_offset;
++    int          status;
++    int          waited;
++    int          status_entry;
++    int          protocol_entry;
++    realtime     arrival;
++    logic [31:0] word;
++    seq_item_t   item;
++    string       what;
++
++    set_stop_mode(1'b1, 1'b1, 1'b1);
++    foreach (reached[i])
++      reached[i] = 1'b0;
++    lead = 2;                          // edges from queuing the beat to the model's detection
++    for (int target = MEET_PROTOCOL_FIRST; target <= MEET_PROTOCOL_LAST; target++)
++      for (int attempt = 0; attempt < MEET_ATTEMPTS && !reached[target - MEET_PROTOCOL_FIRST]; attempt++) begin
++        armed_read(0, tag);
++        status = 8'hB0 + target - MEET_PROTOCOL_FIRST;
++        word = header_beat(tag, 4, status);
++        send_packet(tag, 4, status, '0);
++
++        // the header's arrival at the model's FIFO output is known once the device sends it
++        arrival = -1.0;
++        waited = 0;
++        while (arrival < 0.0 && waited < 100) begin
++          @(posedge core_clk);
++          waited++;
++          foreach (fifo_model[i])
++            if (fifo_model[i].kind == 1 && fifo_model[i].beat[31:0] == word)
++              arrival = fifo_model[i].arrival;
++        end
++        if (arrival < 0.0) begin
++          fail("bench: STATUS header of the sweep not sent");
++          continue;
++        end
++        aim = meet_aim(target, attempt);
++        while ($ceil((arrival - $realtime) / core_period) > lead - aim)
++          @(posedge core_clk);
++        item.data = random_beat();
++        item.mask = random_beat();
++        item.plan = -1;
++        item.side = {4'hE, 14'h0, 6'(tag)};
++        seq_queue.push_back(item);
++        wait_queue_empty(2000);
++
++        settle_records();
++        status_entry = last_expected(K_STATUS, tag);
++        protocol_entry = last_expected(K_PROTOCOL, tag);
++        if (status_entry < 0 || protocol_entry < 0 || !expected[status_entry].matched) begin
++          fail("status_no_stop 1: STATUS record or refused beat of the sweep missing");
++          clear_stop("a PROTOCOL sweep step");
++          continue;
++        end
++        model_offset = int'(expected[protocol_entry].detect - last_header_at);
++        offset = int'(expected[protocol_entry].detect - (written_at(status_entry) - HEADER_TO_LOG));
++        note($sformatf("refused beat detected %0d cycles after the STATUS header of tag %0d, %0d by the model, aim %0d",
++                       offset, tag, model_offset, aim));
++        lead += model_offset - aim;
++        if (offset >= MEET_PROTOCOL_FIRST && offset <= MEET_PROTOCOL_LAST)
++          reached[offset - MEET_PROTOCOL_FIRST] = 1'b1;
++
++        what = $sformatf("%0d cycles after the FIFO output of a STATUS header", offset);
++        if (seq_fail !== 1'b1)
++          fail($sformatf("status_no_stop 1: a PROTOCOL record detected %s did not set seq_fail", what));
++        expect_drained(status_entry, K_STATUS, $sformatf("%0d cycles before a PROTOCOL", offset));
++        expect_drained(protocol_entry, K_PROTOCOL, what);
++        clear_stop({"a PROTOCOL record ", what});
++      end
++    foreach (reached[i])
++      if (!reached[i])
++        fail($sformatf("bench: the sweep of a PROTOCOL against a STATUS header did not reach offset %0d",
++                       MEET_PROTOCOL_FIRST + i));
 +  endtask
 diff --git a/tb/cowfish_tcu_tb.sv b/tb/cowfish_tcu_tb.sv
 index 7ae52a4..6caa019 100644

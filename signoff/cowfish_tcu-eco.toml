@@ -138,6 +138,10 @@ fails = "bench:run/test=framing,then=status_no_stop"
 patch = "eco/cases/status_with_timeout.patch"
 fails = "bench:run/test=framing,then=status_no_stop"
 
+[[fault]]
+patch = "eco/cases/status_with_protocol.patch"
+fails = "bench:run/test=framing,then=status_no_stop"
+
 # FROZEN
 # The ECO starts from the rebuilt release 1.3 DEF, which eco/eco.mk holds to the
 # checksum of the taped-out database before the ECO runs. Only wires and vias on Metal1
