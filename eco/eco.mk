@@ -52,6 +52,9 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_BUILD)/flow FLOW_VARIANT=eco \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
+$(RESULTS)/6_final.def: $(FINAL)
+	@test -r $@
+
 $(ECO_STAMPS)/metal: $(ECO_START_DEF) eco/start.sha256 eco/connections.txt eco/metal.tcl eco/splice.py \
 	eco/final.tcl $(ECO_START_SPARES) FORCE
 	@mkdir -p $(ECO_STAMPS)
