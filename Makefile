@@ -243,7 +243,7 @@ OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps che
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 ECO_RUN := build/signoff/$(DESIGN)-eco
 ECO_CHECKS = CHECK_DEF=$(ECO_DEF) SIGNOFF_RUN=$(ECO_RUN) SPARE_LIST=$(ECO_SPARES) SPARE_RELEASED=$(ECO_START_SPARES)
-signoff: $(ECO_FINAL) $(ECO_DESIGN)
+signoff: $(ECO_FINAL) $(ECO_DESIGN) eco-synth
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	for check in $(OWN_CHECKS) check-tapped-nets; do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || echo $$check >> $(SIGNOFF_FAILED); done

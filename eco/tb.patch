@@ -1,8 +1,6 @@
-diff --git a/tb/cowfish_tcu_runs.svh b/tb/cowfish_tcu_runs.svh
-index 3c4ab94..9cd6908 100644
 --- a/tb/cowfish_tcu_runs.svh
 +++ b/tb/cowfish_tcu_runs.svh
-@@ -1152,7 +1152,6 @@
+@@ -1154,7 +1154,6 @@
      int           tag;
      int           tags[8];
      logic [127:0] beat;
@@ -10,7 +8,7 @@ index 3c4ab94..9cd6908 100644
  
      set_ctrl(1'b1, 1'b0, 1'b0);
      manual = add_plan(plan_of(RP_NONE, 0));
-@@ -1298,7 +1297,27 @@
+@@ -1300,7 +1299,27 @@
      wait_state(tag, TS_TIMED_OUT, 2000);
      wait_all_free(2000);
  
@@ -39,7 +37,7 @@ index 3c4ab94..9cd6908 100644
      hold_bus();
      fifo_unknown = 1'b1;
      overflow_from = cycle;
-@@ -1319,23 +1338,10 @@
+@@ -1321,23 +1340,10 @@
      settings_ready = $realtime;
      fifo_unknown = 1'b0;
      wait_cycles(SETTLE);
@@ -64,7 +62,7 @@ index 3c4ab94..9cd6908 100644
    endtask
  
    // Drive every lane counter and the lost-record counter to their stops, then clear them
-@@ -1435,22 +1441,28 @@
+@@ -1437,22 +1443,28 @@
    // ======================================================================
    // ISOLATED MISCOMPARES FOR THE STOP-ON-FAIL LATENCY
    // One failing beat between clears, so each rise of seq_fail belongs to one beat.
@@ -96,7 +94,7 @@ index 3c4ab94..9cd6908 100644
      end
    endtask
  
-@@ -1481,6 +1493,10 @@
+@@ -1483,6 +1495,10 @@
      plan = plan_of(RP_GOOD, 4 * TAGS);
      plan.status = 8'h81;
      plan.corrupt = 4'hF;
@@ -107,7 +105,7 @@ index 3c4ab94..9cd6908 100644
      auto_plan = add_plan(plan);
      auto_window = 0;
      auto_mask_style = 0;
-@@ -2088,3 +2104,577 @@
+@@ -2090,3 +2106,577 @@
      lost_count = burst_size - burst_position.size();
      check_counters();
    endtask
@@ -685,11 +683,9 @@ index 3c4ab94..9cd6908 100644
 +        fail($sformatf("bench: the sweep of a PROTOCOL against a STATUS header did not reach offset %0d",
 +                       MEET_PROTOCOL_FIRST + i));
 +  endtask
-diff --git a/tb/cowfish_tcu_tb.sv b/tb/cowfish_tcu_tb.sv
-index 7ae52a4..6caa019 100644
 --- a/tb/cowfish_tcu_tb.sv
 +++ b/tb/cowfish_tcu_tb.sv
-@@ -149,6 +149,7 @@ module cowfish_tcu_tb;
+@@ -159,6 +159,7 @@
    // ERROR REPORTING
    int    errors = 0;
    string test_name = "workload";
@@ -697,7 +693,7 @@ index 7ae52a4..6caa019 100644
    int    seed = 1;
    bit    verbose = 1'b0;
  
-@@ -224,12 +225,14 @@ module cowfish_tcu_tb;
+@@ -234,12 +235,14 @@
    } config_write_t;
  
    bit            cfg_stop;
@@ -712,7 +708,7 @@ index 7ae52a4..6caa019 100644
    int            win_old_min[8];
    int            win_old_max[8];
  
-@@ -266,6 +269,7 @@ module cowfish_tcu_tb;
+@@ -276,6 +279,7 @@
  
    function automatic void config_reset();
      cfg_stop = 1'b0;
@@ -720,7 +716,7 @@ index 7ae52a4..6caa019 100644
      cfg_timeout = 1023;
      for (int w = 0; w < 8; w++) begin
        cfg_win_min[w] = 0;
-@@ -333,6 +337,7 @@ module cowfish_tcu_tb;
+@@ -343,6 +347,7 @@
    bit          bist_running = 1'b0;
    bit          fifo_unknown = 1'b0;   // the test holds the FIFO timing as unknown
    longint      delivered_beats = 0;   // headers and data beats the model delivered
@@ -728,7 +724,7 @@ index 7ae52a4..6caa019 100644
    longint      first_delivery_cycle = -1;
    longint      last_delivery_cycle = 0;
    realtime     last_delivery_time = 0.0;
-@@ -442,21 +447,82 @@ module cowfish_tcu_tb;
+@@ -452,21 +457,82 @@
        flag_must_from[which] = late;
    endfunction
  
@@ -820,7 +816,7 @@ index 7ae52a4..6caa019 100644
    endfunction
  
    function automatic void add_expect(input int kind_mask, input int tag, input int beat, input logic [15:0] lanes,
-@@ -491,7 +557,7 @@ module cowfish_tcu_tb;
+@@ -501,7 +567,7 @@
        flag_event(F_LOST, detect - 4, NEVER, 1'b0);
      if (lost_watch_from >= 0 && lost_watch_sure && expect_order - lost_watch_from == 259)
        flag_event(F_LOST, detect - 4, detect + 64, 1'b1);
@@ -829,7 +825,7 @@ index 7ae52a4..6caa019 100644
    endfunction
  
    function automatic int kind_bit(input int kind);
-@@ -717,6 +783,10 @@ module cowfish_tcu_tb;
+@@ -745,6 +811,10 @@
          write.address = item.side[7:0];
          write.value = item.data;
          cfg_pending.push_back(write);
@@ -840,7 +836,7 @@ index 7ae52a4..6caa019 100644
          if (write.address == ADDR_DESKEW) begin
            u_device.set_skew(item.data);
            deskew_value = item.data;
-@@ -751,6 +821,7 @@ module cowfish_tcu_tb;
+@@ -778,6 +848,7 @@
        note($sformatf("configuration %h takes effect: %h", write.address, write.value[31:0]));
        if (write.address == ADDR_CTRL) begin
          cfg_stop = write.value[0];
@@ -848,7 +844,7 @@ index 7ae52a4..6caa019 100644
          ctrl_changed_at = cycle;
          if (write.value[1]) begin
            for (int i = 0; i < 16; i++)
-@@ -822,6 +893,7 @@ module cowfish_tcu_tb;
+@@ -849,6 +920,7 @@
      status = int'(beat[31:24]);
      packet_group = 0;
      packet_alt = 0;
@@ -856,7 +852,7 @@ index 7ae52a4..6caa019 100644
      if (tag < TAGS)
        tag_last_beat[tag] = cycle;
      if (tag < TAGS)
-@@ -2122,7 +2194,9 @@ module cowfish_tcu_tb;
+@@ -2144,7 +2216,9 @@
        void'($urandom(seed));
      verbose = $test$plusargs("verbose");
      keep_delivered = $test$plusargs("keep_delivered");
@@ -867,7 +863,7 @@ index 7ae52a4..6caa019 100644
      start_bench();
      case (test_name)
        "workload": run_workload();
-@@ -2141,8 +2215,15 @@ module cowfish_tcu_tb;
+@@ -2163,8 +2237,15 @@
        "mixed": run_mixed();
        "stop_latency": run_stop_latency();
        "keep_first": run_keep_first();
@@ -883,7 +879,7 @@ index 7ae52a4..6caa019 100644
      finish_bench(20000);
    end
  
-@@ -2150,15 +2231,18 @@ module cowfish_tcu_tb;
+@@ -2172,15 +2253,18 @@
    initial begin
      longint limit_us;
      #1;

@@ -225,7 +225,7 @@
     $display("FIGURE peak_to_ns %0.0f", last_delivery_time);
     if (last_delivery_time - from_time < 20000.0)
       fail($sformatf("peak window of %0.0f ns is shorter than 20 us", last_delivery_time - from_time));
-    if (delivered_beats < (last_delivery_cycle - first_delivery_cycle) * 125 / 133 - 4)
+    if (delivered_beats < (last_delivery_cycle - first_delivery_cycle) * core_period / CAPTURE_PERIOD - 4)
       fail($sformatf("peak window: %0d beats in %0d cycles is below the capture rate", delivered_beats,
                      last_delivery_cycle - first_delivery_cycle));
     window_records = 0;
@@ -1036,6 +1036,8 @@
     config_write(ADDR_TIMEOUT, 128'd200);
     wait_configs();
     timeout_slack = 64;
+    if (beat_run_limit() + 2 > timeout_slack)
+      timeout_slack = beat_run_limit() + 2;
     lost_tag = seq_next_tag;
     issue_read(0, add_plan(plan_of(RP_LOST, 0)), tag);
     plan = plan_of(RP_GOOD, 60);

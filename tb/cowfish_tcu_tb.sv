@@ -49,14 +49,24 @@ module cowfish_tcu_tb;
   localparam int      WRITE_DELAY_MIN = 4;   // model delivery to the record's write, with no wait
   localparam int      WRITE_DELAY_MAX = 5;
   localparam longint  NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam realtime CAPTURE_PERIOD = 8.0;
 
   // CLOCKS AND RESETS
+  // The period is read in the declarations, which run ahead of every process. Read in
+  // an initial block, it raced the clock below at time zero, and a simulator that
+  // started the clock first ran its first half cycle at the nominal period.
+  function automatic realtime period_argument();
+    realtime period = 7.518;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
   logic    core_clk = 1'b0;
   logic    cap_clk = 1'b0;
   logic    core_rst_n = 1'b1;
   logic    cap_rst_n = 1'b1;
-  realtime core_period = 7.518;
-  realtime core_half = 3.759;
+  realtime core_period = period_argument();
+  realtime core_half = period_argument() / 2.0;
 
   always #(core_half) core_clk = ~core_clk;
 
@@ -523,6 +533,25 @@ module cowfish_tcu_tb;
     end
   endfunction
 
+  // Longest run of core cycles in which the FIFO output holds a beat while the device
+  // sends without a pause. The output skips a cycle once in each run.
+  function automatic int beat_run_limit();
+    if (core_period >= CAPTURE_PERIOD)
+      return 1;
+    return int'($ceil(CAPTURE_PERIOD / (CAPTURE_PERIOD - core_period)));
+  endfunction
+
+  // A PROTOCOL record waits for a log cycle without a MISCOMPARE or header record. Under
+  // the heaviest load that is the cycle after a skipped FIFO output beat, so the write can
+  // lag the transfer by a whole run (17 cycles at 7.518 ns and about 80 at 7.90 ns). The flags
+  // are still due within 20 cycles, since they are set at detection.
+  function automatic void expect_protocol(input logic [23:0] side);
+    add_expect(kind_bit(K_PROTOCOL), int'(side[5:0]), 0, '0, {40'b0, side}, {40'b0, side}, {58'b0, 6'(rotation)},
+               cycle + 1, 1'b0, cycle + 20);
+    if (!count_only)
+      expected[expected.size() - 1].late = cycle + 3 + beat_run_limit();
+  endfunction
+
   // BENCH-SIDE SEQUENCER
   typedef struct {
     logic [127:0] data;
@@ -683,8 +712,7 @@ module cowfish_tcu_tb;
         tag = int'(item.side[5:0]);
         if (tag >= TAGS || tag != rotation) begin
           note($sformatf("read header out of rotation, tag %0d, next %0d", tag, rotation));
-          add_expect(kind_bit(K_PROTOCOL), int'(item.side[5:0]), 0, '0, {40'b0, item.side}, {40'b0, item.side},
-                     {58'b0, 6'(rotation)}, cycle + 1, 1'b0, cycle + 20);
+          expect_protocol(item.side);
           seq_packet_mode = 2;
           seq_position = 1;
         end else begin
@@ -722,8 +750,7 @@ module cowfish_tcu_tb;
           deskew_value = item.data;
         end
       end else begin
-        add_expect(kind_bit(K_PROTOCOL), int'(item.side[5:0]), 0, '0, {40'b0, item.side}, {40'b0, item.side},
-                   {58'b0, 6'(rotation)}, cycle + 1, 1'b0, cycle + 20);
+        expect_protocol(item.side);
       end
     end else begin
       if (seq_packet_mode == 1) begin
@@ -2111,11 +2138,6 @@ module cowfish_tcu_tb;
   `include "cowfish_tcu_runs.svh"
 
   initial begin
-    realtime period;
-    if ($value$plusargs("period_ns=%f", period)) begin
-      core_period = period;
-      core_half = period / 2.0;
-    end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
