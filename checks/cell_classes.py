@@ -92,10 +92,12 @@ def read_spares(path):
     return {re.sub(r"\\(.)", r"\1", name) for name in names}
 
 
-def main(def_path, netlist_path, spares_path=None):
+def main(def_path, netlist_path, spares_path=None, released_path=None):
     synthesized = read_netlist(netlist_path)
     placed = read_def(def_path)
     spares = read_spares(spares_path) if spares_path else set()
+    # Spare cells that a metal-only ECO took into the logic
+    taken = read_spares(released_path) - spares if released_path else set()
     stale = sorted(spares - set(placed))
     if stale:
         raise ValueError("%d listed spare cells are not in the layout, such as %s" % (len(stale), stale[0]))
@@ -142,6 +144,10 @@ def main(def_path, netlist_path, spares_path=None):
             spare["added"] += 1
             spare_masters[master] += 1
             continue
+        if name in taken:
+            added["spare cells used by the ECO"] += 1
+            masters["spare cells used by the ECO"][master] += 1
+            continue
         label = class_of_added(name, master, synthesized)
         if label is None:
             unknown.append("%s (%s)" % (name, master))
@@ -164,7 +170,7 @@ def main(def_path, netlist_path, spares_path=None):
         if removed[group]:
             rows.append(("removed: " + group, -removed[group], ""))
     ties = ["tie cells, shared", "tie cells, one per SRAM input"]
-    for label in [label for label, _ in ADDED] + ties + [label for label, _ in BY_MASTER]:
+    for label in [label for label, _ in ADDED] + ties + [label for label, _ in BY_MASTER] + ["spare cells used by the ECO"]:
         if added[label] and label not in NOT_PLACED:
             top = ", ".join("%s %d" % (master[len("sg13g2_"):], count)
                             for master, count in masters[label].most_common(3))
@@ -199,12 +205,13 @@ def main(def_path, netlist_path, spares_path=None):
 
 
 if __name__ == "__main__":
-    parser = argparse.ArgumentParser(usage="cell_classes.py FINAL_DEF SYNTHESIS_NETLIST [--spares LIST]")
+    parser = argparse.ArgumentParser(usage="cell_classes.py FINAL_DEF SYNTHESIS_NETLIST [--spares LIST [--released LIST]]")
     parser.add_argument("layout")
     parser.add_argument("netlist")
     parser.add_argument("--spares")
+    parser.add_argument("--released", help="spare list of the released layout that a metal-only ECO started from")
     arguments = parser.parse_args()
     try:
-        sys.exit(main(arguments.layout, arguments.netlist, arguments.spares))
+        sys.exit(main(arguments.layout, arguments.netlist, arguments.spares, arguments.released))
     except (OSError, ValueError) as error:
         sys.exit("cell_classes.py: %s" % error)

@@ -66,7 +66,7 @@ CELL_NETLIST ?= build/flow/synth/cowfish_tcu.v
 
 .PHONY: cell-classes
 cell-classes:
-	python3 checks/cell_classes.py $(CELL_DEF) $(CELL_NETLIST) --spares $(SPARE_LIST)
+	python3 checks/cell_classes.py $(CELL_DEF) $(CELL_NETLIST) --spares $(SPARE_LIST) $(if $(SPARE_RELEASED),--released $(SPARE_RELEASED))
 
 # SEQUENCER INPUTS
 # Every sequencer input path at both corners, on a sign-off run's database and extraction.
