@@ -128,7 +128,7 @@ switch $view {
             set y [expr {$y - 30}]
         }
         set area [list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] \
-            [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 150}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
+            [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 260}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
         set resolution [expr {([lindex $area 3] - [lindex $area 1]) / 900.0}]
     }
     grid {
