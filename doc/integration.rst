@@ -6,15 +6,33 @@ on three asynchronous clocks (core 133 MHz, capture 125 MHz, TCK up to 20 MHz), 
 TopMetal1 taps and leaves TopMetal2 to the chip. These notes give what the chip top needs to place,
 supply, clock, time and test it.
 
-The tables come from run signoff-9, the whole sign-off run of release 1.3 (commit bc90c3e), and every
-figure names the run that made it. Release 1.3 is laid out again from the RTL, with keep-first in the
-source and spare cell groups (below). Tables marked *generated* are written by
+The tables come from run signoff-10, the whole sign-off run of release 1.4 (commit f7169c3), and every
+figure names the run that made it. Release 1.4 is a metal-only ECO on release 1.3, the taped-out layout
+with keep-first in the source and spare cell groups (below). Tables marked *generated* are written by
 ``checks/integration_tables.py`` from one sign-off run, and one call refreshes them all::
 
    make integration-doc SIGNOFF_RUN=build/signoff/NAME RUN_NAME=NAME
 
 IR drop and EM figures rest on the power of the peak workload, which the sign-off command takes from
 the typical Liberty and the SRAMs' typical tables, so they are estimates.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a metal-only ECO on release 1.3. It adds CTRL[4] ``status_no_stop``, which keeps STATUS
+records from setting ``seq_fail`` (interface note, configuration registers and stop-on-fail). With the
+bit at 0, its reset value, the block behaves as release 1.3. For the chip top:
+
+- No port, pin, pin shape, pin order, outline, supply tap, clock, mode, port budget or view format
+  changes. The LEF abstract is that of 1.3.
+- The revision remakes the masks of Metal1 to Metal5 and Via1 to Via4. Every cell, fill and tap cell
+  keeps its place, and TopVia1 and above keep every shape. The base layers are those of 1.3.
+- The netlist, parasitics, timing views and GDS are new and must be taken from this release. Three
+  spare flops are now in use on their scan chains, at their places in the chains of 1.3, so the chains
+  keep their lengths and order, but their captured values now follow the new logic and test patterns
+  must be generated again.
+- The spare list, ``cowfish_tcu.spares``, no longer names the 16 cells that the ECO used (1,548 cells,
+  89 whole groups of 92). The ECO abandoned no cell.
 
 Changes in release 1.3
 ----------------------
@@ -77,11 +95,11 @@ stream, status, TAP, test pins, core clock and core reset on the south edge. The
 that feed store slice k stand opposite that slice, slice 0 lowest, and lanes 4k to 4k+3 stand opposite
 it on the east edge. The tables give the order, in runs of one bus, with the first and last pin centres
 along the edge. Every pin is listed by ``checks/pin_order.py`` in ``reports/pin_order.csv``. The order
-fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-9 pin for pin.
+fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-10 pin for pin.
 
 .. generated pins: begin
 
-.. table:: West edge, 283 pins in order of rising y, run signoff-9 (generated)
+.. table:: West edge, 283 pins in order of rising y, run signoff-10 (generated)
 
    ======= ============================== =========== ========= ==========
    Order   Pins                           From y (um) To y (um) Pitch (um)
@@ -98,7 +116,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-9
    251-282 seq_data[96] to seq_data[127]  2068.92     2107.98   1.26
    ======= ============================== =========== ========= ==========
 
-.. table:: East edge, 130 pins in order of rising y, run signoff-9 (generated)
+.. table:: East edge, 130 pins in order of rising y, run signoff-10 (generated)
 
    ====== =============================== =========== ========= ==========
    Order  Pins                            From y (um) To y (um) Pitch (um)
@@ -108,7 +126,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-9
    66-129 lane_data[64] to lane_data[127] 1660.26     2107.56   2.52
    ====== =============================== =========== ========= ==========
 
-.. table:: South edge, 113 pins in order of rising x, run signoff-9 (generated)
+.. table:: South edge, 113 pins in order of rising x, run signoff-10 (generated)
 
    ====== ========================================================================================= =========== ========= ==========
    Order  Pins                                                                                      From x (um) To x (um) Pitch (um)
@@ -132,7 +150,7 @@ Each rail enters at five TopMetal1 taps on the north-south centre line, the bloc
 
 .. generated taps: begin
 
-.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-9 (generated)
+.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-10 (generated)
 
    ==== ========= ======= ================================================= =============
    Rail Layer     x (um)  y (um)                                            Size (um)
@@ -158,7 +176,7 @@ from the currents of the sign-off IR analysis.
 
 .. generated supply: begin
 
-.. table:: Static IR drop at 127.4 mW, run signoff-9, estimate (generated)
+.. table:: Static IR drop at 127.4 mW, run signoff-10, estimate (generated)
 
    ==== ========= =========== ================== =====================================
    Rail Drop (mV) At peak (%) At 1.25 x peak (%) Worst at (um)
@@ -167,13 +185,13 @@ from the currents of the sign-off IR analysis.
    VSS  2.77      0.231       0.288              clkbuf_4_5__f_cap_clk (1469.7, 779.0)
    ==== ========= =========== ================== =====================================
 
-.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-9, estimate (generated)
+.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-10, estimate (generated)
 
    ================================ ======= ===== ===========================================================
    Layer                            Items   Worst Where
    ================================ ======= ===== ===========================================================
    Metal1                           247,940 0.68  VDD 0.1 mA over 0.44 um at (1343.0, 782.5)
-   Metal1 rail current in cell pins 85,651  0.67  VSS 0.1 mA beside clkbuf_leaf_11__00889_ at (1373.4, 778.7)
+   Metal1 rail current in cell pins 85,641  0.67  VSS 0.1 mA beside clkbuf_leaf_11__00889_ at (1373.4, 778.7)
    Metal1 rails, line model         9,392   0.62  VSS 95.8 uA from the west over 33.8 um at (1141.2, 1232.3)
    Metal4 macro pins                16,972  0.73  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
    Metal5                           99,891  0.67  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
@@ -215,12 +233,12 @@ SRAMs' clock pins are taken from a level of the core tree about 0.6 ns ahead of 
 
 .. generated clocks: begin
 
-.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-9 (generated)
+.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-10 (generated)
 
    ======== ====== ===== ===== ===== ===== ===== ===============
    Clock    Corner Flops Mean  Min   Max   Skew  SRAM clock pins
    ======== ====== ===== ===== ===== ===== ===== ===============
-   core_clk slow   4736  2.556 2.333 2.902 0.569 1.522 to 1.963
+   core_clk slow   4736  2.557 2.334 2.902 0.569 1.523 to 1.963
    core_clk fast   4736  1.125 1.031 1.301 0.270 0.704 to 0.853
    cap_clk  slow   1944  1.745 1.554 1.928 0.374 none
    cap_clk  fast   1944  0.715 0.618 0.804 0.186 none
@@ -241,22 +259,22 @@ spread of that row.
 
 .. generated ports: begin
 
-.. table:: Clock arrival at the port registers (ns from the pin), run signoff-9 (generated)
+.. table:: Clock arrival at the port registers (ns from the pin), run signoff-10 (generated)
 
    ======== =================== ======= ========= ============== ============== ============== ==============
    Clock    Interface           Ports   Registers Slow           Slow from mean Fast           Fast from mean
    ======== =================== ======= ========= ============== ============== ============== ==============
-   core_clk sequencer           inputs  281       2.354 to 2.812 +0.256         1.033 to 1.208 -0.092
-   core_clk sequencer           outputs 2         2.467 to 2.482 -0.089         1.082 to 1.084 -0.043
-   core_clk fail stream, status inputs  9         1.774 to 2.605 -0.783         0.807 to 1.139 -0.317
-   core_clk fail stream, status outputs 71        2.383 to 2.623 -0.173         1.066 to 1.166 -0.059
+   core_clk sequencer           inputs  281       2.354 to 2.812 +0.255         1.033 to 1.208 -0.092
+   core_clk sequencer           outputs 2         2.468 to 2.483 -0.089         1.082 to 1.084 -0.043
+   core_clk fail stream, status inputs  9         1.774 to 2.606 -0.783         0.808 to 1.139 -0.317
+   core_clk fail stream, status outputs 71        2.385 to 2.624 -0.172         1.066 to 1.166 -0.059
    cap_clk  lanes               inputs  128       1.555 to 1.756 -0.190         0.618 to 0.755 -0.097
-   jtag_tck TAP                 inputs  9         0.650 to 0.660 +0.012         0.303 to 0.308 +0.009
+   jtag_tck TAP                 inputs  9         0.651 to 0.660 +0.012         0.303 to 0.308 +0.009
    jtag_tck TAP                 outputs 1         0.657 to 0.657 +0.009         0.309 to 0.309 +0.009
    cap_clk  scan                inputs  5         1.567 to 1.765 -0.178         0.663 to 0.727 -0.052
    cap_clk  scan                outputs 5         1.571 to 1.916 -0.174         0.667 to 0.801 +0.086
-   core_clk scan                inputs  11        2.467 to 2.752 +0.196         1.082 to 1.293 +0.168
-   core_clk scan                outputs 11        2.556 to 2.752 +0.196         1.130 to 1.293 +0.169
+   core_clk scan                inputs  11        2.468 to 2.752 +0.195         1.082 to 1.293 +0.168
+   core_clk scan                outputs 11        2.557 to 2.753 +0.196         1.131 to 1.294 +0.169
    ======== =================== ======= ========= ============== ============== ============== ==============
 
 .. generated ports: end
@@ -340,7 +358,7 @@ its instruction register is 4 bits wide.
 #. Clear the run bit and set it again for another run. Clearing it during a run aborts the BIST.
 
 Fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7 and log macro
-``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-9 the BIST was done 22.2 us after the run
+``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-10 the BIST was done 22.2 us after the run
 bit, with no memory failed. When the BIST starts, the records in the log are discarded and counted as
 lost, and when it ends, the tag window, the rotation and the log restart empty.
 
@@ -349,7 +367,7 @@ Scan from the chip's pins
 
 Every flop outside the TAP is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 10
 are clocked by ``core_clk`` and chains 11 to 15 by ``cap_clk``, so no chain crosses a clock. In run
-signoff-9 the core chains held 426 to 431 flops and the capture chains 388 to 389, spare flops included.
+signoff-10 the core chains held 426 to 431 flops and the capture chains 388 to 389, spare flops included.
 
 - Set ``test_mode`` to 1 for the whole test. It forces every clock gate open and bypasses every reset
   synchronizer.
@@ -362,27 +380,27 @@ signoff-9 the core chains held 426 to 431 flops and the capture chains 388 to 38
 
 Only shift is timed. Capture cycles (``test_mode`` at 1 and ``scan_en`` at 0) have no mode of their
 own, so their timing is not checked. The scan shift simulation through every chain passed on the netlist
-of run signoff-9.
+of run signoff-10, with the three spare flops that release 1.4 uses in place.
 
 Timing at hand-off
 ------------------
 
 .. generated timing: begin
 
-.. table:: Worst slack (ns), extracted parasitics, run signoff-9 (generated)
+.. table:: Worst slack (ns), extracted parasitics, run signoff-10 (generated)
 
    ===== =============== ====== =========== ====== ==========
    Mode  Corner          Setup  Setup group Hold   Hold group
    ===== =============== ====== =========== ====== ==========
    func  slow_1p08V_125C +0.970 core_clk    +0.295 cap_clk
-   func  fast_1p32V_m40C +1.765 core_clk    +0.090 cap_clk
+   func  fast_1p32V_m40C +1.764 core_clk    +0.090 cap_clk
    shift slow_1p08V_125C +5.537 path delay  +0.295 cap_clk
    shift fast_1p32V_m40C +6.800 path delay  +0.090 cap_clk
    bist  slow_1p08V_125C +0.970 core_clk    +0.295 cap_clk
-   bist  fast_1p32V_m40C +1.765 core_clk    +0.090 cap_clk
+   bist  fast_1p32V_m40C +1.764 core_clk    +0.090 cap_clk
    ===== =============== ====== =========== ====== ==========
 
-Run signoff-9 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
+Run signoff-10 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
 
 .. generated timing: end
 
@@ -391,15 +409,15 @@ The full paths are in ``reports/timing.rpt``.
 ``make handoff-timing`` reads the handed-off netlist, SPEF and constraints in a fresh timing session, one
 mode and corner a session, and compares every endpoint with the sign-off run. Each constraint file counts
 its port delays from the register nearest that corner's mean clock arrival, as the sign-off does, so it
-holds only with its own corner's Liberty and SPEF. On the views of run signoff-9 every endpoint gave the
+holds only with its own corner's Liberty and SPEF. On the views of run signoff-10 every endpoint gave the
 sign-off's slack in all three modes at the slow, typical and fast corners (72 worst slacks, every one
 0.0 ps off).
 
 The timing views are written with the sign-off timing's choice of arc at cells with conditional arcs
 (run 028). With one input transition at every port they agree with flat timing within 5 ps at every
-port (``make handoff-timing`` on run signoff-9; worst 2.7 ps, at ``scan_out[0]``). With the signed-off
+port (``make handoff-timing`` on run signoff-10; worst 2.7 ps, at ``scan_out[0]``). With the signed-off
 drivers the view lumps a port's wire, and the wire of the clock pins that time it, on the pin. The check
-bounds that only at ports with under 20 fF there, and in release 1.3 no port is under it: the
+bounds that only at ports with under 20 fF there, and since release 1.3 no port is under it: the
 ``core_clk`` pin carries 38.5 fF in the slow view, since the tree's root buffer is a buf_16 115 um from
 the pin, ``cap_clk`` carries 118.5 fF and ``jtag_tck`` 20.4 fF. With the drivers the views differ from
 flat timing by up to 41.8 ps (``scan_out[11]``, slow). Hold and setup at the ports should therefore be
@@ -431,4 +449,9 @@ A metal-only ECO is made on the final database as follows:
   (eight loads at most on a tie), and it joins the spare list, which ``make check-dead-cells`` reads.
 - The ECO's sign-off configuration keeps the same limits, and its [frozen] table keeps ``ports``,
   ``pins``, ``pin_order``, ``outline``, ``placement``, ``clock_tree`` and ``base_layers`` with no
-  exception, with TopVia1 and TopMetal1 as frozen layers.
+  exception, with TopVia1 and everything above it as frozen layers.
+
+Release 1.4 is the first such ECO. It used groups g37, g76 and g28 (``eco/connections.txt``), and the
+reach from a logic cell to the nearest group left whole is now 286.9 um. The cells that it left in those
+three groups stay tied and on the spare list, and the nearest whole groups to the configuration decode
+and the stop flag are now g03, g53 and g62.

@@ -58,3 +58,7 @@ signoff-8,2026-12-21,24cec77,signoff,0.766,0.000,0.074,,0,682706,33157,release 1
 032-b,2026-12-21,f70e9ca,signoff-partial,0.614,,0.083,828,0,,,as 032-a with the ECO's setup margin at 0.6 ns: 646 cells changed; slack electrical pass
 032-c,2026-12-21,4a9c497,signoff-partial,0.970,,0.090,828,0,,,as 032-a with the ECO's setup margin at 0.75 ns: 1096 cells changed; slack electrical pass; worst paths at the sequencer inputs
 signoff-9,2026-12-21,bc90c3e,signoff,0.970,0.000,0.090,828,0,713440,35087,release 1.3: layout from the RTL with keep-first in the source and 92 spare groups; SIGNOFF PASS from a clean clone (30 groups with the lock) and every own check passes (dead cells none, worst spare reach 193.9 um); --release gives SIGNOFF PASS (31 groups); make handoff and make handoff-timing pass (no port short enough for the drivers' bound)
+033-a,2026-12-21,6e1071f,signoff-partial,0.970,,0.090,,,,,release 1.4 metal-only ECO on release 1.3: 46 pins moved on spare groups g37 g76 g28 and 40 nets routed with the other 35179 held; lock design frozen equiv electrical slack pass; 0 cells added removed moved or resized; 40 nets rerouted
+033-b,2026-12-21,6e1071f,signoff-partial,,,,,0,713440,,same layout: drc lvs antenna routing placement macros grid crossings clocks size structure rtl frozen pass
+033-c,2026-12-21,35374a5,signoff-partial,,,,,,,,same layout with the STATUS bench phase: bench coverage mutants gatesim power ir corners parasitics sdc constrained exceptions pass; 127.44 mW; IR 0.23%; faults 3 of 5 (a status_no_stop left out of the reset and a TIMEOUT next to a STATUS record survive); 5 of 5 at 7331621 with the reset mutant moved to the reset check and a PROTOCOL one added
+signoff-10,2026-12-21,f7169c3,signoff,0.970,0.000,0.090,,0,713440,35087,release 1.4: metal-only ECO on release 1.3 (CTRL[4] status_no_stop on spare groups g37 g76 g28; 0 cells added removed moved or resized; 40 nets rerouted); SIGNOFF PASS from a fresh clone (31 groups with the lock and the frozen table) and every own check passes (port-inputs recorded as in 1.3); --release gives SIGNOFF PASS (32 groups); make handoff and make handoff-timing pass

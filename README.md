@@ -7,61 +7,119 @@ expected data under its mask, and logs each failure on a 64-bit stream. It is on
 `cowfish_tcu`, in IHP SG13G2 at 133 MHz, with 48 tags in flops, eight two-port SRAMs for the expected
 data and masks, three single-port SRAMs for the fail log, a memory BIST and a JTAG TAP.
 
-<img src="runs/layout.png" alt="Placed and routed block: store column in the middle, fail log in the south-west, spare groups in green" width="400">
+<img src="runs/layout.png" alt="Placed and routed block: store column in the middle, fail log in the south-west, spare groups in green" width="400"> <img src="runs/eco.png" alt="Release 1.4 ECO: used spare cells in red, the groups left in green, the 40 nets that it routed in yellow" width="400">
 
 ## Status
 
-Release 1.3 is commit bc90c3e (tag `release-1.3`), checked by run [signoff-9](runs/signoff-9.rst), a
-whole `make signoff` from a clean clone: the layout from the RTL, SIGNOFF PASS in every group that
-applies, the lock included, and every check of the project's own. Nothing stands in `signoff/pending`.
-`signoff run --release` on the same netlist and layout gave SIGNOFF PASS, and from that run `make
-handoff` and `make handoff-timing` both pass. The table below is that release's. Earlier releases
-rebuild from their tags (below).
+Release 1.4 is commit f7169c3 (tag `release-1.4`), checked by run [signoff-10](runs/signoff-10.rst), a
+whole `make signoff` from a fresh clone whose first build started from an empty `build/`: release 1.3
+rebuilt from the RTL and held to its taped-out checksum, the metal-only ECO on it, SIGNOFF PASS in
+every group that applies, the lock and the [frozen] table included, and every check of the project's
+own that release 1.3 passed. Nothing stands in `signoff/pending`. `signoff run --release` on the same netlist and layout gave SIGNOFF PASS, and from that
+run `make handoff` and `make handoff-timing` both pass. The table below is that release's. Earlier
+releases rebuild from their tags (below).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.970 ns, shift +5.537 ns | signoff-9 | met |
-| hold, every mode, fast corner | no violation | +0.090 ns | signoff-9 | met |
-| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.23% (worst rail) at 127.4 mW | signoff-9 | met |
-| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.73 (Metal4 macro pin); Metal1 0.68, Metal5 0.67, TopVia1 0.19 | signoff-9, `make check-em` | met |
-| clock trunks on a double rule | every net above the leaf drivers | 695 of 695 trunk nets | signoff-9, `make check-trunks` | met |
-| stop-on-fail | at most 9 core cycles | 7 cycles | signoff-9, `tests/stop_latency.sh` | met |
-| compare rate, workload run | at least 99% | 99.98% | signoff-9 | met |
-| keep-first drain at the heaviest load | one record every 3 core cycles | every 3 cycles | signoff-9 | met |
-| outline and utilization | 3:2 at 53%, fixed at RTL freeze | die 1,506.72 x 2,260.44 um, 53.2%, 33,523 logic cells and 1,564 spare cells placed | signoff-9, `make cell-classes` | met |
-| DRC and LVS | clean | 0 markers, LVS pass | signoff-9 | met |
-| scan shift and BIST on the final netlist | pass | 16 chains intact with the spare flops; BIST done, no memory failed | signoff-9, `make check-scan check-bist-netlist` | met |
-| four-state reset | no control output unknown | pass | signoff-9, `tools/reset_xcheck.sh` | met |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines and branches 100% (one exclusion); 30 of 30 and 19 of 20; 4 of 4 keep-first faults | signoff-9 | met |
-| spare reach | a whole group within 200 um of every logic cell | 92 groups, worst 193.9 um; three in each channel | signoff-9, `make check-spares` | met |
-| no dead cells | no placed cell without a load but spares, fill, ties and diodes | none | signoff-9, `make check-dead-cells` | met |
+| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.970 ns, shift +5.537 ns | signoff-10 | met |
+| hold, every mode, fast corner | no violation | +0.090 ns | signoff-10 | met |
+| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.23% (worst rail) at 127.4 mW | signoff-10 | met |
+| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.73 (Metal4 macro pin); Metal1 0.68, Metal5 0.67, TopVia1 0.19 | signoff-10, `make check-em` | met |
+| clock trunks on a double rule | every net above the leaf drivers | 695 of 695 trunk nets | signoff-10, `make check-trunks` | met |
+| stop-on-fail | at most 9 core cycles | 7 cycles, with `status_no_stop` at 0 and at 1 | signoff-10, `tests/stop_latency.sh` | met |
+| compare rate, workload run | at least 99% | 99.98% | signoff-10 | met |
+| keep-first drain at the heaviest load | one record every 3 core cycles | every 3 cycles | signoff-10 | met |
+| outline and utilization | 3:2 at 53%, fixed at RTL freeze | die 1,506.72 x 2,260.44 um, 53.2%, 33,539 logic cells and 1,548 spare cells placed | signoff-10, `make cell-classes` | met |
+| metal-only ECO | no cell added, removed, moved or resized; TopVia1 and above unchanged | 0, 0, 0, 0; 40 nets rerouted against a goal of 48; Metal1 to Metal5 and Via1 to Via4 changed | signoff-10 ([frozen], goals) | met |
+| ECO start | the taped-out DEF of signoff-9 | SHA-256 d2876848...a008 | signoff-10, `make eco-start` | met |
+| DRC and LVS | clean | 0 markers, LVS pass | signoff-10 | met |
+| scan shift and BIST on the final netlist | pass | 16 chains intact with the used spare flops; BIST done, no memory failed | signoff-10, `make check-scan check-bist-netlist` | met |
+| four-state reset | no control output or STATUS stop state unknown | pass | signoff-10, `tools/reset_xcheck.sh` | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines and branches 100% (one exclusion); 29 of 30 and 19 of 20; 5 of 5 ECO faults | signoff-10 | met |
+| tapped nets | at most 8 loads on every net that the ECO touched | 40 nets, at most 8 | signoff-10, `make check-tapped-nets` | met |
+| spare groups after the ECO | recorded, not held to 200 um | 89 whole groups of 92, worst reach 286.9 um | signoff-10, `make check-spares` | recorded |
+| no dead cells | no placed cell without a load but spares, fill, ties and diodes | none | signoff-10, `make check-dead-cells` | met |
+| sequencer inputs | no delay cell (design review M3: recorded, not required) | 281 of 281 carry one, as in 1.3 | signoff-10, `make port-inputs` | open |
 
 Power, IR drop and EM rest on the typical Liberty and the SRAMs' typical tables, so they are
 estimates. Still open:
 
 - Each of the 281 sequencer inputs carries a hold delay cell. A clock branch of their own failed
   sign-off after routing ([024](runs/024-sequencer-port-clocks.rst)), and earlier clocks set in the
-  routed-stage ECO moved 4 of 30 leaves ([029](runs/029-sequencer-clocks-eco.rst)). They are now the
-  worst setup paths, at +0.970 ns.
+  routed-stage ECO moved 4 of 30 leaves ([029](runs/029-sequencer-clocks-eco.rst)). They are the worst
+  setup paths, at +0.970 ns, and a metal-only ECO cannot remove them, so they wait for the next spin.
 - The core reset's tree is reshaped by design repair (paths of 5 to 21 cells in 1.1.1). A flow that
   holds it as planned is kept on the branch `candidate-1.2-reset-tree` (below).
 - The timing views lump a port's wire, and that of the clock pins that time it, on the pin. With one
   input transition they agree with flat timing within 2.7 ps at every port, but with the signed-off
-  drivers `make handoff-timing` bounds only ports with under 20 fF there, and in 1.3 none is: the core
+  drivers `make handoff-timing` bounds only ports with under 20 fF there, and none is: the core
   clock's root buffer is a buf_16 115 um from its pin (38.5 fF in the slow view). The views then differ
-  by up to 41.8 ps (`scan_out[11]`), and the integration notes ask for flat timing at the ports.
-- The keep-first BIST phase of the testbench needs three records to wait through a BIST start. In the
-  release it seeks them over up to three passes, and at some core periods other than the nominal one
-  (7.20 and 7.66 ns among them) it misses them and fails. Commit b0511d0, after the release, launches
-  the response at chosen phases of the core clock instead: the sweep then passed 216 of 216 runs in the
-  simulator (197 before), and sign-off's bench, coverage, mutants and faults pass at the nominal period.
-  In Verilator 3 runs at 7.90 ns still fail earlier, in the peak phase, as they did before.
-- The first metal-only ECO on this release has not been made, so the spare groups' use (design review
-  P5) rests on the integration notes alone.
+  by up to 41.8 ps (`scan_out[11]`), and the integration notes ask for flat timing at the ports. Moving
+  that buffer is for the next spin.
+- The STATUS phase of the testbench does not reach a FIFO_OVERFLOW record in the cycle of a STATUS
+  record, so a mutant that drops that term of the STATUS-only flag would survive. It is not planted.
+- The reset value of `status_no_stop` cannot be seen at the ports, since `stop_on_fail` resets to 0 and
+  every CTRL write loads both bits. The four-state reset check holds it instead.
+- The bench's own `seq_fail` model lets the flag rise up to four cycles before a record's detection, so
+  it alone would miss a STATUS stop just ahead of a miscompare in the same packet. The stop-latency
+  test's equality check (7 cycles at both settings of the bit) caught that case on release 1.3's RTL.
+- Two mutants survive in `mbist`, registers that the core reset does not clear: `op_read`, as in
+  earlier releases, and `run_seen`, which the patched copy's draw now reaches.
+- With the keep-first phases, the bench fails at a core period of 7.95 ns ("delivered record 1 is burst
+  record 40"), outside the 7.20 to 7.90 ns sweep. That was not looked into.
+
+## Release 1.4: STATUS records without stop
+
+A test program that provokes error-status responses on purpose needs them logged without stopping the
+sequencer. Release 1.4 adds CTRL[4] `status_no_stop` for that, as a metal-only ECO on the taped-out
+release 1.3 ([033](runs/033-metal-eco.rst), [plan](doc/plan.rst), change review M1 to M4 in
+[doc/design_review.rst](doc/design_review.rst)).
+
+- The RTL, model, testbench and tests change as patches in `eco/` that make applies to a copy, so
+  `make final` still builds release 1.3. The interface note gives the bit and the case of one CTRL write
+  that sets both bits with a STATUS record in flight.
+- `make eco` stops unless the rebuilt 1.3 DEF has signoff-9's checksum, and was seen to stop on another.
+- Three spare flops and 13 spare gates of groups g37, g76 and g28 make the bit, a STATUS-only flag
+  beside `other_fail` and `transport_fail`, and the gate that clears `stop_on_fail` at the `seq_fail`
+  gate for a STATUS-only record. Each used flop's reset went to the nearest reset net with seven loads
+  or fewer. The ECO abandons no cell, and its spare list is 1.3's without the 16 used cells.
+- The 40 nets that the patch touches are routed with every other net held as fixed wiring, so fill,
+  taps and every other wire stay as released.
+- The testbench, written from the interface note apart from the RTL patch, gained a STATUS phase after
+  the framing run, with the design review's M2 case swept across the CTRL load edge, and STATUS records
+  that meet TIMEOUT and PROTOCOL records. It fails on release 1.3's RTL. Five planted mutants of the
+  changed lines are faults of `signoff/cowfish_tcu-eco.toml`.
+- The three Verilator runs at a 7.90 ns core period that failed in 1.3's keep-first peak phase came
+  from the bench, which gave a PROTOCOL record a fixed 36 cycles to be written. The note lets it wait
+  for a cycle without a MISCOMPARE or header record, which under the heaviest load comes once per run of
+  FIFO output beats (about 80 cycles at 7.90 ns). The bench also read the period after its core clock
+  had started, so the two simulators disagreed. Both are fixed in main's bench, which the 1.4 copy
+  patches, and on release 1.3's RTL a sweep of all 12 runs from 7.20 to 7.90 ns passes 432 of 432 in
+  Verilator (17 failed before). The sweep was not repeated on the patched copy.
+
+| Figure | 1.3 (signoff-9) | 1.4 (signoff-10) |
+|---|---|---|
+| setup, func and bist, slow (ns) | +0.970 | +0.970 |
+| hold, fast (ns) | +0.090 | +0.090 |
+| power at the peak workload (mW) | 127.42 | 127.44 |
+| IR drop, worst rail (%) | 0.23 | 0.23 |
+| supply EM, worst ratio | 0.73 | 0.73 |
+| clock trunk nets on the double rule | 695 of 695 | 695 of 695 |
+| stop-on-fail (core cycles) | 7 | 7 |
+| whole spare groups, worst reach (um) | 92, 193.9 | 89, 286.9 |
+| sequencer inputs: setup at slow, hold at fast (ns) | +0.971 to +1.335, +0.105 to +0.293 | +0.970 to +1.335, +0.105 to +0.293 |
+| logic cells, spare cells placed | 33,523, 1,564 | 33,539, 1,548 |
+
+The 1.3 figures of the sequencer inputs were measured on the rebuilt 1.3 layout (`make port-inputs` on
+a slack-only run of `signoff/cowfish_tcu.toml`, run 033). `git checkout release-1.3` (commit bc90c3e)
+rebuilds release 1.3, and so does `make final` here: its DEF has the taped-out checksum. A clone of
+`release-1.2` (commit 24cec77) rebuilt 1.1.1's DEF and 1.2's ECO DEF with the checksums of run signoff-8;
+`release-1.1.1` (commit 78d3b04) was not checked out on its own.
 
 ## Release 1.3: the next spin
 
-Release 1.3 is laid out again from the RTL, with the ports, pins, outline, clocks, modes, port budgets
+Release 1.3 (commit bc90c3e, tag `release-1.3`, run [signoff-9](runs/signoff-9.rst)) is the taped-out
+database. It is laid out again from the RTL, with the ports, pins, outline, clocks, modes, port budgets
 and every locked limit of 1.2.
 
 - The keep-first mode of 1.2 is in the RTL, model and testbench, and its four planted mutants are
@@ -157,13 +215,16 @@ setup and 33 ps of hold.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench, coverage and mutants through the sign-off command, the flow through global placement with its checks, the equivalence proof and the early sign-off |
-| `make final` | RTL to routed GDS, each stage redone only when its inputs' content changes, and the spare list |
-| `make signoff` | the layout through the sign-off command with `signoff/cowfish_tcu.toml`, then the project's own checks; `SIGNOFF_ARGS=--record` records its figures |
-| `make handoff` | the views, reports and spare list for chip integration under `build/handoff/`, from the final layout and the sign-off run in `build/signoff/cowfish_tcu` |
+| `make ci` | the test command: model tests, the bench, coverage and mutants through the sign-off command for release 1.3's sources and for 1.4's patched copy, the flow through global placement with its checks, the equivalence proof and the early sign-off |
+| `make final` | release 1.3, RTL to routed GDS, each stage redone only when its inputs' content changes, and the spare list |
+| `make eco-start` | compares the rebuilt 1.3 DEF with the taped-out checksum in `eco/start.sha256` (`ECO_START_DEF=...` to try another) |
+| `make eco` | release 1.4: the metal-only ECO on 1.3's DEF, its database, netlist, GDS and spare list under `build/eco/` |
+| `make signoff` | release 1.4: the ECO through the sign-off command with `signoff/cowfish_tcu-eco.toml`, then the project's own checks on it; `SIGNOFF_ARGS=--record` records its figures; `make signoff-1.3` signs off release 1.3 |
+| `make check-tapped-nets`, `make eco-endpoints` | the loads of every net that the ECO touched, and the setup and hold of the used flops and the stop flag from a sign-off run |
+| `make handoff` | the views, reports and spare list for chip integration under `build/handoff/`, from the ECO's layout and the sign-off run in `build/signoff/cowfish_tcu-eco` |
 | `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing (`make handoff-liberty`) |
 | `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell, which release 1.3 still does |
-| `make check-spares SPARE_TABLE=doc/spare_groups.rst` | the spare group check, writing the group table |
+| `make check-spares SPARE_TABLE=doc/spare_groups.rst` | the spare group check on release 1.3, writing the group table; after the ECO it takes `SPARE_LIST` and `SPARE_RELEASED` |
 | `make model` | the two Murphi models of the tag protocol (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder. The build needs OpenROAD-flow-scripts with the IHP SG13G2
@@ -171,11 +232,11 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Pyth
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 4 min 57 s (commit 7eb9139).
+`make ci` passed from a clean clone with an empty HOME in 11 min 0 s (commit f7169c3).
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
 `tests/cases/` holds the planted mutants of the keep-first lines that the configuration lists as
-faults. Nothing in the tests is taken from elsewhere, so `tests/fixtures/` does not exist.
+faults, and `eco/cases/` those of the lines that release 1.4 changes. Nothing in the tests is taken from elsewhere, so `tests/fixtures/` does not exist.
 
 ## Documents
 
