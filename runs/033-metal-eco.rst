@@ -38,6 +38,14 @@ scratch DEF is written. Four nets with brackets in their names were held by mist
 touched set kept the names as written in the patch rather than as the database gives them
 (DRT-9828).
 
+The spare cells used, by group, as ``make check-spares`` reports them on the ECO's DEF::
+
+   USED BY THE ECO: group g28, 6 cells: spare_g28_aoi spare_g28_flop0 spare_g28_inv1 spare_g28_mux spare_g28_nand0 spare_g28_nor0
+   USED BY THE ECO: group g37, 4 cells: spare_g37_flop0 spare_g37_inv0 spare_g37_nand0 spare_g37_oai
+   USED BY THE ECO: group g76, 6 cells: spare_g76_flop0 spare_g76_mux spare_g76_nand0 spare_g76_nand1 spare_g76_nor0 spare_g76_nor1
+   spare groups: 89 whole of 92 listed
+   worst reach: 286.9 um, from _27727_ at (323.52, 901.53) to group g24 (to a whole group after the ECO, recorded, not held to 200 um)
+
 The patch moves 46 pins and touches 40 nets: 17 existing nets that it taps or that lose a load, 10 tie
 nets that lose loads and 13 new nets. ``make check-tapped-nets`` lists each with its loads (the table
 is its ``TAPPED_TABLE`` output for this layout):
