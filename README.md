@@ -232,7 +232,7 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Pyth
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 11 min 0 s (commit f7169c3).
+`make ci` passed from a clean clone with an empty HOME in 9 min 15 s (commit 74fb608), and in 11 min 0 s on the release commit f7169c3.
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
 `tests/cases/` holds the planted mutants of the keep-first lines that the configuration lists as
