@@ -41,8 +41,6 @@ grt: $(GLOBAL_ROUTE)
 route: $(ROUTED)
 final: $(FINAL)
 
-include eco/eco.mk
-
 # STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash
 # changes, so a stage reruns on new content and never on a new file date alone.
@@ -161,19 +159,18 @@ timing: FORCE
 # slack and 37 ps more hold slack at the slow corner (run 017).
 # Port delays count from the register nearest each corner's mean clock arrival (run 026),
 # so every constraint file holds for its own corner only.
-# The defaults hand off release 1.4, the ECO's layout.
 # make handoff HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS=... HANDOFF_SPARES=... HANDOFF=...
 HANDOFF ?= build/handoff
-HANDOFF_DB ?= $(ECO_DB)
-HANDOFF_DEF ?= $(ECO_DEF)
-HANDOFF_GDS ?= $(ECO_FINAL)
-HANDOFF_SPARES ?= $(ECO_SPARES)
+HANDOFF_DB ?= $(RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(RESULTS)/6_final.def
+HANDOFF_GDS ?= $(FINAL)
+HANDOFF_SPARES ?= $(SPARE_LIST)
 HANDOFF_THREADS := 4
 VIEW_CORNERS := slow typ fast
 HANDOFF_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
 HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
 
-.PHONY: handoff handoff-lef handoff-sdc handoff-timing handoff-liberty signoff signoff-1.3
+.PHONY: handoff handoff-lef handoff-sdc handoff-timing handoff-liberty signoff
 handoff: $(HANDOFF_GDS)
 	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_SPARES); do test -r $$file || { echo "cannot read $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF)
@@ -231,34 +228,23 @@ handoff-liberty:
 	    --sram $(SRAM_DIR) --macros "$(MACROS)" --threads $(HANDOFF_THREADS)
 
 # SIGN-OFF
-# Release 1.4: the layout of release 1.3 from RTL to GDS, the metal-only ECO on it, the
-# sign-off command on the ECO's layout, then the checks of our own on that layout and on
-# the patched sources. make signoff-1.3 signs off release 1.3's own layout. Every step
-# runs, each failure is noted, and the target fails at the end if any step did. The
-# sequencer inputs still carry release 1.3's hold delay cells, which a metal-only ECO
-# cannot remove, so port-inputs is run and recorded but does not decide the sign-off.
-# Only the line that calls make holds $(MAKE), so make -n runs nothing else.
+# The layout from RTL to GDS, the sign-off command on it, then the checks of our own on
+# that layout and on the sources. Every step runs, each failure is noted, and the target
+# fails at the end if any step did. The sequencer inputs still carry hold delay cells,
+# since their registers would have to be clocked outside the core tree's 0.3 ns bound to
+# do without (doc/plan.rst), so port-inputs is run and recorded but does not decide the
+# sign-off. Only the line that calls make holds $(MAKE), so make -n runs nothing else.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps check-dead-cells check-spares
+OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps check-dead-cells check-spares check-tree
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
-ECO_RUN := build/signoff/$(DESIGN)-eco
-ECO_CHECKS = CHECK_DEF=$(ECO_DEF) SIGNOFF_RUN=$(ECO_RUN) SPARE_LIST=$(ECO_SPARES) SPARE_RELEASED=$(ECO_START_SPARES)
-signoff: $(ECO_FINAL) $(ECO_DESIGN) eco-synth
-	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
-	for check in $(OWN_CHECKS) check-tapped-nets; do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || echo $$check >> $(SIGNOFF_FAILED); done
-	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/tb tests/stop_latency.sh || echo stop_latency >> $(CURDIR)/$(SIGNOFF_FAILED)
-	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_BUILD)/tb $(CURDIR)/tools/reset_xcheck.sh || echo reset_xcheck >> $(CURDIR)/$(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory port-inputs SIGNOFF_RUN=$(ECO_RUN) RUN_NAME=$(DESIGN)-eco || echo "port-inputs fails, as release 1.3 did: recorded, not required"
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: `cat $(SIGNOFF_FAILED)`"; exit 1; fi
-	@echo "sign-off and own checks passed"
-
-signoff-1.3: $(FINAL)
+SIGNOFF_RUN_DIR := build/signoff/$(DESIGN)
+signoff: $(FINAL)
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIGNOFF_RUN=$(SIGNOFF_RUN_DIR) || echo $$check >> $(SIGNOFF_FAILED); done
 	tests/stop_latency.sh || echo stop_latency >> $(SIGNOFF_FAILED)
 	tools/reset_xcheck.sh || echo reset_xcheck >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory port-inputs SIGNOFF_RUN=$(SIGNOFF_RUN_DIR) RUN_NAME=$(DESIGN) || echo "port-inputs fails on the listed hold delay cells: recorded, not required"
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: `cat $(SIGNOFF_FAILED)`"; exit 1; fi
 	@echo "sign-off and own checks passed"
 

@@ -3,9 +3,9 @@ include tools/equiv.mk
 # CONTINUOUS INTEGRATION
 # The steps run in order and the first failure ends the run. The last line counts
 # the steps that passed and failed.
-CI_STEPS := ci-model ci-bench ci-eco-bench ci-flow equiv ci-early
+CI_STEPS := ci-model ci-bench ci-flow equiv ci-early
 
-.PHONY: ci ci-model ci-bench ci-eco-bench ci-early
+.PHONY: ci ci-model ci-bench ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -26,11 +26,6 @@ ci-model:
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-
-# Release 1.4's patched RTL, model and testbench
-ci-eco-bench: $(ECO_DESIGN)
-	cd $(ECO_SRC) && python3 -m pytest -q model/
-	signoff run signoff/$(DESIGN)-eco.toml --only lock,design,bench,coverage,mutants
 
 # Constraints and taps on the placed design, before any routing
 ci-early:

@@ -219,6 +219,7 @@ class TransactionCompareUnit:
         self.ready_from = t + READY_AFTER_RESET
         self.stop_on_fail = False
         self.keep_first = False
+        self.status_no_stop = False
         self.timeout = 1023
         self.windows = [(0, 1000)] * 8
         self.deskew = 0
@@ -343,6 +344,7 @@ class TransactionCompareUnit:
         if address == 0x00:
             self.stop_on_fail = bool(value & 1)
             self.keep_first = bool(value & 8)
+            self.status_no_stop = bool(value & 0x10)
             if value & 2:
                 self.clear_counters_now = True
             if value & 4:
@@ -550,9 +552,10 @@ class TransactionCompareUnit:
         return (t - stamp) % AGE_MODULUS
 
     # RECORD SOURCES
-    def _detected(self):
+    def _detected(self, kind=None):
+        # Both CTRL bits are read in the one cycle that detects the record
         self.stat_fail = True
-        if self.stop_on_fail:
+        if self.stop_on_fail and not (self.status_no_stop and kind == Kind.STATUS):
             self.seq_fail = True
 
     def _lose(self, count=1):
@@ -561,7 +564,7 @@ class TransactionCompareUnit:
             self.stat_log_lost = True
 
     def _header_record(self, record):
-        self._detected()
+        self._detected(record.kind)
         self.header_queue.append(record)
 
     def _framing(self, value):

@@ -10,9 +10,11 @@ module beat_compare (
   input  logic [127:0] expected,
   input  logic [127:0] mask,
   input  logic         stop_on_fail,
+  input  logic         status_no_stop,
   input  logic         clear_counters,
   input  logic         clear_fail,
   input  logic         record_event,
+  input  logic         status_event,    // a STATUS record and no other record event
   output logic [31:0]  header_lanes,
   output logic         miscompare_valid,
   output logic [5:0]   miscompare_tag,
@@ -40,6 +42,8 @@ module beat_compare (
   logic         beat_fail;
   logic         other_fail;
   logic         transport_fail;
+  logic         status_other;
+  logic         status_transport;
 
   // BEAT ALIGNMENT
   // The received beat waits two cycles for the store read, stage 2 to stage 3.
@@ -119,20 +123,26 @@ module beat_compare (
   end
 
   // STOP FLAG
-  // Merged fail at stage 5, transport at 6 and the output flop at 7.
+  // Merged fail at stage 5, transport at 6 and the output flop at 7. The STATUS-only
+  // flag runs beside the merged fail, so both CTRL bits are read at the same edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_fail      <= 1'b0;
-      other_fail     <= 1'b0;
-      transport_fail <= 1'b0;
-      seq_fail       <= 1'b0;
-      stat_fail      <= 1'b0;
+      beat_fail        <= 1'b0;
+      other_fail       <= 1'b0;
+      transport_fail   <= 1'b0;
+      status_other     <= 1'b0;
+      status_transport <= 1'b0;
+      seq_fail         <= 1'b0;
+      stat_fail        <= 1'b0;
     end else begin
-      beat_fail      <= miscompare_valid;
-      other_fail     <= record_event;
-      transport_fail <= beat_fail | other_fail;
-      seq_fail       <= (transport_fail && stop_on_fail) || (seq_fail && !clear_fail);
-      stat_fail      <= transport_fail || (stat_fail && !clear_fail);
+      beat_fail        <= miscompare_valid;
+      other_fail       <= record_event;
+      transport_fail   <= beat_fail | other_fail;
+      status_other     <= status_event;
+      status_transport <= status_other && !beat_fail;
+      seq_fail         <= (transport_fail && stop_on_fail && !(status_transport && status_no_stop))
+                          || (seq_fail && !clear_fail);
+      stat_fail        <= transport_fail || (stat_fail && !clear_fail);
     end
   end
 

@@ -9,6 +9,7 @@ module config_regs (
   input  logic [79:0]  write_deskew,
   output logic         stop_on_fail,
   output logic         keep_first,
+  output logic         status_no_stop,
   output logic         clear_counters,
   output logic         clear_fail,
   output logic [11:0]  timeout_limit,
@@ -63,14 +64,16 @@ module config_regs (
     if (!core_rst_n) begin
       stop_on_fail   <= 1'b0;
       keep_first     <= 1'b0;
+      status_no_stop <= 1'b0;
       clear_counters <= 1'b0;
       clear_fail     <= 1'b0;
     end else begin
       clear_counters <= write_valid && write_address == ADDRESS_CTRL && write_value[1];
       clear_fail     <= write_valid && write_address == ADDRESS_CTRL && write_value[2];
       if (write_valid && write_address == ADDRESS_CTRL) begin
-        stop_on_fail <= write_value[0];
-        keep_first   <= write_value[3];
+        stop_on_fail   <= write_value[0];
+        keep_first     <= write_value[3];
+        status_no_stop <= write_value[4];
       end
     end
   end

@@ -51,6 +51,8 @@ module cowfish_tcu #(
   // CONFIGURATION
   logic         stop_on_fail;
   logic         keep_first;
+  logic         status_no_stop;
+  logic         status_event;
   logic         clear_counters;
   logic         clear_fail;
   logic [11:0]  timeout_limit;
@@ -197,6 +199,7 @@ module cowfish_tcu #(
     .write_deskew       (config_deskew),
     .stop_on_fail       (stop_on_fail),
     .keep_first         (keep_first),
+    .status_no_stop     (status_no_stop),
     .clear_counters     (clear_counters),
     .clear_fail         (clear_fail),
     .timeout_limit      (timeout_limit),
@@ -318,6 +321,10 @@ module cowfish_tcu #(
     .store_rd_q    (store_rd_q)
   );
 
+  // A STATUS header record (kind 7) with no other record event in its cycle.
+  assign status_event = header_record_valid && header_record_kind == 4'd7
+                        && !protocol_valid && !fifo_overflow && !timeout_event;
+
   beat_compare u_compare (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
@@ -329,9 +336,11 @@ module cowfish_tcu #(
     .expected         (expected),
     .mask             (mask),
     .stop_on_fail     (stop_on_fail),
+    .status_no_stop   (status_no_stop),
     .clear_counters   (clear_counters),
     .clear_fail       (clear_fail),
     .record_event     (log_record_event | timeout_event),
+    .status_event     (status_event),
     .header_lanes     (header_lanes),
     .miscompare_valid (miscompare_valid),
     .miscompare_tag   (miscompare_tag),

@@ -133,3 +133,28 @@ fails = "bench:run/test=peak"
 [[fault]]
 patch = "tests/cases/keep_first_not_reset.patch"
 fails = "bench:run/test=peak"
+
+# Mutants of the STATUS-only lines (CTRL[4] status_no_stop). The STATUS phase, which the
+# framing run goes on with, must catch each. A status_no_stop that the core reset leaves
+# alone (tests/cases/status_no_stop_not_reset.patch) cannot be seen at the ports, since
+# stop_on_fail resets to 0 and every CTRL write loads both bits, so the four-state reset
+# check catches that one instead.
+[[fault]]
+patch = "tests/cases/status_no_stop_not_loaded.patch"
+fails = "bench:run/test=framing,then=status_no_stop"
+
+[[fault]]
+patch = "tests/cases/status_no_stop_early.patch"
+fails = "bench:run/test=framing,then=status_no_stop"
+
+[[fault]]
+patch = "tests/cases/status_kind_late.patch"
+fails = "bench:run/test=framing,then=status_no_stop"
+
+[[fault]]
+patch = "tests/cases/status_with_timeout.patch"
+fails = "bench:run/test=framing,then=status_no_stop"
+
+[[fault]]
+patch = "tests/cases/status_with_protocol.patch"
+fails = "bench:run/test=framing,then=status_no_stop"

@@ -159,6 +159,7 @@ module cowfish_tcu_tb;
   // ERROR REPORTING
   int    errors = 0;
   string test_name = "workload";
+  string then_name = "";
   int    seed = 1;
   bit    verbose = 1'b0;
 
@@ -234,12 +235,14 @@ module cowfish_tcu_tb;
   } config_write_t;
 
   bit            cfg_stop;
+  bit            cfg_no_stop;            // CTRL.status_no_stop
   int            cfg_timeout;
   int            cfg_win_min[8];
   int            cfg_win_max[8];
   config_write_t cfg_pending[$];
   longint        win_changed_at = -NEVER;
   longint        ctrl_changed_at = -NEVER;
+  longint        ctrl_transfer_at = -NEVER;
   int            win_old_min[8];
   int            win_old_max[8];
 
@@ -276,6 +279,7 @@ module cowfish_tcu_tb;
 
   function automatic void config_reset();
     cfg_stop = 1'b0;
+    cfg_no_stop = 1'b0;
     cfg_timeout = 1023;
     for (int w = 0; w < 8; w++) begin
       cfg_win_min[w] = 0;
@@ -343,6 +347,7 @@ module cowfish_tcu_tb;
   bit          bist_running = 1'b0;
   bit          fifo_unknown = 1'b0;   // the test holds the FIFO timing as unknown
   longint      delivered_beats = 0;   // headers and data beats the model delivered
+  longint      last_header_at = -NEVER;
   longint      first_delivery_cycle = -1;
   longint      last_delivery_cycle = 0;
   realtime     last_delivery_time = 0.0;
@@ -452,21 +457,82 @@ module cowfish_tcu_tb;
       flag_must_from[which] = late;
   endfunction
 
-  // A record becomes an event for stat_fail and, with stop-on-fail, for seq_fail.
+  // A record becomes an event for stat_fail and, with stop-on-fail, for seq_fail. Its
+  // kinds are those the model allows for it, and none stands for a kind that always stops.
   function automatic void record_event(input longint detect, input longint late, input bit certain);
-    stop_event(detect, late, certain);
+    kinds_event('0, detect, late, certain);
+  endfunction
+
+  function automatic void kinds_event(input logic [15:0] kinds, input longint detect, input longint late,
+                                      input bit certain);
+    stop_event(kinds, detect, late, certain);
     flag_event(F_STAT_FAIL, detect - 4, late, certain);
   endfunction
 
-  function automatic void stop_event(input longint detect, input longint late, input bit certain);
-    bit near_change = 1'b0;
+  // Whether a record stops under one CTRL value: 0 never, 1 by its kind, 2 always
+  localparam int STOP_NEVER = 0;
+  localparam int STOP_MAYBE = 1;
+  localparam int STOP_ALWAYS = 2;
+
+  function automatic int stop_outcome(input logic [15:0] kinds, input bit stop, input bit no_stop);
+    if (!stop)
+      return STOP_NEVER;
+    if (!no_stop || !kinds[K_STATUS])
+      return STOP_ALWAYS;
+    if (kinds == 16'(kind_bit(K_STATUS)))
+      return STOP_NEVER;
+    return STOP_MAYBE;
+  endfunction
+
+  // Records detected lately, so that a CTRL write transferred after the model's detection
+  // can still decide them. The unit reads both bits up to about 9 + FIFO_SPREAD cycles
+  // after the model delivers the beat.
+  localparam int STOP_LOOKBACK = 16;
+
+  typedef struct {
+    logic [15:0] kinds;
+    longint      detect;
+    longint      late;
+  } stop_record_t;
+
+  stop_record_t stop_recent[$];
+
+  // Both CTRL bits are read in one cycle, so only whole values are candidates: the one in
+  // force and every pending one. The unit loads CTRL an edge before the model does.
+  function automatic void stop_event(input logic [15:0] kinds, input longint detect, input longint late,
+                                     input bit certain);
+    int           lowest;
+    int           highest;
+    int           outcome;
+    bit           near_change = 1'b0;
+    stop_record_t entry;
+
+    lowest = stop_outcome(kinds, cfg_stop, cfg_no_stop);
+    highest = lowest;
     foreach (cfg_pending[i])
-      if (cfg_pending[i].address == ADDR_CTRL)
+      if (cfg_pending[i].address == ADDR_CTRL) begin
+        outcome = stop_outcome(kinds, cfg_pending[i].value[0], cfg_pending[i].value[4]);
         near_change = 1'b1;
-    if (cfg_stop)
-      flag_event(F_SEQ_FAIL, detect - 4, late, certain && !near_change);
-    else if (near_change)
-      flag_event(F_SEQ_FAIL, detect - 4, late, 1'b0);
+        lowest = (outcome < lowest) ? outcome : lowest;
+        highest = (outcome > highest) ? outcome : highest;
+      end
+    if (highest != STOP_NEVER)
+      flag_event(F_SEQ_FAIL, detect - 4, late, certain && !near_change && lowest == STOP_ALWAYS);
+
+    while (stop_recent.size() != 0 && stop_recent[0].detect < cycle - STOP_LOOKBACK)
+      void'(stop_recent.pop_front());
+    entry.kinds = kinds;
+    entry.detect = detect;
+    entry.late = late;
+    stop_recent.push_back(entry);
+  endfunction
+
+  // A CTRL write transferred now may still decide the records detected just before
+  function automatic void stop_lookback(input logic [127:0] value);
+    foreach (stop_recent[i])
+      if (stop_recent[i].detect >= cycle - STOP_LOOKBACK &&
+          stop_outcome(stop_recent[i].kinds, value[0], value[4]) != STOP_NEVER)
+        flag_event(F_SEQ_FAIL, stop_recent[i].detect - 4, stop_recent[i].late, 1'b0);
   endfunction
 
   function automatic void add_expect(input int kind_mask, input int tag, input int beat, input logic [15:0] lanes,
@@ -501,7 +567,7 @@ module cowfish_tcu_tb;
       flag_event(F_LOST, detect - 4, NEVER, 1'b0);
     if (lost_watch_from >= 0 && lost_watch_sure && expect_order - lost_watch_from == 259)
       flag_event(F_LOST, detect - 4, detect + 64, 1'b1);
-    record_event(detect, late, !optional && current_group == 0);
+    kinds_event(16'(kind_mask), detect, late, !optional && current_group == 0);
   endfunction
 
   function automatic int kind_bit(input int kind);
@@ -745,6 +811,10 @@ module cowfish_tcu_tb;
         write.address = item.side[7:0];
         write.value = item.data;
         cfg_pending.push_back(write);
+        if (write.address == ADDR_CTRL) begin
+          ctrl_transfer_at = cycle;
+          stop_lookback(item.data);
+        end
         if (write.address == ADDR_DESKEW) begin
           u_device.set_skew(item.data);
           deskew_value = item.data;
@@ -778,6 +848,7 @@ module cowfish_tcu_tb;
       note($sformatf("configuration %h takes effect: %h", write.address, write.value[31:0]));
       if (write.address == ADDR_CTRL) begin
         cfg_stop = write.value[0];
+        cfg_no_stop = write.value[4];
         ctrl_changed_at = cycle;
         if (write.value[1]) begin
           for (int i = 0; i < 16; i++)
@@ -849,6 +920,7 @@ module cowfish_tcu_tb;
     status = int'(beat[31:24]);
     packet_group = 0;
     packet_alt = 0;
+    last_header_at = cycle;
     if (tag < TAGS)
       tag_last_beat[tag] = cycle;
     if (tag < TAGS)
@@ -2144,7 +2216,9 @@ module cowfish_tcu_tb;
       void'($urandom(seed));
     verbose = $test$plusargs("verbose");
     keep_delivered = $test$plusargs("keep_delivered");
-    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    void'($value$plusargs("then=%s", then_name));
+    $display("run %s%s, seed %0d, core period %0.3f ns", test_name, then_name != "" ? {" then ", then_name} : "", seed,
+             core_period);
     start_bench();
     case (test_name)
       "workload": run_workload();
@@ -2163,8 +2237,15 @@ module cowfish_tcu_tb;
       "mixed": run_mixed();
       "stop_latency": run_stop_latency();
       "keep_first": run_keep_first();
+      "status_no_stop": run_status_no_stop();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+    // the bench may have no more than twelve runs, so a phase can follow another in one
+    if (then_name != "")
+      case (then_name)
+        "status_no_stop": run_status_no_stop();
+        default: fail($sformatf("unknown run %s", then_name));
+      endcase
     finish_bench(20000);
   end
 
@@ -2172,15 +2253,18 @@ module cowfish_tcu_tb;
   initial begin
     longint limit_us;
     #1;
-    if (!$value$plusargs("watchdog_us=%d", limit_us))
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
       case (test_name)
         "workload", "bist": limit_us = 200;
         "trst": limit_us = 500;
         "timeouts": limit_us = 300;
         "framing": limit_us = 1200;
-        "mixed", "peak", "keep_first": limit_us = 400;
+        "mixed", "peak", "keep_first", "status_no_stop": limit_us = 400;
         default: limit_us = 150;
       endcase
+      if (then_name != "")
+        limit_us += 400;
+    end
     #(limit_us * 1000.0);
     fail("watchdog expired");
     $display("BENCH FAIL watchdog");

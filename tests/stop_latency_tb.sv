@@ -12,10 +12,13 @@ module stop_latency_tb;
   int          over = 0;
   int          offset_low = 1000;
   int          offset_high = -1000;
+  string       figure = "stop_latency_cycles";
 
   initial begin
     if (!$value$plusargs("bound=%d", bound))
       bound = 9;
+    if ($test$plusargs("status_no_stop"))
+      figure = "stop_latency_status_no_stop_cycles";
   end
 
   // Cycle 0 of the compare pipeline is the load of the capture FIFO's output register
@@ -55,7 +58,7 @@ module stop_latency_tb;
         if (offset > offset_high)
           offset_high = offset;
       end
-    $display("FIGURE stop_latency_cycles %0d", worst);
+    $display("FIGURE %s %0d", figure, worst);
     $display("FIFO output %0d to %0d cycles after the bench model's delivery", offset_low, offset_high);
     if (samples < 40 || over != 0)
       $display("STOP LATENCY FAIL: %0d samples, %0d above %0d cycles", samples, over, bound);

@@ -1,1 +1,0 @@
-d2876848fa032216600e8922165c3387e910843d0955c00e0bff04c089c6a008
