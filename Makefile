@@ -225,7 +225,7 @@ handoff-timing:
 # and parasitics, with the functional constraints of that corner at the same ports
 handoff-liberty:
 	python3 checks/liberty_view.py --handoff $(HANDOFF) --corners "$(VIEW_CORNERS)" --platform $(PLATFORM_DIR) \
-	    --sram $(SRAM_DIR) --macros "$(MACROS)" --threads $(HANDOFF_THREADS)
+	    --sram $(SRAM_DIR) --macros "$(MACROS)" --threads $(HANDOFF_THREADS) --all-short
 
 # SIGN-OFF
 # The layout from RTL to GDS, the sign-off command on it, then the checks of our own on

@@ -91,3 +91,33 @@ $(PORT_TABLES): $(CHECKS)/port_inputs_%.tsv: FORCE
 port-inputs: $(PORT_TABLES)
 	python3 checks/port_inputs.py $(PORT_TABLES) --run $(RUN_NAME) \
 	    $(if $(PORT_TABLE),--table $(PORT_TABLE))
+
+# CLOCK SPREAD AND RESET TREE
+# The core clock's spread and how far the SRAM clocks run ahead of it at the slow corner,
+# and the core reset tree's depth and leaves, from a session on a sign-off run's database
+# and extraction. Recovery and removal slack come from the sign-off's own timing reports
+# and are held to the floors in checks/tree_floors.tsv, which make tree-floors measured
+# on release 1.4's run in the same way.
+#   make check-tree SIGNOFF_RUN=build/signoff/NAME [RUN_NAME=NAME]
+#   make tree-floors SIGNOFF_RUN=RELEASE_RUN RUN_NAME="release 1.4 (run signoff-10)"
+TREE_TABLE := $(CHECKS)/tree_slow.tsv
+TREE_FLOORS := checks/tree_floors.tsv
+
+.PHONY: check-tree tree-floors
+$(TREE_TABLE): FORCE
+	@mkdir -p $(CHECKS)
+	@test -r $(SIGNOFF_RUN)/layout/final.odb || { echo "no layout database in $(SIGNOFF_RUN)"; exit 1; }
+	@test -r $(SIGNOFF_RUN)/parasitics/$(PORT_SPEF_slow).spef || { echo "no slow extraction in $(SIGNOFF_RUN)"; exit 1; }
+	CORNER=slow SDC=constraints/func.sdc DB=$(SIGNOFF_RUN)/layout/final.odb SPEF=$(SIGNOFF_RUN)/parasitics/$(PORT_SPEF_slow).spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" \
+	    OUT=$@.part openroad -exit -no_init -threads 2 checks/tree_check.tcl > $(CHECKS)/tree_slow.log 2>&1 \
+	    || { tail -20 $(CHECKS)/tree_slow.log; exit 1; }
+	mv $@.part $@
+
+check-tree: $(TREE_TABLE)
+	python3 checks/tree_check.py $(TREE_TABLE) --timing $(SIGNOFF_RUN)/timing --modes "$(MODES)" \
+	    --floors $(TREE_FLOORS) --run "$(RUN_NAME)"
+
+tree-floors:
+	python3 checks/tree_check.py --write-floors --timing $(SIGNOFF_RUN)/timing --modes "$(MODES)" \
+	    --floors $(TREE_FLOORS) --run "$(RUN_NAME)"

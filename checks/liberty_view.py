@@ -161,6 +161,8 @@ def main():
     parser.add_argument("--sram", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--all-short", action="store_true",
+                        help="fail where any port's lumped capacitance, or that of a clock timing it, reaches SHORT_PF")
     arguments = parser.parse_args()
     work = os.path.join(arguments.handoff, "liberty_check")
     os.makedirs(work, exist_ok=True)
@@ -218,12 +220,28 @@ def main():
         capacitance = pin_capacitance(view)
         clocks = port_clocks(open(written["numeric"]).read())
         lumped = {}
+        causes = {}
         for port in signed["port"]:
             if port not in capacitance:
                 faults.append("%s: the view has no pin %s" % (corner, port))
                 continue
             own = capacitance[port] if directions.get(port.split("[")[0]) == "input" else 0.0
             lumped[port] = max([own] + [capacitance.get(clock, 1.0) for clock in clocks.get(port, ())])
+            causes[port] = max([(own, port)] + [(capacitance.get(clock, 1.0), clock) for clock in clocks.get(port, ())])[1]
+        long_ports = sorted((port for port in lumped if lumped[port] >= SHORT_PF), key=lambda port: (-lumped[port], port))
+        if arguments.all_short and long_ports:
+            # Most ports are long through the clock that times them, so those are counted by clock.
+            own = [port for port in long_ports if causes[port] == port]
+            timed = {}
+            for port in long_ports:
+                if causes[port] != port:
+                    timed[causes[port]] = timed.get(causes[port], 0) + 1
+            faults.append("%s: %d of %d ports are not short (lumped capacitance at or over %.0f fF); at their own pin %s; "
+                          "through the clock that times them %s" % (
+                              corner, len(long_ports), len(lumped), SHORT_PF * 1000,
+                              ", ".join("%s %.1f fF" % (port, lumped[port] * 1000) for port in own[:10]) or "none",
+                              ", ".join("%d ports at %s %.1f fF" % (count, clock, capacitance.get(clock, 1.0) * 1000)
+                                        for clock, count in sorted(timed.items(), key=lambda item: -item[1])) or "none"))
 
         for inputs, (flat_found, view_found) in pairs.items():
             for check in ("input", "output"):
@@ -269,7 +287,7 @@ def main():
         print("LIBERTY VIEW CHECK FAILED: %d fault(s)" % len(faults))
         return 1
     print("liberty view check passed: every port within %.0f ps with one input transition, and every short port with the drivers"
-          " (%d short ports)" % (TOLERANCE_NS * 1000, len(short_ports)))
+          " (%d short ports%s)" % (TOLERANCE_NS * 1000, len(short_ports), ", every port short" if arguments.all_short else ""))
     return 0
 
 
