@@ -26,9 +26,9 @@ FLOORPLAN_FILES := $(FLOW_FILES) $(addprefix flow/,dont_touch.tcl tracks.tcl lay
 	scan.tcl scan_swap.tcl ties.tcl macros.tcl after_macros.tcl pins.tcl regions.tcl rows.tcl spare_group.tcl spare_sites.tcl \
 	pdn.tcl grid_spread.tcl supply_pins.tcl)
 GLOBAL_PLACE_FILES := $(FLOW_FILES) $(addprefix flow/,after_global_place.tcl scan.tcl ties.tcl spare_group.tcl spares.tcl \
-	scan_stitch.tcl reset_tree.tcl spare_hold.tcl)
+	scan_stitch.tcl reset_tree.tcl port_cells.tcl port_lock.tcl spare_hold.tcl)
 PLACE_FILES := $(FLOW_FILES) flow/place_repair.tcl flow/dead_cells.tcl
-CTS_FILES := $(FLOW_FILES) $(addprefix flow/,scan.tcl spare_group.tcl dead_cells.tcl cts_before.tcl cts_after.tcl)
+CTS_FILES := $(FLOW_FILES) $(addprefix flow/,scan.tcl spare_group.tcl dead_cells.tcl port_lock.tcl cts_before.tcl cts_after.tcl)
 GRT_FILES := $(FLOW_FILES) $(addprefix flow/,global_route.tcl antennas.tcl)
 
 .PHONY: synth floorplan global_place place cts grt route final ci-flow timing pictures FORCE

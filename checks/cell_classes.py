@@ -8,12 +8,12 @@ from collections import Counter, defaultdict
 # Instances that the layout added, by name, in order; the first match decides. A tie
 # cell, an antenna diode, a fill or a decap is known by its master.
 ADDED = [
-    ("clock tree buffers", r"clkbuf_.*|clkload\d+|macro_clock_buf_\d+"),
-    ("reset tree buffers", r"core_reset_buffer_\d+_\d+"),
+    ("clock tree buffers", r"clkbuf_.*|clkload\d+|macro_clock_buf_\d+|macro_branch_buf_\d+|clock_side_buf_\d+|clock_root_\w+"),
+    ("reset tree buffers", r"(core|cap)_reset_(buffer_(\d+_\d+|top)|side_buf_\d+)|u_(core|cap)_reset_reset_delay_\d+"),
     ("setup repair", r"(rebuffer|split|remap)\d+"),
     ("slew, capacitance and fanout repair", r"(load_slew|fanout|max_cap|max_length|wire)\d+"),
     ("hold delay", r"hold\d+"),
-    ("port buffers", r"(input|output)\d+|scan_(in|out)_\d+_buffer"),
+    ("port buffers", r"(input|output)\d+|scan_(in|out)_\d+_buffer|port_buf_\d+"),
     ("keep-first ECO patch", r"eco_(cell|tie)_\d+|u_config\.keep_first\$\w+"),
 ]
 BY_MASTER = [

@@ -203,6 +203,49 @@ detailed_placement
 estimate_parasitics -placement
 utl::info FLW 968 "tree nets across macros: $rehung loads hung on a source of their own side, $moved drivers moved beside the macros, [llength [crossings]] crossings left"
 
+# FAR CLOCK GATES
+# A clock gate far from the tree cell that drives it loads that cell's other branches with
+# its wire, which the trunk rule makes heavier than the estimate here. On the first layout
+# of this flow (run 034, r2) clknet_leaf_0_core_clk took a gate 1.2 mm away and 0.51 pF,
+# and 36 flops behind its near branch came 0.30 to 0.35 ns after the mean. Such a gate
+# is fed from a buffer of its own beside the driver.
+set far [expr {500 * $dbu}]
+set side_master [$db findMaster sg13g2_buf_16]
+set isolated {}
+foreach net [tree_nets] {
+    set driver [[net_driver $net] getInst]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2} continue
+    lassign [center $driver] x y
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {![string match sg13g2_*lgcp_* [[$load getMaster] getName]]} continue
+        lassign [center $load] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) <= $far} continue
+        set count [llength $isolated]
+        set pin [load_pin $iterm]
+        set aim [get_property $pin arrival_max_rise]
+        set buffer [odb::dbInst_create $block $side_master "clock_side_buf_$count"]
+        set side [odb::dbNet_create $block "clock_side_$count"]
+        $side setSigType CLOCK
+        [$buffer findITerm X] connect $side
+        [$buffer findITerm A] connect $net
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm connect $side
+        $load setDoNotTouch $held
+        set box [$driver getBBox]
+        $buffer setLocation [$box xMax] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        # The buffer's delay would make the gate's registers late, so its input takes the
+        # source that brings the gate back to its planned arrival.
+        rehang [$buffer findITerm A] $aim [list get_property $pin arrival_max_rise] 1
+        lappend isolated "[$load getName] ([format %.0f [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]] um from [$driver getName])"
+    }
+}
+detailed_placement
+utl::info FLW 959 "[llength $isolated] far clock gates fed from a buffer of their own: [join $isolated {, }]"
+
 # EARLY MACRO CLOCKS
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from the tree
 # cell whose output comes nearest 0.6 ns (and the new buffer's own delay) ahead of the
@@ -210,7 +253,7 @@ utl::info FLW 968 "tree nets across macros: $rehung loads hung on a source of th
 # covers most of the macros' input hold.
 set lead 0.6
 set buffer_delay 0.22
-set reach [expr {1200 * $dbu}]
+set reach [expr {1600 * $dbu}]
 set buffer_master [$db findMaster sg13g2_buf_8]
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -247,29 +290,94 @@ foreach entry $::macro_clocks {
     lassign $entry iterm name
     dict lappend pins_of [[$iterm getInst] getName] $iterm
 }
-# Each tree net feeds one macro buffer at most, so no source carries a long branch.
-# Sources are tried in order of their estimated arrival, and each try is timed, until
-# the macro's clock lands within 0.1 ns of the aim. A later macro can slow an earlier
-# one's source through a shared branch, so macros that end off the aim are tried again.
+# Each tree net feeds one macro buffer at most, and a macro branch may move the arrival
+# at its source net's other sinks by 20 ps at most. A source farther than 150 um from the
+# macro feeds the branch through a buffer of its own beside the source cell, so that no
+# trunk stage drives a branch across the die (run 030: two buf_4 stages, each with 0.15 pF
+# of macro branch, made 89 flops late). Sources are tried in order of their estimated
+# arrival, and each try is timed, until the macro's clock lands within 0.1 ns of the aim.
+# A later macro can slow an earlier one's source through a shared branch, so macros that
+# end off the aim are tried again.
 set aim [expr {$target + $buffer_delay}]
 set used {}
+set max_shift 0.02
+set near [expr {150 * $dbu}]
+set branch_master [$db findMaster sg13g2_buf_8]
 
-proc hang_macro {buffer pin ranked} {
-    upvar used used aim aim
+# The placement estimate prices a branch's wire as a plain net, while it is routed on the
+# trunk rule. On the first layout of this flow (run 034, r2), a macro fed through a branch
+# buffer came out 0.05 to 0.16 ns earlier against the flops' mean after routing and
+# extraction than here, so such a macro aims 0.1 ns later.
+set ::aim_offset {direct 0 branch 0.1}
+
+proc macro_miss {buffer branch pin} {
+    upvar aim aim
+    set through [expr {[[net_driver [[$buffer findITerm A] getNet]] getInst] eq $branch}]
+    expr {abs([get_property $pin arrival_max_rise] - $aim - [dict get $::aim_offset [expr {$through ? "branch" : "direct"}]])}
+}
+
+proc sink_arrivals {net skip} {
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $skip} continue
+        dict set times [$iterm getInst] [get_property [load_pin $iterm] arrival_max_rise]
+    }
+    return $times
+}
+
+proc largest_shift {before net skip} {
+    set shift 0
+    dict for {inst time} [sink_arrivals $net $skip] {
+        if {[dict exists $before $inst]} { set shift [expr {max($shift, $time - [dict get $before $inst])}] }
+    }
+    return $shift
+}
+
+# Hangs the macro buffer on a source, directly or through its branch buffer. Returns
+# the cells that the source net then drives for the macro.
+proc hang_on {buffer branch source} {
+    upvar near near
+    set driver [[net_driver $source] getInst]
+    lassign [center $driver] driver_x driver_y
+    lassign [center $buffer] x y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $near} {
+        [$buffer findITerm A] connect $source
+        [$branch findITerm A] disconnect
+        return [list $buffer]
+    }
+    set box [$driver getBBox]
+    $branch setLocation [$box xMax] [$box yMin]
+    [$branch findITerm A] connect $source
+    [$buffer findITerm A] connect [[$branch findITerm X] getNet]
+    return [list $branch]
+}
+
+proc hang_macro {buffer branch pin ranked} {
+    upvar used used aim aim max_shift max_shift near near
     set current [[$buffer findITerm A] getNet]
+    set current_source [expr {$current ne "NULL" && [[net_driver $current] getInst] eq $branch ? [[$branch findITerm A] getNet] : $current}]
+    [$buffer findITerm A] disconnect
+    [$branch findITerm A] disconnect
+    estimate_parasitics -placement
     set best {}
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 19] {
         set source [lindex $entry 1]
-        if {[$source getName] in $used && $source ne $current} continue
-        if {[llength [$source getITerms]] > 8 && $source ne $current} continue
-        [$buffer findITerm A] connect $source
+        if {[$source getName] in $used && $source ne $current_source} continue
+        if {[llength [$source getITerms]] > 8} continue
+        set before [sink_arrivals $source {}]
+        set loads [hang_on $buffer $branch $source]
         estimate_parasitics -placement
-        set arrival [get_property $pin arrival_max_rise]
-        if {$best eq {} || abs($arrival - $aim) < abs([lindex $best 1] - $aim)} { set best [list $source $arrival] }
-        if {abs($arrival - $aim) < 0.1} break
+        set shift [largest_shift $before $source $loads]
+        set miss [macro_miss $buffer $branch $pin]
+        [$buffer findITerm A] disconnect
+        [$branch findITerm A] disconnect
+        if {$shift > $max_shift} continue
+        if {$best eq {} || $miss < [lindex $best 1]} { set best [list $source $miss $shift] }
+        if {$miss < 0.05} break
     }
-    [$buffer findITerm A] connect [lindex $best 0]
-    if {$current ne "NULL"} { set used [lsearch -all -inline -not -exact $used [$current getName]] }
+    if {$best eq {}} { utl::error FLW 969 "no clock tree source for [$buffer getName] within 20 ps of shift" }
+    hang_on $buffer $branch [lindex $best 0]
+    if {$current_source ne "NULL"} { set used [lsearch -all -inline -not -exact $used [$current_source getName]] }
     lappend used [[lindex $best 0] getName]
     return $best
 }
@@ -285,8 +393,10 @@ dict for {macro iterms} $pins_of {
         lassign $candidate inst net arrival cell_x cell_y
         set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
         if {$distance > $reach || [llength [across_macro [list $cell_x $cell_y] [list $x $y]]]} continue
-        # A far source costs wire delay, counted as 0.2 ns for 500 um.
-        lappend ranked [list [expr {abs($arrival - $target) + 0.2 * $distance / (500.0 * $dbu)}] $net]
+        # A far source costs wire delay, counted as 0.2 ns for 500 um, and the delay of
+        # the branch buffer in front of it.
+        set expected [expr {$arrival + 0.2 * $distance / (500.0 * $dbu) + ($distance > $near ? $buffer_delay : 0)}]
+        lappend ranked [list [expr {abs($expected - $target)}] $net]
     }
     if {![llength $ranked]} { utl::error FLW 961 "no clock tree cell within reach of $macro" }
 
@@ -301,22 +411,48 @@ dict for {macro iterms} $pins_of {
     foreach iterm $iterms { $iterm connect $net }
     $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
+    set branch [odb::dbInst_create $block $branch_master "macro_branch_buf_$count"]
+    set branch_net [odb::dbNet_create $block "macro_branch_$count"]
+    $branch_net setSigType CLOCK
+    [$branch findITerm X] connect $branch_net
+    $branch setLocation [expr {$x - [$branch_master getWidth] / 2}] $y
+    $branch setPlacementStatus PLACED
     set pin [get_pins $macro/[[[lindex $iterms 0] getMTerm] getName]]
-    hang_macro $buffer $pin $ranked
-    lappend hung [list $macro $buffer $pin $ranked]
+    hang_macro $buffer $branch $pin $ranked
+    lappend hung [list $macro $buffer $branch $pin $ranked]
     incr count
 }
 
 estimate_parasitics -placement
 foreach entry $hung {
-    lassign $entry macro buffer pin ranked
-    if {abs([get_property $pin arrival_max_rise] - $aim) > 0.1} { hang_macro $buffer $pin $ranked }
+    lassign $entry macro buffer branch pin ranked
+    if {[macro_miss $buffer $branch $pin] > 0.05} { hang_macro $buffer $branch $pin $ranked }
 }
+
+# Branch buffers left without a load go, and the log gives each branch with its source
+# and the largest move that it made at the source's other sinks.
 estimate_parasitics -placement
 foreach entry $hung {
-    lassign $entry macro buffer pin ranked
-    set source [[$buffer findITerm A] getNet]
-    utl::info FLW 962 "$macro: clock from [$source getName], [format %.2f [get_property $pin arrival_max_rise]] ns for an aim of [format %.2f $aim] ns"
+    lassign $entry macro buffer branch pin ranked
+    set input [[$buffer findITerm A] getNet]
+    set through [expr {[[net_driver $input] getInst] eq $branch}]
+    set source [expr {$through ? [[$branch findITerm A] getNet] : $input}]
+    set loads [expr {$through ? [list $branch] : [list $buffer]}]
+    [[lindex $loads 0] findITerm A] disconnect
+    estimate_parasitics -placement
+    set before [sink_arrivals $source {}]
+    [[lindex $loads 0] findITerm A] connect $source
+    estimate_parasitics -placement
+    set shift [largest_shift $before $source $loads]
+    lassign [center [[net_driver $source] getInst]] source_x source_y
+    lassign [center $buffer] x y
+    set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($dbu)}]
+    utl::info FLW 962 "$macro: clock from [$source getName] ([format %.0f $distance] um, [expr {$through ? "through [$branch getName]" : "direct"}]), [format %.2f [get_property $pin arrival_max_rise]] ns for an aim of [format %.2f [expr {$aim + [dict get $::aim_offset [expr {$through ? "branch" : "direct"}]]}]] ns, [format %.1f [expr {1000 * $shift}]] ps at the source's other sinks"
+    if {!$through} {
+        set branch_net [[$branch findITerm X] getNet]
+        odb::dbInst_destroy $branch
+        odb::dbNet_destroy $branch_net
+    }
 }
 global_connect
 detailed_placement
@@ -394,7 +530,7 @@ foreach leaf $early_leaves {
         lassign $candidate inst net arrival cell_x cell_y
         if {$inst eq $leaf || [llength [$net getITerms]] > 8} continue
         set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-        if {$distance > $reach / 4} continue
+        if {$distance > 300 * $dbu} continue
         set arrival [corner_arrival [get_pins [$inst getName]/X] fast]
         lappend ranked [list [expr {abs($arrival - $source_aim) + 0.1 * $distance / (500.0 * $dbu)}] $net]
     }
@@ -435,6 +571,32 @@ set late 0
 foreach offset $offsets { if {$offset > 0} { incr late } }
 utl::info FLW 965 "[dict size $port_flops] sequencer input registers, $moved of their [llength $early_leaves] leaf buffers moved; fast-corner clock [format %+.3f [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]] ns from the mean on average, $late registers after it"
 detailed_placement
+
+# CLOCK ROOTS
+# Each clock port drives one buf_8 at the core's edge in front of its pin, so the view's
+# lumped load at the pin is that cell and a short wire. The tree builder's own root,
+# near the middle of its sinks, hangs on it by a trunk on the double rule. A buf_16
+# there would put 16 fF on the pin.
+source [file join $::env(FLOW_DIR) port_lock.tcl]
+set root_master [$db findMaster sg13g2_buf_8]
+foreach port {core_clk cap_clk jtag_tck} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set root [odb::dbInst_create $block $root_master clock_root_$port]
+    set trunk [odb::dbNet_create $block ${port}_root]
+    $trunk setSigType CLOCK
+    foreach iterm [$net getITerms] { $iterm connect $trunk }
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $trunk
+    lassign [edge_spot $bterm $root_master] x y
+    join_region $root $x $y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    $root setDoNotTouch 1
+}
+global_connect
+detailed_placement
+lock_port_cells {}
 
 # CONSTRAINTS
 # Port budgets count from the mean arrival of the built tree, so the constraints are

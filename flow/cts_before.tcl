@@ -19,3 +19,7 @@ set_cts_config -apply_ndr none
 # The tree builder connects the spare flops' clock pins, so their hold ends here.
 source [file join $::env(FLOW_DIR) spare_group.tcl]
 foreach inst [spare_flops] { $inst setDoNotTouch 0 }
+
+# Port cells stay where detailed placement put them.
+source [file join $::env(FLOW_DIR) port_lock.tcl]
+lock_port_cells {core_clk cap_clk jtag_tck}

@@ -67,6 +67,76 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# SRAM CLOCK TRIM
+# The macros' clocks were aimed 0.6 ns ahead of the flops' mean on the placement's
+# estimate, and routing moved them by up to 0.2 ns on the first layouts of this flow
+# (run 034). On the extracted wires each macro's clock buffer, and its branch buffer if
+# it has one, take the sizes that bring its clock nearest 0.6 ns ahead at the slow corner.
+proc slow_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+        utl::error FLW 952 "no core_clk arrival at [get_full_name $pin] at the slow corner"
+    }
+    expr {($early + $late) / 2}
+}
+set db [ord::get_db]
+set sizes [lmap name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {$db findMaster $name}]
+set branch_sizes [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {$db findMaster $name}]
+source /opt/signoff/sdc.tcl
+set mean [mean_clock_arrival core_clk slow]
+foreach buffer [$block getInsts] {
+    if {![string match macro_clock_buf_* [$buffer getName]]} continue
+    set macro_pin ""
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    }
+    if {$macro_pin eq ""} { utl::error FLW 951 "[$buffer getName] drives no macro" }
+    set cells [list $buffer]
+    set driver [[net_driver [[$buffer findITerm A] getNet]] getInst]
+    if {[string match macro_branch_buf_* [$driver getName]]} { lappend cells $driver }
+    set before [expr {$mean - [slow_arrival $macro_pin]}]
+    set best [list [expr {abs($before - 0.6)}] [lmap cell $cells {$cell getMaster}]]
+    foreach first $sizes {
+        foreach second [expr {[llength $cells] > 1 ? $branch_sizes : [list {}]}] {
+            [lindex $cells 0] swapMaster $first
+            if {$second ne {}} { [lindex $cells 1] swapMaster $second }
+            set miss [expr {abs($mean - [slow_arrival $macro_pin] - 0.6)}]
+            if {$miss < [lindex $best 0]} { set best [list $miss [concat $first $second]] }
+        }
+    }
+    foreach cell $cells master [lindex $best 1] { $cell swapMaster $master }
+    utl::info FLW 949 "[get_full_name $macro_pin]: [format %.3f $before] ns ahead of the mean, [format %.3f [expr {$mean - [slow_arrival $macro_pin]}]] ns with [join [lmap cell $cells {[$cell getMaster] getName}] { and }]"
+}
+
+# SYNCHRONIZER RESETS
+# At the tree's centre each reset synchronizer stands close to its port's cell, and in
+# shift mode, where the port's reset is timed against the capture clock, removal at the
+# capture synchronizer failed by 7 ps at the fast corner (run 034, r4; 0.248 ns on release
+# 1.4). The synchronizers' own reset pins take the port's reset through two delay cells.
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+foreach sync {u_core_reset u_cap_reset} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[string match $sync.* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} { lappend pins [$inst findITerm RESET_B] }
+    }
+    if {![llength $pins]} { utl::error FLW 948 "no flop of $sync has a reset pin" }
+    set net [[lindex $pins 0] getNet]
+    if {[llength [lsort -unique [lmap iterm $pins {[$iterm getNet] getName}]]] != 1} { utl::error FLW 947 "the flops of $sync take their reset from more than one net" }
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    for {set stage 0} {$stage < 2} {incr stage} {
+        set delay [odb::dbInst_create $block $delay_master ${sync}_reset_delay_$stage]
+        set next [odb::dbNet_create $block ${sync}_reset_delayed_$stage]
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $next
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        $delay setDoNotTouch 1
+        set net $next
+    }
+    foreach iterm $pins { $iterm connect $net }
+}
+global_connect
 set tree_cells {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -205,4 +275,41 @@ for {set round 1} {$round <= 2 && [worst_slack -min] < 0.05} {incr round} {
     hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
     signoff_parasitics
 }
+# LAST SETUP ROUND
+# The hold rounds above add buffers after the setup repair, and on layout r4 one BIST
+# path signed off at +0.572 ns, under the 0.75 ns that the repair keeps. Setup is repaired
+# once more on the extracted wires, with the tree held.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+foreach inst $tree_cells { $inst setDoNotTouch 1 }
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.8 -repair_tns 100
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
+route_again [changed_nets $masters] $trunk_nets
+hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
+signoff_parasitics
+
+# LAST DESIGN RULE ROUND
+# Wires routed again in the rounds above can come out long around crowded places (run
+# 034, r2: a buf_1 with 0.44 pF on a net whose load stood 340 um away), and nothing above
+# looks at slew and capacitance after the last route. While the extracted wires break a
+# slew or capacitance limit, the design rules are repaired and the changed nets routed
+# again, at most twice.
+for {set round 1} {$round <= 2 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {incr round} {
+    utl::info FLW 953 "design rule round $round: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    foreach inst $tree_cells { $inst setDoNotTouch 1 }
+    global_route -start_incremental
+    repair_design_helper
+    foreach inst $tree_cells { $inst setDoNotTouch 0 }
+    route_again [changed_nets $masters] $trunk_nets
+    hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
+    signoff_parasitics
+}
+utl::info FLW 954 "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations on the extracted wires"
 write_db $::env(RESULTS_DIR)/5_2_route.odb
