@@ -158,3 +158,7 @@ fails = "bench:run/test=framing,then=status_no_stop"
 [[fault]]
 patch = "tests/cases/status_with_protocol.patch"
 fails = "bench:run/test=framing,then=status_no_stop"
+
+[[fault]]
+patch = "tests/cases/status_without_overflow.patch"
+fails = "bench:run/test=framing,then=status_no_stop"

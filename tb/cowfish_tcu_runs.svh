@@ -146,7 +146,7 @@
     window_from = $realtime;
     window_to = window_from + length * core_period;
     wait_cycles(length + 20);
-    rate = window_data_beats * 100.0 / (0.8 * (window_to - window_from) / 8.0);
+    rate = window_data_beats * 100.0 / (0.8 * (window_to - window_from) / capture_period);
     stop_reads();
   endtask
 
@@ -207,7 +207,8 @@
     auto_window = 0;
     auto_mask_style = 0;
     respond_in_order = 1;
-    auto_reads = 700;
+    lead_read();
+    auto_reads = 699;
 
     // the steady window runs from the first lost record to the last beat
     waited = 0;
@@ -225,7 +226,7 @@
     $display("FIGURE peak_to_ns %0.0f", last_delivery_time);
     if (last_delivery_time - from_time < 20000.0)
       fail($sformatf("peak window of %0.0f ns is shorter than 20 us", last_delivery_time - from_time));
-    if (delivered_beats < (last_delivery_cycle - first_delivery_cycle) * core_period / CAPTURE_PERIOD - 4)
+    if (delivered_beats < (last_delivery_cycle - first_delivery_cycle) * core_period / capture_period - 4)
       fail($sformatf("peak window: %0d beats in %0d cycles is below the capture rate", delivered_beats,
                      last_delivery_cycle - first_delivery_cycle));
     window_records = 0;
@@ -670,6 +671,8 @@
   // ======================================================================
   // BIST REQUESTED DURING TRAFFIC
 
+  localparam int WITHDRAW_TCK = 140;   // twice the TCK cycles from a BIST request to its withdrawal
+
   task automatic run_bist();
     logic [511:0] value;
     logic [15:0]  status;
@@ -753,9 +756,11 @@
     if (bist_runs != 1)
       fail("a second BIST ran without the run bit cleared and set again");
 
-    // a waiting request withdrawn by clearing the run bit: traffic goes on, no BIST
+    // a waiting request withdrawn by clearing the run bit: traffic goes on, no BIST. The
+    // reads are answered WITHDRAW_TCK TCK cycles after their stamp, so a read is still
+    // outstanding when the run bit is cleared, at any core period.
     request_bist(1'b0);
-    auto_plan = add_plan(plan_of(RP_GOOD, 500));
+    auto_plan = add_plan(plan_of(RP_GOOD, int'($ceil(WITHDRAW_TCK * 2.0 * u_tap.half_period / core_period))));
     auto_reads = 1 << 30;
     wait_cycles(200);
     request_bist(1'b1);
@@ -1327,14 +1332,14 @@
     flag_event(F_OVERFLOW, cycle, NEVER, 1'b0);
     record_event(cycle, NEVER, 1'b0);
     saved_half = core_half;
-    core_half = 6.0;
+    core_half = 0.75 * capture_period;
     wait_cycles(150);
     core_half = saved_half;
     overflow_to = cycle;
     flag_event(F_OVERFLOW, cycle, cycle + 20, 1'b1);
     record_event(cycle, cycle + 20, 1'b1);
     // the full FIFO drains at the difference of the two clock rates
-    wait_cycles(300);
+    wait_cycles(300 + FIFO_DEPTH * beat_run_limit());
     fifo_model.delete();
     framer_enter_hunt();
     settings_ready = $realtime;
@@ -1509,7 +1514,24 @@
     lost_watch_from = expect_order;
     match_index.delete();
     match_cycle.delete();
-    auto_reads = reads;
+    if (reads > 0)
+      lead_read();
+    auto_reads = (reads > 0) ? reads - 1 : 0;
+  endtask
+
+  // At peak load the log's only cycles without a write are those in which the FIFO output
+  // skips a beat, one in every beat_run_limit() cycles (160 at 7.95 ns against 8.0 ns).
+  // Near equal periods the output buffer would then take its two records after the log
+  // had wrapped or filled, and which records those are depends on where the skips fall.
+  // A burst therefore opens with one read alone, and the idle beats after its response
+  // let the buffer take the burst's first two records at any pair of periods.
+  localparam int LEAD_GAP = 8;         // idle sequencer cycles after the lead read
+
+  task automatic lead_read();
+    auto_reads = 1;
+    while (auto_reads != 0 || seq_queue.size() != 0)
+      @(posedge core_clk);
+    wait_cycles(LEAD_GAP);
   endtask
 
   task automatic wait_burst_records(input int count);
@@ -1843,30 +1865,27 @@
   // the third header is loaded too late where the FIFO output skips a cycle in the next
   // SKIP_SPAN beats. Where the skip falls depends only on the phase of the core clock at
   // which the response is launched. The phases that miss form one arc, SKIP_SPAN times the
-  // drift of that phase from one beat to the next. While the arc is at most half the core
-  // period, a second launch half a period from the first always reaches the case. Three
-  // launches a third apart cover an arc of up to two thirds, as at a core period of 7.2 ns.
+  // drift of that phase from one beat to the next. Launches spread evenly over the core
+  // period, one more than 1 / (1 - arc) of them, always leave one outside the arc: three
+  // up to an arc of a half, four up to three quarters (a ratio of 1.12 gives 0.72).
   task automatic keep_first_bist();
     int      waiting = 0;
-    realtime capture_period;
+    int      passes;
+    realtime measured;
     real     miss_arc;
+    real     first_phase;
     real     phase;
-    real     target[1:2];
 
-    keep_first_bist_pass(-1.0, phase, capture_period, waiting);
-    miss_arc = SKIP_SPAN * (capture_period - core_period) / core_period;
-    if (miss_arc <= 0.5) begin
-      target[1] = phase + 0.5;
-      target[2] = phase + 0.25;
-    end else begin
-      target[1] = phase + 1.0 / 3.0;
-      target[2] = phase + 2.0 / 3.0;
-    end
-    for (int pass = 1; pass < 3 && waiting < 3; pass++)
-      keep_first_bist_pass(target[pass], phase, capture_period, waiting);
+    keep_first_bist_pass(-1.0, first_phase, measured, waiting);
+    miss_arc = SKIP_SPAN * (measured - core_period) / core_period;
+    if (miss_arc >= 0.9)
+      fail($sformatf("bench: keep_first BIST: the launch phases that miss cover %0.2f of the core period", miss_arc));
+    passes = int'($floor(1.0 / (1.0 - miss_arc))) + 1;
+    for (int pass = 1; pass < passes && waiting < 3; pass++)
+      keep_first_bist_pass(first_phase + real'(pass) / passes, phase, measured, waiting);
     if (waiting < 3)
-      fail($sformatf("keep_first BIST: at most %0d records waited through the BIST, never the write register's and two queued",
-                     waiting));
+      fail($sformatf("keep_first BIST: at most %0d records waited through the BIST in %0d launches, never the write register's and two queued",
+                     waiting, passes));
   endtask
 
   // Time of a falling capture edge that has just passed, and the capture period
@@ -2090,6 +2109,10 @@
       @(posedge core_clk);
     if (seq_valid !== 1'b1)
       fail("bench: no read offered in the first cycle after the reset");
+    // that read leads the burst alone
+    while (seq_queue.size() != 0)
+      @(posedge core_clk);
+    wait_cycles(LEAD_GAP);
     auto_reads = 69;
     wait_cycles(SETTLE);
     bus_held = 1'b0;
@@ -2298,6 +2321,7 @@
     set_all_windows(0, 300);
     set_window(1, 60, 160);
     wait_configs();
+    overflow_meets_status();
 
     // CLEAR_FAIL AND OTHER REGISTERS KEEP THE BIT
     config_write(ADDR_TIMEOUT, 128'd0);
@@ -2493,13 +2517,13 @@
 
   // Cycles from this rising edge to the model's delivery of a header that the next falling
   // core edge hands to the device. The device sends it at its next falling edge, and its
-  // deskewed word is complete 36 ns later.
+  // deskewed word is complete four and a half capture cycles later.
   function automatic int delivery_in(input realtime fall, input realtime period);
     realtime handed;
     realtime sent;
     handed = $realtime + core_half;
     sent = fall + period * $ceil((handed - fall) / period);
-    return int'($ceil((sent + 36.0 + FIFO_NS - $realtime) / core_period));
+    return int'($ceil((sent + capture_half + 4 * capture_period + fifo_ns - $realtime) / core_period));
   endfunction
 
   // Cycle in which the unit wrote the record matched to an expected entry
@@ -2679,4 +2703,141 @@
       if (!reached[i])
         fail($sformatf("bench: the sweep of a PROTOCOL against a STATUS header did not reach offset %0d",
                        MEET_PROTOCOL_FIRST + i));
+  endtask
+
+  // ======================================================================
+  // FIFO OVERFLOW IN THE CYCLE OF A STATUS RECORD
+  // The capture FIFO overflows only while the core clock is slower than the capture
+  // clock, here by a sixteenth of a capture period. The switch to the slow clock is made
+  // at one phase of the capture clock, so the first beat is dropped at the same capture
+  // edge in every attempt, and the clock returns to its period as soon as
+  // stat_fifo_overflow rises, before a second beat is dropped. The STATUS header is
+  // launched so that its record meets that one overflow, each attempt correcting the
+  // launch by the offset of the last. A launch one capture cycle later can move the
+  // record by two core cycles, so where the offset changes sign the switch moves by a
+  // tenth of a capture period, which moves the overflow against the record. The dropped
+  // beat can also be the header, and then the data beat reaches the framer as a header
+  // before the overflow does, which gives a FRAMING record.
+  localparam real SLOW_FACTOR = 17.0 / 16.0;
+  localparam int  RECORD_TO_STAMP = 1;       // a header record to the cycle of its stamp
+  localparam int  OVERFLOW_ATTEMPTS = 16;
+
+  // Waits for the rising core edge that follows a rising capture edge by the given part
+  // of a capture period, within the drift of one core cycle
+  task automatic wait_capture_phase(input real target);
+    realtime rise;
+    real     drift;
+    real     position;
+    drift = 1.0 - core_period / capture_period;
+    @(posedge cap_clk);
+    rise = $realtime;
+    forever begin
+      @(posedge core_clk);
+      position = ($realtime - rise) / capture_period;
+      position = position - $floor(position);
+      if (position >= target && position < target + drift)
+        break;
+    end
+  endtask
+
+  // offset: the unit's overflow pulse minus the cycle of the STATUS header's record
+  task automatic overflow_meets_status();
+    bit           reached = 1'b0;
+    bit           stopped;
+    int           tag;
+    int           launch = 20;             // capture edges from the switch to the header
+    int           offset;
+    int           previous = 0;
+    int           entry;
+    real          phase = 0.25;            // of a capture period after its rising edge
+    longint       switched;
+    longint       overflow_at;
+    realtime      switch_time;
+    realtime      saved_half;
+    logic [127:0] header;
+    logic [127:0] data;
+
+    for (int attempt = 0; attempt < OVERFLOW_ATTEMPTS && !reached; attempt++) begin
+      set_stop_mode(1'b1, 1'b1, 1'b1);
+      hold_bus();
+
+      // slow core clock from a fixed phase
+      wait_capture_phase(phase);
+      switch_time = $realtime;
+      saved_half = core_half;
+      core_half = 0.5 * SLOW_FACTOR * capture_period;
+      fifo_unknown = 1'b1;
+      switched = cycle;
+      overflow_from = cycle;
+      overflow_to = NEVER;
+      flag_event(F_OVERFLOW, cycle, NEVER, 1'b0);
+      record_event(cycle, NEVER, 1'b0);
+
+      // a read whose one-beat STATUS packet leaves it open, so it ends in TIMEOUT
+      issue_read(0, no_stop_manual, tag);
+      wait_queue_empty(2000);
+      wait_armed(tag);
+      tag_loose_count[tag] = 1'b1;
+      while ($realtime < switch_time + launch * capture_period)
+        @(posedge cap_clk);
+      header = header_beat(tag, 1, 8'hC0 + attempt);
+      data = device_data(tag_expected[tag][0], tag_mask[tag][0], 1'b0, 1'b0);
+      u_device.push(header, 1, tag);
+      u_device.push(data, 2, tag);
+      add_expect(kind_bit(K_STATUS), tag, 0, '0, {32'b0, header[31:0]}, {32'b0, header[31:0]}, 64'b0, cycle, 1'b1,
+                 cycle + 400);
+      entry = expected.size() - 1;
+      add_expect(kind_bit(K_FRAMING), int'(data[13:8]), 0, '0, {32'b0, data[31:0]}, {32'b0, data[31:0]}, 64'b0, cycle,
+                 1'b1, cycle + 400);
+
+      // the first dropped beat, and the clock back at once
+      while (stat_fifo_overflow !== 1'b1 && cycle < switched + 2000)
+        @(negedge core_clk);
+      core_half = saved_half;
+      overflow_at = cycle - 1;
+      overflow_to = cycle;
+      if (stat_fifo_overflow !== 1'b1) begin
+        fail("bench: the slow core clock did not overflow the FIFO");
+        overflow_at = NEVER;
+      end
+      flag_event(F_OVERFLOW, overflow_at, overflow_at + 2, 1'b1);
+      record_event(overflow_at, overflow_at + 20, 1'b1);
+      wait_cycles(20);
+      stopped = seq_fail === 1'b1;
+
+      // the full FIFO drains at the difference of the clock rates, then the framer hunts
+      wait_cycles(300 + FIFO_DEPTH * beat_run_limit());
+      fifo_model.delete();
+      framer_enter_hunt();
+      settings_ready = $realtime;
+      fifo_unknown = 1'b0;
+      wait_cycles(SETTLE);
+      bus_held = 1'b0;
+      settle_records();
+
+      // a header dropped by the hunt came too late for the overflow
+      if (!expected[entry].matched) begin
+        note($sformatf("STATUS header launched %0d capture cycles after the switch was dropped", launch));
+        launch -= 8;
+        previous = 0;
+        continue;
+      end
+      offset = int'(overflow_at - (written_at(entry) - RECORD_TO_STAMP));
+      note($sformatf("FIFO overflow %0d cycles after the STATUS record, header launched %0d capture cycles after the switch at phase %0.2f",
+                     offset, launch, phase));
+      if (offset == 0) begin
+        reached = 1'b1;
+        $display("status_no_stop 1: FIFO overflow in the cycle of a STATUS record in attempt %0d", attempt + 1);
+        if (!stopped)
+          fail("status_no_stop 1: a FIFO_OVERFLOW record in the cycle of a STATUS record did not set seq_fail");
+      end else if (offset * previous < 0) begin
+        phase += 0.1;
+        phase -= $floor(phase);
+      end
+      previous = offset;
+      launch += offset;
+    end
+    if (!reached)
+      fail($sformatf("bench: in %0d attempts no FIFO overflow met a STATUS record", OVERFLOW_ATTEMPTS));
+    set_stop_mode(1'b1, 1'b1, 1'b1);
   endtask

@@ -33,11 +33,9 @@ module cowfish_tcu_tb;
   localparam int IR_COUNTERS = 5;
   localparam int IR_BYPASS = 15;
 
-  // Timing of the bench's own reference model. The model delivers a beat from the
-  // capture FIFO at the first core edge at least FIFO_NS after its deskewed word is
-  // complete; the unit may deliver it up to FIFO_SPREAD cycles later. Directed cases
-  // keep MARGIN cycles away from every window and timeout boundary.
-  localparam realtime FIFO_NS = 32.0;
+  // Timing of the bench's own reference model. Directed cases keep MARGIN cycles away
+  // from every window and timeout boundary.
+  localparam int      FIFO_DEPTH = 8;
   localparam int      FIFO_SPREAD = 3;
   localparam int      MARGIN = 12;
   localparam int      SETTLE = 100;          // idle cycles after a realignment
@@ -49,30 +47,58 @@ module cowfish_tcu_tb;
   localparam int      WRITE_DELAY_MIN = 4;   // model delivery to the record's write, with no wait
   localparam int      WRITE_DELAY_MAX = 5;
   localparam longint  NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
-  localparam realtime CAPTURE_PERIOD = 8.0;
 
   // CLOCKS AND RESETS
-  // The period is read in the declarations, which run ahead of every process. Read in
-  // an initial block, it raced the clock below at time zero, and a simulator that
-  // started the clock first ran its first half cycle at the nominal period.
-  function automatic realtime period_argument();
+  // The periods are read in the declarations, which run ahead of every process. Read in
+  // an initial block, the core period raced the clock below at time zero, and a
+  // simulator that started the clock first ran its first half cycle at the nominal
+  // period. Without plusargs the clocks run at 7.518 ns and 8.0 ns.
+  function automatic realtime core_argument();
     realtime period = 7.518;
     void'($value$plusargs("period_ns=%f", period));
     return period;
+  endfunction
+
+  function automatic realtime capture_argument();
+    realtime period = 8.0;
+    void'($value$plusargs("cap_period_ns=%f", period));
+    return period;
+  endfunction
+
+  // The unit loads a beat into the FIFO output register at the first core edge more than
+  // two capture cycles and three core cycles after its deskewed word is complete (the
+  // FIFO write and the pointer synchronizer). The model delivers it at the first core edge
+  // at least fifo_ns after that, which sets the boundary a tenth of a core cycle early.
+  // The unit then loads the beat in the model's cycle, or one later where an edge falls
+  // in that tenth or on the boundary itself, at any pair of periods. Under load a beat
+  // can wait up to FIFO_SPREAD cycles more.
+  function automatic realtime fifo_latency(input realtime core, input realtime capture);
+    return 2.0 * capture + 2.9 * core;
   endfunction
 
   logic    core_clk = 1'b0;
   logic    cap_clk = 1'b0;
   logic    core_rst_n = 1'b1;
   logic    cap_rst_n = 1'b1;
-  realtime core_period = period_argument();
-  realtime core_half = period_argument() / 2.0;
+  realtime core_period = core_argument();
+  realtime core_half = core_argument() / 2.0;
+  realtime capture_period = capture_argument();
+  realtime capture_half = capture_argument() / 2.0;
+  realtime fifo_ns = fifo_latency(core_argument(), capture_argument());
+
+  // A DESKEW write or the end of a capture reset crosses to the capture clock and back
+  // before the framer may leave its hunt. The model allows SETTINGS_CYCLES of each clock.
+  localparam int SETTINGS_CYCLES = 30;
+
+  function automatic realtime settings_time();
+    return SETTINGS_CYCLES * (core_period + capture_period);
+  endfunction
 
   always #(core_half) core_clk = ~core_clk;
 
   initial begin
     #1.3;
-    forever #4.0 cap_clk = ~cap_clk;
+    forever #(capture_half) cap_clk = ~cap_clk;
   end
 
   // PORTS
@@ -138,6 +164,8 @@ module cowfish_tcu_tb;
     .cap_clk   (cap_clk),
     .lane_data (lane_data)
   );
+
+  initial u_device.period = capture_period;
 
   tcu_tap_driver u_tap (
     .tck    (jtag_tck),
@@ -602,9 +630,9 @@ module cowfish_tcu_tb;
   // Longest run of core cycles in which the FIFO output holds a beat while the device
   // sends without a pause. The output skips a cycle once in each run.
   function automatic int beat_run_limit();
-    if (core_period >= CAPTURE_PERIOD)
+    if (core_period >= capture_period)
       return 1;
-    return int'($ceil(CAPTURE_PERIOD / (CAPTURE_PERIOD - core_period)));
+    return int'($ceil(capture_period / (capture_period - core_period)));
   endfunction
 
   // A PROTOCOL record waits for a log cycle without a MISCOMPARE or header record. Under
@@ -870,7 +898,7 @@ module cowfish_tcu_tb;
         cfg_win_max[write.address - ADDR_WIN0] = int'(write.value[27:16]);
       end else if (write.address == ADDR_DESKEW) begin
         framer_enter_hunt();
-        settings_ready = $realtime + 60 * core_period;
+        settings_ready = $realtime + settings_time();
       end
     end
     limit_step();
@@ -1276,7 +1304,7 @@ module cowfish_tcu_tb;
   // Latency at which a header pushed now reaches the check, as the model will see it
   function automatic int projected_age(input int tag);
     realtime wire_ns;
-    wire_ns = (u_device.pending_beats() + 1) * 8.0 + 4.0 + 32.0 + FIFO_NS;
+    wire_ns = (u_device.pending_beats() + 1) * capture_period + capture_half + 4 * capture_period + fifo_ns;
     return int'((cycle - tag_stamp[tag]) & 4095) + int'(wire_ns / core_period) + 1;
   endfunction
 
@@ -1375,7 +1403,7 @@ module cowfish_tcu_tb;
       settings_ready = 1.0e18;
     end
     if (cap_reset_seen && cap_release_at >= 0.0 && settings_ready > 1.0e17)
-      settings_ready = cap_release_at + 60 * core_period;
+      settings_ready = cap_release_at + settings_time();
   endfunction
 
   // ======================================================================
@@ -1387,17 +1415,17 @@ module cowfish_tcu_tb;
       item.beat = u_device.sent[0].beat;
       item.kind = u_device.sent[0].kind;
       item.tag = u_device.sent[0].tag;
-      item.arrival = u_device.sent[0].aligned + FIFO_NS;
+      item.arrival = u_device.sent[0].aligned + fifo_ns;
       if (window_from >= 0.0 && item.kind == 2 && u_device.sent[0].first_sample >= window_from &&
           u_device.sent[0].first_sample < window_to)
         window_data_beats++;
       // A beat that had not reached the FIFO storage when the capture reset came is lost,
       // and so is every beat until the deskew pipeline runs again.
-      if (!cap_rst_n || (cap_release_at >= 0.0 && u_device.sent[0].first_sample < cap_release_at + 6 * 8.0 &&
-                         u_device.sent[0].aligned + 40.0 >= cap_reset_at)) begin
+      if (!cap_rst_n || (cap_release_at >= 0.0 && u_device.sent[0].first_sample < cap_release_at + 6 * capture_period &&
+                         u_device.sent[0].aligned + 5 * capture_period >= cap_reset_at)) begin
         if (item.kind == 1 || item.kind == 2) begin
           note($sformatf("beat of tag %0d dropped by the capture reset", item.tag));
-          if (item.tag >= 0 && item.tag < TAGS && u_device.sent[0].aligned < cap_reset_at + 16.0)
+          if (item.tag >= 0 && item.tag < TAGS && u_device.sent[0].aligned < cap_reset_at + 2 * capture_period)
             tag_loose_count[item.tag] = 1'b1;
         end
       end else
@@ -1740,7 +1768,7 @@ module cowfish_tcu_tb;
         core_reset_request = 1'b0;
         core_release_cycle = cycle;
         timestamp_base = cycle + 2;
-        settings_ready = $realtime + 60 * core_period;
+        settings_ready = $realtime + settings_time();
         checks_on = 1'b1;
         for (int f = 0; f < 4; f++)
           flag_reset(f, cycle + 1);
@@ -2217,8 +2245,10 @@ module cowfish_tcu_tb;
     verbose = $test$plusargs("verbose");
     keep_delivered = $test$plusargs("keep_delivered");
     void'($value$plusargs("then=%s", then_name));
-    $display("run %s%s, seed %0d, core period %0.3f ns", test_name, then_name != "" ? {" then ", then_name} : "", seed,
-             core_period);
+    $display("run %s%s, seed %0d, core period %0.3f ns, capture period %0.3f ns", test_name,
+             then_name != "" ? {" then ", then_name} : "", seed, core_period, capture_period);
+    if (core_period >= capture_period)
+      fail("bench: the core clock must be faster than the capture clock");
     start_bench();
     case (test_name)
       "workload": run_workload();
@@ -2250,22 +2280,27 @@ module cowfish_tcu_tb;
   end
 
   // WATCHDOG
+  // Limits are in thousands of core cycles, so they follow the clock
   initial begin
-    longint limit_us;
+    longint  kilocycles;
+    longint  limit_us;
+    realtime limit;
     #1;
-    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
-      case (test_name)
-        "workload", "bist": limit_us = 200;
-        "trst": limit_us = 500;
-        "timeouts": limit_us = 300;
-        "framing": limit_us = 1200;
-        "mixed", "peak", "keep_first", "status_no_stop": limit_us = 400;
-        default: limit_us = 150;
-      endcase
-      if (then_name != "")
-        limit_us += 400;
-    end
-    #(limit_us * 1000.0);
+    case (test_name)
+      "workload", "bist": kilocycles = 27;
+      "trst": kilocycles = 67;
+      "timeouts": kilocycles = 40;
+      "framing": kilocycles = 160;
+      "peak", "keep_first": kilocycles = 90;
+      "mixed", "status_no_stop": kilocycles = 54;
+      default: kilocycles = 20;
+    endcase
+    if (then_name != "")
+      kilocycles += 54;
+    limit = kilocycles * 1000.0 * core_period;
+    if ($value$plusargs("watchdog_us=%d", limit_us))
+      limit = limit_us * 1000.0;
+    #(limit);
     fail("watchdog expired");
     $display("BENCH FAIL watchdog");
     $finish;

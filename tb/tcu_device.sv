@@ -29,6 +29,7 @@ module tcu_device (
   logic [1:0]   delay[16];
   longint       beat_count = 0;
   bit           record_sent = 1'b1;
+  realtime      period;          // of cap_clk, set by the bench at time zero
 
   initial begin
     lane_data = IDLE_BEAT;
@@ -95,8 +96,8 @@ module tcu_device (
       record.beat = next.beat;
       record.kind = next.kind;
       record.tag = next.tag;
-      record.first_sample = $realtime + 4.0;
-      record.aligned = $realtime + 4.0 + 4 * 8.0;
+      record.first_sample = $realtime + period / 2.0;
+      record.aligned = $realtime + period / 2.0 + 4 * period;
       sent.push_back(record);
     end
   end
