@@ -315,3 +315,50 @@ released, was given to a reviewer with no part in it, and four faults were shown
        the run record gives both checksums.
      - ``make eco-start``, in the ECO stage, seen to stop once on a changed DEF (run 033)
 
+
+Change review: release 1.5 spin
+-------------------------------
+
+Release 1.5 is laid out again from the RTL, with 1.4's function in the source and the clock, reset and
+port inputs rebuilt for the hand-off. The plan and the run records that it rests on were read by a
+reviewer with no part in the change, and three faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The done criterion measured neither the clock spread nor the reset tree. The sign-off's clocks
+       group holds only port registers to 0.5 ns, so release 1.4, with a core flop 0.345 ns after the
+       mean and reset loads 5 to 21 cells deep, passes every listed check, and so would layout r11 of
+       run 030 with 89 flops up to 0.472 ns late.
+     - serious
+     - ``make check-tree`` on the final database holds every core flop within 0.3 ns of the mean at the
+       slow corner, every core reset load at one depth with at most seven loads a leaf, the SRAM clock
+       pins' lead over the mean within 0.45 to 0.75 ns, and recovery and removal in every mode and corner
+       at or above release 1.4's, measured by the same check on 1.4's database.
+     - ``make check-tree`` in the release run, seen to fail on release 1.4's database
+   * - H2
+     - A slew bound on the SRAM clock sources lets run 030's harm back in. The two buf_4 trunk stages
+       that drove about 0.15 pF of macro branch each, over 920 um and more, switched at 0.26 ns and
+       passed the electrical group, but made 89 flops late. A tighter slew target leaves the north
+       macros without an early source, as in r12.
+     - moderate
+     - A macro branch may move the arrival at its source net's other sinks by 20 ps at most at the slow
+       corner, and a source more than 150 um from its macro feeds the branch through a buffer of its
+       own beside the source cell.
+     - The clock-tree stage's log, which gives each macro branch with its source, its distance and
+       that shift; the spread in ``make check-tree``
+   * - H3
+     - No bench run with the core faster than the capture clock can produce a FIFO overflow, since the
+       FIFO is read every core cycle and nothing stalls it. The FIFO_OVERFLOW term of the STATUS-only
+       flag is then always 0 in such a run, and its mutant would survive.
+     - moderate
+     - The STATUS coincidence case sits in the bench's overflow phase, which runs the core clock slower
+       than the capture clock with the rate check off while it lasts.
+     - The planted mutant that drops that term, a fault of the main configuration

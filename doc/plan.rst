@@ -434,3 +434,49 @@ routing then see them as fixed shapes and route only the 40 nets, and ``eco/spli
 routes into the patched DEF. Fill, taps and every other wire stay as released. Timing, slew and
 antenna problems of the new wiring would be fixed by routing or by spare buffers and inverters, never
 by a new cell.
+
+Release 1.5: clock, reset and port inputs for the hand-off
+-----------------------------------------------------------
+
+Release 1.5 is laid out again from the RTL, with release 1.4's CTRL[4] ``status_no_stop`` in the source
+and the clock, reset and port inputs rebuilt so that the timing views bound every port. Ports, pin
+sides and order, clocks, modes, port budgets, the outline, the floorplan and the grid are those of 1.4.
+
+Port cells
+~~~~~~~~~~
+
+The timing views lump a port's wire on its pin. Every input now drives one buf_4 and every output is
+driven by one buf_4, set at the core's edge in front of its pin after global placement and held
+(``flow/port_cells.tcl``). Repair buffers the wire behind it. A port cell joins the placement region
+around its spot, since legalization keeps every other cell out of a region. The cells are locked
+before the clock tree is built, and the stage logs the farthest of them from its pin.
+
+Each clock port drives one buf_8 at the core's edge in front of its pin, and the tree builder's own
+root hangs on it by a trunk on the double rule (``flow/cts_after.tcl``). A buf_16 there would put 16 fF
+on the pin. The south pins stand 15.12 um from the first row, so no cell can sit within 10 um of
+``core_clk`` or ``jtag_tck``.
+
+Clock tree
+~~~~~~~~~~
+
+- Each SRAM's clock buffer hangs on the tree net whose arrival brings it nearest 0.6 ns ahead of the
+  flops' mean at the slow corner, as before. A source more than 150 um away feeds the branch through a
+  buf_8 of its own beside the source cell, and no source may take a branch that moves the arrival at
+  its other sinks by more than 20 ps (design review H2). The stage logs each branch with its source,
+  distance and that shift.
+- The placement estimate prices a branch as a plain net, while it is routed on the trunk rule, so a
+  branch through its own buffer aims 0.1 ns later than a direct one.
+- A clock gate more than 500 um from the tree cell that drives it gets a buf_16 of its own beside that
+  cell, hung where the gate keeps its planned arrival. On layout r2 of run 035 one such gate put 0.51 pF on a
+  buf_16 and made 36 flops behind its other branch up to 0.35 ns late.
+
+Reset trees
+~~~~~~~~~~~
+
+The core and capture resets are both built as planned trees after global placement
+(``flow/reset_tree.tcl``), leaves of buf_4 with seven loads at most, then buf_8 and buf_16 levels, so
+every load sits at one depth. Loads in different gaps of a macro stack never share a leaf or its
+parent, and a buffer above them that drives several gaps stands beside the stack. The synchronizer,
+its scan bypass and every cell between them and the tree move to the tree's centre beside a buf_16 top
+buffer. The tree, and the nets from the synchronizer to it, are held through every repair. Other
+loads on those nets, such as the scan path from the synchronizer, get a buffer of their own.

@@ -206,7 +206,7 @@ utl::info FLW 968 "tree nets across macros: $rehung loads hung on a source of th
 # FAR CLOCK GATES
 # A clock gate far from the tree cell that drives it loads that cell's other branches with
 # its wire, which the trunk rule makes heavier than the estimate here. On the first layout
-# of this flow (run 034, r2) clknet_leaf_0_core_clk took a gate 1.2 mm away and 0.51 pF,
+# of this flow (run 035, r2) clknet_leaf_0_core_clk took a gate 1.2 mm away and 0.51 pF,
 # and 36 flops behind its near branch came 0.30 to 0.35 ns after the mean. Such a gate
 # is fed from a buffer of its own beside the driver.
 set far [expr {500 * $dbu}]
@@ -305,7 +305,7 @@ set near [expr {150 * $dbu}]
 set branch_master [$db findMaster sg13g2_buf_8]
 
 # The placement estimate prices a branch's wire as a plain net, while it is routed on the
-# trunk rule. On the first layout of this flow (run 034, r2), a macro fed through a branch
+# trunk rule. On the first layout of this flow (run 035, r2), a macro fed through a branch
 # buffer came out 0.05 to 0.16 ns earlier against the flops' mean after routing and
 # extraction than here, so such a macro aims 0.1 ns later.
 set ::aim_offset {direct 0 branch 0.1}

@@ -68,51 +68,12 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# SRAM CLOCK TRIM
-# The macros' clocks were aimed 0.6 ns ahead of the flops' mean on the placement's
-# estimate, and routing moved them by up to 0.2 ns on the first layouts of this flow
-# (run 034). On the extracted wires each macro's clock buffer, and its branch buffer if
-# it has one, take the sizes that bring its clock nearest 0.6 ns ahead at the slow corner.
-proc slow_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-        utl::error FLW 952 "no core_clk arrival at [get_full_name $pin] at the slow corner"
-    }
-    expr {($early + $late) / 2}
-}
 set db [ord::get_db]
-set sizes [lmap name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {$db findMaster $name}]
-set branch_sizes [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {$db findMaster $name}]
-source /opt/signoff/sdc.tcl
-set mean [mean_clock_arrival core_clk slow]
-foreach buffer [$block getInsts] {
-    if {![string match macro_clock_buf_* [$buffer getName]]} continue
-    set macro_pin ""
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
-    }
-    if {$macro_pin eq ""} { utl::error FLW 951 "[$buffer getName] drives no macro" }
-    set cells [list $buffer]
-    set driver [[net_driver [[$buffer findITerm A] getNet]] getInst]
-    if {[string match macro_branch_buf_* [$driver getName]]} { lappend cells $driver }
-    set before [expr {$mean - [slow_arrival $macro_pin]}]
-    set best [list [expr {abs($before - 0.6)}] [lmap cell $cells {$cell getMaster}]]
-    foreach first $sizes {
-        foreach second [expr {[llength $cells] > 1 ? $branch_sizes : [list {}]}] {
-            [lindex $cells 0] swapMaster $first
-            if {$second ne {}} { [lindex $cells 1] swapMaster $second }
-            set miss [expr {abs($mean - [slow_arrival $macro_pin] - 0.6)}]
-            if {$miss < [lindex $best 0]} { set best [list $miss [concat $first $second]] }
-        }
-    }
-    foreach cell $cells master [lindex $best 1] { $cell swapMaster $master }
-    utl::info FLW 949 "[get_full_name $macro_pin]: [format %.3f $before] ns ahead of the mean, [format %.3f [expr {$mean - [slow_arrival $macro_pin]}]] ns with [join [lmap cell $cells {[$cell getMaster] getName}] { and }]"
-}
 
 # SYNCHRONIZER RESETS
 # At the tree's centre each reset synchronizer stands close to its port's cell, and in
 # shift mode, where the port's reset is timed against the capture clock, removal at the
-# capture synchronizer failed by 7 ps at the fast corner (run 034, r4; 0.248 ns on release
+# capture synchronizer failed by 7 ps at the fast corner (run 035, r4; 0.248 ns on release
 # 1.4). The synchronizers' own reset pins take the port's reset through two delay cells.
 set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 foreach sync {u_core_reset u_cap_reset} {

@@ -80,7 +80,7 @@ proc reset_tree {clock sync prefix} {
     # RESET NET
     # A clock's reset is the net that reaches the most reset pins of its flops. Left to
     # design repair the core reset became a chain of some 25 buffers in series to the far
-    # loads, and the capture reset one of over 40 (run 034, r3), so each is built here as a
+    # loads, and the capture reset one of over 40 (run 035, r3), so each is built here as a
     # tree of at most eight loads a net, from the synchronizer's output towards its loads,
     # before that repair runs.
     set counts {}
@@ -214,7 +214,7 @@ proc reset_tree {clock sync prefix} {
     }
 
     # The walk above takes one input of each cell, and an inverter on the other way from the
-    # synchronizer stayed 1 mm off, behind a chain of eleven repair buffers (run 034, r2).
+    # synchronizer stayed 1 mm off, behind a chain of eleven repair buffers (run 035, r2).
     # Every buffer, inverter and multiplexer between the synchronizer's output and the tree
     # joins the cells that move.
     set pending {}
@@ -257,7 +257,7 @@ proc reset_tree {clock sync prefix} {
 
     # The nets from the synchronizer to the top buffer are held too. Left free, the scan
     # path that shares the synchronizer's output was buffered in series with the reset,
-    # eleven repair buffers between the synchronizer and the tree (run 034, r3), so every
+    # eleven repair buffers between the synchronizer and the tree (run 035, r3), so every
     # other load of those nets moves to a buffer of its own beside the driver.
     set side_master [$db findMaster sg13g2_buf_4]
     set sides 0
