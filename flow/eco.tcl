@@ -170,7 +170,8 @@ route_again $rerouted $trunk_nets
 # pins of other nets, even far from the trunk's own pins, and it does so on nets whose
 # tapering is turned off. Each such trunk is routed again with its tapered stretches
 # blocked on their layer, in rounds, until the trunk check passes. The blockages go
-# once the last round is routed.
+# once the last round is routed. Release 1.5 has more trunk nets (the SRAM branches and
+# the clock roots' trunks), and layout r4 took seven rounds, so up to twenty may run.
 set trunk_def [file join $::env(RESULTS_DIR) 5_2_route_eco_trunks.def]
 set scale [$block getDbUnitsPerMicron]
 set bloat [expr {round(1.0 * $scale)}]
@@ -183,7 +184,7 @@ for {set round 1} {1} {incr round} {
     if {![string match "*CLOCK TRUNK CHECK FAILED*" $report]} {
         utl::error FLW 973 "the clock trunk check did not run: [string range $report 0 400]"
     }
-    if {$round > 12} { utl::error FLW 974 "clock trunks still tapered after twelve rounds:\n$report" }
+    if {$round > 20} { utl::error FLW 974 "clock trunks still tapered after twenty rounds:\n$report" }
     global_route -start_incremental
     set free {}
     foreach line [split $report \n] {
