@@ -16,6 +16,26 @@ with keep-first in the source and spare cell groups (below). Tables marked *gene
 IR drop and EM figures rest on the power of the peak workload, which the sign-off command takes from
 the typical Liberty and the SRAMs' typical tables, so they are estimates.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is a new layout from the RTL, with release 1.4's CTRL[4] ``status_no_stop`` in the source
+and its behaviour unchanged. For the chip top:
+
+- The ports, pins, pin shapes, pin order, outline, supply taps, clocks, modes and port budgets are those
+  of 1.4. The LEF abstract differs only in its pins' antenna figures, if at all.
+- Every input port drives one buf_4 and every output port is driven by one, at the core's edge in front
+  of its pin, and each clock pin drives one buf_8 there, the root of its tree. The load that a view lumps
+  on a clock pin is that cell and its short wire, in place of the long wire to the tree of earlier
+  releases (38.5 fF at ``core_clk``, 118.5 fF at ``cap_clk`` and 20.4 fF at ``jtag_tck`` in 1.4's slow
+  view). The south pins stand 15.12 um from the first row, so ``core_clk`` and ``jtag_tck`` have their
+  root about 16 um from the pin.
+- With every port short in the views, the Liberty view check bounds every port with the signed-off
+  drivers (below), and the chip top may time the ports with the views.
+- The core and capture resets are planned trees, every load at one depth from its synchronizer.
+- Every cell, wire and mask is new, and so are the netlist, parasitics, timing views, GDS and spare list.
+  The spare list again names every cell of the 92 groups, and test patterns must be generated again.
+
 Changes in release 1.4
 ----------------------
 

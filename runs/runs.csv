@@ -62,3 +62,8 @@ signoff-9,2026-12-21,bc90c3e,signoff,0.970,0.000,0.090,828,0,713440,35087,releas
 033-b,2026-12-21,6e1071f,signoff-partial,,,,,0,713440,,same layout: drc lvs antenna routing placement macros grid crossings clocks size structure rtl frozen pass
 033-c,2026-12-21,35374a5,signoff-partial,,,,,,,,same layout with the STATUS bench phase: bench coverage mutants gatesim power ir corners parasitics sdc constrained exceptions pass; 127.44 mW; IR 0.23%; faults 3 of 5 (a status_no_stop left out of the reset and a TIMEOUT next to a STATUS record survive); 5 of 5 at 7331621 with the reset mutant moved to the reset check and a PROTOCOL one added
 signoff-10,2026-12-21,f7169c3,signoff,0.970,0.000,0.090,,0,713440,35087,release 1.4: metal-only ECO on release 1.3 (CTRL[4] status_no_stop on spare groups g37 g76 g28; 0 cells added removed moved or resized; 40 nets rerouted); SIGNOFF PASS from a fresh clone (31 groups with the lock and the frozen table) and every own check passes (port-inputs recorded as in 1.3); --release gives SIGNOFF PASS (32 groups); make handoff and make handoff-timing pass
+035-r1,2026-12-21,158694e,route,,,,331,,,,release 1.5 first layout: port cells and clock roots at their pins; SRAM branches through buffers of their own; core reset tree of r11 with leaves of seven; stopped in detailed routing (core_rst_n and test_mode cells 1105 and 806 um from their pins; out of their placement regions)
+035-r2,2026-12-21,158694e,signoff-partial,0.554,,0.076,309,,,,port cells join the region at their spot; electrical fails (0.46 pF detours); 176 core flops over 0.3 ns late (clock gate 1.2 mm from its driver); SRAM lead 0.097 to 0.840 ns; reset loads 19 cells deep; recovery +2.074 ns
+035-r3,2026-12-21,158694e,signoff-partial,-3.429,,0.064,997,,,,far clock gates on a buffer of their own; reset tree keeps macro gaps apart; recovery -3.429 ns on the capture reset (a chain of over 40 repair buffers); 30 flops to +0.376 ns; SRAM 0.490 to 0.811 ns; reset depth 18
+035-r4,2026-12-21,158694e,signoff-partial,0.572,,-0.007,1284,,,,capture reset a planned tree and the synchronizer paths held; electrical and clocks pass; core flops -0.198 to +0.253 ns; reset loads all 11 cells deep; recovery at or above 1.4's; removal -0.007 ns at the capture synchronizer in shift; SRAM 0.270 to 0.899 ns
+035-r5,2026-12-21,c05566e,route,,,,1284,1942,,,r4 with SRAM clock buffers sized on the extracted wires in the routed-stage ECO; the trunk check still failed after twelve rounds and one detailed route left 1942 violations; the sizing step left out

@@ -1,0 +1,83 @@
+Release 1.5 layouts: clock, reset and port inputs
+=================================================
+
+Release 1.5 rebuilds the layout from the RTL with 1.4's CTRL[4] in the source, and changes how the
+ports, the clock trees and the resets are built (plan, release 1.5). Layouts r1 to r5 are the steps
+on the way to the release run. Each was judged by the sign-off's slack, clocks, electrical and
+parasitics groups (``--only``) and by ``make check-tree`` on that partial run, except r1 and r5, which
+did not reach a final database. r1 to r4 ran on the working flow as it grew, and what they answered
+landed in commit 158694e; r5 ran that commit's routed-stage ECO with the sizing step below, which
+commit c05566e then left out.
+
+Layouts
+-------
+
+- r1: port cells at their pins, clock roots at their pins, SRAM branches through a buffer of their own,
+  the core reset tree of run 030's r11 with leaves of seven. Stopped in detailed routing: the
+  ``core_rst_n`` and ``test_mode`` cells had left their pins by 1,105 and 806 um, because a port cell
+  taken out of its placement region is kept out of the region by legalization.
+- r2: port cells join the region around their spot. Whole flow.
+- r3: a clock gate more than 500 um from its driver gets a buffer of its own; macro sources reach
+  1.6 mm and a branch aims 0.1 ns later; the reset tree keeps the gaps of a macro stack apart, and
+  every cell between the synchronizer and the tree moves with it; a last design-rule round in the
+  routed-stage ECO.
+- r4: the capture reset is a planned tree as well, the nets from each synchronizer to its tree are
+  held with the scan path on a buffer of its own, and the far gate's buffer is hung where the gate
+  keeps its planned arrival.
+- r5: r4's placement and tree, with three more steps in the routed-stage ECO: the SRAM clock and branch
+  buffers sized on the extracted wires, two delay cells on each synchronizer's own reset, and a last
+  setup round. It stopped in the ECO: the clock trunk check still failed after twelve rounds of
+  rerouting, and a detailed route in those rounds left 1,942 violations. The sized branch buffers
+  rerouted their long branches, which r4 had not. The sizing step was left out of the flow.
+
+Results
+-------
+
+Figures of the sign-off's partial runs and of ``make check-tree`` on them, slow corner unless named.
+
+============================================== =============== =============== ===============
+Figure                                         r2              r3              r4
+============================================== =============== =============== ===============
+setup slack, func (ns)                         +0.554          see recovery    +0.572
+hold slack (ns)                                +0.076          +0.064          -0.007 (removal)
+core flops over 0.3 ns from the mean           176, to +0.625  30, to +0.376   0 (-0.198 to +0.253)
+SRAM clocks ahead of the mean (ns)             0.097 to 0.840  0.490 to 0.811  0.270 to 0.899
+cells from the synchronizer to a reset load    19 at every load 18             11
+largest reset leaf (loads)                     7               7               7
+recovery, func (ns)                            +2.074          -3.429          +3.557
+removal, shift, fast (ns)                      +0.433          +0.417          -0.007
+electrical group                               fail            fail (1 slew)   pass
+clocks group                                   not judged      not judged      pass
+overflow at global route (tracks)              309             997             1,284
+============================================== =============== =============== ===============
+
+What each step answered:
+
+- r2's late flops sat behind ``clknet_leaf_0_core_clk``, a buf_16 whose net took a clock gate 1.2 mm
+  away and 0.51 pF in the sign-off's extraction, so the stage below it switched 0.36 ns late. Its word0
+  and word1 SRAMs hung on that branch too, 0.097 and 0.222 ns ahead of the mean. The far gate got a
+  buffer of its own in r3.
+- r2's reset loads were 19 cells from the synchronizer, with 0.49 pF on one leaf: the tree had grouped
+  loads in two gaps of the store column, and repair had put eleven buffers between the synchronizer and
+  the tree, on an inverter that the walk towards the synchronizer had not moved. Both were mended in r3.
+- r3's recovery miss was the capture reset, which repair had strung into a chain of over 40 buffers
+  across the capture strip (``u_cap_reset.stage[1]`` to ``u_deskew.g_lane[5].delay_line[12]``, -3.43 ns).
+  Its 18 core reset cells were again repair buffers, on the scan path that shares the synchronizer's
+  output. r4 built the capture reset as a tree and held the synchronizer's path.
+- r4's removal miss is at the capture synchronizer itself in shift mode, where ``cap_rst_n`` is timed
+  against the capture clock: at the tree's centre the synchronizer stands close to the port's cell, and
+  the reset reaches it 7 ps too early at the fast corner. The release flow delays the synchronizers'
+  own reset by two delay cells in the routed-stage ECO.
+- r4's SRAM clocks were aimed on the placement estimate and came out 0.1 to 0.2 ns off it either way
+  after routing. Sizing the buffers on the extracted wires (r5) brought the ECO's own figures to 0.444
+  to 0.614 ns, but cost the trunk rounds their convergence, and the sign-off's extraction had read up to
+  0.14 ns lower than the ECO's on the latest macros of r4.
+- r4's worst setup path, +0.572 ns, runs from the BIST run bit's synchronizer to ``u_mbist.fail[6]``.
+  The hold rounds of the routed-stage ECO had added buffers after its setup repair, and the release flow
+  ends the ECO with one more setup round.
+
+Not run
+-------
+
+No layout of this record went through DRC, LVS, antennas, the bench or the other own checks. The
+release run does.

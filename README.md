@@ -11,13 +11,17 @@ data and masks, three single-port SRAMs for the fail log, a memory BIST and a JT
 
 ## Status
 
-Release 1.4 is commit f7169c3 (tag `release-1.4`), checked by run [signoff-10](runs/signoff-10.rst), a
-whole `make signoff` from a fresh clone whose first build started from an empty `build/`: release 1.3
-rebuilt from the RTL and held to its taped-out checksum, the metal-only ECO on it, SIGNOFF PASS in
-every group that applies, the lock and the [frozen] table included, and every check of the project's
-own that release 1.3 passed. Nothing stands in `signoff/pending`. `signoff run --release` on the same netlist and layout gave SIGNOFF PASS, and from that
-run `make handoff` and `make handoff-timing` both pass. The table below is that release's. Earlier
-releases rebuild from their tags (below).
+Release 1.4 is still the released database: commit f7169c3 (tag `release-1.4`), checked by run
+[signoff-10](runs/signoff-10.rst), with SIGNOFF PASS in every group that applies, the lock and the
+[frozen] table included, every check of the project's own that release 1.3 passed, `--release`, `make
+handoff` and `make handoff-timing`. The table below is that release's. A clone of f7169c3 with an empty
+`build/` rebuilt its ECO DEF with signoff-10's checksum (0851a3c7...e471) and the 1.3 DEF under it with
+signoff-9's (d2876848...a008) this session. Earlier releases rebuild from their tags (below).
+
+Release 1.5, the spin with 1.4's function in the source and clock, reset and port inputs built for the
+hand-off, is not signed off. Its flow is on main (commit f247581) and its release run, a whole `make
+signoff` from a clean clone of that commit, was still in the routed-stage ECO when this was written.
+Its state is in the section on release 1.5 below, and its open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -42,31 +46,84 @@ releases rebuild from their tags (below).
 | sequencer inputs | no delay cell (design review M3: recorded, not required) | 281 of 281 carry one, as in 1.3 | signoff-10, `make port-inputs` | open |
 
 Power, IR drop and EM rest on the typical Liberty and the SRAMs' typical tables, so they are
-estimates. Still open:
+estimates. Open on release 1.4, each addressed by release 1.5 as below:
 
-- Each of the 281 sequencer inputs carries a hold delay cell. A clock branch of their own failed
-  sign-off after routing ([024](runs/024-sequencer-port-clocks.rst)), and earlier clocks set in the
-  routed-stage ECO moved 4 of 30 leaves ([029](runs/029-sequencer-clocks-eco.rst)). They are the worst
-  setup paths, at +0.970 ns, and a metal-only ECO cannot remove them, so they wait for the next spin.
-- The core reset's tree is reshaped by design repair (paths of 5 to 21 cells in 1.1.1). A flow that
-  holds it as planned is kept on the branch `candidate-1.2-reset-tree` (below).
-- The timing views lump a port's wire, and that of the clock pins that time it, on the pin. With one
-  input transition they agree with flat timing within 2.7 ps at every port, but with the signed-off
-  drivers `make handoff-timing` bounds only ports with under 20 fF there, and none is: the core
-  clock's root buffer is a buf_16 115 um from its pin (38.5 fF in the slow view). The views then differ
-  by up to 41.8 ps (`scan_out[11]`), and the integration notes ask for flat timing at the ports. Moving
-  that buffer is for the next spin.
-- The STATUS phase of the testbench does not reach a FIFO_OVERFLOW record in the cycle of a STATUS
-  record, so a mutant that drops that term of the STATUS-only flag would survive. It is not planted.
+- Each of the 281 sequencer inputs carries a hold delay cell. By run 024's hold formula with 1.4's fast
+  mean of 1.125 ns, the worst input's register would have to sit 0.151 ns ahead of the mean at the fast
+  corner, about 0.34 ns at the slow one, outside the core tree's 0.3 ns bound, so 1.5 keeps them too.
+- The core reset's tree is reshaped by design repair (4 to 17 cells from the synchronizer on 1.4, by
+  `make check-tree`). In 1.5 every load is 11 cells deep (layout r4).
+- The timing views lump a port's wire, and that of the clock pins that time it, on the pin, and on 1.4
+  no port is under the 20 fF that the Liberty view check needs to bound it with the signed-off drivers
+  (`core_clk` 38.5 fF, `cap_clk` 118.5 fF in the slow view). With the drivers the views differ from flat
+  timing by up to 41.8 ps (`scan_out[11]`), so the integration notes of 1.4 ask for flat timing at the
+  ports. 1.5 puts one cell at every pin.
 - The reset value of `status_no_stop` cannot be seen at the ports, since `stop_on_fail` resets to 0 and
   every CTRL write loads both bits. The four-state reset check holds it instead.
 - The bench's own `seq_fail` model lets the flag rise up to four cycles before a record's detection, so
   it alone would miss a STATUS stop just ahead of a miscompare in the same packet. The stop-latency
   test's equality check (7 cycles at both settings of the bit) caught that case on release 1.3's RTL.
-- Two mutants survive in `mbist`, registers that the core reset does not clear: `op_read`, as in
-  earlier releases, and `run_seen`, which the patched copy's draw now reaches.
-- With the keep-first phases, the bench fails at a core period of 7.95 ns ("delivered record 1 is burst
-  record 40"), outside the 7.20 to 7.90 ns sweep. That was not looked into.
+- Two mutants survive in `mbist`, registers that the core reset does not clear: `op_read` and
+  `run_seen`. Both are equivalent at the ports ([op_read](runs/mutants-op-read.rst),
+  [run_seen](runs/mutants-run-seen.rst)), so no test can catch them.
+
+Closed in the source on main, for release 1.5 ([034](runs/034-clock-ratio-sweep.rst)):
+
+- The bench's keep-first failure at a 7.95 ns core period ("delivered record 1 is burst record 40") was
+  a bench expectation beyond the interface note, and the bench now passes a sweep of 576 runs at
+  capture periods of 7.0 to 9.0 ns and capture-to-core ratios of 1.005 to 1.12 in both simulators.
+- A FIFO_OVERFLOW record now meets a STATUS record in the bench's overflow phase, and the mutant that
+  drops that term of the STATUS-only flag is a fault of the configuration, caught.
+
+## Release 1.5: clock, reset and port inputs for the hand-off
+
+Release 1.5 is laid out again from the RTL with 1.4's CTRL[4] in the source, and the same ports, pins,
+pin order, outline, floorplan, grid, clocks, modes, port budgets and locked limits
+([plan](doc/plan.rst), change review H1 to H3 in [doc/design_review.rst](doc/design_review.rst),
+[035](runs/035-clock-reset-port-inputs.rst)).
+
+- The RTL, model, testbench and tests carry `status_no_stop` as release 1.4's patches did, its five
+  mutants and the new FIFO_OVERFLOW one are faults of `signoff/cowfish_tcu.toml`, and release 1.4's
+  ECO stage has left main (it rebuilds from f7169c3).
+- Every input port drives one buf_4 and every output port is driven by one, at the core's edge in
+  front of its pin, and each clock port drives one buf_8 there, the root of its tree.
+- SRAM clock branches from a far source go through a buffer of their own beside it, no branch moves
+  its source's other sinks by more than 20 ps, and the clock-tree stage logs each branch.
+- The core and capture resets are planned trees held through repair, leaves of seven loads, every
+  load at one depth.
+- `make check-tree` holds the core clock's spread, the SRAM clocks' lead, the reset depth and the
+  recovery and removal floors of release 1.4. It fails on 1.4's own database (61 flops over 0.3 ns,
+  reset loads 4 to 17 cells deep, 15 of 19 SRAM clock pins out of their band).
+- The Liberty view check now fails unless every port is short enough to be bounded with the drivers,
+  and fails on 1.4's hand-off.
+- `make ci` passed from a clean clone with an empty HOME in 5 min 42 s at commit c05566e.
+
+The last complete layout, r4, gave these figures in the sign-off's slack, clocks, electrical and
+parasitics groups and in `make check-tree` (a partial run, not a release):
+
+| Figure | 1.4 (signoff-10) | 1.5, layout r4 (partial) |
+|---|---|---|
+| setup, func and bist, slow (ns) | +0.970 | +0.572 |
+| hold and removal, fast (ns) | +0.090 | -0.007 (removal in shift at the capture synchronizer) |
+| recovery, func, slow (ns) | +2.677 | +3.557 |
+| core flops against the mean, slow (ns) | -0.223 to +0.345 (61 over 0.3) | -0.198 to +0.253 |
+| SRAM clocks ahead of the mean, slow (ns) | 0.594 to 1.035 | 0.270 to 0.899 |
+| cells from the synchronizer to a core reset load | 4 to 17 | 11 at every load |
+| largest core reset leaf (loads) | 8 | 7 |
+| electrical and clocks groups | pass | pass |
+
+The release flow adds two delay cells on each synchronizer's own reset for that removal miss, and a
+last setup round. Still open on release 1.5:
+
+- It is not signed off. Its first release run stopped in the routed-stage ECO, whose clock trunk
+  check still failed after twelve rounds of rerouting. The flow now allows twenty, and the second
+  release run was in those rounds.
+- The SRAM clocks' lead misses its 0.45 to 0.75 ns band by up to 0.18 ns either way on r4. Sizing their
+  buffers on the extracted wires (r5) kept the trunk rounds from converging and was left out.
+- The clock roots stand about 15 to 16 um from their pins, not within 10 um: the first row lies
+  15.12 um from the south edge and the east margin is 10.08 um.
+- Setup on r4 is +0.572 ns, under the 0.75 ns that the routed-stage repair aims at.
+- The 281 sequencer input delay cells stay, for the cause above.
 
 ## Release 1.4: STATUS records without stop
 
@@ -215,16 +272,15 @@ setup and 33 ps of hold.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench, coverage and mutants through the sign-off command for release 1.3's sources and for 1.4's patched copy, the flow through global placement with its checks, the equivalence proof and the early sign-off |
-| `make final` | release 1.3, RTL to routed GDS, each stage redone only when its inputs' content changes, and the spare list |
-| `make eco-start` | compares the rebuilt 1.3 DEF with the taped-out checksum in `eco/start.sha256` (`ECO_START_DEF=...` to try another) |
-| `make eco` | release 1.4: the metal-only ECO on 1.3's DEF, its database, netlist, GDS and spare list under `build/eco/` |
-| `make signoff` | release 1.4: the ECO through the sign-off command with `signoff/cowfish_tcu-eco.toml`, then the project's own checks on it; `SIGNOFF_ARGS=--record` records its figures; `make signoff-1.3` signs off release 1.3 |
-| `make check-tapped-nets`, `make eco-endpoints` | the loads of every net that the ECO touched, and the setup and hold of the used flops and the stop flag from a sign-off run |
-| `make handoff` | the views, reports and spare list for chip integration under `build/handoff/`, from the ECO's layout and the sign-off run in `build/signoff/cowfish_tcu-eco` |
-| `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing (`make handoff-liberty`) |
-| `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell, which release 1.3 still does |
-| `make check-spares SPARE_TABLE=doc/spare_groups.rst` | the spare group check on release 1.3, writing the group table; after the ECO it takes `SPARE_LIST` and `SPARE_RELEASED` |
+| `make ci` | the test command: model tests, the bench, coverage and mutants through the sign-off command, the flow through global placement with its checks, the equivalence proof and the early sign-off |
+| `make final` | RTL to routed GDS, each stage redone only when its inputs' content changes, and the spare list |
+| `make signoff` | the layout through the sign-off command with `signoff/cowfish_tcu.toml`, then the project's own checks on it (`make check-tree` among them); `SIGNOFF_ARGS=--record` records its figures |
+| `make check-tree SIGNOFF_RUN=...` | the core clock's spread, the SRAM clocks' lead, the core reset tree's depth and leaves, and recovery and removal against release 1.4's floors, from a sign-off run |
+| `make handoff` | the views, reports and spare list for chip integration under `build/handoff/`, from the final layout and the sign-off run in `build/signoff/cowfish_tcu` |
+| `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing, with every port held to the drivers' bound (`make handoff-liberty`) |
+| `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell |
+| `make check-spares SPARE_TABLE=doc/spare_groups.rst` | the spare group check, writing the group table; after a metal-only ECO it takes `SPARE_LIST` and `SPARE_RELEASED` |
+| `tests/clock_sweep.sh` | every bench run at capture periods of 7.0 to 9.0 ns and capture-to-core ratios of 1.005 to 1.12, in Verilator and in the four-state simulator |
 | `make model` | the two Murphi models of the tag protocol (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder. The build needs OpenROAD-flow-scripts with the IHP SG13G2
@@ -235,8 +291,11 @@ tools are named, with their versions and the steps they run, in [tools/README.rs
 `make ci` passed from a clean clone with an empty HOME in 9 min 15 s (commit 74fb608), and in 11 min 0 s on the release commit f7169c3.
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
-`tests/cases/` holds the planted mutants of the keep-first lines that the configuration lists as
-faults, and `eco/cases/` those of the lines that release 1.4 changes. Nothing in the tests is taken from elsewhere, so `tests/fixtures/` does not exist.
+The top-level testbench takes the core and capture periods (`+period_ns`, `+cap_period_ns`) and runs
+unchanged at any pair with the core the faster ([034](runs/034-clock-ratio-sweep.rst)).
+`tests/cases/` holds the planted mutants that the configuration lists as faults: those of the
+keep-first lines and those of CTRL[4] and the STATUS-only flag. Nothing in the tests is taken from
+elsewhere, so `tests/fixtures/` does not exist.
 
 ## Documents
 
