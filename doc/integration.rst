@@ -20,7 +20,8 @@ Changes in release 1.5
 ----------------------
 
 Release 1.5 is a new layout from the RTL, with release 1.4's CTRL[4] ``status_no_stop`` in the source
-and its behaviour unchanged. For the chip top:
+and its behaviour unchanged. It is not yet signed off, and these notes still hand off release 1.4.
+For the chip top, release 1.5 will change the following:
 
 - The ports, pins, pin shapes, pin order, outline, supply taps, clocks, modes and port budgets are those
   of 1.4. The LEF abstract differs only in its pins' antenna figures, if at all.
@@ -30,8 +31,9 @@ and its behaviour unchanged. For the chip top:
   releases (38.5 fF at ``core_clk``, 118.5 fF at ``cap_clk`` and 20.4 fF at ``jtag_tck`` in 1.4's slow
   view). The south pins stand 15.12 um from the first row, so ``core_clk`` and ``jtag_tck`` have their
   root about 16 um from the pin.
-- With every port short in the views, the Liberty view check bounds every port with the signed-off
-  drivers (below), and the chip top may time the ports with the views.
+- With every port short in the views, the Liberty view check is meant to bound every port with the
+  signed-off drivers (below), so that the chip top may time the ports with the views. Until release
+  1.5's hand-off passes that check, the ports are to be timed flat, as for 1.4.
 - The core and capture resets are planned trees, every load at one depth from its synchronizer.
 - Every cell, wire and mask is new, and so are the netlist, parasitics, timing views, GDS and spare list.
   The spare list again names every cell of the 92 groups, and test patterns must be generated again.

@@ -76,8 +76,46 @@ What each step answered:
   The hold rounds of the routed-stage ECO had added buffers after its setup repair, and the release flow
   ends the ECO with one more setup round.
 
+Timing views of r4
+------------------
+
+The parasitics and the three Liberty views were written from r4's final database as ``make handoff``
+writes them, with the functional constraints of each corner, and ``checks/liberty_view.py
+--all-short`` compared them with flat timing. Every port is short now, the largest lumped load being
+that of a clock root and its wire (10 fF in the slow and typical views, 11 fF in the fast one), and
+with the signed-off drivers the views agree with flat timing within 3.2 ps::
+
+   slow  drivers short output max       90    1.0559    1.0540      -1.9      -2.7 scan_out[5] (0.010 pF)
+   typ   drivers short output max       90    1.6036    1.6021      -1.6      -3.2 scan_out[1] (0.010 pF)
+   fast  drivers short output max       90    1.8990    1.8980      -1.0      -2.0 scan_out[1] (0.011 pF)
+   liberty view check passed: every port within 5 ps with one input transition, and every short port
+   with the drivers (518 short ports, every port short)
+
+On release 1.4's hand-off the same option fails at every corner (524 of 526 ports long, up to
+146.8 fF at ``scan_in[0]`` and 118.5 fF at ``cap_clk`` in the slow view). These views are not a
+hand-off: r4 is not signed off, and ``make handoff-timing`` was not run on them.
+
+The spread check on release 1.4
+-------------------------------
+
+``make check-tree`` on signoff-10's run fails, as design review case H1 expects, with 18 misses. Its
+recovery and removal rows are the floors themselves::
+
+   flop arrival against the mean, slow (ns)    -0.223 to +0.345        within 0.300     FAIL
+   flops over the bound                         61 (7 spare)            0                FAIL
+   SRAM clocks ahead of the mean, slow (ns)     0.594 to 1.035          0.450 to 0.750   FAIL
+   cells from the synchronizer to a load        4 to 17                 one depth        FAIL
+   largest reset leaf (loads)                   net5905 8               at most 7        FAIL
+
+The review gave 1.4 one flop 0.345 ns late and reset loads 5 to 21 cells deep. The check finds 61
+flops over the bound, the latest a spare flop, and 4 to 17 cells, counted from the synchronizer's
+output as run 030 counted r11's 7. The 5 to 21 cells were release 1.1.1's.
+
 Not run
 -------
 
 No layout of this record went through DRC, LVS, antennas, the bench or the other own checks. The
-release run does.
+first release run of commit c05566e stopped in the routed-stage ECO, its clock trunk check still
+failing after twelve rounds (``FLW-0974``, three nets with 0.6 to 1.0 um of default-width Metal3 near
+(1110, 1333) um), and the second, of commit f247581 with twenty rounds allowed, had not finished when
+this record was written.
