@@ -111,6 +111,18 @@ The review gave 1.4 one flop 0.345 ns late and reset loads 5 to 21 cells deep. T
 flops over the bound, the latest a spare flop, and 4 to 17 cells, counted from the synchronizer's
 output as run 030 counted r11's 7. The 5 to 21 cells were release 1.1.1's.
 
+Next steps
+----------
+
+- The trunk rounds of the first release run kept coming back to the same nets: the gated capture-clock
+  trunks ``clknet_2_0__f__00884_``, ``__00886_``, ``__00874_`` and ``__00880_`` in the capture strip (seven,
+  six, five and four of the twelve rounds) and two SRAM branches, ``macro_branch_8`` and
+  ``macro_branch_6`` (five and four). r4 closed in seven rounds with the same nets. Room beside those
+  clock gates, or their trunks on fewer layers, is the cause to look at first.
+- The SRAM clocks need a finer aim than the placement estimate gives, without rerouting the long
+  branches after the trunk rounds. Sizing on the extracted wires before the first ECO route, so that
+  the sized branches are routed with the rest, was not tried.
+
 Not run
 -------
 
