@@ -120,8 +120,8 @@ Next steps
   ``macro_branch_6`` (five and four). r4 closed in seven rounds with the same nets. Room beside those
   clock gates, or their trunks on fewer layers, is the cause to look at first.
 - The SRAM clocks need a finer aim than the placement estimate gives, without rerouting the long
-  branches after the trunk rounds. Sizing on the extracted wires before the first ECO route, so that
-  the sized branches are routed with the rest, was not tried.
+  branches in the routed-stage ECO. An estimate at the clock-tree stage that prices the trunk rule's
+  width and spacing on the branches was not tried.
 
 Not run
 -------
