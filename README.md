@@ -7,7 +7,11 @@ expected data under its mask, and logs each failure on a 64-bit stream. It is on
 `cowfish_tcu`, in IHP SG13G2 at 133 MHz, with 48 tags in flops, eight two-port SRAMs for the expected
 data and masks, three single-port SRAMs for the fail log, a memory BIST and a JTAG TAP.
 
-<img src="runs/layout.png" alt="Placed and routed block: store column in the middle, fail log in the south-west, spare groups in green" width="400"> <img src="runs/eco.png" alt="Release 1.4 ECO: used spare cells in red, the groups left in green, the 40 nets that it routed in yellow" width="400">
+<img src="runs/layout.png" alt="Release 1.3 and 1.4 placement: store column in the middle, fail log in the south-west, spare groups in green" width="400"> <img src="runs/layout-r4.png" alt="Release 1.5 layout r4, not signed off: the same floorplan, with the port cells along the edges" width="400">
+
+The left picture is the placement of releases 1.3 and 1.4 (`make runs/layout.png` at commit f7169c3).
+The right one is layout r4 of release 1.5, not signed off, drawn by `flow/picture.tcl` from its final
+DEF (run 035).
 
 ## Status
 
