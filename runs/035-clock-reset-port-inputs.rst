@@ -111,6 +111,32 @@ The review gave 1.4 one flop 0.345 ns late and reset loads 5 to 21 cells deep. T
 flops over the bound, the latest a spare flop, and 4 to 17 cells, counted from the synchronizer's
 output as run 030 counted r11's 7. The 5 to 21 cells were release 1.1.1's.
 
+Own checks on r4
+----------------
+
+Run on r4's final DEF and its partial sign-off run:
+
+=================================== ==============================================================
+Check                               r4
+=================================== ==============================================================
+``make check-spares``               pass, worst reach 194.4 um (``input1104`` to group g50)
+``make check-dead-cells``           pass, 31,505 cells checked
+``make check-taps``                 pass
+``make check-trunks``               fail: 10 of 712 trunk nets carry default-width wire, 4.6 to
+                                    91.7 um, eight of them gated capture-clock trunks near
+                                    (1110 to 1165, 1337 to 1373) um
+``make port-inputs``                fail: 273 of 281 sequencer inputs carry a hold delay cell
+                                    (281 on 1.4), hold at fast +0.078 to +0.265 ns, setup at slow
+                                    +0.975 to +1.357 ns, register clocks -0.198 to +0.142 ns
+                                    from the mean at slow
+=================================== ==============================================================
+
+The routed-stage ECO's own trunk check had passed after seven rounds on r4. Its clean-up route once
+the blockages go, and the hold and design-rule rounds after it, are not checked again, and the final
+DEF carries ten tapered trunks. The release flow has the same gap, so its ``make check-trunks`` is
+expected to fail as well. Checking the trunks after the clean-up and after every later round, and
+rerouting them there, is the fix to make next.
+
 Next steps
 ----------
 

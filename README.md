@@ -127,7 +127,11 @@ last setup round. Still open on release 1.5:
 - The clock roots stand about 15 to 16 um from their pins, not within 10 um: the first row lies
   15.12 um from the south edge and the east margin is 10.08 um.
 - Setup on r4 is +0.572 ns, under the 0.75 ns that the routed-stage repair aims at.
-- The 281 sequencer input delay cells stay, for the cause above.
+- On r4, 273 of the 281 sequencer inputs carry a hold delay cell, for the cause above.
+- r4's final DEF fails `make check-trunks` on 10 of 712 trunk nets: the routed-stage ECO checks the
+  trunks before its clean-up route and its hold and design-rule rounds, not after them, and the release
+  flow has the same gap ([035](runs/035-clock-reset-port-inputs.rst)).
+- The spare check passes on r4, worst reach 194.4 um, as do the dead-cell and tap checks.
 
 ## Release 1.4: STATUS records without stop
 
