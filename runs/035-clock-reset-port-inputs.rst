@@ -76,6 +76,21 @@ What each step answered:
   The hold rounds of the routed-stage ECO had added buffers after its setup repair, and the release flow
   ends the ECO with one more setup round.
 
+SRAM branches on r4
+-------------------
+
+The clock-tree stage logs each macro branch with its source, the distance, and the largest move at the
+source's other sinks, which stayed at or under 11.5 ps (the bound is 20 ps). Three of the eleven, on
+the placement estimate::
+
+   u_log.u_word0.u_macro: clock from clknet_leaf_2_core_clk (1504 um, through macro_branch_buf_0), 1.60 ns for an aim of 1.52 ns, 11.5 ps at the source's other sinks
+   u_store.u_exp3.u_macro: clock from clknet_3_1__f_core_clk (1100 um, through macro_branch_buf_6), 1.33 ns for an aim of 1.52 ns, 3.4 ps at the source's other sinks
+   u_store.u_msk3.u_macro: clock from clknet_6_5_0_core_clk (547 um, through macro_branch_buf_10), 1.70 ns for an aim of 1.52 ns, 5.5 ps at the source's other sinks
+
+Every branch went through a buffer of its own. Port cells stood at most 37.9 um from their pins
+(``scan_en``), measured between pin centres, and both reset trees came out at three levels: 2,518 core
+loads on 426 buffers and 849 capture loads on 140.
+
 Timing views of r4
 ------------------
 
