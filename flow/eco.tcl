@@ -172,50 +172,72 @@ route_again $rerouted $trunk_nets
 # blocked on their layer, in rounds, until the trunk check passes. The blockages go
 # once the last round is routed. Release 1.5 has more trunk nets (the SRAM branches and
 # the clock roots' trunks), and layout r4 took seven rounds, so up to twenty may run.
-set trunk_def [file join $::env(RESULTS_DIR) 5_2_route_eco_trunks.def]
-set scale [$block getDbUnitsPerMicron]
-set bloat [expr {round(1.0 * $scale)}]
-set blockages {}
-for {set round 1} {1} {incr round} {
-    write_def $trunk_def
-    catch {exec python3 [file join $::env(FLOW_DIR) .. checks clock_trunks.py] $trunk_def $::env(TECH_LEF)} report
-    file delete $trunk_def
-    if {[string match "*clock trunk check passed*" $report]} break
+set ::trunk_def [file join $::env(RESULTS_DIR) 5_2_route_eco_trunks.def]
+set ::trunk_nets $trunk_nets
+
+proc trunk_report {} {
+    write_def $::trunk_def
+    catch {exec python3 [file join $::env(FLOW_DIR) .. checks clock_trunks.py] $::trunk_def $::env(TECH_LEF)} report
+    file delete $::trunk_def
+    if {[string match "*clock trunk check passed*" $report]} { return "" }
     if {![string match "*CLOCK TRUNK CHECK FAILED*" $report]} {
         utl::error FLW 973 "the clock trunk check did not run: [string range $report 0 400]"
     }
-    if {$round > 20} { utl::error FLW 974 "clock trunks still tapered after twenty rounds:\n$report" }
-    global_route -start_incremental
-    set free {}
-    foreach line [split $report \n] {
-        if {![string match FAULT:* $line]} continue
-        if {![regexp {^FAULT: (\S+) \(\S+\): .* away from its pins, on [^:]+: (.*)$} $line -> name segments]} {
-            utl::error FLW 971 "trunk fault that the ECO cannot mend: $line"
-        }
-        set net [$block findNet $name]
-        set stretches [regexp -all -inline {(\S+) \((\S+) (\S+)\) \((\S+) (\S+)\)} $segments]
-        foreach {all layer x0 y0 x1 y1} $stretches {
-            set box [list [expr {round(min($x0, $x1) * $scale) - $bloat}] [expr {round(min($y0, $y1) * $scale) - $bloat}] \
-                          [expr {round(max($x0, $x1) * $scale) + $bloat}] [expr {round(max($y0, $y1) * $scale) + $bloat}]]
-            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
-        }
-        $net setAutoTaper 0
-        $net setDoNotTouch 0
-        lappend free $name
-        odb::dbWire_destroy [$net getWire]
-        utl::info FLW 972 "round $round: clock trunk $name routed again away from [expr {[llength $stretches] / 6}] tapered stretch(es)"
-    }
-    hold_trunks $trunk_nets $free
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+    return $report
 }
-foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 
-# A round that left violations beside its blockages is cleaned up once they are gone,
-# with the trunks still held.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
-hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
-utl::info FLW 975 "clock trunk check passed after [expr {$round - 1}] round(s) of rerouting, [llength $blockages] blockages removed"
+# Rounds until the check passes, then a clean-up route once the blockages go. On layout
+# r4 of run 035 the clean-up route left ten trunks tapered that no check saw, so the
+# rounds start again until the trunks pass after it too.
+proc mend_trunks {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set scale [$block getDbUnitsPerMicron]
+    set bloat [expr {round(1.0 * $scale)}]
+    set trunk_nets $::trunk_nets
+    set total 0
+    for {set round 1} {1} {incr round} {
+        set report [trunk_report]
+        if {$report eq ""} {
+            if {![info exists blockages]} break
+            foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+            unset blockages
+            # A round that left violations beside its blockages is cleaned up once they
+            # are gone, with the trunks held.
+            hold_trunks $trunk_nets {}
+            detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+            continue
+        }
+        if {$round > 20} { utl::error FLW 974 "clock trunks still tapered after twenty rounds:\n$report" }
+        global_route -start_incremental
+        set free {}
+        foreach line [split $report \n] {
+            if {![string match FAULT:* $line]} continue
+            if {![regexp {^FAULT: (\S+) \(\S+\): .* away from its pins, on [^:]+: (.*)$} $line -> name segments]} {
+                utl::error FLW 971 "trunk fault that the ECO cannot mend: $line"
+            }
+            set net [$block findNet $name]
+            set stretches [regexp -all -inline {(\S+) \((\S+) (\S+)\) \((\S+) (\S+)\)} $segments]
+            foreach {all layer x0 y0 x1 y1} $stretches {
+                set box [list [expr {round(min($x0, $x1) * $scale) - $bloat}] [expr {round(min($y0, $y1) * $scale) - $bloat}] \
+                              [expr {round(max($x0, $x1) * $scale) + $bloat}] [expr {round(max($y0, $y1) * $scale) + $bloat}]]
+                lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+                incr total
+            }
+            $net setAutoTaper 0
+            $net setDoNotTouch 0
+            lappend free $name
+            odb::dbWire_destroy [$net getWire]
+            utl::info FLW 972 "round $round: clock trunk $name routed again away from [expr {[llength $stretches] / 6}] tapered stretch(es)"
+        }
+        hold_trunks $trunk_nets $free
+        global_route -end_incremental
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+    }
+    hold_trunks $trunk_nets [lmap net $trunk_nets {$net getName}]
+    utl::info FLW 975 "clock trunk check passed after [expr {$round - 1}] round(s), $total stretches blocked on the way"
+}
+mend_trunks
 
 signoff_parasitics
 
@@ -274,4 +296,11 @@ for {set round 1} {$round <= 2 && [sta::max_slew_violation_count] + [sta::max_ca
     signoff_parasitics
 }
 utl::info FLW 954 "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations on the extracted wires"
+
+# The rounds above route only changed nets with the trunks held, and the trunks are
+# checked once more, and mended, before the database is written.
+if {[trunk_report] ne ""} {
+    mend_trunks
+    signoff_parasitics
+}
 write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -148,9 +148,10 @@ Check                               r4
 
 The routed-stage ECO's own trunk check had passed after seven rounds on r4. Its clean-up route once
 the blockages go, and the hold and design-rule rounds after it, are not checked again, and the final
-DEF carries ten tapered trunks. The release flow has the same gap, so its ``make check-trunks`` is
-expected to fail as well. Checking the trunks after the clean-up and after every later round, and
-rerouting them there, is the fix to make next.
+DEF carries ten tapered trunks. The release flow of commit f247581 has the same gap, so its ``make
+check-trunks`` is expected to fail as well. Main's routed-stage ECO now checks the trunks again after
+the clean-up route, with every trunk held during it, and once more before the database is written,
+starting new rounds where they fail. That change has not been run yet.
 
 Next steps
 ----------
