@@ -23,9 +23,10 @@ handoff` and `make handoff-timing`. The table below is that release's. A clone o
 signoff-9's (d2876848...a008) this session. Earlier releases rebuild from their tags (below).
 
 Release 1.5, the spin with 1.4's function in the source and clock, reset and port inputs built for the
-hand-off, is not signed off. Its flow is on main (commit f247581) and its release run, a whole `make
-signoff` from a clean clone of that commit, was still in the routed-stage ECO when this was written.
-Its state is in the section on release 1.5 below, and its open items stand in `signoff/pending`.
+hand-off, is not signed off. Its release run, a whole `make signoff` from a clean clone of commit
+f247581, was still in the routed-stage ECO when this was written. Main has since added a trunk check
+after the ECO's later rounds (commit c3ee97f), which has not been run. The state of 1.5 is in its
+section below, and its open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -128,9 +129,10 @@ last setup round. Still open on release 1.5:
   15.12 um from the south edge and the east margin is 10.08 um.
 - Setup on r4 is +0.572 ns, under the 0.75 ns that the routed-stage repair aims at.
 - On r4, 273 of the 281 sequencer inputs carry a hold delay cell, for the cause above.
-- r4's final DEF fails `make check-trunks` on 10 of 712 trunk nets: the routed-stage ECO checks the
-  trunks before its clean-up route and its hold and design-rule rounds, not after them, and the release
-  flow has the same gap ([035](runs/035-clock-reset-port-inputs.rst)).
+- r4's final DEF fails `make check-trunks` on 10 of 712 trunk nets: the routed-stage ECO checked the
+  trunks before its clean-up route and its hold and design-rule rounds, not after them, and commit
+  f247581 has the same gap. Commit c3ee97f checks them again there; it has not been run
+  ([035](runs/035-clock-reset-port-inputs.rst)).
 - The spare check passes on r4, worst reach 194.4 um, as do the dead-cell and tap checks.
 
 ## Release 1.4: STATUS records without stop
