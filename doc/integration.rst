@@ -24,7 +24,7 @@ and its behaviour unchanged. It is not yet signed off, and these notes still han
 For the chip top, release 1.5 will change the following:
 
 - The ports, pins, pin shapes, pin order, outline, supply taps, clocks, modes and port budgets are those
-  of 1.4. The LEF abstract differs only in its pins' antenna figures, if at all.
+  of 1.4. No LEF abstract of 1.5 has been written yet.
 - Every input port drives one buf_4 and every output port is driven by one, at the core's edge in front
   of its pin, and each clock pin drives one buf_8 there, the root of its tree. The load that a view lumps
   on a clock pin is that cell and its short wire, in place of the long wire to the tree of earlier
