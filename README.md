@@ -9,7 +9,7 @@ data and masks, three single-port SRAMs for the fail log, a memory BIST and a JT
 
 <img src="runs/layout.png" alt="Release 1.3 and 1.4 placement: store column in the middle, fail log in the south-west, spare groups in green" width="400"> <img src="runs/layout-r4.png" alt="Release 1.5 layout r4, not signed off: the same floorplan, with the port cells along the edges" width="400">
 
-The left picture is the placement of releases 1.3 and 1.4 (`make runs/layout.png` at commit f7169c3).
+The left picture is the placement of releases 1.3 and 1.4 (`make runs/layout.png` on release 1.3, commit 7eb9139).
 The right one is layout r4 of release 1.5, not signed off, drawn by `flow/picture.tcl` from its final
 DEF (run 035).
 
@@ -20,7 +20,7 @@ Release 1.4 is still the released database: commit f7169c3 (tag `release-1.4`), 
 [frozen] table included, every check of the project's own that release 1.3 passed, `--release`, `make
 handoff` and `make handoff-timing`. The table below is that release's. A clone of f7169c3 with an empty
 `build/` rebuilt its ECO DEF with signoff-10's checksum (0851a3c7...e471) and the 1.3 DEF under it with
-signoff-9's (d2876848...a008) this session. Earlier releases rebuild from their tags (below).
+signoff-9's (d2876848...a008) on 2026-12-21. Earlier releases rebuild from their tags (below).
 
 Release 1.5, the spin with 1.4's function in the source and clock, reset and port inputs built for the
 hand-off, is not signed off. Its release run, a whole `make signoff` from a clean clone of commit
