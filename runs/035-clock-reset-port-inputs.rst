@@ -171,5 +171,7 @@ Not run
 No layout of this record went through DRC, LVS, antennas, the bench or the other own checks. The
 first release run of commit c05566e stopped in the routed-stage ECO, its clock trunk check still
 failing after twelve rounds (``FLW-0974``, three nets with 0.6 to 1.0 um of default-width Metal3 near
-(1110, 1333) um), and the second, of commit f247581 with twenty rounds allowed, had not finished when
-this record was written.
+(1110, 1333) um), and the second, of commit f247581 with twenty rounds allowed, stopped the same way after twenty. From
+round 13 on, each round rerouted one to three gated capture-clock trunks of the capture strip
+(``clknet_0__00878_``, ``clknet_0__00888_``, ``clknet_2_0_0__00890_``, ``clknet_0__00862_`` and others),
+a different set each time.

@@ -67,3 +67,5 @@ signoff-10,2026-12-21,f7169c3,signoff,0.970,0.000,0.090,,0,713440,35087,release 
 035-r3,2026-12-21,158694e,signoff-partial,-3.429,,0.064,997,,,,far clock gates on a buffer of their own; reset tree keeps macro gaps apart; recovery -3.429 ns on the capture reset (a chain of over 40 repair buffers); 30 flops to +0.376 ns; SRAM 0.490 to 0.811 ns; reset depth 18
 035-r4,2026-12-21,158694e,signoff-partial,0.572,,-0.007,1284,,,,capture reset a planned tree and the synchronizer paths held; electrical and clocks pass; core flops -0.198 to +0.253 ns; reset loads all 11 cells deep; recovery at or above 1.4's; removal -0.007 ns at the capture synchronizer in shift; SRAM 0.270 to 0.899 ns
 035-r5,2026-12-21,c05566e,route,,,,1284,1942,,,r4 with SRAM clock buffers sized on the extracted wires in the routed-stage ECO; the trunk check still failed after twelve rounds and one detailed route left 1942 violations; the sizing step left out
+035-r6,2026-12-21,c05566e,route,,,,,,,,first release run from a clean clone: the routed-stage ECO stopped with the clock trunk check still failing after twelve rounds
+035-r7,2026-12-21,f247581,route,,,,,,,,second release run from a clean clone with twenty rounds allowed: stopped the same way after twenty, one to three gated capture-clock trunks a round from round 13

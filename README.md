@@ -23,9 +23,10 @@ handoff` and `make handoff-timing`. The table below is that release's. A clone o
 signoff-9's (d2876848...a008) on 2026-12-21. Earlier releases rebuild from their tags (below).
 
 Release 1.5, the spin with 1.4's function in the source and clock, reset and port inputs built for the
-hand-off, is not signed off. Its release run, a whole `make signoff` from a clean clone of commit
-f247581, was still in the routed-stage ECO when this was written. Main has since added a trunk check
-after the ECO's later rounds (commit c3ee97f), which has not been run. The state of 1.5 is in its
+hand-off, is not signed off. Both of its release runs, whole `make signoff` runs from clean clones of
+commits c05566e and f247581, stopped in the routed-stage ECO with clock trunks still tapered after
+twelve and twenty rounds of rerouting. Main has since added a trunk check after the ECO's later rounds
+(commit c3ee97f), which has not been run. The state of 1.5 is in its
 section below, and its open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Status |
@@ -120,9 +121,9 @@ parasitics groups and in `make check-tree` (a partial run, not a release):
 The release flow adds two delay cells on each synchronizer's own reset for that removal miss, and a
 last setup round. Still open on release 1.5:
 
-- It is not signed off. Its first release run stopped in the routed-stage ECO, whose clock trunk
-  check still failed after twelve rounds of rerouting. The flow now allows twenty, and the second
-  release run was in those rounds.
+- It is not signed off. Both release runs stopped in the routed-stage ECO, whose clock trunk check
+  still failed after twelve and then twenty rounds of rerouting, on gated capture-clock trunks in the
+  capture strip.
 - The SRAM clocks' lead misses its 0.45 to 0.75 ns band by up to 0.18 ns either way on r4. Sizing their
   buffers on the extracted wires (r5) kept the trunk rounds from converging and was left out.
 - The clock roots stand about 15 to 16 um from their pins, not within 10 um: the first row lies
