@@ -174,4 +174,5 @@ failing after twelve rounds (``FLW-0974``, three nets with 0.6 to 1.0 um of defa
 (1110, 1333) um), and the second, of commit f247581 with twenty rounds allowed, stopped the same way after twenty. From
 round 13 on, each round rerouted one to three gated capture-clock trunks of the capture strip
 (``clknet_0__00878_``, ``clknet_0__00888_``, ``clknet_2_0_0__00890_``, ``clknet_0__00862_`` and others),
-a different set each time.
+a different set each time, and it ended on one net, ``clknet_0__00862_``, with 1.4 um of
+default-width Metal3 at (1117.4, 1327.6) um.
