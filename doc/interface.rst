@@ -401,7 +401,7 @@ jtag_trst_n  The TAP goes to Test-Logic-Reset and selects IDCODE. Its BIST run b
 
 No port accepts a transfer while the logic behind it is in reset. The core side of the FIFO and the
 framer take the capture reset as a synchronous clear in the core domain, and the FIFO's write pointer
-reaches the core domain one stage later than that clear.
+and overflow toggle reach the core domain one stage later than that clear.
 
 TAP and memory BIST
 -------------------

@@ -104,9 +104,11 @@ TCK       jtag_tck    50 ns      TAP controller and its data registers
 
 The three clocks are asynchronous. Setup uncertainty is 225 ps and hold uncertainty 50 ps on every
 clock. Each crossing has a written scheme: Gray pointers through synchronizers for the FIFO, the FIFO
-words as held data, a toggle handshake for the deskew settings and for the TAP's snapshot request, and
-two-flop synchronizers for levels (BIST run bit, overflow flag, capture reset seen in the core). Every
-crossing is bounded by a maximum delay of 7.5 ns, inside the fastest period.
+words as held data, a toggle handshake for the deskew settings and for the TAP's snapshot request, a
+toggle for each dropped FIFO beat, and two-flop synchronizers for levels (BIST run bit, capture reset
+seen in the core). The write pointer and the overflow toggle take three stages, one more than the
+capture reset's clear, because that reset changes both. Every crossing is bounded by a maximum delay of
+7.5 ns, inside the fastest period.
 
 The SRAMs' clock pins are taken from a tree level about 0.6 ns ahead of the flops' leaves. The macros'
 clock-to-output is about 5.3 ns at the slow corner, and their read data is registered at the macro pins:

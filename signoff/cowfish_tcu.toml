@@ -68,7 +68,8 @@ reason = "Gray-coded read pointer into the capture clock"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.overflow_toggle"]
-reason = "one toggle per dropped beat, turned into a core-clock pulse"
+stages = 3
+reason = "one toggle per dropped beat, turned into a core-clock pulse; one stage more than the capture reset's clear, so a toggle cleared by that reset is never seen outside the clear"
 
 [[crossing]]
 scheme = "qualified"
