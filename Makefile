@@ -243,6 +243,7 @@ signoff: $(FINAL)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIGNOFF_RUN=$(SIGNOFF_RUN_DIR) || echo $$check >> $(SIGNOFF_FAILED); done
 	tests/stop_latency.sh || echo stop_latency >> $(SIGNOFF_FAILED)
+	tests/capture_reset_overflow.sh || echo capture_reset_overflow >> $(SIGNOFF_FAILED)
 	tools/reset_xcheck.sh || echo reset_xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory port-inputs SIGNOFF_RUN=$(SIGNOFF_RUN_DIR) RUN_NAME=$(DESIGN) || echo "port-inputs fails on the listed hold delay cells: recorded, not required"
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: `cat $(SIGNOFF_FAILED)`"; exit 1; fi

@@ -3,9 +3,9 @@ include tools/equiv.mk
 # CONTINUOUS INTEGRATION
 # The steps run in order and the first failure ends the run. The last line counts
 # the steps that passed and failed.
-CI_STEPS := ci-model ci-bench ci-flow equiv ci-early
+CI_STEPS := ci-model ci-bench ci-tests ci-flow equiv ci-early
 
-.PHONY: ci ci-model ci-bench ci-early
+.PHONY: ci ci-model ci-bench ci-tests ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -26,6 +26,10 @@ ci-model:
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+
+# Capture reset after a FIFO overflow, with the clear's crossing one edge behind
+ci-tests:
+	tests/capture_reset_overflow.sh
 
 # Constraints and taps on the placed design, before any routing
 ci-early:
