@@ -340,9 +340,9 @@ so the chip needs no timing on the release. The path from each reset pin to its 
 7.5 ns inside the block. The chip must hold each reset low for at least four cycles of its own clock and
 four of the core clock. Scan treats the resets differently, as given under the scan section.
 
-No port accepts a transfer while the logic behind it is in reset. ``seq_ready`` and ``fail_valid`` are
-0 while the core reset is asserted, and ``seq_ready`` stays 0 for at least two core cycles after it
-ends.
+No port accepts a transfer while the logic behind it is in reset. ``seq_ready`` and ``fail_valid`` are 0
+while the core reset is asserted, and ``seq_ready`` stays 0 for at least two core cycles after
+``core_rst_n`` rises.
 
 ============ ===================================================================================
 Reset        What it does alone
@@ -380,9 +380,11 @@ its instruction register is 4 bits wide.
 #. Clear the run bit and set it again for another run. Clearing it during a run aborts the BIST.
 
 Fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7 and log macro
-``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-10 the BIST was done 22.2 us after the run
-bit, with no memory failed. When the BIST starts, the records in the log are discarded and counted as
-lost, and when it ends, the tag window, the rotation and the log restart empty.
+``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-10 the testbench read done 22.2 us after
+the run bit, with no memory failed. That time includes the start, the run of 19.3 us at 133 MHz (interface
+note, TAP and memory BIST) and the testbench's polling over the TAP, which takes a snapshot and scans
+BIST_STATUS after every 40 idle TCK cycles. When the BIST starts, the records in the log are discarded and
+counted as lost, and when it ends, the tag window, the rotation and the log restart empty.
 
 Scan from the chip's pins
 -------------------------

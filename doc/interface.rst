@@ -51,10 +51,11 @@ scan_out             out  16    core_clk   scan chain outputs
 Every status output and ``seq_fail`` comes from a core-domain register. Sticky flags are cleared by a
 configuration write of ``CTRL.clear_fail`` and by the core reset.
 
-``stat_busy`` is 1 while any tag is not free or a sequencer beat is on its way to the store. ``stat_bist_active`` is 1
-from the cycle in which a BIST takes the memories until they are returned. ``stat_bist_fail`` is loaded when
-a BIST completes (1 if any memory failed), cleared when the next BIST starts and by the core reset, and is
-not changed by an aborted BIST.
+``stat_busy`` is 1 while any tag is not free, one cycle late. Every sequencer transfer, a CONFIG beat or a
+beat of a refused packet too, also sets it for one cycle from the first edge after the transfer edge, and a
+refused first beat sets it for two. ``stat_bist_active`` is 1 while a BIST owns the memories, one cycle
+late. ``stat_bist_fail`` is loaded when a BIST completes (1 if any memory failed), cleared when the next
+BIST starts and by the core reset, and is not changed by an aborted BIST.
 
 Sequencer port
 --------------
@@ -83,6 +84,7 @@ Bits     Field      Meaning
 19:9     --         reserved, ignored
 8:6      class      READ: latency window class, 0 to 7
 5:0      tag        READ: tag
+8        --         CONFIG: ignored
 7:0      address    CONFIG: register address (overlaps class and tag)
 ======== ========== ===========================================================
 
@@ -100,17 +102,21 @@ is armed when its fourth beat has been written. A READ whose tag is not the next
 is refused. It gives one PROTOCOL record, its four beats are dropped, and the rotation stays where it was.
 
 ``seq_ready`` looks one read ahead. While the next beat to be transferred can be the first beat of a
-packet, ``seq_ready`` is 1 only if the next tag of the rotation is free. Beats 1 to 3 of a read that has
-been accepted are always taken, also while the next tag is busy. In that case ``seq_ready`` is 1 for one
-cycle and 0 in the next, until the unit has seen whether the beat was transferred. Because of this rule a
-header is never accepted for a tag that is still in use, and a started read is never stalled behind a tag
-that is waiting for a lost response. The rule cannot tell a READ from a CONFIG before the transfer, so a
-CONFIG beat also waits while the next tag is busy.
+packet, ``seq_ready`` is 1 only if the next tag of the rotation is free. Beats 1 to 3 of a read whose
+first beat was transferred, accepted or refused, are always taken, also while the next tag is busy. In
+that case ``seq_ready`` is 1 for one cycle and 0 in the next, until the unit has seen whether the beat was
+transferred. Because of this rule a header is never accepted for a tag that is still in use, and a started
+read is never stalled behind a tag that is waiting for a lost response. The rule cannot tell a READ from a
+CONFIG before the transfer, so a CONFIG beat also waits while the next tag is busy.
 
 ``seq_ready`` is also 0:
 
-- while the core reset is asserted and for at least two cycles after it ends,
-- while a memory BIST is requested or running, except for beats 1 to 3 of an accepted read.
+- while the core reset is asserted and in the first cycle after it ends,
+- while a memory BIST is requested or running, except for beats 1 to 3 of a read whose first beat was
+  transferred, accepted or refused. The run bit changes at the rising TCK edge that leaves Update-DR, and
+  ``seq_ready`` is 0 for first beats from the fourth rising ``core_clk`` edge after that TCK edge (the
+  fifth if the synchronizer resolves late). A header transferred at or before that edge makes the BIST
+  wait for its read. A waiting request that is withdrawn releases ``seq_ready`` after as many edges.
 
 A read's stamp is the core cycle in which its first beat is transferred. The sequencer must send beats 1
 to 3 of a read within 1,000 cycles of the first beat, or the read's age is not defined.
@@ -118,11 +124,12 @@ to 3 of a read within 1,000 cycles of the first beat, or the read's age is not d
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A CONFIG beat writes the register at its address with bits of ``seq_data``. A write to an address that is
-not listed has no effect. The register is loaded at the first rising edge of ``core_clk`` after the
-transfer edge and holds the new value from that edge. A CTRL action clears its flags and counters one
-edge later, at the second edge, and the timeout in use follows by the fourth edge. A response header
-that is checked between the first and the fourth edge can see the old or the new value.
+A CONFIG beat writes the register at its address with bits of ``seq_data``. Bits outside the fields listed
+below are ignored, and a write to an address that is not listed has no effect. The register is loaded at
+the first rising edge of ``core_clk`` after the transfer edge and holds the new value from that edge. A
+CTRL action clears its flags and counters one edge later, at the second edge, and the timeout in use
+follows by the fourth edge. A response header that is checked between the first and the fourth edge can
+see the old or the new value.
 
 ========= =========== =========== ===================================================================
 Address   Name        Reset       Fields
@@ -179,7 +186,9 @@ Lane deskew
 Each lane has a bit slip ``s`` and a word delay ``d`` from the DESKEW register. Let ``L[n]`` be the lane's
 word in capture cycle n (bit 0 is the earliest bit on the wire). The slipped word is
 ``S[n] = ({L[n], L[n-1]} >> s)[7:0]``, and the deskewed word is ``S[n-d]``. The deskewed words of all 16
-lanes form one beat, which is written into the capture FIFO in every capture cycle.
+lanes form one beat, which is written into the capture FIFO in every capture cycle. The core side reads a
+beat from the FIFO in every core cycle in which it holds one, so the FIFO can overflow only while
+``core_clk`` runs slower than ``cap_clk``, never at the rated clocks. A beat that finds it full is dropped.
 
 Framing
 ~~~~~~~
@@ -242,12 +251,12 @@ Timeouts
 An armed entry times out in the first cycle in which its age is at or above the timeout in use, unless a
 packet of its tag is in progress. A packet is in progress from a header whose beats are counted until its
 last data beat has been checked, or until the framer enters hunt. UNEXPECTED and OVERRUN headers start no
-packet. A header or a data beat under check wins over both timeouts of its entry in that cycle. When a header and a timeout meet on one entry in one cycle, the
-header wins. A timed-out entry gives one TIMEOUT record, takes a new stamp, and keeps its count. The record carries
-the count when it is written, so beats of late packets that arrive before then are included. It
-becomes free when its TIMEOUT record has been written and either its count has reached 4 or its new age
-has reached the timeout again with no packet of its tag in progress. Until then the rotation cannot pass
-its tag.
+packet. A header or a data beat under check wins over both timeouts of its entry in that cycle. When a
+header and a timeout meet on one entry in one cycle, the header wins. A timed-out entry gives one TIMEOUT
+record, takes a new stamp, and keeps its count. The record carries the count when it is selected for the
+log, so beats of late packets that arrive before then are included. It becomes free when its TIMEOUT
+record has been selected and either its count has reached 4 or its new age has reached the timeout again
+with no packet of its tag in progress. Until then the rotation cannot pass its tag.
 
 The device must have sent every packet of a read before the read's tag can be freed, which is at the
 earliest twice the timeout after its stamp. A packet of an old read that comes later gives UNEXPECTED
@@ -267,7 +276,8 @@ Word    Bits     Field
 0       55:50    tag
 0       49:48    data beat index (MISCOMPARE), else 0
 0       47:32    lane fail bits (MISCOMPARE), else 0
-0       31:0     core cycles since the core reset ended, when the record was written
+0       31:0     core cycles from the end of the core reset to the start of the cycle in which
+                 the record was selected for the log
 1       63:0     see below
 2       63:0     see below
 ======= ======== =====================================================================
@@ -297,40 +307,43 @@ of that value over bits 8i+7 to 8i.
 Log and fail stream
 ~~~~~~~~~~~~~~~~~~~
 
-The log holds 256 records. At most one record is written in a cycle, in this order of priority:
-MISCOMPARE, header records (EARLY, LATE, UNEXPECTED, OVERRUN, STATUS and FRAMING, in arrival order),
-PROTOCOL, FIFO_OVERFLOW, TIMEOUT (the lowest tag first). The log has a single port, so a drain read uses a cycle in which no record is written.
-A PROTOCOL record that finds the previous one still waiting is lost and counted. A FIFO overflow that
-finds the previous one still waiting adds no record.
+The log holds 256 records. At most one record is selected for the log in a cycle, in this order of
+priority: MISCOMPARE, header records (EARLY, LATE, UNEXPECTED, OVERRUN, STATUS and FRAMING, in arrival
+order), PROTOCOL, FIFO_OVERFLOW, TIMEOUT (the lowest tag first). A record is written into the log in the
+cycle after the one in which it is selected, except across a BIST start (below). The log has a single
+port, so a drain read uses a cycle in which no record is written. A PROTOCOL record that finds the
+previous one still waiting is lost and counted. A FIFO overflow that finds the previous one still waiting
+adds no record.
 
 No header record is lost, because the header queue never holds more than two records:
 
-- A header record and a MISCOMPARE record both reach the record select four core cycles after their
-  beat is loaded into the FIFO output register. Two records that met there would come from one beat,
-  which is either a header or a data beat, so they never meet. While the log is in use a header record
-  is therefore written in the cycle in which it arrives, and the queue holds at most that one record.
+- A header record and a MISCOMPARE record both reach the record select four core cycles after their beat
+  is loaded into the FIFO output register. Two records that met there would come from one beat, which is
+  either a header or a data beat, so they never meet. While the log is in use a header record is therefore
+  selected in the cycle in which it arrives, and the queue holds at most that one record.
 - A BIST start takes the log only when every tag is free and no data beat is being compared, so no
-  MISCOMPARE record follows, and the framer drops every beat from the start on. Only the header records
-  of the beats loaded in the four cycles before the start can still arrive, and at most two of those
-  beats give one, because a header is followed by a data beat and a FRAMING record by the hunt. These
-  records, at most two, wait in the queue behind the record in the write register, if there is one.
-  After the BIST the write register's record is written first and keeps the time of the cycle in which
-  it was selected, before the start. The queued records follow in arrival order, one a cycle, with the
-  time at which they are written, in the first cycles after ``stat_bist_active`` falls. At most three
-  records detected before a start are therefore written after it, ahead of any later record.
+  MISCOMPARE record follows, and the framer drops every beat from the start on. Only the header records of
+  the beats loaded in the four cycles before the start can still arrive, and at most two of those beats
+  give one, because a header is followed by a data beat and a FRAMING record by the hunt. These records,
+  at most two, wait in the queue behind the record in the write register, if there is one. After the BIST
+  the write register's record is written first and keeps the time of the cycle in which it was selected,
+  before the start. The queued records follow in arrival order, one a cycle, with the time at which they
+  are selected, in the first cycles after ``stat_bist_active`` falls. At most three records detected
+  before a start are therefore written after it, ahead of any later record.
 
-A record that reaches the log while it holds 256 records counts one lost record and sets
-``stat_log_lost``. What is lost depends on ``CTRL.keep_first`` in the cycle in which the record reaches
-the log:
+A record that is to be written while the log holds 256 records counts one lost record and sets
+``stat_log_lost``. What is lost depends on ``CTRL.keep_first``, which is read in the cycle in which the
+record is to be written:
 
 - keep_first 0: the record is written over the oldest record, which is lost.
 - keep_first 1: the record is discarded. It is not written, and the records in the log keep their order.
   It makes way for the next record as a written record would, so record selection and priority are
   unchanged. A discarded record takes no cycle of the log, so a drain read can use that cycle.
 
-A record that reaches the log in the cycle that ends at the edge where keep_first is loaded follows the
-old value. The first record after a drain read has taken a full log down to 255 records
-is written and fills the log again.
+A CTRL beat transferred at edge E loads keep_first at the next edge. Outside a BIST, a record selected
+in a cycle that began before E therefore follows the old value, and a record selected from E on follows
+the new one. The first record after a drain read has taken a full log down to 255 records is written and
+fills the log again.
 
 The fail stream sends each record as three words, word 0 first, on ``fail_data``. A word moves on each
 rising edge at which ``fail_valid`` and ``fail_ready`` are both 1. ``fail_valid`` stays 1 and the word stays
@@ -379,18 +392,22 @@ Each lane has a 16-bit counter of compared data beats whose lane fail bit is 1. 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
-Hold each reset low for at least four cycles of its own clock and of the core clock.
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. A
+reset ends at the second rising edge of its own clock after its pin rises, when its synchronizer releases
+(the third if the pin rises close to an edge). Hold each reset low for at least four cycles of its own
+clock and of the core clock.
 
 ============ ===================================================================================
 Reset        Effect
 ============ ===================================================================================
-core_rst_n   Every tag becomes free, the rotation restarts at tag 0, the sequencer beats in flight, the log,
-             the output buffer, the lane counters, the lost-record counter and the sticky flags
-             are cleared, and the configuration registers take their reset values. The capture
-             FIFO is emptied on both sides. A running BIST stops, and a BIST run bit that is already
-             set starts no BIST after the reset. ``seq_ready`` and ``fail_valid`` are 0 until the reset
-             has ended. The deskew settings are then sent again and the framer hunts.
+core_rst_n   Every tag becomes free, the rotation restarts at tag 0, the sequencer beats in
+             flight, the log, the output buffer, the lane counters, the lost-record counter and
+             the sticky flags are cleared, and the configuration registers take their reset
+             values. The capture FIFO is emptied on both sides. A running BIST stops. A BIST run
+             bit that is 1 at the first core edge after the reset ends, whether it was set
+             before, during or just after the reset, is not taken as a request and must be
+             cleared and set again. ``seq_ready`` and ``fail_valid`` are 0 until the reset has
+             ended. The deskew settings are then sent again and the framer hunts.
 cap_rst_n    The deskew settings and delay lines in the capture domain and the capture FIFO on
              both sides are cleared. The framer enters hunt. The configuration registers send the
              deskew settings again after the reset ends, and the framer leaves hunt only after
@@ -406,8 +423,11 @@ and overflow toggle reach the core domain one stage later than that clear.
 TAP and memory BIST
 -------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 4'b0001. Data shifts in on
-``jtag_tdi`` and out on ``jtag_tdo``, least significant bit first.
+The TAP follows IEEE 1149.1 in its controller, its 4-bit instruction register, which captures 4'b0001,
+and its BYPASS and IDCODE registers. The block drives no chip pins, so it has no boundary-scan register
+and no EXTEST, SAMPLE or PRELOAD. ``jtag_tdo`` is driven in every state, and an update takes effect at the
+rising TCK edge that leaves Update-IR or Update-DR. Data shifts in on ``jtag_tdi`` and out on
+``jtag_tdo``, least significant bit first.
 
 ============= ====== ====== =========================================================================
 Instruction   Code   Bits   Data register
@@ -415,28 +435,38 @@ Instruction   Code   Bits   Data register
 IDCODE        4'h1   32     32'h1C0F1001, selected after Test-Logic-Reset
 BIST_CTRL     4'h2   1      [0] BIST run bit, loaded at Update-DR, captured as its current value
 BIST_STATUS   4'h3   16     snapshot: [10:0] memory fail bits, [11] done, [12] running, [13] started,
-                            [14] aborted, [15] 0
+                            [14] aborted, [15] 0. Setting the run bit clears started. A start sets
+                            started and clears done, aborted and the fail bits. Completion sets done,
+                            and an abort of a running BIST sets aborted. A request withdrawn before
+                            its start changes no other bit. The core reset clears every bit.
 SNAPSHOT      4'h4   1      Update-DR loads both snapshots from the core domain
 COUNTERS      4'h5   272    snapshot: lane i counter in [16i+15:16i], lost-record counter in [271:256]
 BYPASS        4'hF   1      every other code also selects BYPASS
 ============= ====== ====== =========================================================================
 
-A snapshot is loaded in one core cycle, within 100 ns of the Update-DR that requests it. Memory fail bit k
-is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7, and log macro ``word``\ (k-8) for k = 8
-to 10.
+A snapshot is loaded in one core cycle, within 100 ns of the Update-DR that requests it. It then holds
+until the next Update-DR of SNAPSHOT, through reads, other instructions, IR scans and Test-Logic-Reset.
+The core reset clears both snapshots. ``jtag_trst_n`` resets the toggle that each SNAPSHOT update flips,
+so after an odd number of updates it loads both once more.
+
+Memory fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7, and log macro
+``word``\ (k-8) for k = 8 to 10.
 
 Setting the BIST run bit requests a BIST. Clearing it, by a BIST_CTRL write, Test-Logic-Reset or
 ``jtag_trst_n``, aborts a BIST that is running and withdraws one that waits.
 
-A requested BIST starts only when every tag is free, no sequencer beat is on its way to the store, no
-data beat is being compared, and no read is half transferred. Beats of dropped packets do not delay it,
-and every beat loaded from the start on is dropped without a record. While it waits, the sequencer port accepts only beats
-1 to 3 of an accepted read. When it starts, the records in the log are discarded and counted as lost,
-while the output buffer still sends the records that it holds. Records detected but not yet written wait
-and are written into the log after the BIST. While it runs, ``seq_ready`` is 0 and the FIFO output is dropped. It runs March C- on
-all eleven memories and sets a fail bit for each memory that read a wrong value. When it completes or is
-aborted, the tag window, the rotation and the log restart empty and the framer hunts.
-A completed BIST sets done. A new run needs the run bit cleared and set again.
+A requested BIST starts only when every tag is free, no sequencer beat is on its way to the store, no data
+beat is being compared, and no read whose first beat was transferred, accepted or refused, still waits for
+beats 1 to 3. Beats of dropped packets do not delay it, and every beat loaded from the start on is dropped
+without a record. While it waits, the sequencer port accepts only beats 1 to 3 of a read whose first beat
+was transferred, accepted or refused. When it starts, the records in the log are discarded and counted as
+lost, while the output buffer still sends the records that it holds. Records detected but not yet written
+wait and are written into the log after the BIST. While it runs, ``seq_ready`` is 0 and the FIFO output is
+dropped. It runs March C- on all eleven memories and sets a fail bit for each memory that read a wrong
+value. On an idle unit it takes the memories at the sixth rising ``core_clk`` edge after the TCK edge that
+sets the run bit (the seventh if the synchronizer resolves late). A run that completes holds them for
+2,563 core cycles, 19.3 us at 133 MHz. When it completes or is aborted, the tag window, the rotation and
+the log restart empty and the framer hunts. A new run needs the run bit cleared and set again.
 
 Requests that meet
 ------------------
@@ -455,8 +485,8 @@ write to a full log, keep_first 0                           the oldest record is
 record reaching a full log, keep_first 1                    the record is discarded and counted, the log
                                                             keeps its records in order
 discarded record and drain read in one cycle                the drain read takes the cycle
-keep_first loaded as a record reaches a full log            a record in the cycle that ends at that edge
-                                                            follows the old value
+CTRL beat at edge E changes keep_first, the log is full     a record selected before E follows the old
+                                                            value, from E on the new one
 keep_first cleared while the log is full                    the next record overwrites the oldest
 one CTRL write sets stop_on_fail and status_no_stop, a      the record does not set ``seq_fail``: both
 STATUS record detected near the load edge                   bits are read in one cycle, and neither the
