@@ -27,12 +27,14 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --to
 }
 
 # Plusargs pass through, so +no_hold runs the reset without the held stage.
-"$work/obj/capture_reset_overflow" "$@" > "$work/run.log" 2>&1 || true
+status=0
+"$work/obj/capture_reset_overflow" "$@" > "$work/run.log" 2>&1 || status=$?
 grep -E "^CAPTURE RESET OVERFLOW" "$work/run.log" || true
-if ! grep -q "^CAPTURE RESET OVERFLOW PASS" "$work/run.log"; then
+if [ "$status" -ne 0 ] || grep -q "^CAPTURE RESET OVERFLOW FAIL" "$work/run.log" \
+    || ! grep -q "^CAPTURE RESET OVERFLOW PASS" "$work/run.log"; then
   if ! grep -q "^CAPTURE RESET OVERFLOW FAIL" "$work/run.log"; then
     tail -5 "$work/run.log"
-    echo "CAPTURE RESET OVERFLOW FAIL: no verdict in $work/run.log"
+    echo "CAPTURE RESET OVERFLOW FAIL: exit status $status, no verdict in $work/run.log"
   fi
   exit 1
 fi
