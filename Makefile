@@ -42,6 +42,7 @@ route: $(ROUTED)
 final: $(FINAL)
 
 include eco/eco.mk
+include eco/overflow/overflow.mk
 
 # STAMPS
 # A stamp holds the hash of its stage's inputs and is rewritten only when that hash
@@ -161,19 +162,19 @@ timing: FORCE
 # slack and 37 ps more hold slack at the slow corner (run 017).
 # Port delays count from the register nearest each corner's mean clock arrival (run 026),
 # so every constraint file holds for its own corner only.
-# The defaults hand off release 1.4, the ECO's layout.
+# The defaults hand off release 1.4.1, the second ECO's layout.
 # make handoff HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS=... HANDOFF_SPARES=... HANDOFF=...
 HANDOFF ?= build/handoff
-HANDOFF_DB ?= $(ECO_DB)
-HANDOFF_DEF ?= $(ECO_DEF)
-HANDOFF_GDS ?= $(ECO_FINAL)
-HANDOFF_SPARES ?= $(ECO_SPARES)
+HANDOFF_DB ?= $(OVERFLOW_DB)
+HANDOFF_DEF ?= $(OVERFLOW_DEF)
+HANDOFF_GDS ?= $(OVERFLOW_FINAL)
+HANDOFF_SPARES ?= $(OVERFLOW_SPARES)
 HANDOFF_THREADS := 4
 VIEW_CORNERS := slow typ fast
 HANDOFF_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)"
 HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
 
-.PHONY: handoff handoff-lef handoff-sdc handoff-timing handoff-liberty signoff signoff-1.3
+.PHONY: handoff handoff-lef handoff-sdc handoff-timing handoff-liberty signoff signoff-1.4 signoff-1.3
 handoff: $(HANDOFF_GDS)
 	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_SPARES); do test -r $$file || { echo "cannot read $$file"; exit 1; }; done
 	@mkdir -p $(HANDOFF)
@@ -231,19 +232,33 @@ handoff-liberty:
 	    --sram $(SRAM_DIR) --macros "$(MACROS)" --threads $(HANDOFF_THREADS)
 
 # SIGN-OFF
-# Release 1.4: the layout of release 1.3 from RTL to GDS, the metal-only ECO on it, the
-# sign-off command on the ECO's layout, then the checks of our own on that layout and on
-# the patched sources. make signoff-1.3 signs off release 1.3's own layout. Every step
-# runs, each failure is noted, and the target fails at the end if any step did. The
-# sequencer inputs still carry release 1.3's hold delay cells, which a metal-only ECO
-# cannot remove, so port-inputs is run and recorded but does not decide the sign-off.
-# Only the line that calls make holds $(MAKE), so make -n runs nothing else.
+# Release 1.4.1: the layout of release 1.3 from RTL to GDS, release 1.4's metal-only ECO
+# on it, the overflow ECO on that, the sign-off command on the last layout, then the
+# checks of our own on that layout and on the twice-patched sources. make signoff-1.4 and
+# make signoff-1.3 sign off the earlier releases. Every step runs, each failure is noted,
+# and the target fails at the end if any step did. The sequencer inputs still carry
+# release 1.3's hold delay cells, which a metal-only ECO cannot remove, so port-inputs is
+# run and recorded but does not decide the sign-off. Only the line that calls make holds
+# $(MAKE), so make -n runs nothing else.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps check-dead-cells check-spares
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+OVERFLOW_RUN := build/signoff/$(DESIGN)-overflow
+OVERFLOW_CHECKS = CHECK_DEF=$(OVERFLOW_DEF) SIGNOFF_RUN=$(OVERFLOW_RUN) SPARE_LIST=$(OVERFLOW_SPARES) SPARE_RELEASED=$(ECO_SPARES)
+signoff: $(OVERFLOW_FINAL) overflow-src overflow-synth
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN)-overflow.toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
+	for check in $(OWN_CHECKS) check-overflow-nets; do $(MAKE) --no-print-directory $$check $(OVERFLOW_CHECKS) || echo $$check >> $(SIGNOFF_FAILED); done
+	cd $(OVERFLOW_SRC) && BUILD_DIR=$(CURDIR)/$(OVERFLOW_BUILD)/tb tests/stop_latency.sh || echo stop_latency >> $(CURDIR)/$(SIGNOFF_FAILED)
+	cd $(OVERFLOW_SRC) && BUILD_DIR=$(CURDIR)/$(OVERFLOW_BUILD)/tb bash tests/capture_reset_overflow.sh || echo capture_reset_overflow >> $(CURDIR)/$(SIGNOFF_FAILED)
+	cd $(OVERFLOW_SRC) && BUILD_DIR=$(CURDIR)/$(OVERFLOW_BUILD)/tb $(CURDIR)/tools/reset_xcheck.sh || echo reset_xcheck >> $(CURDIR)/$(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory port-inputs SIGNOFF_RUN=$(OVERFLOW_RUN) RUN_NAME=$(DESIGN)-overflow || echo "port-inputs fails, as release 1.3 did: recorded, not required"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: `cat $(SIGNOFF_FAILED)`"; exit 1; fi
+	@echo "sign-off and own checks passed"
+
 ECO_RUN := build/signoff/$(DESIGN)-eco
 ECO_CHECKS = CHECK_DEF=$(ECO_DEF) SIGNOFF_RUN=$(ECO_RUN) SPARE_LIST=$(ECO_SPARES) SPARE_RELEASED=$(ECO_START_SPARES)
-signoff: $(ECO_FINAL) $(ECO_DESIGN) eco-synth
+signoff-1.4: $(ECO_FINAL) $(ECO_DESIGN) eco-synth
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(DESIGN)-eco.toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	for check in $(OWN_CHECKS) check-tapped-nets; do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || echo $$check >> $(SIGNOFF_FAILED); done

@@ -27,10 +27,11 @@ ci-model:
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
-# Release 1.4's patched RTL, model and testbench
-ci-eco-bench: $(ECO_DESIGN)
-	cd $(ECO_SRC) && python3 -m pytest -q model/
-	signoff run signoff/$(DESIGN)-eco.toml --only lock,design,bench,coverage,mutants
+# Release 1.4.1's twice-patched RTL, model and testbench, and its capture reset test
+ci-eco-bench: $(OVERFLOW_DESIGN) $(OVERFLOW_CASES)
+	cd $(OVERFLOW_SRC) && python3 -m pytest -q model/
+	signoff run signoff/$(DESIGN)-overflow.toml --only lock,design,bench,coverage,mutants
+	cd $(OVERFLOW_SRC) && BUILD_DIR=$(CURDIR)/$(OVERFLOW_BUILD)/tb bash tests/capture_reset_overflow.sh
 
 # Constraints and taps on the placed design, before any routing
 ci-early:

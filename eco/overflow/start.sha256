@@ -1,0 +1,1 @@
+0851a3c7643dbb72c71217174dc915ec43c9de84d791dbd7fe050e42b49ae471

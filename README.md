@@ -11,6 +11,12 @@ data and masks, three single-port SRAMs for the fail log, a memory BIST and a JT
 
 ## Status
 
+This commit builds release 1.4.1: release 1.4 with the capture FIFO's overflow toggle taken
+through a third synchronizer stage, as a metal-only ECO on release 1.4's database
+(`eco/overflow/`, `signoff/cowfish_tcu-overflow.toml`). `make signoff` signs it off, `make
+signoff-1.4` and `make signoff-1.3` the releases under it, and `make handoff` hands it off. Its
+figures stand in the README of main. The rest of this file is release 1.3's.
+
 Release 1.3 is commit bc90c3e (tag `release-1.3`), checked by run [signoff-9](runs/signoff-9.rst), a
 whole `make signoff` from a clean clone: the layout from the RTL, SIGNOFF PASS in every group that
 applies, the lock included, and every check of the project's own. Nothing stands in `signoff/pending`.
