@@ -73,6 +73,13 @@ proc beside_stack {x y} {
     return [expr {$left - $step}]
 }
 
+# A buffer or inverter that repair inserted, which carries no synthesis name
+proc repair_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return 0 }
+    expr {![regexp {^_[0-9]+_$} [$inst getName]]}
+}
+
 proc reset_tree {clock sync prefix} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -83,33 +90,56 @@ proc reset_tree {clock sync prefix} {
     # loads, and the capture reset one of over 40 (run 035, r3), so each is built here as a
     # tree of at most eight loads a net, from the synchronizer's output towards its loads,
     # before that repair runs.
+    # A reset pin counts for the highest net of its own polarity above the buffers and
+    # inverters that repair inserted on its way, since the repair at the floorplan may
+    # already have split a reset into nets of eight, with buffers or inverter pairs. Only
+    # cells without a synthesis name (_N_) are climbed, so the nets that synthesis made
+    # stay the roots.
     set counts {}
     foreach inst [$block getInsts] {
         set reset [$inst findITerm RESET_B]
         if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
         if {[clock_source $inst] ne $clock} continue
-        dict incr counts [[$reset getNet] getName]
+        set net [$reset getNet]
+        set top $net
+        set inverted 0
+        while {1} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {![repair_buffer $cell]} break
+            set input [[$cell findITerm A] getNet]
+            if {$input eq "NULL"} break
+            set net $input
+            if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} { set inverted [expr {!$inverted}] }
+            if {!$inverted} { set top $net }
+        }
+        dict incr counts [$top getName]
     }
     if {![dict size $counts]} { utl::error FLW 990 "no $clock flop has a reset net" }
     set root [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
     if {[net_driver $root] eq "NULL"} { utl::error FLW 991 "the $clock reset net [$root getName] has no driver" }
 
-    # Buffers that synthesis left on the net are taken out, so that their loads join the tree.
-    set pending [list $root]
+    # Buffers that synthesis left on the net, and the buffers and inverter pairs of repair,
+    # are taken out, so that their loads join the tree.
+    set pending [list [list $root 0]]
     set sinks {}
     set earlier {}
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net inverted
         set pending [lrange $pending 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || ([string match sg13g2_inv_* $master] && [repair_buffer $inst])} {
                 lappend earlier $inst
-                set output [[$inst findITerm X] getNet]
-                if {$output ne "NULL"} { lappend pending $output }
+                set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+                set flip [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
+                if {$output ne "NULL"} { lappend pending [list $output $flip] }
                 continue
             }
+            if {$inverted} { utl::error FLW 989 "[$inst getName] takes the $clock reset inverted" }
             lappend sinks $iterm
         }
     }
@@ -117,7 +147,7 @@ proc reset_tree {clock sync prefix} {
         if {[$iterm getNet] ne $root} { $iterm connect $root }
     }
     foreach inst $earlier {
-        set output [[$inst findITerm X] getNet]
+        set output [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
         odb::dbInst_destroy $inst
         if {$output ne "NULL"} { odb::dbNet_destroy $output }
     }
