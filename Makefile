@@ -244,7 +244,9 @@ handoff-liberty:
 OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps check-dead-cells check-spares
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 OVERFLOW_RUN := build/signoff/$(DESIGN)-overflow
-OVERFLOW_CHECKS = CHECK_DEF=$(OVERFLOW_DEF) SIGNOFF_RUN=$(OVERFLOW_RUN) SPARE_LIST=$(OVERFLOW_SPARES) SPARE_RELEASED=$(ECO_SPARES)
+# The spare groups are counted against release 1.3's list, the one that was laid out:
+# groups that release 1.4 opened are then seen whole, with the cells of both ECOs taken.
+OVERFLOW_CHECKS = CHECK_DEF=$(OVERFLOW_DEF) SIGNOFF_RUN=$(OVERFLOW_RUN) SPARE_LIST=$(OVERFLOW_SPARES) SPARE_RELEASED=$(ECO_START_SPARES)
 signoff: $(OVERFLOW_FINAL) overflow-src overflow-synth
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(DESIGN)-overflow.toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
