@@ -6,10 +6,11 @@ on three asynchronous clocks (core 133 MHz, capture 125 MHz, TCK up to 20 MHz), 
 TopMetal1 taps and leaves TopMetal2 to the chip. These notes give what the chip top needs to place,
 supply, clock, time and test it.
 
-The tables come from run signoff-10, the whole sign-off run of release 1.4 (commit f7169c3), and every
-figure names the run that made it. Release 1.4 is a metal-only ECO on release 1.3, the taped-out layout
-with keep-first in the source and spare cell groups (below). Tables marked *generated* are written by
-``checks/integration_tables.py`` from one sign-off run, and one call refreshes them all::
+The tables come from run signoff-11, the whole sign-off run of release 1.4.1 (commit 93ab0c3), and every
+figure names the run that made it. Release 1.4.1 is a metal-only ECO on release 1.4, itself a metal-only
+ECO on release 1.3, the taped-out layout with keep-first in the source and spare cell groups (below).
+Tables marked *generated* are written by ``checks/integration_tables.py`` from one sign-off run, and one
+call refreshes them all::
 
    make integration-doc SIGNOFF_RUN=build/signoff/NAME RUN_NAME=NAME
 
@@ -19,9 +20,9 @@ the typical Liberty and the SRAMs' typical tables, so they are estimates.
 Changes in release 1.5
 ----------------------
 
-Release 1.5 is a new layout from the RTL, with release 1.4's CTRL[4] ``status_no_stop`` in the source
-and its behaviour unchanged. It is not yet signed off, and these notes still hand off release 1.4.
-For the chip top, release 1.5 will change the following:
+Release 1.5 is a new layout from the RTL, with release 1.4's CTRL[4] ``status_no_stop`` and release
+1.4.1's third overflow stage in the source, and their behaviour unchanged. It is not yet signed off, and
+these notes hand off release 1.4.1. For the chip top, release 1.5 will change the following:
 
 - The ports, pins, pin shapes, pin order, outline, supply taps, clocks, modes and port budgets are those
   of 1.4. No LEF abstract of 1.5 has been written yet.
@@ -37,6 +38,24 @@ For the chip top, release 1.5 will change the following:
 - The core and capture resets are planned trees, every load at one depth from its synchronizer.
 - Every cell, wire and mask is new, and so are the netlist, parasitics, timing views, GDS and spare list.
   The spare list again names every cell of the 92 groups, and test patterns must be generated again.
+
+Changes in release 1.4.1
+------------------------
+
+Release 1.4.1 is a metal-only ECO on release 1.4. The capture FIFO's overflow toggle crosses to the core
+clock through three stages, one more than the capture reset's clear, so that a capture reset after a FIFO
+overflow logs no FIFO_OVERFLOW record, sets no flag and stops nothing (interface note, resets). Nothing
+else in the function changes. For the chip top:
+
+- No port, pin, pin shape, pin order, outline, supply tap, clock, mode, port budget or view format
+  changes. The LEF abstract is that of 1.3.
+- The revision remakes the masks of Metal1 to Metal5 and Via1 to Via4 again. Every cell, fill and tap
+  cell keeps its place, and TopVia1 and above keep every shape.
+- The netlist, parasitics, timing views and GDS are new and must be taken from this release. The third
+  stage is spare flop ``spare_g18_flop0`` in its place on scan chain 10, so the chains keep their
+  lengths and order, but test patterns must be generated again.
+- The spare list, ``cowfish_tcu.spares``, no longer names ``spare_g18_flop0`` (1,547 cells, 88 whole
+  groups of 92). The ECO abandoned no cell.
 
 Changes in release 1.4
 ----------------------
@@ -117,11 +136,11 @@ stream, status, TAP, test pins, core clock and core reset on the south edge. The
 that feed store slice k stand opposite that slice, slice 0 lowest, and lanes 4k to 4k+3 stand opposite
 it on the east edge. The tables give the order, in runs of one bus, with the first and last pin centres
 along the edge. Every pin is listed by ``checks/pin_order.py`` in ``reports/pin_order.csv``. The order
-fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-10 pin for pin.
+fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-11 pin for pin.
 
 .. generated pins: begin
 
-.. table:: West edge, 283 pins in order of rising y, run signoff-10 (generated)
+.. table:: West edge, 283 pins in order of rising y, run signoff-11 (generated)
 
    ======= ============================== =========== ========= ==========
    Order   Pins                           From y (um) To y (um) Pitch (um)
@@ -138,7 +157,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-1
    251-282 seq_data[96] to seq_data[127]  2068.92     2107.98   1.26
    ======= ============================== =========== ========= ==========
 
-.. table:: East edge, 130 pins in order of rising y, run signoff-10 (generated)
+.. table:: East edge, 130 pins in order of rising y, run signoff-11 (generated)
 
    ====== =============================== =========== ========= ==========
    Order  Pins                            From y (um) To y (um) Pitch (um)
@@ -148,7 +167,7 @@ fixed at RTL freeze (``runs/pin_order.csv``) matched the layout of run signoff-1
    66-129 lane_data[64] to lane_data[127] 1660.26     2107.56   2.52
    ====== =============================== =========== ========= ==========
 
-.. table:: South edge, 113 pins in order of rising x, run signoff-10 (generated)
+.. table:: South edge, 113 pins in order of rising x, run signoff-11 (generated)
 
    ====== ========================================================================================= =========== ========= ==========
    Order  Pins                                                                                      From x (um) To x (um) Pitch (um)
@@ -172,7 +191,7 @@ Each rail enters at five TopMetal1 taps on the north-south centre line, the bloc
 
 .. generated taps: begin
 
-.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-10 (generated)
+.. table:: Supply taps, centres from the die's south-west corner, die 1,506.72 x 2,260.44 um, run signoff-11 (generated)
 
    ==== ========= ======= ================================================= =============
    Rail Layer     x (um)  y (um)                                            Size (um)
@@ -198,7 +217,7 @@ from the currents of the sign-off IR analysis.
 
 .. generated supply: begin
 
-.. table:: Static IR drop at 127.4 mW, run signoff-10, estimate (generated)
+.. table:: Static IR drop at 127.4 mW, run signoff-11, estimate (generated)
 
    ==== ========= =========== ================== =====================================
    Rail Drop (mV) At peak (%) At 1.25 x peak (%) Worst at (um)
@@ -207,13 +226,13 @@ from the currents of the sign-off IR analysis.
    VSS  2.77      0.231       0.288              clkbuf_4_5__f_cap_clk (1469.7, 779.0)
    ==== ========= =========== ================== =====================================
 
-.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-10, estimate (generated)
+.. table:: Supply EM, worst ratio to the derated limit by layer, run signoff-11, estimate (generated)
 
    ================================ ======= ===== ===========================================================
    Layer                            Items   Worst Where
    ================================ ======= ===== ===========================================================
    Metal1                           247,940 0.68  VDD 0.1 mA over 0.44 um at (1343.0, 782.5)
-   Metal1 rail current in cell pins 85,641  0.67  VSS 0.1 mA beside clkbuf_leaf_11__00889_ at (1373.4, 778.7)
+   Metal1 rail current in cell pins 85,638  0.67  VSS 0.1 mA beside clkbuf_leaf_11__00889_ at (1373.4, 778.7)
    Metal1 rails, line model         9,392   0.62  VSS 95.8 uA from the west over 33.8 um at (1141.2, 1232.3)
    Metal4 macro pins                16,972  0.73  VSS 1.4 mA over 2.81 um at (772.0, 269.9)
    Metal5                           99,891  0.67  VSS 0.6 mA over 1.38 um at (760.4, 274.1)
@@ -255,7 +274,7 @@ SRAMs' clock pins are taken from a level of the core tree about 0.6 ns ahead of 
 
 .. generated clocks: begin
 
-.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-10 (generated)
+.. table:: Clock insertion delay from the pin (ns), functional mode, run signoff-11 (generated)
 
    ======== ====== ===== ===== ===== ===== ===== ===============
    Clock    Corner Flops Mean  Min   Max   Skew  SRAM clock pins
@@ -281,7 +300,7 @@ spread of that row.
 
 .. generated ports: begin
 
-.. table:: Clock arrival at the port registers (ns from the pin), run signoff-10 (generated)
+.. table:: Clock arrival at the port registers (ns from the pin), run signoff-11 (generated)
 
    ======== =================== ======= ========= ============== ============== ============== ==============
    Clock    Interface           Ports   Registers Slow           Slow from mean Fast           Fast from mean
@@ -380,7 +399,7 @@ its instruction register is 4 bits wide.
 #. Clear the run bit and set it again for another run. Clearing it during a run aborts the BIST.
 
 Fail bit k is store macro ``exp``\ k for k = 0 to 3, ``msk``\ (k-4) for k = 4 to 7 and log macro
-``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-10 the testbench read done 22.2 us after
+``word``\ (k-8) for k = 8 to 10. On the netlist of run signoff-11 the testbench read done 22.2 us after
 the run bit, with no memory failed. That time includes the start, the run of 19.3 us at 133 MHz (interface
 note, TAP and memory BIST) and the testbench's polling over the TAP, which takes a snapshot and scans
 BIST_STATUS after every 40 idle TCK cycles. When the BIST starts, the records in the log are discarded and
@@ -391,7 +410,7 @@ Scan from the chip's pins
 
 Every flop outside the TAP is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 10
 are clocked by ``core_clk`` and chains 11 to 15 by ``cap_clk``, so no chain crosses a clock. In run
-signoff-10 the core chains held 426 to 431 flops and the capture chains 388 to 389, spare flops included.
+signoff-11 the core chains held 426 to 431 flops and the capture chains 388 to 389, spare flops included.
 
 - Set ``test_mode`` to 1 for the whole test. It forces every clock gate open and bypasses every reset
   synchronizer.
@@ -404,14 +423,14 @@ signoff-10 the core chains held 426 to 431 flops and the capture chains 388 to 3
 
 Only shift is timed. Capture cycles (``test_mode`` at 1 and ``scan_en`` at 0) have no mode of their
 own, so their timing is not checked. The scan shift simulation through every chain passed on the netlist
-of run signoff-10, with the three spare flops that release 1.4 uses in place.
+of run signoff-11, with the four spare flops that releases 1.4 and 1.4.1 use in place.
 
 Timing at hand-off
 ------------------
 
 .. generated timing: begin
 
-.. table:: Worst slack (ns), extracted parasitics, run signoff-10 (generated)
+.. table:: Worst slack (ns), extracted parasitics, run signoff-11 (generated)
 
    ===== =============== ====== =========== ====== ==========
    Mode  Corner          Setup  Setup group Hold   Hold group
@@ -424,7 +443,7 @@ Timing at hand-off
    bist  fast_1p32V_m40C +1.764 core_clk    +0.090 cap_clk
    ===== =============== ====== =========== ====== ==========
 
-Run signoff-10 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
+Run signoff-11 ran every sign-off group, with the verdict PASS. The group path delay holds the bounded crossings and reset paths.
 
 .. generated timing: end
 
@@ -433,13 +452,13 @@ The full paths are in ``reports/timing.rpt``.
 ``make handoff-timing`` reads the handed-off netlist, SPEF and constraints in a fresh timing session, one
 mode and corner a session, and compares every endpoint with the sign-off run. Each constraint file counts
 its port delays from the register nearest that corner's mean clock arrival, as the sign-off does, so it
-holds only with its own corner's Liberty and SPEF. On the views of run signoff-10 every endpoint gave the
+holds only with its own corner's Liberty and SPEF. On the views of run signoff-11 every endpoint gave the
 sign-off's slack in all three modes at the slow, typical and fast corners (72 worst slacks, every one
 0.0 ps off).
 
 The timing views are written with the sign-off timing's choice of arc at cells with conditional arcs
 (run 028). With one input transition at every port they agree with flat timing within 5 ps at every
-port (``make handoff-timing`` on run signoff-10; worst 2.7 ps, at ``scan_out[0]``). With the signed-off
+port (``make handoff-timing`` on run signoff-11; worst 2.7 ps, at ``scan_out[0]``). With the signed-off
 drivers the view lumps a port's wire, and the wire of the clock pins that time it, on the pin. The check
 bounds that only at ports with under 20 fF there, and since release 1.3 no port is under it: the
 ``core_clk`` pin carries 38.5 fF in the slow view, since the tree's root buffer is a buf_16 115 um from
@@ -478,4 +497,5 @@ A metal-only ECO is made on the final database as follows:
 Release 1.4 is the first such ECO. It used groups g37, g76 and g28 (``eco/connections.txt``), and the
 reach from a logic cell to the nearest group left whole is now 286.9 um. The cells that it left in those
 three groups stay tied and on the spare list, and the nearest whole groups to the configuration decode
-and the stop flag are now g03, g53 and g62.
+and the stop flag are now g03, g53 and g62. Release 1.4.1 used one flop of group g18 (``eco/overflow/connections.txt``),
+so 88 groups of 92 are whole, and the reach stays 286.9 um (run signoff-11).

@@ -57,7 +57,7 @@ signoff-8,2026-12-21,24cec77,signoff,0.766,0.000,0.074,,0,682706,33157,release 1
 032-a,2026-12-21,c01b81e,signoff-partial,0.406,,0.087,828,0,710174,34798,release 1.3 from source with 92 spare groups (worst reach 193.9 um) and the dead-cell sweep (0 removed); routed-stage ECO setup margin 0.2 ns; size structure equiv crossings clocks slack electrical placement pass; three tag-window paths under 0.5 ns
 032-b,2026-12-21,f70e9ca,signoff-partial,0.614,,0.083,828,0,,,as 032-a with the ECO's setup margin at 0.6 ns: 646 cells changed; slack electrical pass
 032-c,2026-12-21,4a9c497,signoff-partial,0.970,,0.090,828,0,,,as 032-a with the ECO's setup margin at 0.75 ns: 1096 cells changed; slack electrical pass; worst paths at the sequencer inputs
-signoff-9,2026-12-21,bc90c3e,signoff,0.970,0.000,0.090,828,0,713440,35087,release 1.3: layout from the RTL with keep-first in the source and 92 spare groups; SIGNOFF PASS from a clean clone (30 groups with the lock) and every own check passes (dead cells none, worst spare reach 193.9 um); --release gives SIGNOFF PASS (31 groups); make handoff and make handoff-timing pass (no port short enough for the drivers' bound)
+signoff-9,2026-12-21,bc90c3e,signoff,0.970,0.000,0.090,828,0,713440,35087,release 1.3: layout from the RTL with keep-first in the source and 92 spare groups; SIGNOFF PASS from a clean clone (30 groups with the lock) and every own check passes (dead cells none; worst spare reach 193.9 um); --release gives SIGNOFF PASS (31 groups); make handoff and make handoff-timing pass (no port short enough for the drivers' bound)
 033-a,2026-12-21,6e1071f,signoff-partial,0.970,,0.090,,,,,release 1.4 metal-only ECO on release 1.3: 46 pins moved on spare groups g37 g76 g28 and 40 nets routed with the other 35179 held; lock design frozen equiv electrical slack pass; 0 cells added removed moved or resized; 40 nets rerouted
 033-b,2026-12-21,6e1071f,signoff-partial,,,,,0,713440,,same layout: drc lvs antenna routing placement macros grid crossings clocks size structure rtl frozen pass
 033-c,2026-12-21,35374a5,signoff-partial,,,,,,,,same layout with the STATUS bench phase: bench coverage mutants gatesim power ir corners parasitics sdc constrained exceptions pass; 127.44 mW; IR 0.23%; faults 3 of 5 (a status_no_stop left out of the reset and a TIMEOUT next to a STATUS record survive); 5 of 5 at 7331621 with the reset mutant moved to the reset check and a PROTOCOL one added
@@ -68,4 +68,6 @@ signoff-10,2026-12-21,f7169c3,signoff,0.970,0.000,0.090,,0,713440,35087,release 
 035-r4,2026-12-21,158694e,signoff-partial,0.572,,-0.007,1284,,,,capture reset a planned tree and the synchronizer paths held; electrical and clocks pass; core flops -0.198 to +0.253 ns; reset loads all 11 cells deep; recovery at or above 1.4's; removal -0.007 ns at the capture synchronizer in shift; SRAM 0.270 to 0.899 ns
 035-r5,2026-12-21,c05566e,route,,,,1284,1942,,,r4 with SRAM clock buffers sized on the extracted wires in the routed-stage ECO; the trunk check still failed after twelve rounds and one detailed route left 1942 violations; the sizing step left out
 035-r6,2026-12-21,c05566e,route,,,,,,,,first release run from a clean clone: the routed-stage ECO stopped with the clock trunk check still failing after twelve rounds
-035-r7,2026-12-21,f247581,route,,,,,,,,second release run from a clean clone with twenty rounds allowed: stopped the same way after twenty, one to three gated capture-clock trunks a round from round 13
+035-r7,2026-12-21,f247581,route,,,,,,,,second release run from a clean clone with twenty rounds allowed: stopped the same way after twenty; one to three gated capture-clock trunks a round from round 13
+036-a,2026-12-22,33f2dab,signoff-partial,0.970,,0.090,,,,,release 1.4.1 metal-only ECO on release 1.4: spare_g18_flop0 as the overflow toggle's third stage; 4 pins moved and 5 nets routed with the other 35214 held; crossings frozen equiv electrical slack pass; goals wanted the bench and size figures that the partial run did not make
+signoff-11,2026-12-22,93ab0c3,signoff,0.970,0.000,0.090,,0,713440,35087,release 1.4.1: metal-only ECO on release 1.4 (third stage of the overflow toggle's synchronizer on spare_g18_flop0; 0 cells added removed moved or resized; 5 nets rerouted); make signoff --record at 9d9d0c0 from a clean clone on a new machine: SIGNOFF PASS (31 groups with the lock and the frozen table) and every own check passes (capture reset test included; port-inputs recorded as in 1.3); --release at 93ab0c3 gives SIGNOFF PASS (32 groups); make handoff and make handoff-timing pass

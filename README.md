@@ -15,44 +15,53 @@ DEF (run 035).
 
 ## Status
 
-Release 1.4 is still the released database: commit f7169c3 (tag `release-1.4`), checked by run
-[signoff-10](runs/signoff-10.rst), with SIGNOFF PASS in every group that applies, the lock and the
-[frozen] table included, every check of the project's own that release 1.3 passed, `--release`, `make
-handoff` and `make handoff-timing`. The table below is that release's. A clone of f7169c3 with an empty
-`build/` rebuilt its ECO DEF with signoff-10's checksum (0851a3c7...e471) and the 1.3 DEF under it with
-signoff-9's (d2876848...a008) on 2026-12-21. Earlier releases rebuild from their tags (below).
+Release 1.4.1 is the released database: commit 93ab0c3, checked by run
+[signoff-11](runs/signoff-11.rst). That run is a whole `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit 9d9d0c0 with an empty `build/` on a new machine, then `--release`, `make handoff` and
+`make handoff-timing` on the same clone pulled to 93ab0c3, which adds only the records and a picture. It
+rebuilt release 1.3 from the RTL with the taped-out checksum (d2876848...a008), release 1.4's ECO on it
+with signoff-10's (0851a3c7...e471) and release 1.4.1's ECO on that (5cad8dde...b2bc), and gave SIGNOFF
+PASS in every group that applies, the lock and the [frozen] table included, every check of the project's
+own that release 1.4 passed and the capture reset test, and passed `--release`, `make handoff` and `make
+handoff-timing`. Main's history holds the commit: `git checkout 93ab0c3` and `make signoff` there sign
+it off again, and `make handoff` hands it off. The table below is release 1.4.1's.
+
+Release 1.4.1 is release 1.4 with the capture FIFO's overflow toggle taken to the core clock through
+three stages, so that a capture reset after a FIFO overflow logs no FIFO_OVERFLOW record, sets no flag
+and stops nothing ([section below](#release-141-no-overflow-report-from-a-capture-reset)).
 
 Release 1.5, the spin with 1.4's function in the source and clock, reset and port inputs built for the
 hand-off, is not signed off. Both of its release runs, whole `make signoff` runs from clean clones of
 commits c05566e and f247581, stopped in the routed-stage ECO with clock trunks still tapered after
 twelve and twenty rounds of rerouting. Main has since added a trunk check after the ECO's later rounds
-(commit c3ee97f), which has not been run. The state of 1.5 is in its
-section below, and its open items stand in `signoff/pending`.
+(commit c3ee97f), which has not been run. The state of 1.5 is in its section below, and its open
+items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.970 ns, shift +5.537 ns | signoff-10 | met |
-| hold, every mode, fast corner | no violation | +0.090 ns | signoff-10 | met |
-| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.23% (worst rail) at 127.4 mW | signoff-10 | met |
-| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.73 (Metal4 macro pin); Metal1 0.68, Metal5 0.67, TopVia1 0.19 | signoff-10, `make check-em` | met |
-| clock trunks on a double rule | every net above the leaf drivers | 695 of 695 trunk nets | signoff-10, `make check-trunks` | met |
-| stop-on-fail | at most 9 core cycles | 7 cycles, with `status_no_stop` at 0 and at 1 | signoff-10, `tests/stop_latency.sh` | met |
-| compare rate, workload run | at least 99% | 99.98% | signoff-10 | met |
-| keep-first drain at the heaviest load | one record every 3 core cycles | every 3 cycles | signoff-10 | met |
-| outline and utilization | 3:2 at 53%, fixed at RTL freeze | die 1,506.72 x 2,260.44 um, 53.2%, 33,539 logic cells and 1,548 spare cells placed | signoff-10, `make cell-classes` | met |
-| metal-only ECO | no cell added, removed, moved or resized; TopVia1 and above unchanged | 0, 0, 0, 0; 40 nets rerouted against a goal of 48; Metal1 to Metal5 and Via1 to Via4 changed | signoff-10 ([frozen], goals) | met |
-| ECO start | the taped-out DEF of signoff-9 | SHA-256 d2876848...a008 | signoff-10, `make eco-start` | met |
-| DRC and LVS | clean | 0 markers, LVS pass | signoff-10 | met |
-| scan shift and BIST on the final netlist | pass | 16 chains intact with the used spare flops; BIST done, no memory failed | signoff-10, `make check-scan check-bist-netlist` | met |
-| four-state reset | no control output or STATUS stop state unknown | pass | signoff-10, `tools/reset_xcheck.sh` | met |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines and branches 100% (one exclusion); 29 of 30 and 19 of 20; 5 of 5 ECO faults | signoff-10 | met |
-| tapped nets | at most 8 loads on every net that the ECO touched | 40 nets, at most 8 | signoff-10, `make check-tapped-nets` | met |
-| spare groups after the ECO | recorded, not held to 200 um | 89 whole groups of 92, worst reach 286.9 um | signoff-10, `make check-spares` | recorded |
-| no dead cells | no placed cell without a load but spares, fill, ties and diodes | none | signoff-10, `make check-dead-cells` | met |
-| sequencer inputs | no delay cell (design review M3: recorded, not required) | 281 of 281 carry one, as in 1.3 | signoff-10, `make port-inputs` | open |
+| setup, every mode, slow corner, 5% OCV | no violation | func and bist +0.970 ns, shift +5.537 ns | signoff-11 | met |
+| hold, every mode, fast corner | no violation | +0.090 ns | signoff-11 | met |
+| static IR drop at the peak workload | 1.6% a rail (2% at 1.25 x peak) | 0.23% (worst rail) at 127.4 mW | signoff-11 | met |
+| supply EM at 1.25 x peak, 125 C, ten years | 35% of the LEF DC limit | worst 0.73 (Metal4 macro pin); Metal1 0.68, Metal5 0.67, TopVia1 0.19 | signoff-11, `make check-em` | met |
+| clock trunks on a double rule | every net above the leaf drivers | 695 of 695 trunk nets | signoff-11, `make check-trunks` | met |
+| stop-on-fail | at most 9 core cycles | 7 cycles, with `status_no_stop` at 0 and at 1 | signoff-11, `tests/stop_latency.sh` | met |
+| no overflow report from a capture reset | no FIFO_OVERFLOW record, flag or stop | none with `capture_up`'s crossing held one edge behind | signoff-11, `tests/capture_reset_overflow.sh` | met |
+| compare rate, workload run | at least 99% | 99.98% | signoff-11 | met |
+| keep-first drain at the heaviest load | one record every 3 core cycles | every 3 cycles | signoff-11 | met |
+| outline and utilization | 3:2 at 53%, fixed at RTL freeze | die 1,506.72 x 2,260.44 um, 53.2%, 33,540 logic cells and 1,547 spare cells placed | signoff-11, `make cell-classes` of main with `SPARE_RELEASED` | met |
+| metal-only ECO | no cell added, removed, moved or resized; TopVia1 and above unchanged | 0, 0, 0, 0; 5 nets rerouted against a goal of 9; Metal1 to Metal5 and Via1 to Via4 changed | signoff-11 ([frozen], goals) | met |
+| ECO start | release 1.4's DEF of signoff-10 | SHA-256 0851a3c7...e471 | signoff-11, `make overflow-start` | met |
+| DRC and LVS | clean | 0 markers, LVS pass | signoff-11 | met |
+| scan shift and BIST on the final netlist | pass | 16 chains intact with the used spare flops; BIST done, no memory failed | signoff-11, `make check-scan check-bist-netlist` | met |
+| four-state reset | no control output or STATUS stop state unknown | pass | signoff-11, `tools/reset_xcheck.sh` | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | lines and branches 100% (one exclusion); 30 of 30 and 19 of 20; 5 of 5 ECO faults | signoff-11 | met |
+| tapped nets | at most 8 loads on every net that the ECO touched | 5 nets, at most 7 | signoff-11, `make check-overflow-nets` | met |
+| spare groups after the ECOs | recorded, not held to 200 um | 88 whole groups of 92, worst reach 286.9 um | signoff-11, `make check-spares` | recorded |
+| no dead cells | no placed cell without a load but spares, fill, ties and diodes | none | signoff-11, `make check-dead-cells` | met |
+| sequencer inputs | no delay cell (design review M3: recorded, not required) | 281 of 281 carry one, as in 1.3 | signoff-11, `make port-inputs` | open |
 
 Power, IR drop and EM rest on the typical Liberty and the SRAMs' typical tables, so they are
-estimates. Open on release 1.4, each addressed by release 1.5 as below:
+estimates. Open on release 1.4.1, as on 1.4, each addressed by release 1.5 as below:
 
 - Each of the 281 sequencer inputs carries a hold delay cell. By run 024's hold formula with 1.4's fast
   mean of 1.125 ns, the worst input's register would have to sit 0.151 ns ahead of the mean at the fast
@@ -88,9 +97,10 @@ pin order, outline, floorplan, grid, clocks, modes, port budgets and locked limi
 ([plan](doc/plan.rst), change review H1 to H3 in [doc/design_review.rst](doc/design_review.rst),
 [035](runs/035-clock-reset-port-inputs.rst)).
 
-- The RTL, model, testbench and tests carry `status_no_stop` as release 1.4's patches did, its five
-  mutants and the new FIFO_OVERFLOW one are faults of `signoff/cowfish_tcu.toml`, and release 1.4's
-  ECO stage has left main (it rebuilds from f7169c3).
+- The RTL, model, testbench and tests carry `status_no_stop` as release 1.4's patches did, and its
+  five mutants and the new FIFO_OVERFLOW one are faults of `signoff/cowfish_tcu.toml`. They also carry
+  release 1.4.1's third overflow stage and its capture reset test. Main's build and CI no longer run
+  the ECO stages, which run at commit 93ab0c3.
 - Every input port drives one buf_4 and every output port is driven by one, at the core's edge in
   front of its pin, and each clock port drives one buf_8 there, the root of its tree.
 - SRAM clock branches from a far source go through a buffer of their own beside it, no branch moves
@@ -136,6 +146,54 @@ last setup round. Still open on release 1.5:
   ([035](runs/035-clock-reset-port-inputs.rst)).
 - The spare check passes on r4, worst reach 194.4 um, as do the dead-cell and tap checks.
 
+## Release 1.4.1: no overflow report from a capture reset
+
+A capture reset clears the capture FIFO's overflow toggle and the `capture_up` flag of the
+configuration registers together, and each crosses to the core clock through its own synchronizer.
+The overflow pulse is masked while the clear that `capture_up` gives is on, so the toggle's change
+must not reach the core before that clear. Its synchronizer has three stages, one more than
+`capture_up`'s, as the write pointer's has ([interface note, resets](doc/interface.rst),
+[036](runs/036-overflow-eco.rst)). The deskew acknowledge, the other crossing that this reset changes,
+needs no stage: if its reset value arrives first, the framer hunts one cycle earlier, as the clear
+would make it do.
+
+- Main's RTL, `signoff/cowfish_tcu.toml` and notes carry the third stage. Release 1.4.1 puts it into
+  release 1.4's database as a metal-only ECO: `eco/overflow/` patches the copy of the sources that
+  release 1.4's patches make, and `make signoff` at commit 93ab0c3 builds releases 1.3, 1.4 and 1.4.1
+  and signs off the last with `signoff/cowfish_tcu-overflow.toml`.
+- `make overflow-start` stops unless the rebuilt release 1.4 DEF has signoff-10's checksum, and was
+  seen to stop on release 1.3's.
+- Spare flop `spare_g18_flop0`, on an ungated core clock leaf 174 um from the synchronizer, is the
+  third stage. Four pins move, and the five nets that they touch are routed again with the other
+  35,214 held. Its reset is the net of the synchronizer's first two stages, and it keeps its place
+  on scan chain 10.
+- `tests/capture_reset_overflow.sh` makes the FIFO drop beats, then pulls the capture reset with the
+  first stage of `capture_up`'s synchronizer held for one core edge, so that the toggle's crossing
+  resolves one edge ahead, and wants no record, flag or stop. Zero-skew simulation hides the race, so
+  the bench alone cannot see it. The test fails on release 1.4's RTL with five errors and passes on
+  release 1.4.1's and on main's. `make signoff` and `make ci` run it.
+- The ECO scripts and patches of releases 1.4 and 1.4.1 (`eco/`, `signoff/cowfish_tcu-eco.toml`,
+  `signoff/cowfish_tcu-overflow.toml`) stay in main's tree outside its build and CI. They run at commit
+  93ab0c3.
+
+<img src="runs/eco-overflow.png" alt="Release 1.4.1's ECO: spare_g18_flop0 in red beside the capture FIFO's synchronizer, its five rerouted nets in yellow" width="500">
+
+The picture shows the used spare flop and the five rerouted nets on release 1.4.1's final DEF
+(the command of `make runs/eco-overflow.png`, run by hand in run signoff-11's clone at commit 9d9d0c0).
+
+| Figure | 1.4 (signoff-10) | 1.4.1 (signoff-11) |
+|---|---|---|
+| setup, func and bist, slow (ns) | +0.970 | +0.970 |
+| hold, fast (ns) | +0.090 | +0.090 |
+| power at the peak workload (mW) | 127.44 | 127.44 |
+| IR drop, worst rail (%) | 0.23 | 0.23 |
+| supply EM, worst ratio | 0.73 | 0.73 |
+| clock trunk nets on the double rule | 695 of 695 | 695 of 695 |
+| stop-on-fail (core cycles) | 7 | 7 |
+| nets rerouted (goal) | 40 (48) | 5 (9) |
+| whole spare groups, worst reach (um) | 89, 286.9 | 88, 286.9 |
+| logic cells, spare cells placed | 33,539, 1,548 | 33,540, 1,547 |
+
 ## Release 1.4: STATUS records without stop
 
 A test program that provokes error-status responses on purpose needs them logged without stopping the
@@ -144,8 +202,8 @@ release 1.3 ([033](runs/033-metal-eco.rst), [plan](doc/plan.rst), change review 
 [doc/design_review.rst](doc/design_review.rst)).
 
 - The RTL, model, testbench and tests change as patches in `eco/` that make applies to a copy, so
-  `make final` still builds release 1.3. The interface note gives the bit and the case of one CTRL write
-  that sets both bits with a STATUS record in flight.
+  `make final` at commit f7169c3 still builds release 1.3. The interface note gives the bit and the
+  case of one CTRL write that sets both bits with a STATUS record in flight.
 - `make eco` stops unless the rebuilt 1.3 DEF has signoff-9's checksum, and was seen to stop on another.
 - Three spare flops and 13 spare gates of groups g37, g76 and g28 make the bit, a STATUS-only flag
   beside `other_fail` and `transport_fail`, and the gate that clears `stop_on_fail` at the `seq_fail`
@@ -179,14 +237,14 @@ release 1.3 ([033](runs/033-metal-eco.rst), [plan](doc/plan.rst), change review 
 | logic cells, spare cells placed | 33,523, 1,564 | 33,539, 1,548 |
 
 The 1.3 figures of the sequencer inputs were measured on the rebuilt 1.3 layout (`make port-inputs` on
-a slack-only run of `signoff/cowfish_tcu.toml`, run 033). `git checkout release-1.3` (commit bc90c3e)
-rebuilds release 1.3, and so does `make final` here: its DEF has the taped-out checksum. A clone of
-`release-1.2` (commit 24cec77) rebuilt 1.1.1's DEF and 1.2's ECO DEF with the checksums of run signoff-8;
-`release-1.1.1` (commit 78d3b04) was not checked out on its own.
+a slack-only run of `signoff/cowfish_tcu.toml`, run 033). `git checkout bc90c3e` (release 1.3)
+rebuilds release 1.3, and so does `make final` at commit f7169c3: its DEF has the taped-out checksum. A clone of
+release 1.2 (commit 24cec77) rebuilt 1.1.1's DEF and 1.2's ECO DEF with the checksums of run signoff-8;
+release 1.1.1's own commit (78d3b04) was not checked out.
 
 ## Release 1.3: the next spin
 
-Release 1.3 (commit bc90c3e, tag `release-1.3`, run [signoff-9](runs/signoff-9.rst)) is the taped-out
+Release 1.3 (commit bc90c3e, run [signoff-9](runs/signoff-9.rst)) is the taped-out
 database. It is laid out again from the RTL, with the ports, pins, outline, clocks, modes, port budgets
 and every locked limit of 1.2.
 
@@ -222,12 +280,12 @@ and every locked limit of 1.2.
 Power rose by 3.1 mW: the spare flops add 184 clock sinks and the tree that serves them, which takes
 1.9 mW more clock power, and the ECO's larger setup repair added cells. The IR drop and the worst EM
 ratio, a Metal4 pin of a log macro at (772.0, 269.9), follow that current. All stay far inside their
-limits. `git checkout release-1.2` (commit 24cec77) rebuilds release 1.2 (`make eco` and `make signoff`
-there), and `git checkout release-1.1.1` (commit 78d3b04) rebuilds 1.1.1.
+limits. `git checkout 24cec77` rebuilds release 1.2 (`make eco` and `make signoff`
+there), and `git checkout 78d3b04` rebuilds 1.1.1.
 
 ## Reset-tree candidate
 
-Branch `candidate-1.2-reset-tree` (commit 8d34b5e, run [signoff-7](runs/signoff-7.rst)) holds the core
+Commit 8d34b5e (once branch `candidate-1.2-reset-tree`, run [signoff-7](runs/signoff-7.rst)) holds the core
 reset as a planned tree on the flow of 1.1.1: every one of the 2,507 reset loads sits 7 cells from the
 synchronizer ([030](runs/030-reset-tree-held.rst)). It passes the sign-off command, `--release` and
 every own check, but its core clock tree came out wider (89 flops more than 0.3 ns from the mean, none in
@@ -236,7 +294,7 @@ at `scan_out[3]`. It was not taken. Its picture is [runs/layout-reset-tree.png](
 
 ## Release 1.2
 
-Release 1.2 (commit 24cec77, tag `release-1.2`, run [signoff-8](runs/signoff-8.rst)) added the keep-first
+Release 1.2 (commit 24cec77, run [signoff-8](runs/signoff-8.rst)) added the keep-first
 log mode to the taped-out 1.1.1 as a functional ECO on its routed database, with its own sign-off
 configuration and a frozen check ([031](runs/031-keep-first-eco.rst)). Its first keep-first run found
 that the interface note gave the wrong edge for a CONFIG write's register fields, and the note was
@@ -255,7 +313,7 @@ bounded classes, within 1.9 ps with the drivers and 4.8 ps with one transition
 ## Release 1.1
 
 Release 1.1 keeps the RTL of 1.0 (frozen at 90928a6), every locked limit and the outline, and reworks
-the layout and the hand-off. `git checkout release-1.0` still rebuilds 1.0.
+the layout and the hand-off. `git checkout c2532be` still rebuilds 1.0.
 
 - The flow constraints time `scan_en` like `test_mode`, so no repair step chases paths that no buffer
   can meet, and every repair before routing keeps 0.3 ns of setup in hand ([021](runs/021-scan-enable-and-margins.rst)).
@@ -276,7 +334,7 @@ From run signoff-5, `make handoff` built every view, and the fresh timing sessio
 `make handoff-timing` gave the sign-off's slack at every endpoint, but its Liberty view check missed at
 `jtag_tms`; release 1.1.1 mends that.
 
-Release 1.0 is commit c2532be (tag `release-1.0`, run [signoff-4](runs/signoff-4.rst)), with 73 ps of
+Release 1.0 is commit c2532be (run [signoff-4](runs/signoff-4.rst)), with 73 ps of
 setup and 33 ps of hold.
 
 ## Build and test
@@ -285,6 +343,7 @@ setup and 33 ps of hold.
 |---|---|
 | `make ci` | the test command: model tests, the bench, coverage and mutants through the sign-off command, the flow through global placement with its checks, the equivalence proof and the early sign-off |
 | `make final` | RTL to routed GDS, each stage redone only when its inputs' content changes, and the spare list |
+| `git checkout 93ab0c3; make signoff` | release 1.4.1: releases 1.3, 1.4 and 1.4.1 built, the last through the sign-off command with `signoff/cowfish_tcu-overflow.toml` and the project's own checks; `make handoff` there hands it off |
 | `make signoff` | the layout through the sign-off command with `signoff/cowfish_tcu.toml`, then the project's own checks on it (`make check-tree` among them); `SIGNOFF_ARGS=--record` records its figures |
 | `make check-tree SIGNOFF_RUN=...` | the core clock's spread, the SRAM clocks' lead, the core reset tree's depth and leaves, and recovery and removal against release 1.4's floors, from a sign-off run |
 | `make handoff` | the views, reports and spare list for chip integration under `build/handoff/`, from the final layout and the sign-off run in `build/signoff/cowfish_tcu` |
@@ -299,7 +358,7 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Pyth
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 9 min 15 s (commit 74fb608), and in 11 min 0 s on the release commit f7169c3.
+`make ci` passed from a clean clone with an empty HOME in 9 min 45 s at commit f51d414.
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
 The top-level testbench takes the core and capture periods (`+period_ns`, `+cap_period_ns`) and runs
