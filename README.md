@@ -350,6 +350,7 @@ setup and 33 ps of hold.
 | `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing, with every port held to the drivers' bound (`make handoff-liberty`) |
 | `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell |
 | `make check-spares SPARE_TABLE=doc/spare_groups.rst` | the spare group check, writing the group table; after a metal-only ECO it takes `SPARE_LIST` and `SPARE_RELEASED` |
+| `tests/capture_reset_overflow.sh` | a FIFO overflow, then a capture reset with `capture_up`'s crossing held one core edge behind the overflow toggle's; fails on any FIFO_OVERFLOW record, flag or stop (run by `make ci` and `make signoff`) |
 | `tests/clock_sweep.sh` | every bench run at capture periods of 7.0 to 9.0 ns and capture-to-core ratios of 1.005 to 1.12, in Verilator and in the four-state simulator |
 | `make model` | the two Murphi models of the tag protocol (outside CI; needs the `rumur` package) |
 
@@ -358,7 +359,7 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Pyth
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 9 min 45 s at commit f51d414.
+`make ci` passed from a clean clone with an empty HOME in 3 min 56 s at commit 5f090c1.
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
 The top-level testbench takes the core and capture periods (`+period_ns`, `+cap_period_ns`) and runs
