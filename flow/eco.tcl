@@ -75,27 +75,38 @@ set db [ord::get_db]
 # shift mode, where the port's reset is timed against the capture clock, removal at the
 # capture synchronizer failed by 7 ps at the fast corner (run 035, r4; 0.248 ns on release
 # 1.4). The synchronizers' own reset pins take the port's reset through two delay cells.
+# Repair may have split the port's long wire to a synchronizer with buffers, so that its
+# flops take their reset from nets one behind the other; each such net then gets two
+# delay cells of its own, in front of the synchronizer's pins on it alone.
 set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
 foreach sync {u_core_reset u_cap_reset} {
-    set pins {}
+    set groups {}
     foreach inst [$block getInsts] {
-        if {[string match $sync.* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} { lappend pins [$inst findITerm RESET_B] }
+        if {![string match $sync.* [$inst getName]]} continue
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL"} continue
+        if {[$iterm getNet] eq "NULL"} { utl::error FLW 947 "[$inst getName] has no reset net" }
+        dict lappend groups [[$iterm getNet] getName] $iterm
     }
-    if {![llength $pins]} { utl::error FLW 948 "no flop of $sync has a reset pin" }
-    set net [[lindex $pins 0] getNet]
-    if {[llength [lsort -unique [lmap iterm $pins {[$iterm getNet] getName}]]] != 1} { utl::error FLW 947 "the flops of $sync take their reset from more than one net" }
-    lassign [[[lindex $pins 0] getInst] getLocation] x y
-    for {set stage 0} {$stage < 2} {incr stage} {
-        set delay [odb::dbInst_create $block $delay_master ${sync}_reset_delay_$stage]
-        set next [odb::dbNet_create $block ${sync}_reset_delayed_$stage]
-        [$delay findITerm A] connect $net
-        [$delay findITerm X] connect $next
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        $delay setDoNotTouch 1
-        set net $next
+    if {![dict size $groups]} { utl::error FLW 948 "no flop of $sync has a reset pin" }
+    set count 0
+    dict for {name pins} $groups {
+        set net [$block findNet $name]
+        lassign [[[lindex $pins 0] getInst] getLocation] x y
+        for {set stage 0} {$stage < 2} {incr stage} {
+            set delay [odb::dbInst_create $block $delay_master ${sync}_reset_delay_$count]
+            set next [odb::dbNet_create $block ${sync}_reset_delayed_$count]
+            incr count
+            [$delay findITerm A] connect $net
+            [$delay findITerm X] connect $next
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            $delay setDoNotTouch 1
+            set net $next
+        }
+        foreach iterm $pins { $iterm connect $net }
     }
-    foreach iterm $pins { $iterm connect $net }
+    utl::info FLW 946 "$sync: [llength [join [dict values $groups]]] reset pin(s) on [dict size $groups] net(s), $count delay cells"
 }
 global_connect
 set tree_cells {}
