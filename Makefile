@@ -227,18 +227,34 @@ handoff-liberty:
 	python3 checks/liberty_view.py --handoff $(HANDOFF) --corners "$(VIEW_CORNERS)" --platform $(PLATFORM_DIR) \
 	    --sram $(SRAM_DIR) --macros "$(MACROS)" --threads $(HANDOFF_THREADS) --all-short
 
+# RELEASED DATABASE
+# Release 1.4.1 is release 1.3's layout with two metal-only ECOs, and its sources, flow,
+# ECO scripts, records and sign-off configurations (cowfish_tcu-eco for release 1.4,
+# cowfish_tcu-overflow for release 1.4.1) are those of its commit. That commit's tree is
+# written into build/release-1.4.1 by git archive, and its own make builds and signs off
+# both releases there, in its own build/, from the RTL of release 1.3. The checkout must
+# hold the commit in its history: a shallow clone fails here. Its runs are not recorded:
+# its figures stand in its own runs/signoff.csv.
+RELEASE_COMMIT := 93ab0c3e5a5b560bcf9dbc739f31d4f53b27e661
+RELEASE_TREE := build/release-1.4.1
+
 # SIGN-OFF
-# The layout from RTL to GDS, the sign-off command on it, then the checks of our own on
-# that layout and on the sources. Every step runs, each failure is noted, and the target
-# fails at the end if any step did. The sequencer inputs still carry hold delay cells,
-# since their registers would have to be clocked outside the core tree's 0.3 ns bound to
-# do without (doc/plan.rst), so port-inputs is run and recorded but does not decide the
-# sign-off. Only the line that calls make holds $(MAKE), so make -n runs nothing else.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# Main's layout from RTL to GDS, the sign-off command on it, and the checks of our own on
+# that layout and on the sources; then the released database, release 1.4.1, and the
+# release 1.4 it was made from, built and signed off at their own commit (below). Every
+# step runs and each failure is noted. A failure of main's layout whose name heads a row
+# of signoff/pending is an open item, as the sign-off command treats its own rows: the
+# target ends OPEN and passes if every failure is such a row, and fails on any other
+# failure, or on a row of signoff/pending that names one of these checks when it passed.
+# The sequencer inputs still carry hold delay cells, since their registers would have to
+# be clocked outside the core tree's 0.3 ns bound to do without (doc/plan.rst), so
+# port-inputs is run and recorded but does not decide the sign-off. Only the lines that
+# call make hold $(MAKE), so make -n runs nothing else.
+# SIGNOFF_ARGS=--record writes main's figures to runs/signoff.csv.
 OWN_CHECKS := check-trunks check-scan check-bist-netlist check-em check-taps check-dead-cells check-spares check-tree
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_RUN_DIR := build/signoff/$(DESIGN)
-signoff: $(FINAL)
+signoff: $(FINAL) $(RELEASE_TREE)/commit
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIGNOFF_RUN=$(SIGNOFF_RUN_DIR) || echo $$check >> $(SIGNOFF_FAILED); done
@@ -246,8 +262,29 @@ signoff: $(FINAL)
 	tests/capture_reset_overflow.sh || echo capture_reset_overflow >> $(SIGNOFF_FAILED)
 	tools/reset_xcheck.sh || echo reset_xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory port-inputs SIGNOFF_RUN=$(SIGNOFF_RUN_DIR) RUN_NAME=$(DESIGN) || echo "port-inputs fails on the listed hold delay cells: recorded, not required"
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: `cat $(SIGNOFF_FAILED)`"; exit 1; fi
-	@echo "sign-off and own checks passed"
+	$(MAKE) --no-print-directory -C $(RELEASE_TREE) signoff-1.4 SIGNOFF_ARGS= || echo release-1.4 >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -C $(RELEASE_TREE) signoff SIGNOFF_ARGS= || echo release-1.4.1 >> $(SIGNOFF_FAILED)
+	@mkdir -p build/signoff
+	@for name in $(DESIGN)-eco $(DESIGN)-overflow; do ln -sfn ../$(notdir $(RELEASE_TREE))/build/signoff/$$name build/signoff/$$name; done
+	@sh checks/open_items.sh $(SIGNOFF_FAILED) signoff/pending "$(OWN_CHECKS) stop_latency capture_reset_overflow reset_xcheck"
+
+$(RELEASE_TREE)/commit: FORCE
+	@if [ "`cat $@ 2>/dev/null`" != $(RELEASE_COMMIT) ]; then \
+	    git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "commit $(RELEASE_COMMIT) of release 1.4.1 is not in this checkout"; exit 1; }; \
+	    rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE) && \
+	    git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE) && echo $(RELEASE_COMMIT) > $@; \
+	fi
+
+# The released database alone, with a failure list of its own: make signoff-release
+.PHONY: signoff-release
+RELEASE_FAILED := $(BUILD)/signoff_release_failed.txt
+signoff-release: $(RELEASE_TREE)/commit
+	@rm -f $(RELEASE_FAILED)
+	$(MAKE) --no-print-directory -C $(RELEASE_TREE) signoff-1.4 SIGNOFF_ARGS= || echo release-1.4 >> $(RELEASE_FAILED)
+	$(MAKE) --no-print-directory -C $(RELEASE_TREE) signoff SIGNOFF_ARGS= || echo release-1.4.1 >> $(RELEASE_FAILED)
+	@mkdir -p build/signoff
+	@for name in $(DESIGN)-eco $(DESIGN)-overflow; do ln -sfn ../$(notdir $(RELEASE_TREE))/build/signoff/$$name build/signoff/$$name; done
+	@sh checks/open_items.sh $(RELEASE_FAILED) signoff/pending ""
 
 # Pictures of the final DEF: the floorplan with the spare groups for the README, and
 # the supply grid alone for the grid's run records

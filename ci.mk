@@ -27,9 +27,11 @@ ci-model:
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
-# Capture reset after a FIFO overflow, with the clear's crossing one edge behind
+# Capture reset after a FIFO overflow, with the clear's crossing one edge behind, and
+# the verdict of make signoff on made-up failures and pending rows
 ci-tests:
 	tests/capture_reset_overflow.sh
+	sh tests/open_items.sh
 
 # Constraints and taps on the placed design, before any routing
 ci-early:
