@@ -21,8 +21,9 @@ Changes in release 1.5
 ----------------------
 
 Release 1.5 is a new layout from the RTL, with release 1.4's CTRL[4] ``status_no_stop`` and release
-1.4.1's third overflow stage in the source, and their behaviour unchanged. It is not yet signed off, and
-these notes hand off release 1.4.1. For the chip top, release 1.5 will change the following:
+1.4.1's third overflow stage in the source, and their behaviour unchanged. It is not a release yet:
+its layout passes the sign-off command (run signoff-12), but two SRAM clocks miss their band, and no
+hand-off of it has been written. These notes hand off release 1.4.1. For the chip top, release 1.5 will change the following:
 
 - The ports, pins, pin shapes, pin order, outline, supply taps, clocks, modes and port budgets are those
   of 1.4. No LEF abstract of 1.5 has been written yet.

@@ -151,7 +151,8 @@ the blockages go, and the hold and design-rule rounds after it, are not checked 
 DEF carries ten tapered trunks. The release flow of commit f247581 has the same gap, so its ``make
 check-trunks`` is expected to fail as well. Main's routed-stage ECO now checks the trunks again after
 the clean-up route, with every trunk held during it, and once more before the database is written,
-starting new rounds where they fail. That change has not been run yet.
+starting new rounds where they fail. That change ran first in run signoff-12, on a later netlist, where
+the trunks passed after 2 rounds and ``make check-trunks`` passed on the final DEF (720 of 720).
 
 Next steps
 ----------

@@ -7,11 +7,11 @@ expected data under its mask, and logs each failure on a 64-bit stream. It is on
 `cowfish_tcu`, in IHP SG13G2 at 133 MHz, with 48 tags in flops, eight two-port SRAMs for the expected
 data and masks, three single-port SRAMs for the fail log, a memory BIST and a JTAG TAP.
 
-<img src="runs/layout.png" alt="Release 1.3 and 1.4 placement: store column in the middle, fail log in the south-west, spare groups in green" width="400"> <img src="runs/layout-r4.png" alt="Release 1.5 layout r4, not signed off: the same floorplan, with the port cells along the edges" width="400">
+<img src="runs/layout.png" alt="Release 1.3 and 1.4 placement: store column in the middle, fail log in the south-west, spare groups in green" width="400"> <img src="runs/layout-main.png" alt="Main's layout of run signoff-12, not a release: the same floorplan, with the port cells along the edges" width="400">
 
 The left picture is the placement of releases 1.3 and 1.4 (`make runs/layout.png` on release 1.3, commit 7eb9139).
-The right one is layout r4 of release 1.5, not signed off, drawn by `flow/picture.tcl` from its final
-DEF (run 035).
+The right one is main's layout, that of release 1.5 as it stands, not a release, drawn by
+`flow/picture.tcl` (`VIEW=layout`) from the final DEF of run [signoff-12](runs/signoff-12.rst).
 
 ## Status
 
@@ -23,19 +23,21 @@ rebuilt release 1.3 from the RTL with the taped-out checksum (d2876848...a008), 
 with signoff-10's (0851a3c7...e471) and release 1.4.1's ECO on that (5cad8dde...b2bc), and gave SIGNOFF
 PASS in every group that applies, the lock and the [frozen] table included, every check of the project's
 own that release 1.4 passed and the capture reset test, and passed `--release`, `make handoff` and `make
-handoff-timing`. Main's history holds the commit: `git checkout 93ab0c3` and `make signoff` there sign
-it off again, and `make handoff` hands it off. The table below is release 1.4.1's.
+handoff-timing`. Main's `make signoff` writes that commit's tree into `build/release-1.4.1` and signs off
+releases 1.4 and 1.4.1 there again, and did so in run [signoff-12](runs/signoff-12.rst); `make handoff`
+at 93ab0c3 hands it off. The table below is release 1.4.1's.
 
 Release 1.4.1 is release 1.4 with the capture FIFO's overflow toggle taken to the core clock through
 three stages, so that a capture reset after a FIFO overflow logs no FIFO_OVERFLOW record, sets no flag
 and stops nothing ([section below](#release-141-no-overflow-report-from-a-capture-reset)).
 
 Release 1.5, the spin with 1.4's function in the source and clock, reset and port inputs built for the
-hand-off, is not signed off. Both of its release runs, whole `make signoff` runs from clean clones of
-commits c05566e and f247581, stopped in the routed-stage ECO with clock trunks still tapered after
-twelve and twenty rounds of rerouting. Main has since added a trunk check after the ECO's later rounds
-(commit c3ee97f), which has not been run. The state of 1.5 is in its section below, and its open
-items stand in `signoff/pending`.
+hand-off, is main's layout, and it is not a release. In run [signoff-12](runs/signoff-12.rst), laid out
+from an empty `build/`, the sign-off command gave SIGNOFF PASS for it in 31 groups with the lock, and
+every own check and test passed but `make check-tree`, which misses the SRAM clocks' band on two
+macros. That miss, the clock roots and the sequencer inputs' delay cells stand in `signoff/pending`, so
+`make signoff` ends OPEN on them. No `--release` run or hand-off has been made of it. Its section below
+has its figures.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -67,7 +69,7 @@ estimates. Open on release 1.4.1, as on 1.4, each addressed by release 1.5 as be
   mean of 1.125 ns, the worst input's register would have to sit 0.151 ns ahead of the mean at the fast
   corner, about 0.34 ns at the slow one, outside the core tree's 0.3 ns bound, so 1.5 keeps them too.
 - The core reset's tree is reshaped by design repair (4 to 17 cells from the synchronizer on 1.4, by
-  `make check-tree`). In 1.5 every load is 11 cells deep (layout r4).
+  `make check-tree`). In 1.5 every load is 10 cells deep (run signoff-12).
 - The timing views lump a port's wire, and that of the clock pins that time it, on the pin, and on 1.4
   no port is under the 20 fF that the Liberty view check needs to bound it with the signed-off drivers
   (`core_clk` 38.5 fF, `cap_clk` 118.5 fF in the slow view). With the drivers the views differ from flat
@@ -99,8 +101,8 @@ pin order, outline, floorplan, grid, clocks, modes, port budgets and locked limi
 
 - The RTL, model, testbench and tests carry `status_no_stop` as release 1.4's patches did, and its
   five mutants and the new FIFO_OVERFLOW one are faults of `signoff/cowfish_tcu.toml`. They also carry
-  release 1.4.1's third overflow stage and its capture reset test. Main's build and CI no longer run
-  the ECO stages, which run at commit 93ab0c3.
+  release 1.4.1's third overflow stage and its capture reset test. Main's flow and CI do not run the
+  ECO stages; main's `make signoff` runs them at commit 93ab0c3.
 - Every input port drives one buf_4 and every output port is driven by one, at the core's edge in
   front of its pin, and each clock port drives one buf_8 there, the root of its tree.
 - SRAM clock branches from a far source go through a buffer of their own beside it, no branch moves
@@ -114,37 +116,43 @@ pin order, outline, floorplan, grid, clocks, modes, port budgets and locked limi
   and fails on 1.4's hand-off.
 - `make ci` passed from a clean clone with an empty HOME in 5 min 42 s at commit c05566e.
 
-The last complete layout, r4, gave these figures in the sign-off's slack, clocks, electrical and
-parasitics groups and in `make check-tree` (a partial run, not a release):
+The routed-stage ECO puts two delay cells in front of each synchronizer's own reset pins, on each net
+that feeds them: repair may split a port's long reset wire into a chain of buffers, and on this netlist
+it feeds the two stages of `u_core_reset` from two nets of that chain. It then repairs setup, hold and
+design rules on the sign-off's extraction, reroutes tapered clock trunks in rounds, and checks the
+trunks again after its last route.
 
-| Figure | 1.4 (signoff-10) | 1.5, layout r4 (partial) |
-|---|---|---|
-| setup, func and bist, slow (ns) | +0.970 | +0.572 |
-| hold and removal, fast (ns) | +0.090 | -0.007 (removal in shift at the capture synchronizer) |
-| recovery, func, slow (ns) | +2.677 | +3.557 |
-| core flops against the mean, slow (ns) | -0.223 to +0.345 (61 over 0.3) | -0.198 to +0.253 |
-| SRAM clocks ahead of the mean, slow (ns) | 0.594 to 1.035 | 0.270 to 0.899 |
-| cells from the synchronizer to a core reset load | 4 to 17 | 11 at every load |
-| largest core reset leaf (loads) | 8 | 7 |
-| electrical and clocks groups | pass | pass |
+Run [signoff-12](runs/signoff-12.rst) against release 1.4 and the last partial layout, r4
+([035](runs/035-clock-reset-port-inputs.rst)):
 
-The release flow adds two delay cells on each synchronizer's own reset for that removal miss, and a
-last setup round. Still open on release 1.5:
+| Figure | 1.4 (signoff-10) | 1.5, layout r4 (partial) | main (signoff-12) |
+|---|---|---|---|
+| setup, func and bist, slow (ns) | +0.970 | +0.572 | +0.886 |
+| hold, every mode, fast (ns) | +0.090 | -0.007 (removal in shift) | +0.066 |
+| removal, shift, fast (ns) | +0.248 | -0.007 | +0.437 |
+| recovery, func, slow (ns) | +2.677 | +3.557 | +3.882 |
+| power at the peak workload (mW) | 127.44 | | 127.10 |
+| IR drop, worst rail (%) | 0.23 | | 0.23 |
+| supply EM, worst ratio | 0.73 | | 0.96 (a Metal1 rail) |
+| clock trunk nets on the double rule | 695 of 695 | 702 of 712 | 720 of 720 |
+| core flops against the mean, slow (ns) | -0.223 to +0.345 (61 over 0.3) | -0.198 to +0.253 | -0.137 to +0.144 |
+| SRAM clocks ahead of the mean, slow (ns) | 0.594 to 1.035 | 0.270 to 0.899 | 0.422 to 0.787 |
+| cells from the synchronizer to a core reset load | 4 to 17 | 11 at every load | 10 at every load |
+| largest core reset leaf (loads) | 8 | 7 | 7 |
+| sequencer inputs with a hold delay cell | 281 | 273 | 279 |
+| worst spare reach (um) | 286.9 | 194.4 | 194.4 |
+| logic cells, spare cells placed | 33,539, 1,548 | | 32,722, 1,564 |
 
-- It is not signed off. Both release runs stopped in the routed-stage ECO, whose clock trunk check
-  still failed after twelve and then twenty rounds of rerouting, on gated capture-clock trunks in the
-  capture strip.
-- The SRAM clocks' lead misses its 0.45 to 0.75 ns band by up to 0.18 ns either way on r4. Sizing their
+Power, IR drop and EM are estimates, on typical tables. Still open on release 1.5, each a row of
+`signoff/pending`:
+
+- It is not a release: no `--release` run, `make handoff` or `make handoff-timing` has been made of it.
+- The SRAM clocks of `u_store.u_msk1` (0.422 ns) and `u_store.u_msk3` (0.787 ns) miss their 0.45 to
+  0.75 ns band, so `make check-tree` fails with 4 misses; the other nine macros are in it. Sizing their
   buffers on the extracted wires (r5) kept the trunk rounds from converging and was left out.
-- The clock roots stand about 15 to 16 um from their pins, not within 10 um: the first row lies
-  15.12 um from the south edge and the east margin is 10.08 um.
-- Setup on r4 is +0.572 ns, under the 0.75 ns that the routed-stage repair aims at.
-- On r4, 273 of the 281 sequencer inputs carry a hold delay cell, for the cause above.
-- r4's final DEF fails `make check-trunks` on 10 of 712 trunk nets: the routed-stage ECO checked the
-  trunks before its clean-up route and its hold and design-rule rounds, not after them, and commit
-  f247581 has the same gap. Commit c3ee97f checks them again there; it has not been run
-  ([035](runs/035-clock-reset-port-inputs.rst)).
-- The spare check passes on r4, worst reach 194.4 um, as do the dead-cell and tap checks.
+- The clock roots stand 14.9 to 16.5 um from their pins, not within 10 um: the first row lies 15.12 um
+  from the south edge and the east margin is 10.08 um.
+- 279 of the 281 sequencer inputs carry a hold delay cell, for the cause above.
 
 ## Release 1.4.1: no overflow report from a capture reset
 
@@ -173,8 +181,8 @@ would make it do.
   the bench alone cannot see it. The test fails on release 1.4's RTL with five errors and passes on
   release 1.4.1's and on main's. `make signoff` and `make ci` run it.
 - The ECO scripts and patches of releases 1.4 and 1.4.1 (`eco/`, `signoff/cowfish_tcu-eco.toml`,
-  `signoff/cowfish_tcu-overflow.toml`) stay in main's tree outside its build and CI. They run at commit
-  93ab0c3.
+  `signoff/cowfish_tcu-overflow.toml`) stay in main's tree, where nothing runs them. Main's `make
+  signoff` and `make signoff-release` run those of commit 93ab0c3, in `build/release-1.4.1`.
 
 <img src="runs/eco-overflow.png" alt="Release 1.4.1's ECO: spare_g18_flop0 in red beside the capture FIFO's synchronizer, its five rerouted nets in yellow" width="500">
 
@@ -343,8 +351,8 @@ setup and 33 ps of hold.
 |---|---|
 | `make ci` | the test command: model tests, the bench, coverage and mutants through the sign-off command, the flow through global placement with its checks, the equivalence proof and the early sign-off |
 | `make final` | RTL to routed GDS, each stage redone only when its inputs' content changes, and the spare list |
-| `git checkout 93ab0c3; make signoff` | release 1.4.1: releases 1.3, 1.4 and 1.4.1 built, the last through the sign-off command with `signoff/cowfish_tcu-overflow.toml` and the project's own checks; `make handoff` there hands it off |
-| `make signoff` | the layout through the sign-off command with `signoff/cowfish_tcu.toml`, then the project's own checks on it (`make check-tree` among them); `SIGNOFF_ARGS=--record` records its figures |
+| `make signoff` | main's layout through the sign-off command with `signoff/cowfish_tcu.toml` and the project's own checks on it (`make check-tree` among them), then `make signoff-release`; ends OPEN, and passes, when every failure is a check of main's layout with a row in `signoff/pending`; `SIGNOFF_ARGS=--record` records main's figures |
+| `make signoff-release` | commit 93ab0c3's tree written into `build/release-1.4.1` (the checkout must hold the commit), and its `make signoff-1.4` and `make signoff` there: releases 1.3, 1.4 and 1.4.1 built, 1.4 and 1.4.1 through the sign-off command (`cowfish_tcu-eco`, `cowfish_tcu-overflow`) and the project's own checks; `make handoff` at 93ab0c3 hands 1.4.1 off |
 | `make check-tree SIGNOFF_RUN=...` | the core clock's spread, the SRAM clocks' lead, the core reset tree's depth and leaves, and recovery and removal against release 1.4's floors, from a sign-off run |
 | `make handoff` | the views, reports and spare list for chip integration under `build/handoff/`, from the final layout and the sign-off run in `build/signoff/cowfish_tcu` |
 | `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing, with every port held to the drivers' bound (`make handoff-liberty`) |
@@ -359,7 +367,8 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Pyth
 `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
-`make ci` passed from a clean clone with an empty HOME in 3 min 56 s at commit 5f090c1.
+`.ci/run`, which installs pytest and runs `make ci`, passed from a clean clone with an empty HOME in
+5 min 43 s at commit c0cbefa.
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
 The top-level testbench takes the core and capture periods (`+period_ns`, `+cap_period_ns`) and runs
