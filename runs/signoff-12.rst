@@ -23,9 +23,10 @@ In the working checkout on a new machine, with an empty ``build/``:
    --record``: main's figures into ``runs/signoff.csv`` under ``cowfish_tcu``, where release 1.3's had
    stood. The release's figures stay in its own commit's ``runs/signoff.csv``.
 
-A whole ``make signoff`` from a clean clone of the final commit was not run: with the stop-latency
-bench taking about an hour to compile in each of its three runs (below), it would not have ended in
-this session.
+Step 1 took 101 min, about 60 of them in compiling the stop-latency bench, and step 2 took
+3 h 15 min, with two sign-off runs of about 40 min and two more compiles of that bench of about an
+hour each. A whole ``make signoff`` from an empty build therefore takes about five hours on this
+machine, and one from a clean clone of the final commit was not run in this session.
 
 Main's layout
 -------------
@@ -135,9 +136,26 @@ Release 1.4, ``make signoff-1.4`` in the release tree::
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS cowfish_tcu-eco: 31 passed; not applicable: lock, rebuilt, levels
 
-and its trunk, scan, BIST, supply EM, tap, dead-cell, spare and tapped-net checks passed. Its
-stop-latency test and the whole of release 1.4.1's part were still running when this record was
-first written.
+then every own check and test passed: trunks, scan shift, BIST on the netlist, supply EM, taps, dead
+cells, spares, tapped nets, stop latency (7 cycles with the bit at 0 and at 1) and the four-state reset
+check. ``make port-inputs`` failed on 281 of 281 inputs, recorded as on release 1.3. The target ended
+with "sign-off and own checks passed".
+
+Release 1.4.1, ``make signoff`` in the release tree::
+
+   PASS  bench        17 of 17 items passed, 219 s
+   PASS  equiv        6 of 6 items passed, 243 s
+   PASS  slack        63 of 63 items passed, 296 s
+   PASS  frozen       11 of 11 items passed, 393 s
+   PASS  drc          3 of 3 items passed, 2306 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 210 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS cowfish_tcu-overflow: 31 passed; not applicable: lock, rebuilt, levels
+
+then every own check and test passed, the overflow ECO's tapped-net check (5 nets, at most 7 loads), the
+stop-latency test and the capture reset test included, and ``make port-inputs`` failed on 281 of 281,
+recorded. ``make signoff-release`` ended with "sign-off and own checks passed".
 
 The release tree lies under ``build/``, not beside a ``shared`` folder, so its lock group is N/A
 ("there is no ../shared/lock"); main's run compares the lock.

@@ -24,8 +24,11 @@ with signoff-10's (0851a3c7...e471) and release 1.4.1's ECO on that (5cad8dde...
 PASS in every group that applies, the lock and the [frozen] table included, every check of the project's
 own that release 1.4 passed and the capture reset test, and passed `--release`, `make handoff` and `make
 handoff-timing`. Main's `make signoff` writes that commit's tree into `build/release-1.4.1` and signs off
-releases 1.4 and 1.4.1 there again, and did so in run [signoff-12](runs/signoff-12.rst); `make handoff`
-at 93ab0c3 hands it off. The table below is release 1.4.1's.
+releases 1.4 and 1.4.1 there again; in run [signoff-12](runs/signoff-12.rst) `make signoff-release`
+rebuilt all three DEFs with their released checksums and gave SIGNOFF PASS for `cowfish_tcu-eco` and
+`cowfish_tcu-overflow`, with every own check and test passed. In that tree the lock group is N/A, since
+no `shared` folder stands beside it; main's own run compares the lock. `make handoff` at 93ab0c3 hands
+release 1.4.1 off. The table below is release 1.4.1's.
 
 Release 1.4.1 is release 1.4 with the capture FIFO's overflow toggle taken to the core clock through
 three stages, so that a capture reset after a FIFO overflow logs no FIFO_OVERFLOW record, sets no flag
@@ -37,7 +40,8 @@ from an empty `build/`, the sign-off command gave SIGNOFF PASS for it in 31 grou
 every own check and test passed but `make check-tree`, which misses the SRAM clocks' band on two
 macros. That miss, the clock roots and the sequencer inputs' delay cells stand in `signoff/pending`, so
 `make signoff` ends OPEN on them. No `--release` run or hand-off has been made of it. Its section below
-has its figures.
+has its figures. A whole `make signoff` from an empty build takes about five hours on this machine, an
+hour of each of its three stop-latency runs in compiling that bench.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
