@@ -27,7 +27,7 @@ handoff-timing`. Main's `make signoff` writes that commit's tree into `build/rel
 releases 1.4 and 1.4.1 there again; in run [signoff-12](runs/signoff-12.rst) `make signoff-release`
 rebuilt all three DEFs with their released checksums and gave SIGNOFF PASS for `cowfish_tcu-eco` and
 `cowfish_tcu-overflow`, with every own check and test passed. In that tree the lock group is N/A, since
-no `shared` folder stands beside it; main's own run compares the lock. `make handoff` at 93ab0c3 hands
+the sign-off command finds no locked limits to compare there; main's own run compares the lock. `make handoff` at 93ab0c3 hands
 release 1.4.1 off. The table below is release 1.4.1's.
 
 Release 1.4.1 is release 1.4 with the capture FIFO's overflow toggle taken to the core clock through
