@@ -231,12 +231,17 @@ handoff-liberty:
 # Release 1.4.1 is release 1.3's layout with two metal-only ECOs, and its sources, flow,
 # ECO scripts, records and sign-off configurations (cowfish_tcu-eco for release 1.4,
 # cowfish_tcu-overflow for release 1.4.1) are those of its commit. That commit's tree is
-# written into build/release-1.4.1 by git archive, and its own make builds and signs off
-# both releases there, in its own build/, from the RTL of release 1.3. The checkout must
-# hold the commit in its history: a shallow clone fails here. Its runs are not recorded:
-# its figures stand in its own runs/signoff.csv.
+# written by git archive beside the checkout, as CHECKOUT-release-1.4.1 in the checkout's
+# parent folder, so that the sign-off command, which looks for the locked files beside the
+# project it runs in, finds there the same ones as in the checkout. Its own make builds and
+# signs off both releases there, from the RTL of release 1.3, in its build/, a link to
+# build/release-1.4.1 in this checkout. The checkout must hold the commit in its history: a
+# shallow clone fails here. Its runs are not recorded: its figures stand in its own
+# runs/signoff.csv. tests/release_lock.sh runs the lock group of both its configurations
+# in the tree before they are signed off, and fails unless each passes.
 RELEASE_COMMIT := 93ab0c3e5a5b560bcf9dbc739f31d4f53b27e661
-RELEASE_TREE := build/release-1.4.1
+RELEASE_TREE := $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-release-1.4.1
+RELEASE_BUILD := build/release-1.4.1
 
 # SIGN-OFF
 # Main's layout from RTL to GDS, the sign-off command on it, and the checks of our own on
@@ -262,17 +267,19 @@ signoff: $(FINAL) $(RELEASE_TREE)/commit
 	tests/capture_reset_overflow.sh || echo capture_reset_overflow >> $(SIGNOFF_FAILED)
 	tools/reset_xcheck.sh || echo reset_xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory port-inputs SIGNOFF_RUN=$(SIGNOFF_RUN_DIR) RUN_NAME=$(DESIGN) || echo "port-inputs fails on the listed hold delay cells: recorded, not required"
+	tests/release_lock.sh $(RELEASE_TREE) || echo release-lock >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -C $(RELEASE_TREE) signoff-1.4 SIGNOFF_ARGS= || echo release-1.4 >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -C $(RELEASE_TREE) signoff SIGNOFF_ARGS= || echo release-1.4.1 >> $(SIGNOFF_FAILED)
 	@mkdir -p build/signoff
-	@for name in $(DESIGN)-eco $(DESIGN)-overflow; do ln -sfn ../$(notdir $(RELEASE_TREE))/build/signoff/$$name build/signoff/$$name; done
+	@for name in $(DESIGN)-eco $(DESIGN)-overflow; do ln -sfn ../$(notdir $(RELEASE_BUILD))/signoff/$$name build/signoff/$$name; done
 	@sh checks/open_items.sh $(SIGNOFF_FAILED) signoff/pending "$(OWN_CHECKS) stop_latency capture_reset_overflow reset_xcheck"
 
 $(RELEASE_TREE)/commit: FORCE
 	@if [ "`cat $@ 2>/dev/null`" != $(RELEASE_COMMIT) ]; then \
 	    git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "commit $(RELEASE_COMMIT) of release 1.4.1 is not in this checkout"; exit 1; }; \
-	    rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE) && \
-	    git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE) && echo $(RELEASE_COMMIT) > $@; \
+	    rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE) $(RELEASE_BUILD) && \
+	    git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE) && \
+	    ln -s ../$(notdir $(CURDIR))/$(RELEASE_BUILD) $(RELEASE_TREE)/build && echo $(RELEASE_COMMIT) > $@; \
 	fi
 
 # The released database alone, with a failure list of its own: make signoff-release
@@ -280,10 +287,11 @@ $(RELEASE_TREE)/commit: FORCE
 RELEASE_FAILED := $(BUILD)/signoff_release_failed.txt
 signoff-release: $(RELEASE_TREE)/commit
 	@rm -f $(RELEASE_FAILED)
+	tests/release_lock.sh $(RELEASE_TREE) || echo release-lock >> $(RELEASE_FAILED)
 	$(MAKE) --no-print-directory -C $(RELEASE_TREE) signoff-1.4 SIGNOFF_ARGS= || echo release-1.4 >> $(RELEASE_FAILED)
 	$(MAKE) --no-print-directory -C $(RELEASE_TREE) signoff SIGNOFF_ARGS= || echo release-1.4.1 >> $(RELEASE_FAILED)
 	@mkdir -p build/signoff
-	@for name in $(DESIGN)-eco $(DESIGN)-overflow; do ln -sfn ../$(notdir $(RELEASE_TREE))/build/signoff/$$name build/signoff/$$name; done
+	@for name in $(DESIGN)-eco $(DESIGN)-overflow; do ln -sfn ../$(notdir $(RELEASE_BUILD))/signoff/$$name build/signoff/$$name; done
 	@sh checks/open_items.sh $(RELEASE_FAILED) signoff/pending ""
 
 # Pictures of the final DEF: the floorplan with the spare groups for the README, and
