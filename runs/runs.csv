@@ -72,3 +72,4 @@ signoff-10,2026-12-21,f7169c3,signoff,0.970,0.000,0.090,,0,713440,35087,release 
 036-a,2026-12-22,33f2dab,signoff-partial,0.970,,0.090,,,,,release 1.4.1 metal-only ECO on release 1.4: spare_g18_flop0 as the overflow toggle's third stage; 4 pins moved and 5 nets routed with the other 35214 held; crossings frozen equiv electrical slack pass; goals wanted the bench and size figures that the partial run did not make
 signoff-11,2026-12-22,93ab0c3,signoff,0.970,0.000,0.090,,0,713440,35087,release 1.4.1: metal-only ECO on release 1.4 (third stage of the overflow toggle's synchronizer on spare_g18_flop0; 0 cells added removed moved or resized; 5 nets rerouted); make signoff --record at 9d9d0c0 from a clean clone on a new machine: SIGNOFF PASS (31 groups with the lock and the frozen table) and every own check passes (capture reset test included; port-inputs recorded as in 1.3); --release at 93ab0c3 gives SIGNOFF PASS (32 groups); make handoff and make handoff-timing pass
 signoff-12,2026-12-23,b02d1c5,signoff,0.886,0.000,0.066,220,0,712453,34286,main's layout (release 1.5 not released) from an empty build: routed-stage ECO with two delay cells on each synchronizer reset net; trunk rounds passed after 2; SIGNOFF PASS (31 groups with the lock); own checks pass but check-tree (SRAM clocks of u_store.u_msk1 0.422 and u_store.u_msk3 0.787 ns against 0.45 to 0.75); 279 of 281 sequencer inputs with a delay cell; releases 1.4 and 1.4.1 signed off again at 93ab0c3 by make signoff-release (SIGNOFF PASS and every own check)
+signoff-13,2026-12-23,47374b9,signoff,0.886,0.000,0.066,,0,712453,34286,whole make signoff from a clean clone with an empty build in 2 h 14 min; release tree written beside the checkout: tests/release_lock.sh passes (lock 1 of 1 for cowfish_tcu-eco and cowfish_tcu-overflow; fails on the tree under build/ and with one limit changed); main SIGNOFF PASS (31 groups with the lock) with the figures of signoff-12 and check-tree open as before; releases 1.3 1.4 1.4.1 rebuilt with their checksums and 1.4 and 1.4.1 SIGNOFF PASS (32 groups each with the lock) and every own check; ended OPEN on check-tree

@@ -157,8 +157,9 @@ then every own check and test passed, the overflow ECO's tapped-net check (5 net
 stop-latency test and the capture reset test included, and ``make port-inputs`` failed on 281 of 281,
 recorded. ``make signoff-release`` ended with "sign-off and own checks passed".
 
-The release tree lies under ``build/``, where the sign-off command finds no locked limits to compare,
-so its lock group is N/A; main's run compares the lock (2 of 2 items passed).
+In this run the release tree lay under ``build/``, where the sign-off command found no locked limits
+to compare, so its lock group was N/A for both release configurations, while main's run passed the lock
+(2 of 2 items). Run signoff-13 writes the tree beside the checkout and requires the lock to pass there.
 
 Not run
 -------

@@ -23,12 +23,15 @@ rebuilt release 1.3 from the RTL with the taped-out checksum (d2876848...a008), 
 with signoff-10's (0851a3c7...e471) and release 1.4.1's ECO on that (5cad8dde...b2bc), and gave SIGNOFF
 PASS in every group that applies, the lock and the [frozen] table included, every check of the project's
 own that release 1.4 passed and the capture reset test, and passed `--release`, `make handoff` and `make
-handoff-timing`. Main's `make signoff` writes that commit's tree into `build/release-1.4.1` and signs off
-releases 1.4 and 1.4.1 there again; in run [signoff-12](runs/signoff-12.rst) `make signoff-release`
-rebuilt all three DEFs with their released checksums and gave SIGNOFF PASS for `cowfish_tcu-eco` and
-`cowfish_tcu-overflow`, with every own check and test passed. In that tree the lock group is N/A, since
-the sign-off command finds no locked limits to compare there; main's own run compares the lock. `make handoff` at 93ab0c3 hands
-release 1.4.1 off. The table below is release 1.4.1's.
+handoff-timing`. Main's `make signoff` writes that commit's tree beside the checkout, as
+`CHECKOUT-release-1.4.1` in the checkout's parent folder with its `build/` in the checkout's
+`build/release-1.4.1`, requires the sign-off command's lock group to pass there for both release
+configurations (`tests/release_lock.sh`), and signs off releases 1.4 and 1.4.1 there again. In run
+[signoff-13](runs/signoff-13.rst), a whole `make signoff` from a clean clone of 47374b9, it rebuilt all
+three DEFs with their released checksums and gave `PASS lock 1 of 1` and SIGNOFF PASS in 32 groups for
+`cowfish_tcu-eco` and `cowfish_tcu-overflow`, with every own check and test passed (`make port-inputs`
+recorded, as in release 1.3). `make handoff` at
+93ab0c3 hands release 1.4.1 off. The table below is release 1.4.1's.
 
 Release 1.4.1 is release 1.4 with the capture FIFO's overflow toggle taken to the core clock through
 three stages, so that a capture reset after a FIFO overflow logs no FIFO_OVERFLOW record, sets no flag
@@ -40,8 +43,9 @@ from an empty `build/`, the sign-off command gave SIGNOFF PASS for it in 31 grou
 every own check and test passed but `make check-tree`, which misses the SRAM clocks' band on two
 macros. That miss, the clock roots and the sequencer inputs' delay cells stand in `signoff/pending`, so
 `make signoff` ends OPEN on them. No `--release` run or hand-off has been made of it. Its section below
-has its figures. A whole `make signoff` from an empty build takes about five hours on this machine, an
-hour of each of its three stop-latency runs in compiling that bench.
+has its figures. Run [signoff-13](runs/signoff-13.rst), a whole `make signoff` from a clean clone of
+47374b9 with an empty `build/`, took 2 h 14 min, gave main's layout SIGNOFF PASS with signoff-12's
+figures and ended OPEN on the same rows.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -186,7 +190,7 @@ would make it do.
   release 1.4.1's and on main's. `make signoff` and `make ci` run it.
 - The ECO scripts and patches of releases 1.4 and 1.4.1 (`eco/`, `signoff/cowfish_tcu-eco.toml`,
   `signoff/cowfish_tcu-overflow.toml`) stay in main's tree, where nothing runs them. Main's `make
-  signoff` and `make signoff-release` run those of commit 93ab0c3, in `build/release-1.4.1`.
+  signoff` and `make signoff-release` run those of commit 93ab0c3, in its tree beside the checkout.
 
 <img src="runs/eco-overflow.png" alt="Release 1.4.1's ECO: spare_g18_flop0 in red beside the capture FIFO's synchronizer, its five rerouted nets in yellow" width="500">
 
@@ -356,13 +360,14 @@ setup and 33 ps of hold.
 | `make ci` | the test command: model tests, the bench, coverage and mutants through the sign-off command, the flow through global placement with its checks, the equivalence proof and the early sign-off |
 | `make final` | RTL to routed GDS, each stage redone only when its inputs' content changes, and the spare list |
 | `make signoff` | main's layout through the sign-off command with `signoff/cowfish_tcu.toml` and the project's own checks on it (`make check-tree` among them), then `make signoff-release`; ends OPEN, and passes, when every failure is a check of main's layout with a row in `signoff/pending`; `SIGNOFF_ARGS=--record` records main's figures |
-| `make signoff-release` | commit 93ab0c3's tree written into `build/release-1.4.1` (the checkout must hold the commit), and its `make signoff-1.4` and `make signoff` there: releases 1.3, 1.4 and 1.4.1 built, 1.4 and 1.4.1 through the sign-off command (`cowfish_tcu-eco`, `cowfish_tcu-overflow`) and the project's own checks; `make handoff` at 93ab0c3 hands 1.4.1 off |
+| `make signoff-release` | commit 93ab0c3's tree written beside the checkout as `CHECKOUT-release-1.4.1`, its `build/` a link to `build/release-1.4.1` (the checkout must hold the commit), `tests/release_lock.sh` on it, and its `make signoff-1.4` and `make signoff` there: releases 1.3, 1.4 and 1.4.1 built, 1.4 and 1.4.1 through the sign-off command (`cowfish_tcu-eco`, `cowfish_tcu-overflow`) and the project's own checks; `make handoff` at 93ab0c3 hands 1.4.1 off |
 | `make check-tree SIGNOFF_RUN=...` | the core clock's spread, the SRAM clocks' lead, the core reset tree's depth and leaves, and recovery and removal against release 1.4's floors, from a sign-off run |
 | `make handoff` | the views, reports and spare list for chip integration under `build/handoff/`, from the final layout and the sign-off run in `build/signoff/cowfish_tcu` |
 | `make handoff-timing SIGNOFF_RUN=...` | the hand-off views in a fresh timing session against every endpoint of that sign-off run, then the timing views against flat timing, with every port held to the drivers' bound (`make handoff-liberty`) |
 | `make port-inputs SIGNOFF_RUN=... RUN_NAME=...` | every sequencer input path at both corners from a sign-off run; fails while any input carries a hold delay cell |
 | `make check-spares SPARE_TABLE=doc/spare_groups.rst` | the spare group check, writing the group table; after a metal-only ECO it takes `SPARE_LIST` and `SPARE_RELEASED` |
 | `tests/capture_reset_overflow.sh` | a FIFO overflow, then a capture reset with `capture_up`'s crossing held one core edge behind the overflow toggle's; fails on any FIFO_OVERFLOW record, flag or stop (run by `make ci` and `make signoff`) |
+| `tests/release_lock.sh TREE` | the sign-off command's lock group of `cowfish_tcu-eco` and `cowfish_tcu-overflow` in the release tree; fails unless each passes, so N/A fails (run by `make signoff` and `make signoff-release`, since it needs the locked files) |
 | `tests/clock_sweep.sh` | every bench run at capture periods of 7.0 to 9.0 ns and capture-to-core ratios of 1.005 to 1.12, in Verilator and in the four-state simulator |
 | `make model` | the two Murphi models of the tag protocol (outside CI; needs the `rumur` package) |
 
