@@ -377,7 +377,7 @@ platform, the IHP SG13G2 kit, Verilator, Yosys, OpenROAD, KLayout, `patch`, Pyth
 tools are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst).
 
 `.ci/run`, which installs pytest and runs `make ci`, passed from a clean clone with an empty HOME in
-5 min 43 s at commit c0cbefa.
+4 min 8 s at commit 13d0310.
 
 The testbenches build their stimulus in code, from directed sequences and seeded random traffic.
 The top-level testbench takes the core and capture periods (`+period_ns`, `+cap_period_ns`) and runs
